@@ -40,7 +40,6 @@ module out_drain
   localparam int QUEUE_DEPTH = (XBAR_READ_LATENCY <= 6) ? 8 : 16;
   localparam int QUEUE_LOG = $clog2(QUEUE_DEPTH);
   localparam logic [QUEUE_LOG:0] QUEUE_FULL = (QUEUE_LOG + 1)'(QUEUE_DEPTH);
-  localparam logic [CTX_INDEX_W-1:0] LAST_CTX = CTX_INDEX_W'(NC - 1);
 
   // Per-context results used across contexts
   logic [LINE_W-1:0]               head_line [NC];
@@ -52,11 +51,14 @@ module out_drain
 
   // Line pick
   logic [NC-1:0]                   eligible;
-  logic [NC-1:0]                   above;
+  logic [NC-1:0]                   above_q;
   logic [NC-1:0]                   candidates;
   logic                            pick;
+  logic [NC-1:0]                   pick_onehot;
   logic [CTX_INDEX_W-1:0]          pick_ctx;
-  logic [CTX_INDEX_W-1:0]          last_pick_q;
+  logic [POS_W-1:0]                pick_pos;
+  logic [LINE_W-1:0]               pick_length;
+  logic                            pick_frame_end;
 
   // Pending and active line
   logic                            pending_valid_q;
@@ -176,7 +178,7 @@ module out_drain
     assign head_valid = (count_q != 2'd0);
     assign push_here = frame_push && (frame_ctx == CTX_ID);
     assign close_here = frame_close && (frame_close_ctx == CTX_ID);
-    assign pick_here = pick && (pick_ctx == CTX_ID[CTX_INDEX_W-1:0]);
+    assign pick_here = pick && pick_onehot[c];
     assign pop_here = pick_here && last_q;
     assign zero_pop = head_valid && (head_total == '0);
     assign shortfall = committed[c] - needed_end_q;
@@ -246,29 +248,31 @@ module out_drain
     assign rpos[c] = rpos_q[c];
   end
 
-  // Round robin over contexts with a finished line
-  always_comb begin
-    for (int c = 0; c < NC; c++) begin
-      above[c] = (c > int'(last_pick_q));
-    end
-  end
-
+  // Round robin over contexts with a finished line, starting above the last pick. The pick
+  // is one-hot, so that the per-context updates and the line muxes need no decode.
   assign eligible = ready & ~settling;
-  assign candidates = (|(eligible & above)) ? (eligible & above) : eligible;
+  assign candidates = (|(eligible & above_q)) ? (eligible & above_q) : eligible;
   assign pick = (!pending_valid_q || take_pending) && (|candidates);
 
   always_comb begin
     pick_ctx = '0;
-    for (int c = NC - 1; c >= 0; c--) begin
-      if (candidates[c]) begin
-        pick_ctx = CTX_INDEX_W'(c);
+    pick_pos = '0;
+    pick_length = '0;
+    pick_frame_end = 1'b0;
+    for (int c = 0; c < NC; c++) begin
+      pick_onehot[c] = candidates[c] && ((candidates & ((NC'(1) << c) - NC'(1))) == '0);
+      if (pick_onehot[c]) begin
+        pick_ctx = pick_ctx | CTX_INDEX_W'(c);
+        pick_pos = pick_pos | line_start[c];
+        pick_length = pick_length | head_line[c];
+        pick_frame_end = pick_frame_end | last[c];
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_pick_q <= LAST_CTX;
+      above_q <= '0;
       pending_valid_q <= 1'b0;
       pending_ctx_q <= '0;
       pending_pos_q <= '0;
@@ -276,12 +280,12 @@ module out_drain
       pending_frame_end_q <= 1'b0;
     end else begin
       if (pick) begin
-        last_pick_q <= pick_ctx;
+        above_q <= ~((pick_onehot << 1) - NC'(1));
         pending_valid_q <= 1'b1;
         pending_ctx_q <= pick_ctx;
-        pending_pos_q <= line_start[pick_ctx];
-        pending_length_q <= head_line[pick_ctx];
-        pending_frame_end_q <= last[pick_ctx];
+        pending_pos_q <= pick_pos;
+        pending_length_q <= pick_length;
+        pending_frame_end_q <= pick_frame_end;
       end else if (take_pending) begin
         pending_valid_q <= 1'b0;
       end

@@ -149,6 +149,9 @@ module scheduler
   logic [NUM_LINKS-1:0][FRAME_W-1:0]    link_remaining;
   logic [POS_W-1:0]                     pick_wpos;
   logic [FRAME_W-1:0]                   pick_remaining;
+  logic [NUM_LINKS-1:0][FRAME_W-11:0]   link_high_less;
+  logic [FRAME_W-11:0]                  pick_high_less;
+  logic [FRAME_W-11:0]                  commit_high_less_q;
 
   // Commit stage values
   logic [FRAME_W-1:0]                   ctx_total;
@@ -292,13 +295,16 @@ module scheduler
       if (new_frame[l]) begin
         link_remaining[l] = head[l].frame_samples;
       end
+      link_high_less[l] = link_remaining[l][FRAME_W-1:10] - 1'b1;
     end
     pick_wpos = '0;
     pick_remaining = '0;
+    pick_high_less = '0;
     for (int l = 0; l < NUM_LINKS; l++) begin
       if (grant[l]) begin
         pick_wpos = pick_wpos | link_wpos[l];
         pick_remaining = pick_remaining | link_remaining[l];
+        pick_high_less = pick_high_less | link_high_less[l];
       end
     end
     if (close_candidate) begin
@@ -333,10 +339,11 @@ module scheduler
   assign commit_issue = commit_valid_q && commit_need_lane_q;
 
   // Take the count off the rest of the frame. A packet count stays below 1024, so the upper
-  // part only borrows and is selected from a decrement made beside the low subtraction.
+  // part only borrows and is selected from a decrement made at the pick. Synthesis would
+  // otherwise fold the decrement and the select into one ripple borrow chain.
   assign rest_low = {1'b0, commit_remaining[9:0]} - {1'b0, commit_count_q[9:0]};
   assign rest_high = commit_remaining[FRAME_W-1:10];
-  assign rest_high_less = rest_high - 1'b1;
+  assign rest_high_less = commit_high_less_q;
   assign rest_next = {rest_low[10] ? rest_high_less : rest_high, rest_low[9:0]};
 
   always_comb begin
@@ -433,6 +440,7 @@ module scheduler
       commit_addr_q <= '0;
       commit_wpos_q <= '0;
       commit_remaining_q <= '0;
+      commit_high_less_q <= '0;
       frame_done_q <= '0;
       short_frame_q <= '0;
       flagged_q <= '0;
@@ -450,6 +458,7 @@ module scheduler
       commit_valid_q <= grant_any || close_candidate;
       commit_wpos_q <= pick_wpos;
       commit_remaining_q <= pick_remaining;
+      commit_high_less_q <= pick_high_less;
       commit_lane_q <= lane_choice;
       if (close_candidate) begin
         commit_kind_q <= KIND_CLOSE_FILL;
