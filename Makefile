@@ -20,28 +20,38 @@ FLOORPLAN_VARS := TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SLOW LIBS_FAST DONT_USE_CEL
   ROUTING_ADJUSTMENT TIEHI_CELL TIELO_CELL NUM_THREADS
 SCAN_VARS := LIBS_SLOW LIBS_FAST SHIFT_SDC SCAN_CHAINS NUM_THREADS
 PDN_VARS := PHY_MASTER LINK_BUFFER_MASTER BANK_MASTER SUPPLY_LAYERS PDN_RING_WIDTH_UM PDN_STRAP_PITCH_UM \
+  PDN_ANALOG_CURRENT_MA PDN_ANALOG_DROP_MV PDN_PIN_CHANNEL_UM PDN_PIN_CHANNEL_LAYERS TECH_LEF \
   PHY_KEEPOUT_UM MACRO_HALO_UM NUM_THREADS
 PLACE_VARS := LIBS_SLOW LIBS_FAST DONT_USE_CELLS PLACE_DENSITY TIMING_DRIVEN SCAN_CHAINS TIEHI_CELL MACRO_HALO_UM \
   SIGNAL_LAYERS ROUTING_ADJUSTMENT DERATE_PCT NUM_THREADS
 REPORT_VARS := LIBS_SLOW LIBS_FAST DERATE_PCT NUM_THREADS
+CTS_VARS := LIBS_SLOW LIBS_FAST DONT_USE_CELLS SIGNAL_LAYERS ROUTING_ADJUSTMENT MACRO_HALO_UM PORT_SETUP_TIGHTEN_NS \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM CTS_BUF_DISTANCE_UM CTS_BUF_LIST SETUP_MARGIN_NS \
+  HOLD_MARGIN_NS NUM_THREADS
+GROUTE_VARS := LIBS_SLOW LIBS_FAST DONT_USE_CELLS SIGNAL_LAYERS MACRO_HALO_UM PHY_MASTER DIODE_CELL \
+  LAYER_ADJUSTMENTS SETUP_MARGIN_NS HOLD_MARGIN_NS NUM_THREADS
+DROUTE_VARS := LIBS_SLOW LIBS_FAST SIGNAL_LAYERS DROUTE_END_ITER DROUTE_THREADS
+FINISH_VARS := LIBS_SLOW LIBS_FAST FILL_CELLS NUM_THREADS
 
 export $(sort $(SYNTH_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS) $(PDN_VARS) $(PLACE_VARS) \
+  $(CTS_VARS) $(GROUTE_VARS) $(DROUTE_VARS) $(FINISH_VARS) \
   PLATFORM_DIR FUNC_SDC SHIFT_SDC CELL_GROWTH_PCT BUILD_DIR)
 
 settings = $(foreach name,$(1),$(name)=$($(name)))
 stamp = flow/stamp.sh $@ "$(call settings,$(1))" $(2)
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 
-.PHONY: all synth floorplan scan pdn place check-floorplan clean FORCE
-all: place
+.PHONY: all synth floorplan scan pdn place cts groute droute finish check-floorplan clean FORCE
+all: finish
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan: $(BUILD_DIR)/3_scan.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
-TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,\
-  $(BUILD_DIR)/reports/5_timing_$(mode)_$(corner).txt))
-place: $(BUILD_DIR)/5_place.odb $(TIMING_REPORTS) $(BUILD_DIR)/place.png
+timing_reports = $(foreach mode,func shift,$(foreach corner,slow fast,\
+  $(BUILD_DIR)/reports/$(1)_timing_$(mode)_$(corner).txt))
+TIMING_STAGES := 5_place 6_hold 7_groute final
+place: $(BUILD_DIR)/5_place.odb $(call timing_reports,5_place) $(BUILD_DIR)/place.png
 
 $(LOG_DIR):
 	mkdir -p $@
@@ -86,26 +96,91 @@ $(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/4_pdn.stamp
 
 # Global placement and repair
 $(BUILD_DIR)/5_place.stamp: $(BUILD_DIR)/4_pdn.odb FORCE | $(LOG_DIR)
-	@$(call stamp,$(PLACE_VARS),$(BUILD_DIR)/4_pdn.odb flow/place.tcl flow/libraries.tcl $(FUNC_SDC))
+	@$(call stamp,$(PLACE_VARS),$(BUILD_DIR)/4_pdn.odb flow/place.tcl flow/regions.tcl flow/libraries.tcl \
+	  $(FUNC_SDC))
 
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.stamp
 	time OUTPUT=$@.tmp $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/5_place.log
 	mv $@.tmp $@
 
-# Timing at both corners, one mode a session
-$(BUILD_DIR)/reports/5_timing_%.stamp: $(BUILD_DIR)/5_place.odb FORCE | $(LOG_DIR)
-	@$(call stamp,$(REPORT_VARS),$(BUILD_DIR)/5_place.odb flow/report_timing.tcl \
-	  flow/libraries.tcl $(if $(filter func_%,$*),$(FUNC_SDC),$(SHIFT_SDC)))
+# Timing after a stage at both corners, one mode and corner a session
+define timing_rules
+$(BUILD_DIR)/reports/$(1)_timing_%.stamp: $(BUILD_DIR)/$(1).odb FORCE | $(LOG_DIR)
+	@$$(call stamp,$(REPORT_VARS),$(BUILD_DIR)/$(1).odb flow/report_timing.tcl \
+	  flow/libraries.tcl $$(if $$(filter func_%,$$*),$(FUNC_SDC),$(SHIFT_SDC)))
 
-$(BUILD_DIR)/reports/5_timing_%.txt: $(BUILD_DIR)/reports/5_timing_%.stamp
-	time MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	  SDC=$(if $(filter func_%,$*),$(FUNC_SDC),$(SHIFT_SDC)) OUTPUT=$@.tmp \
-	  $(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(LOG_DIR)/5_timing_$*.log
-	mv $@.tmp $@
+$(BUILD_DIR)/reports/$(1)_timing_%.txt: $(BUILD_DIR)/reports/$(1)_timing_%.stamp
+	time STAGE=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  SDC=$$(if $$(filter func_%,$$*),$(FUNC_SDC),$(SHIFT_SDC)) OUTPUT=$$@.tmp \
+	  $(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(LOG_DIR)/$(1)_timing_$$*.log
+	mv $$@.tmp $$@
+endef
+$(foreach stage,$(TIMING_STAGES),$(eval $(call timing_rules,$(stage))))
 
 # Picture of the placed chip
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/5_place.odb flow/image.tcl
 	time OUTPUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(LOG_DIR)/5_image.log
+
+# Clock trees with setup and hold repair in functional mode
+cts: $(BUILD_DIR)/6_hold.odb $(call timing_reports,6_hold)
+
+$(BUILD_DIR)/6_cts.stamp: $(BUILD_DIR)/5_place.odb FORCE | $(LOG_DIR)
+	@$(call stamp,$(CTS_VARS),$(BUILD_DIR)/5_place.odb flow/cts.tcl flow/regions.tcl \
+	  flow/libraries.tcl $(FUNC_SDC))
+
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_cts.stamp
+	time OUTPUT=$@.tmp $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/6_cts.log
+	mv $@.tmp $@
+
+# Setup repair of the output port, one corner
+$(BUILD_DIR)/6_port.stamp: $(BUILD_DIR)/6_cts.odb FORCE | $(LOG_DIR)
+	@$(call stamp,$(CTS_VARS),$(BUILD_DIR)/6_cts.odb flow/port_repair.tcl flow/regions.tcl \
+	  flow/libraries.tcl $(FUNC_SDC))
+
+$(BUILD_DIR)/6_port.odb: $(BUILD_DIR)/6_port.stamp
+	time CORNER=slow OUTPUT=$@.tmp $(OPENROAD) flow/port_repair.tcl 2>&1 | tee $(LOG_DIR)/6_port.log
+	mv $@.tmp $@
+
+# Hold repair of the shift paths
+$(BUILD_DIR)/6_hold.stamp: $(BUILD_DIR)/6_port.odb FORCE | $(LOG_DIR)
+	@$(call stamp,$(CTS_VARS),$(BUILD_DIR)/6_port.odb flow/hold_shift.tcl flow/regions.tcl \
+	  flow/libraries.tcl $(SHIFT_SDC))
+
+$(BUILD_DIR)/6_hold.odb: $(BUILD_DIR)/6_hold.stamp
+	time OUTPUT=$@.tmp $(OPENROAD) flow/hold_shift.tcl 2>&1 | tee $(LOG_DIR)/6_hold.log
+	mv $@.tmp $@
+
+# Global routing, repair on its estimate, antennas
+groute: $(BUILD_DIR)/7_groute.odb $(call timing_reports,7_groute)
+
+$(BUILD_DIR)/7_groute.stamp: $(BUILD_DIR)/6_hold.odb FORCE | $(LOG_DIR)
+	@$(call stamp,$(GROUTE_VARS),$(BUILD_DIR)/6_hold.odb flow/route_global.tcl flow/regions.tcl \
+	  flow/libraries.tcl $(FUNC_SDC))
+
+$(BUILD_DIR)/7_groute.odb: $(BUILD_DIR)/7_groute.stamp
+	mkdir -p $(BUILD_DIR)/reports
+	time OUTPUT=$@.tmp $(OPENROAD) flow/route_global.tcl 2>&1 | tee $(LOG_DIR)/7_groute.log
+	mv $@.tmp $@
+
+# Detailed routing
+droute: $(BUILD_DIR)/8_droute.odb
+
+$(BUILD_DIR)/8_droute.stamp: $(BUILD_DIR)/7_groute.odb FORCE | $(LOG_DIR)
+	@$(call stamp,$(DROUTE_VARS),$(BUILD_DIR)/7_groute.odb flow/route_detail.tcl flow/libraries.tcl)
+
+$(BUILD_DIR)/8_droute.odb: $(BUILD_DIR)/8_droute.stamp
+	time OUTPUT=$@.tmp $(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(LOG_DIR)/8_droute.log
+	mv $@.tmp $@
+
+# Filler, final database, DEF and netlist
+finish: $(BUILD_DIR)/final.odb $(call timing_reports,final)
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/8_droute.odb FORCE | $(LOG_DIR)
+	@$(call stamp,$(FINISH_VARS),$(BUILD_DIR)/8_droute.odb flow/finish.tcl flow/libraries.tcl)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
+	time OUTPUT=$@.tmp $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/9_finish.log
+	mv $@.tmp $@
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD_DIR)/5_place.odb flow/check_floorplan.tcl
@@ -114,7 +189,7 @@ check-floorplan: $(BUILD_DIR)/5_place.odb flow/check_floorplan.tcl
 clean:
 	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.v $(BUILD_DIR)/*.stamp $(BUILD_DIR)/reports $(LOG_DIR)
 
-.SECONDARY: $(TIMING_REPORTS:.txt=.stamp)
+.SECONDARY: $(foreach stage,$(TIMING_STAGES),$(patsubst %.txt,%.stamp,$(call timing_reports,$(stage))))
 
 FORCE:
 

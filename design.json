@@ -79,7 +79,9 @@
       "+test=ready",
       "+test=spi",
       "+test=resets",
-      "+test=errors"
+      "+test=errors",
+      "+test=lock_commit",
+      "+test=relock"
     ]
   },
   "spec": "doc/specification.rst",

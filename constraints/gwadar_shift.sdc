@@ -60,6 +60,14 @@ set_output_delay -clock core_clk -min 0.0 $tester_outputs
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# Functional data pins
+# With scan_en held at 1 every scan flop loads SCD, so no path into a D pin is ever
+# captured while shifting. OpenSTA does not apply the cell's scan-enable condition,
+# and these paths cross between the trees of the domains that the test clock muxes
+# join, so cut them. The flow checks that every scan flop's SCE is on scan_en.
+set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdf*" *]
+set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]
+
 # Recovered clocks against the core clock
 # In test mode the PHY's outputs still toggle on its own clocks and reach the capture
 # flops of the link receivers, which take SCD while scan_en is high. Bound these paths

@@ -600,7 +600,7 @@ value at ``rst_n`` only.
      - ``LINK_STATUS``
      - RO
      - 0
-     - [3:0] lock (synchronized), [7:4] link live
+     - [3:0] lock as the core sees it, [7:4] link live
    * - 0x10 + 2L
      - ``LINK_ERR_L``
      - CW
@@ -636,8 +636,11 @@ value at ``rst_n`` only.
 ``CONFIG`` reads 0x10000004 on the chip as built with four contexts. With
 eight or sixteen contexts it would read 0x08000008 or 0x04000010.
 
-A lock loss counts each fall of the link's synchronized lock while the link is
-enabled and not in link reset. Clearing ``link_en`` drops the PHY's lock and
+The core sees each link's lock through the same handshake that carries the
+link's committed pointer, so a lock loss reaches the core together with the
+last packet committed before it. A lock loss counts each fall of the lock that
+the core sees while the link is enabled and not in link reset. A drop shorter
+than one handshake, about 60 ns, can pass unseen and uncounted. Clearing ``link_en`` drops the PHY's lock and
 counts nothing. The 16-bit fields and the 8-bit fields of
 ``CTX_STAT_c`` are counters that saturate at their maximum value.
 
@@ -733,6 +736,11 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Lock lost during a packet
      - The packet counts one CRC error and the link one lock loss. Packets
        already received are kept.
+   * - Start code within 20 rx cycles after a relock, on a link that shares
+       its group
+     - The receiver ignores it until the core has seen the lock, so the packet
+       is lost and its tag is skipped by the group. From the 20th rx edge
+       (160 ns) on, packets are received.
    * - ``core_reset`` during traffic
      - Every link is flushed while it is held. A line being passed to the
        output is cut, and beats already queued are still sent.

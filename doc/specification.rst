@@ -320,9 +320,11 @@ toggle handshake in ``ptr_handshake``. The source holds the value and toggles a
 request, the destination synchronizes the request, captures the value and
 toggles an acknowledge, and only then may the source present a new value.
 Gray code is not used here because the committed pointer moves by a whole
-record at once. The writer sees 256 - (write pointer - synchronized read
-pointer) free words, the reader sees synchronized committed pointer - read
-pointer committed words.
+record at once. Each held value carries one more bit. The committed pointer
+takes the link's lock, and the read pointer a flag that tells ``link_rx``
+whether its link shares a group with another link (see "Reassembly"). The
+writer sees 256 - (write pointer - synchronized read pointer) free words, the
+reader sees synchronized committed pointer - read pointer committed words.
 
 The core side drives the read address straight from flops onto the macro
 pins, and the read data are captured in a flop at the macro's outputs two core
@@ -346,9 +348,26 @@ placeholder is ordered and taken like any other record.
 A link in reset offers no head, because its flush drops the head register in
 the cycle the reset is seen, and the start and skip rules leave it out. A link
 that has lost its lock or has been disabled is different. The start and skip
-rules still wait for it while it holds committed records that the core can
-see, so a packet committed just before the lock fell is taken in order and not
-skipped.
+rules still wait for it while it holds committed records that the core has
+not consumed, fetched or not, so a packet committed just before the lock fell
+is taken in order and not skipped.
+
+The core sees a link's lock only through the committed pointer handshake, so
+it sees the lock fall together with the last committed pointer or after it,
+never before. A commit needs the lock high two ``rxN_clk`` edges before it,
+and the lock bit is the synchronized lock delayed by one edge, so no held value
+with the lock low is followed by another commit. ``LINK_STATUS``, the lock
+loss count and the live state all use this lock.
+
+A relock needs the reverse order. When a link that shares its group with
+another link regains its lock, ``link_rx`` takes no start of packet until the
+core has acknowledged a held value with the lock high. A packet that starts
+earlier is ignored (no CRC error is counted), so its tag is a true loss and
+the group skips it. Without this wait the group could skip the tag of a packet
+that is already arriving, and that packet would then block its link. A
+one-link group has no skip that can race, so its link takes packets from the
+third ``rxN_clk`` edge after the synchronized lock rises. The wait also does
+not apply when the lock is already high as the link's reset ends.
 
 How a group starts after a reset or a change of ``GROUP_MODE``, and how it
 skips a lost tag, is given in the *Gwadar-CXP interface specification*,
@@ -376,11 +395,9 @@ The ordering and loss rules are model-checked in Murphi. One model holds the
 messages between a camera, two links of one group and the reassembler, with
 every loss and link event. The other steps the pipeline from the head
 registers to the drain cycle by cycle. Both pass with the rules of this
-specification, and the message model also carries the lock inside the
-committed pointer handshake (see the first race below). The RTL does not yet
-have that handshake, the relock rule or the whole of the flush rule. The
-models' sizes, results and counterexamples are given in *Reassembly protocol
-models*.
+specification. The RTL has every one of them except the second half of the
+flush rule below. The models' sizes, results and counterexamples are given in
+*Reassembly protocol models*.
 
 The 8-bit tag sets two limits that no rule based on tags alone can meet:
 
@@ -391,11 +408,12 @@ The 8-bit tag sets two limits that no rule based on tags alone can meet:
   packet for about 256 packets of its group while another link holds a
   packet, because two held packets then carry the same tag.
 
-Four races remain open in the RTL. In each of them a group can skip a tag
+Two races remain open in the RTL. In each of them a group can skip a tag
 whose packet is still held on a link, and that packet later blocks its link at
-the head or is taken out of order. The first two need a lock change within a
-few cycles of a packet commit, and the third a link reset shorter than a
-lane's read of one packet.
+the head or is taken out of order. The first needs a link reset shorter than a
+lane's read of one packet, the second a group start in mid-traffic. The races
+of a lock that falls just after a commit and of a relock are closed by the
+lock handshake and the relock wait in section "Reassembly".
 
 .. list-table:: Open races in reassembly
    :header-rows: 1
@@ -404,20 +422,6 @@ lane's read of one packet.
    * - Case
      - Window
      - Closing rule
-   * - Lock falls just after a commit
-     - The lock reaches the core through a two-flop synchronizer and the
-       committed pointer through its handshake. The core can therefore see the
-       lock fall a few cycles before the last committed pointer arrives, and
-       in that window the link holds no record that the core can see.
-     - None in the RTL. The message model carries the lock state inside the
-       committed pointer handshake, so that a link is seen down only together
-       with its last commit.
-   * - Relock
-     - A packet whose start arrives in the few cycles after the lock returns,
-       before the core has seen the lock, is received while the group can
-       still skip its tag.
-     - Adopted, not in the RTL yet. After a relock, ``link_rx`` takes no
-       start of packet until the core has seen the lock.
    * - Link reset shorter than a lane's read
      - The flush waits while a lane reads from the link. A link reset that
        ends before the lane has read its packet leaves the flush undone, so
@@ -596,12 +600,15 @@ extracted parasitics and 5% OCV.
    * - Crossing
      - Structure
    * - Link buffer pointers (rx to core and back)
-     - Held binary value with a toggle handshake (``ptr_handshake``).
+     - Held binary value with a toggle handshake (``ptr_handshake``). The
+       committed pointer carries the link's lock, the read pointer the group
+       flag.
    * - Output FIFO pointers (core to out and back)
      - Gray pointers that move by one per clock.
    * - SPI to register file
      - Held address and data with a toggle request, acknowledged by a toggle.
-   * - Levels (lock, software resets, ``out_reset``)
+   * - Levels (``rxN_lock`` into its own link domain, software resets,
+       ``out_reset``)
      - Two-flop synchronizer (``sync_bit``).
 
 Every crossing path is held to 8.0 ns, the shortest period among the clocks
@@ -653,9 +660,12 @@ target ignores ``spi_sclk`` while ``rst_n`` is low.
    * - Lost lock
      - ``rxN_lock`` low (synchronized)
      - Not a reset of pointers. ``link_rx`` idles and rewinds, and a packet in
-       progress counts one CRC error. The fall counts one lock loss when the
-       link is enabled and not in link reset. Committed packets stay and are
-       consumed normally, and the link is not live until its lock returns.
+       progress counts one CRC error. The core sees the fall with the last
+       committed pointer, and it counts one lock loss when the link is enabled
+       and not in link reset. A lock that falls and returns within one
+       pointer handshake (about 60 ns) can go unseen by the core and is then
+       not counted. Committed packets stay and are consumed normally, and the
+       link is not live until the core sees its lock again.
    * - Core
      - ``core_reset`` or ``rst_n``
      - Reassembler, scheduler, context table, lanes, crossbar and drain. Not the
@@ -691,10 +701,14 @@ target ignores ``spi_sclk`` while ``rst_n`` is low.
        later is received normally. After a link reset the core stops flushing
        the link and treats it as live again once it is locked.
    * - Lock regained
-     - A packet whose first start-code byte is sampled at the third rising
-       ``rxN_clk`` edge after ``rxN_lock`` rises, or later, is received
-       normally. The adopted relock rule (see "Model checks and open races")
-       will move this point to the cycle in which the core has seen the lock.
+     - In a one-link group, a packet whose first start-code byte is sampled at
+       the third rising ``rxN_clk`` edge after ``rxN_lock`` rises, or later, is
+       received normally. In a group of two or four links, ``link_rx`` waits
+       until the core has acknowledged the lock, which takes one or two pointer
+       handshakes. A packet whose first start-code byte comes within 20
+       ``rxN_clk`` cycles (160 ns) of the rise can be ignored without a count,
+       one at the third edge always is, and one at the 20th edge or later is
+       received normally.
    * - ``rst_n`` (SPI)
      - A frame whose ``spi_cs_n`` falls 100 ns or more after ``rst_n`` rises is
        served in full, so a write in the first frame takes effect and reads

@@ -2,6 +2,7 @@
 read_db $::env(BUILD_DIR)/4_pdn.odb
 source flow/libraries.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/regions.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -265,31 +266,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 
-# Take the cells that landed in a link region without belonging to it, the
-# repair buffers and the SRAM tie cells mostly, into its group, because
-# legalization keeps any other cell out of a region. Count the halo beside
-# it too, since a cell there has no rows but the region's nearby.
-set reach [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
-foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  set region_box [lindex [$region getBoundaries] 0]
-  set x1 [expr {[$region_box xMin] - $reach}]
-  set y1 [expr {[$region_box yMin] - $reach}]
-  set x2 [expr {[$region_box xMax] + $reach}]
-  set y2 [expr {[$region_box yMax] + $reach}]
-  set taken 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || ![string match CORE* [[$inst getMaster] getType]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-      $group addInst $inst
-      incr taken
-    }
-  }
-  puts "place: [$region getName] takes $taken more cells"
-}
+join_region_groups $block $::env(MACRO_HALO_UM)
 
 # Let legalization move a cell far, because the output flops of the pads
 # under the lying link buffers find free rows only beyond their regions
@@ -340,7 +317,7 @@ foreach inst $macros {
 puts "place: [llength $macros] macros checked"
 
 # Check that every supply pin is on a net, and that the core nets reach
-# every cell and macro. VDDA and VSSA have no straps yet.
+# every cell and macro. The PHY supplies are checked in the grid stage.
 set floating 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

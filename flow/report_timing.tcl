@@ -1,9 +1,20 @@
-# Timing of the placed chip in one mode at one corner
-read_db $::env(BUILD_DIR)/5_place.odb
+# Timing of the chip in one mode at one corner, after a stage
+read_db $::env(BUILD_DIR)/$::env(STAGE).odb
 source flow/libraries.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set mode $::env(MODE)
 set failures 0
+
+# Propagate the clocks once the trees exist
+set parasitics placement
+if {![string match 5_* $::env(STAGE)]} {
+  set ::clock_tree_built 1
+}
+if {[string match 7_* $::env(STAGE)]} {
+  set parasitics global_routing
+} elseif {![string match {[56]_*} $::env(STAGE)]} {
+  set parasitics extracted
+}
 
 # Read the constraints as sign-off does, and fail on a name that matches nothing
 utl::teeStringBegin
@@ -23,7 +34,11 @@ if {![regexp {set_timing_derate} $sdc_text]} {
   set_timing_derate -late [expr {1.0 + $derate}]
   puts "timing: $::env(DERATE_PCT)% derates added, the constraints have none"
 }
-estimate_parasitics -placement
+if {$parasitics eq "extracted"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -$parasitics
+}
 
 set report [open $::env(OUTPUT) w]
 proc out {channel text} {
@@ -32,7 +47,7 @@ proc out {channel text} {
 }
 
 # Slack and total negative slack for each clock at each corner
-out $report "Mode $mode, placed, estimated parasitics"
+out $report "Mode $mode, stage $::env(STAGE), $parasitics parasitics"
 out $report [format "%-12s %-6s %10s %12s %10s %12s %8s" clock corner setup_wns setup_tns \
   hold_wns hold_tns failing]
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {

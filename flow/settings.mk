@@ -69,7 +69,7 @@ PHY_KEEPOUT_UM ?= 40
 LINK_CHANNEL_UM ?= 220
 LINK_REGION_REACH_UM ?= 200
 BANK_CHANNEL_UM ?= 150
-BANK_COLUMN_GAP_UM ?= 40
+BANK_COLUMN_GAP_UM ?= 240
 BANK_MARGIN_UM ?= 70
 TRACK_PITCH_X ?= 0.48
 TRACK_PITCH_Y ?= 0.42
@@ -83,6 +83,12 @@ SCAN_CHAINS ?= 2
 # Power grid
 PDN_RING_WIDTH_UM ?= 5
 PDN_STRAP_PITCH_UM ?= 75.6
+# PHY supply: current and the drop allowed on each of VDDA and VSSA
+PDN_ANALOG_CURRENT_MA ?= 80
+PDN_ANALOG_DROP_MV ?= 6
+# Channels through the keep-out to the PHY's signal pins
+PDN_PIN_CHANNEL_UM ?= 5
+PDN_PIN_CHANNEL_LAYERS ?= Metal2 Metal3 Metal4 Metal5
 
 # Placement
 PLACE_DENSITY ?= 0.62
@@ -90,6 +96,23 @@ TIMING_DRIVEN ?= 1
 FUNC_SDC ?= constraints/gwadar_func.sdc
 SHIFT_SDC ?= constraints/gwadar_shift.sdc
 DERATE_PCT ?= 5
+
+# Clock trees and repair. The kit's fanout limit of 8 binds clock buffers
+# too, so leaves are clustered in eights.
+CTS_CLUSTER_SIZE ?= 8
+CTS_CLUSTER_DIAMETER_UM ?= 60
+CTS_BUF_DISTANCE_UM ?= 100
+CTS_BUF_LIST ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+SETUP_MARGIN_NS ?= 0.05
+HOLD_MARGIN_NS ?= 0.05
+PORT_SETUP_TIGHTEN_NS ?= 0.8
+
+# Routing
+DIODE_CELL ?= sg13g2_antennanp
+LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+DROUTE_END_ITER ?= 64
+DROUTE_THREADS ?= 8
+FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Floorplan check: room kept for the clock tree and repair cells before the tree
 CELL_GROWTH_PCT ?= 20

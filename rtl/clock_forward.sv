@@ -6,7 +6,7 @@ module clock_forward (
 );
 
   logic inverted;
-  logic [2:0] delayed;
+  logic [1:0] delayed;
 
   // Invert, so that the forwarded rising edge falls inside the data eye
   sg13g2_inv_2 u_inv (
@@ -14,9 +14,10 @@ module clock_forward (
     .Y (inverted)
   );
 
-  // Delay the edge by about 2 ns at the slow corner. The output registers and
-  // the pads both scale with the corner, so a fixed chain keeps the window
-  // centred at the slow and the fast corner alike.
+  // Delay the edge by about 1.3 ns at the slow corner. The inverter sits on a
+  // leaf of the out_clk tree like the output registers, and the output
+  // registers and the pads both scale with the corner, so a fixed chain keeps
+  // the window near the centre at the slow and the fast corner alike.
   sg13g2_dlygate4sd3_1 u_delay_0 (
     .A (inverted),
     .X (delayed[0])
@@ -27,14 +28,9 @@ module clock_forward (
     .X (delayed[1])
   );
 
-  sg13g2_dlygate4sd3_1 u_delay_2 (
-    .A (delayed[1]),
-    .X (delayed[2])
-  );
-
   // Drive the pad
   sg13g2_buf_4 u_drive (
-    .A (delayed[2]),
+    .A (delayed[1]),
     .X (clk_out)
   );
 

@@ -159,6 +159,9 @@ module gwadar_core
   logic [NUM_LINKS-1:0][LB_ADDR_W-1:0]  lb_waddr;
   logic [NUM_LINKS-1:0][31:0]           lb_wdata;
   logic [NUM_LINKS-1:0][LB_PTR_W-1:0]   rx_commit_ptr;
+  logic [NUM_LINKS-1:0]                 rx_lock_state;
+  logic [NUM_LINKS-1:0]                 rx_lock_acked;
+  logic [NUM_LINKS-1:0]                 rx_grouped;
   logic [NUM_LINKS-1:0][LB_PTR_W-1:0]   rx_read_ptr;
   logic [NUM_LINKS-1:0]                 crc_toggle;
   logic [NUM_LINKS-1:0]                 overflow_toggle;
@@ -167,6 +170,8 @@ module gwadar_core
   logic [NUM_LINKS-1:0][LB_ADDR_W-1:0]  lb_rd_addr;
   logic [NUM_LINKS-1:0][31:0]           lb_rd_data;
   logic [NUM_LINKS-1:0][LB_PTR_W-1:0]   lb_commit;
+  logic [NUM_LINKS-1:0]                 lock_core;
+  logic [NUM_LINKS-1:0]                 link_grouped;
   logic [NUM_LINKS-1:0][LB_PTR_W-1:0]   lb_read_ptr;
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : gen_link
@@ -193,7 +198,10 @@ module gwadar_core
       .waddr                 (lb_waddr[link]),
       .wdata                 (lb_wdata[link]),
       .commit_ptr            (rx_commit_ptr[link]),
+      .lock_state            (rx_lock_state[link]),
+      .lock_acked            (rx_lock_acked[link]),
       .read_ptr              (rx_read_ptr[link]),
+      .grouped               (rx_grouped[link]),
       .crc_event_toggle      (crc_toggle[link]),
       .overflow_event_toggle (overflow_toggle[link]),
       .oversize_event_toggle (oversize_toggle[link])
@@ -206,14 +214,19 @@ module gwadar_core
       .waddr           (lb_waddr[link]),
       .wdata           (lb_wdata[link]),
       .commit_ptr      (rx_commit_ptr[link]),
+      .lock_state      (rx_lock_state[link]),
+      .lock_acked      (rx_lock_acked[link]),
       .read_ptr        (rx_read_ptr[link]),
+      .grouped         (rx_grouped[link]),
       .clk             (core_clk),
       .rst_n           (core_rst_n),
       .rd_en           (lb_rd_en[link]),
       .rd_addr         (lb_rd_addr[link]),
       .rd_data         (lb_rd_data[link]),
       .commit_ptr_core (lb_commit[link]),
-      .read_ptr_core   (lb_read_ptr[link])
+      .lock_core       (lock_core[link]),
+      .read_ptr_core   (lb_read_ptr[link]),
+      .grouped_core    (link_grouped[link])
     );
   end
 
@@ -222,7 +235,6 @@ module gwadar_core
   logic [NUM_LINKS-1:0] link_overflow;
   logic [NUM_LINKS-1:0] link_oversize;
   logic [NUM_LINKS-1:0] link_lock_lost;
-  logic [NUM_LINKS-1:0] lock_core;
   logic [NUM_LINKS-1:0] lock_core_q;
   logic [NUM_LINKS-1:0] link_live;
   logic [NUM_LINKS-1:0] link_flush;
@@ -250,15 +262,7 @@ module gwadar_core
     );
   end
 
-  sync_bit #(
-    .WIDTH (NUM_LINKS)
-  ) u_lock_sync (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     (rx_lock),
-    .q     (lock_core)
-  );
-
+  // The lock reaches the core inside the commit pointer crossing
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lock_core_q <= '0;
@@ -302,6 +306,7 @@ module gwadar_core
     .lb_rd_data   (lb_rd_data),
     .lb_commit    (lb_commit),
     .lb_read_ptr  (lb_read_ptr),
+    .link_grouped (link_grouped),
     .link_flush   (link_flush),
     .lane_rd_en   (lane_rd_en),
     .lane_rd_link (lane_rd_link),

@@ -7,19 +7,28 @@ module link_buffer (
   input  logic [7:0]  waddr,
   input  logic [31:0] wdata,
   input  logic [8:0]  commit_ptr,
+  input  logic        lock_state,
+  output logic        lock_acked,
   output logic [8:0]  read_ptr,
+  output logic        grouped,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
   output logic [31:0] rd_data,
   output logic [8:0]  commit_ptr_core,
-  input  logic [8:0]  read_ptr_core
+  output logic        lock_core,
+  input  logic [8:0]  read_ptr_core,
+  input  logic        grouped_core
 );
 
   logic [31:0] sram_dout;
   logic        rd_en_q;
   logic [31:0] rd_data_q;
+  logic        commit_idle;
+  logic [9:0]  commit_held;
+  logic [9:0]  commit_core;
+  logic [9:0]  read_rx;
 
   sram_2p_256x32 u_ram (
     .wclk  (rx_clk),
@@ -47,28 +56,42 @@ module link_buffer (
 
   assign rd_data = rd_data_q;
 
-  // Cross the commit pointer to the core
+  // Cross the commit pointer to the core with the lock beside it. One held
+  // value keeps the core from seeing the lock fall before the last commit.
   ptr_handshake #(
-    .WIDTH (9)
+    .WIDTH (10)
   ) u_commit_crossing (
     .src_clk   (rx_clk),
     .src_rst_n (rx_rst_n),
-    .src_value (commit_ptr),
+    .src_value ({lock_state, commit_ptr}),
+    .src_idle  (commit_idle),
+    .src_held  (commit_held),
     .dst_clk   (clk),
     .dst_rst_n (rst_n),
-    .dst_value (commit_ptr_core)
+    .dst_value (commit_core)
   );
 
-  // Cross the read pointer to the link
+  assign commit_ptr_core = commit_core[8:0];
+  assign lock_core = commit_core[9];
+
+  // Report a lock the core has acknowledged
+  assign lock_acked = commit_idle && commit_held[9];
+
+  // Cross the read pointer to the link, with the group flag beside it
   ptr_handshake #(
-    .WIDTH (9)
+    .WIDTH (10)
   ) u_read_crossing (
     .src_clk   (clk),
     .src_rst_n (rst_n),
-    .src_value (read_ptr_core),
+    .src_value ({grouped_core, read_ptr_core}),
+    .src_idle  (),
+    .src_held  (),
     .dst_clk   (rx_clk),
     .dst_rst_n (rx_rst_n),
-    .dst_value (read_ptr)
+    .dst_value (read_rx)
   );
+
+  assign read_ptr = read_rx[8:0];
+  assign grouped = read_rx[9];
 
 endmodule

@@ -14,7 +14,10 @@ module link_rx
   output logic [7:0]  waddr,
   output logic [31:0] wdata,
   output logic [8:0]  commit_ptr,
+  output logic        lock_state,
+  input  logic        lock_acked,
   input  logic [8:0]  read_ptr,
+  input  logic        grouped,
   output logic        crc_event_toggle,
   output logic        overflow_event_toggle,
   output logic        oversize_event_toggle
@@ -61,6 +64,8 @@ module link_rx
   logic        run_q;
   logic        running;
   logic        lock_sync;
+  logic        lock_q;
+  logic        relock_wait_q;
 
   logic [7:0]  phy_data_q;
   logic        phy_k_q;
@@ -159,6 +164,33 @@ module link_rx
     .q     (lock_sync)
   );
 
+  // Delay the lock by one cycle for the commit crossing. A commit at an edge
+  // needs the lock high two edges earlier, so a low lock_q is never sent
+  // ahead of a commit that will still follow it.
+  always_ff @(posedge clk or negedge fifo_rst_n) begin
+    if (!fifo_rst_n) begin
+      lock_q <= 1'b0;
+    end else begin
+      lock_q <= lock_sync;
+    end
+  end
+
+  // Hold off starts after a relock until the core has acknowledged the lock,
+  // because the core leaves a link that it sees down out of its group's skip
+  // rule. A one-link group has no skip to race, and a lock already high when
+  // the link starts running needs no wait.
+  always_ff @(posedge clk or negedge fifo_rst_n) begin
+    if (!fifo_rst_n) begin
+      relock_wait_q <= 1'b0;
+    end else if (!running) begin
+      relock_wait_q <= 1'b0;
+    end else if (!lock_q && grouped) begin
+      relock_wait_q <= 1'b1;
+    end else if (lock_acked) begin
+      relock_wait_q <= 1'b0;
+    end
+  end
+
   // Capture the PHY pins
   always_ff @(posedge clk or negedge fifo_rst_n) begin
     if (!fifo_rst_n) begin
@@ -196,7 +228,7 @@ module link_rx
 
     case (byte_state_q)
       BYTE_IDLE: begin
-        if (sop_found) begin
+        if (sop_found && !relock_wait_q) begin
           byte_state_next = BYTE_TYPE;
         end
       end
@@ -521,6 +553,7 @@ module link_rx
   assign waddr = waddr_q;
   assign wdata = wdata_q;
   assign commit_ptr = wr_commit_q;
+  assign lock_state = lock_q;
   assign crc_event_toggle = crc_toggle_q;
   assign overflow_event_toggle = overflow_toggle_q;
   assign oversize_event_toggle = oversize_toggle_q;

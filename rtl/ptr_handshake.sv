@@ -6,6 +6,8 @@ module ptr_handshake #(
   input  logic             src_clk,
   input  logic             src_rst_n,
   input  logic [WIDTH-1:0] src_value,
+  output logic             src_idle,
+  output logic [WIDTH-1:0] src_held,
   input  logic             dst_clk,
   input  logic             dst_rst_n,
   output logic [WIDTH-1:0] dst_value
@@ -19,11 +21,14 @@ module ptr_handshake #(
   logic [WIDTH-1:0] dst_value_q;
 
   // Load a new value when the last one was acknowledged
+  assign src_idle = (ack_sync == req_q);
+  assign src_held = hold_q;
+
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       hold_q <= '0;
       req_q <= 1'b0;
-    end else if (ack_sync == req_q && src_value != hold_q) begin
+    end else if (src_idle && src_value != hold_q) begin
       hold_q <= src_value;
       req_q <= ~req_q;
     end

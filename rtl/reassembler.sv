@@ -18,6 +18,7 @@ module reassembler
   input  logic [NUM_LINKS-1:0][31:0]            lb_rd_data,
   input  logic [NUM_LINKS-1:0][LB_PTR_W-1:0]    lb_commit,
   output logic [NUM_LINKS-1:0][LB_PTR_W-1:0]    lb_read_ptr,
+  output logic [NUM_LINKS-1:0]                  link_grouped,
   input  logic [NUM_LINKS-1:0]                  link_flush,
   input  logic [NUM_LANES-1:0]                  lane_rd_en,
   input  logic [NUM_LANES-1:0][1:0]             lane_rd_link,
@@ -36,6 +37,7 @@ module reassembler
   // Read pointers and committed pointers (kept through a core reset)
   logic [NUM_LINKS-1:0][LB_PTR_W-1:0] read_ptr_q;
   logic [NUM_LINKS-1:0][LB_PTR_W-1:0] commit_q;
+  logic [NUM_LINKS-1:0]               live_q;
 
   // Port ownership
   logic [NUM_LINKS-1:0]               owned_q;
@@ -50,6 +52,7 @@ module reassembler
   logic [NUM_LINKS-1:0][1:0]          leader_q;
   logic [NUM_LINKS-1:0][NUM_LINKS-1:0] member_q;
   logic [NUM_LINKS-1:0][NUM_LINKS-1:0] peer_q;
+  logic [NUM_LINKS-1:0]               grouped_q;
   logic [NUM_LINKS-1:0][7:0]          expected_q;
   logic [NUM_LINKS-1:0]               expected_set_q;
   logic [NUM_LINKS-1:0]               skip_armed_q;
@@ -254,7 +257,7 @@ module reassembler
             any_match[g] = 1'b1;
           end
           // A link that lost lock is still waited for while it holds committed records
-          if (link_live[l] || record_left[l]) begin
+          if (live_q[l] || record_left[l]) begin
             any_live[g] = 1'b1;
             if (!present[l]) begin
               all_hold[g] = 1'b0;
@@ -343,6 +346,7 @@ module reassembler
         member_q[l][l] <= 1'b1;
         peer_q[l][l] <= 1'b1;
       end
+      grouped_q <= '0;
       expected_q <= '0;
       expected_set_q <= '0;
       skip_armed_q <= '0;
@@ -386,6 +390,11 @@ module reassembler
           peer_q[g][l] <= (leader_next[l] == leader_next[g]);
         end
       end
+
+      // Mark links that share their group, for the relock wait in link_rx
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        grouped_q[l] <= (peer_q[l] != (NUM_LINKS'(1) << l));
+      end
       for (int g = 0; g < NUM_LINKS; g++) begin
         if (mode_change) begin
           expected_set_q[g] <= 1'b0;
@@ -426,8 +435,11 @@ module reassembler
     if (!fifo_rst_n) begin
       read_ptr_q <= '0;
       commit_q <= '0;
+      live_q <= '0;
     end else begin
+      // Take the lock with the commit pointer it crossed with
       commit_q <= lb_commit;
+      live_q <= link_live;
       for (int l = 0; l < NUM_LINKS; l++) begin
         if (lane_release[l]) begin
           read_ptr_q[l] <= taken_end_q[l];
@@ -441,6 +453,7 @@ module reassembler
   end
 
   assign lb_read_ptr = read_ptr_q;
+  assign link_grouped = grouped_q;
   assign lane_rd_data = lane_data_q;
   assign head_ready = ready_q;
   assign head = head_reg;

@@ -979,8 +979,8 @@ module gwadar_tb;
     // Drop link 0's lock just after it ends the expected tag, while link 1 already
     // holds the next one. Six rx cycles after the last EOP byte the committed
     // pointer has crossed but the head is not yet fetched, so the group must wait
-    // for the down link. One to four cycles is the open race in which the lock
-    // overtakes the commit, kept as case lock_commit.
+    // for the down link. The run lock_commit drops it one cycle after the last
+    // byte instead, where the lock must still travel with the commit.
     label = (bench_case == "lock_commit") ? "case lock_commit, lock falls one rx cycle after the commit" : "down link";
     drop_cycles = (bench_case == "lock_commit") ? 1 : 6;
     first.delete();
@@ -1589,9 +1589,9 @@ module gwadar_tb;
   // Relock link 1 with the expected tag's SOP on the third rx edge after the
   // lock rises, while link 0 commits the next tag 34 slots before the rise, so
   // that its head is ready about when the lock rises and before the core sees
-  // it. The adopted rule drops the relocked link's SOP until the core has seen
-  // the lock, so the expected tag is lost and the group skips it once. The RTL
-  // lacks that rule, so this case is run only with +case=relock.
+  // it. The relocked link's SOP is dropped until the core has seen the lock,
+  // so the expected tag is lost and the group skips it once. The run relock
+  // adds this step to the errors run.
   task automatic run_relock(Camera camera);
     Packet late[$];
     Packet next[$];
@@ -1951,6 +1951,16 @@ module gwadar_tb;
       "groups": begin
         watchdog_ns = 600_000.0;
         run_groups();
+      end
+      "lock_commit": begin
+        watchdog_ns = 600_000.0;
+        bench_case = "lock_commit";
+        run_groups();
+      end
+      "relock": begin
+        watchdog_ns = 900_000.0;
+        bench_case = "relock";
+        run_errors();
       end
       "packed": begin
         watchdog_ns = 400_000.0;

@@ -1,0 +1,86 @@
+# Global routing and antenna repair of gwadar_chip
+read_db $::env(BUILD_DIR)/6_hold.odb
+source flow/libraries.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/regions.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+
+# Protect the SRAM pins
+# The SRAM abstracts carry no antenna figures, so the router's check cannot
+# see a long wire on an SRAM input, nor on a gate that an SRAM output drives.
+# Put a diode on each such net beside the pin and let legalization take it
+# to the nearest row.
+set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set diodes 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $::env(PHY_MASTER)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pins {}
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend pins $load
+        }
+      }
+    }
+    foreach pin $pins {
+      set box [$pin getBBox]
+      set diode [odb::dbInst_create $block $diode_master "sram_diode_$diodes"]
+      [$diode findITerm A] connect $net
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+  }
+}
+puts "route_global: $diodes diodes on SRAM nets"
+global_connect
+join_region_groups $block $::env(MACRO_HALO_UM)
+detailed_placement -max_displacement {600 600}
+check_placement -verbose
+
+# Route
+# Metal2 and Metal3 carry the pin access and most of the local wiring, so
+# they keep more room than the layers above.
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $::env(BUILD_DIR)/reports/7_congestion.rpt
+
+# Repair on the routed estimate, outside the output port as at the tree
+set port_outputs [get_ports {out_data[*] out_sid[*] out_valid out_line_start out_frame_end}]
+set_false_path -to $port_outputs
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0.0 -verbose
+join_region_groups $block $::env(MACRO_HALO_UM)
+detailed_placement -max_displacement {600 600}
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/7_congestion_repair.rpt
+
+# Repair antennas on the global routes
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_design_area
+write_db $::env(OUTPUT)

@@ -1,0 +1,7 @@
+// Bond pad placeholder
+
+module bondpad_70x70 (
+  inout pad
+);
+
+endmodule
