@@ -16,7 +16,7 @@ SYNTH_VARS := TOP RTL_FILES ABC_SCRIPT NUM_CONTEXTS CLOCK_PERIOD_PS ABC_DRIVER_C
 FLOORPLAN_VARS := TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SLOW LIBS_FAST DONT_USE_CELLS \
   LINK_BUFFER_MASTER BANK_MASTER PHY_MASTER DIE_SIZE_UM IO_OFFSET_UM IO_DEPTH_UM \
   CORE_MARGIN_UM IO_FILLER_CELLS IO_SEGMENT_GAP_UM MACRO_HALO_UM PHY_KEEPOUT_UM \
-  LINK_CHANNEL_UM LINK_REGION_REACH_UM BANK_CHANNEL_UM BANK_COLUMN_GAP_UM BANK_MARGIN_UM TRACK_PITCH_X TRACK_PITCH_Y SIGNAL_LAYERS \
+  LINK_CHANNEL_UM LINK_EDGE_UM LINK_STAGGER_UM LINK_REGION_REACH_UM BANK_CHANNEL_UM BANK_COLUMN_GAP_UM BANK_MARGIN_UM TRACK_PITCH_X TRACK_PITCH_Y SIGNAL_LAYERS \
   ROUTING_ADJUSTMENT TIEHI_CELL TIELO_CELL NUM_THREADS
 SCAN_VARS := LIBS_SLOW LIBS_FAST SHIFT_SDC SCAN_CHAINS NUM_THREADS
 PDN_VARS := PHY_MASTER LINK_BUFFER_MASTER BANK_MASTER SUPPLY_LAYERS PDN_RING_WIDTH_UM PDN_STRAP_PITCH_UM \
@@ -30,19 +30,21 @@ CTS_VARS := LIBS_SLOW LIBS_FAST DONT_USE_CELLS SIGNAL_LAYERS ROUTING_ADJUSTMENT 
   HOLD_MARGIN_NS NUM_THREADS
 GROUTE_VARS := LIBS_SLOW LIBS_FAST DONT_USE_CELLS SIGNAL_LAYERS MACRO_HALO_UM PHY_MASTER DIODE_CELL \
   LAYER_ADJUSTMENTS SETUP_MARGIN_NS HOLD_MARGIN_NS NUM_THREADS
-DROUTE_VARS := LIBS_SLOW LIBS_FAST SIGNAL_LAYERS DROUTE_END_ITER DROUTE_THREADS
+DROUTE_VARS := LIBS_SLOW LIBS_FAST SIGNAL_LAYERS DROUTE_END_ITER DROUTE_THREADS DECAP_CELLS
 FINISH_VARS := LIBS_SLOW LIBS_FAST FILL_CELLS NUM_THREADS
+GDS_VARS := TOP TECH_LEF CELL_LEFS MACRO_LEFS LINK_BUFFER_MASTER BANK_MASTER PHY_MASTER DIE_SIZE_UM \
+  PHY_KEEPOUT_UM GDS_THREADS
 
 export $(sort $(SYNTH_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS) $(PDN_VARS) $(PLACE_VARS) \
-  $(CTS_VARS) $(GROUTE_VARS) $(DROUTE_VARS) $(FINISH_VARS) \
+  $(CTS_VARS) $(GROUTE_VARS) $(DROUTE_VARS) $(FINISH_VARS) $(GDS_VARS) \
   PLATFORM_DIR FUNC_SDC SHIFT_SDC CELL_GROWTH_PCT BUILD_DIR)
 
 settings = $(foreach name,$(1),$(name)=$($(name)))
 stamp = flow/stamp.sh $@ "$(call settings,$(1))" $(2)
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 
-.PHONY: all synth floorplan scan pdn place cts groute droute finish check-floorplan clean FORCE
-all: finish
+.PHONY: all synth floorplan scan pdn place cts groute droute finish gds signoff check-floorplan clean FORCE
+all: gds
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -181,6 +183,32 @@ $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/8_droute.odb FORCE | $(LOG_DIR)
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	time OUTPUT=$@.tmp $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/9_finish.log
 	mv $@.tmp $@
+
+# GDS: the kit's cells merged into the routed DEF, the seal ring and fill
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/final_gds.stamp: $(BUILD_DIR)/final.odb FORCE | $(LOG_DIR)
+	@$(call stamp,$(GDS_VARS),$(BUILD_DIR)/final.def flow/gds.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final_gds.stamp
+	time NUM_THREADS=$(GDS_THREADS) klayout -zz -n sg13g2 -r flow/gds.py \
+	  -rd def_file=$(BUILD_DIR)/final.def -rd output=$(BUILD_DIR)/final.tmp.gds 2>&1 | tee $(LOG_DIR)/10_gds.log
+	mv $(BUILD_DIR)/final.tmp.gds $@
+
+# Sign-off: the command on the routed database and the GDS, then the
+# project's own checks. Every part runs, and the target fails if any failed.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+signoff: views $(BUILD_DIR)/final.gds $(call timing_reports,final)
+	@status=0; \
+	signoff run signoff/gwadar.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	tests/scan/run.sh $(BUILD_DIR)/final.v 2>&1 | tee $(LOG_DIR)/scan_shift.log || status=1; \
+	tests/xprop/run.sh $(BUILD_DIR)/final.v 2>&1 | tee $(LOG_DIR)/xprop_final.log || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	echo "signoff: command and project checks done, status $$status"; \
+	exit $$status
+
+include tests/signoff/signoff.mk
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD_DIR)/5_place.odb flow/check_floorplan.tcl

@@ -283,8 +283,8 @@ foreach name $segment_pads {
 
 # Keep the forwarded clock's delay chain, which centres the output window
 set forward_cells [get_cells u_core.u_fwd_clock.*]
-if {[llength $forward_cells] != 5} {
-  error "floorplan: the forwarded clock has [llength $forward_cells] cells, not 5"
+if {[llength $forward_cells] != 4} {
+  error "floorplan: the forwarded clock has [llength $forward_cells] cells, not 4"
 }
 set_dont_touch $forward_cells
 
@@ -407,20 +407,30 @@ set phy_east [expr {$core_x + $phy_width}]
 # against the west edge on either side of a channel that starts at the
 # keep-out, pins facing it, so that each receiver, its buffer's write port,
 # its recovered-clock tree and the buffer's read flops share that channel.
+# A strip stays free between each buffer and the core edge, because no
+# signal crosses an SRAM, and the pads beside it route into the core there.
+# Buffer 1 stands higher than buffer 0 for the same reason: its supply vias
+# leave Metal5 almost no room over it, so the channel's wires to the core
+# pass east beneath it.
 set channel $::env(LINK_CHANNEL_UM)
+set edge $::env(LINK_EDGE_UM)
+set column_west [expr {$core_x + $edge}]
 set column_bottom [expr {$phy_north + $keepout + $halo}]
-place $link_buffer(0) $core_x $column_bottom R90
-place $link_buffer(1) [expr {$core_x + $buffer_short + $channel}] $column_bottom R270
-set north_channel [list [expr {$core_x + $buffer_short}] [expr {$phy_north + $keepout}] \
-  [expr {$core_x + $buffer_short + $channel}] [expr {$column_bottom + $buffer_long}]]
+set stagger $::env(LINK_STAGGER_UM)
+place $link_buffer(0) $column_west $column_bottom R90
+place $link_buffer(1) [expr {$column_west + $buffer_short + $channel}] \
+  [expr {$column_bottom + $stagger}] R270
+set north_channel [list [expr {$column_west + $buffer_short}] [expr {$phy_north + $keepout}] \
+  [expr {$column_west + $buffer_short + $channel}] [expr {$column_bottom + $stagger + $buffer_long}]]
 
 # Links 2 and 3 enter through the east face. Their buffers lie along the
 # south edge either side of a channel level with that face.
 set row_west [expr {$phy_east + $keepout + $halo}]
-place $link_buffer(2) $row_west $core_y MX
-place $link_buffer(3) $row_west [expr {$core_y + $buffer_short + $channel}] R0
-set east_channel [list [expr {$phy_east + $keepout}] [expr {$core_y + $buffer_short}] \
-  [expr {$row_west + $buffer_long}] [expr {$core_y + $buffer_short + $channel}]]
+set row_south [expr {$core_y + $edge}]
+place $link_buffer(2) $row_west $row_south MX
+place $link_buffer(3) $row_west [expr {$row_south + $buffer_short + $channel}] R0
+set east_channel [list [expr {$phy_east + $keepout}] [expr {$row_south + $buffer_short}] \
+  [expr {$row_west + $buffer_long}] [expr {$row_south + $buffer_short + $channel}]]
 
 # The banks form two columns of four in the north-east, each column two
 # facing pairs around a channel for their pin registers. The crossbar root

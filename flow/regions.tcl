@@ -1,11 +1,19 @@
 # Link region membership
 
-# Take the cells that landed in a link region or its halo without belonging
-# to it, repair and tree buffers mostly, into its group, because
-# legalization keeps any other cell out of a region. The halo counts too,
-# since a cell there has no rows but the region's nearby.
+# Take the cells that landed in a link region without belonging to it,
+# repair and tree buffers mostly, into its group, because legalization keeps
+# any other cell out of a region. A cell in the macro halo beside a region
+# joins it too, since the nearest rows there are the region's.
 proc join_region_groups {block halo_um} {
   set reach [expr {round($halo_um * [$block getDbUnitsPerMicron])}]
+  set halos {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend halos [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
   foreach region [$block getRegions] {
     set group [lindex [$region getGroups] 0]
     set region_box [lindex [$region getBoundaries] 0]
@@ -19,7 +27,21 @@ proc join_region_groups {block halo_um} {
         continue
       }
       lassign [$inst getLocation] x y
-      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      if {$x < $x1 || $x >= $x2 || $y < $y1 || $y >= $y2} {
+        continue
+      }
+      set inside [expr {$x >= [$region_box xMin] && $x < [$region_box xMax]
+        && $y >= [$region_box yMin] && $y < [$region_box yMax]}]
+      if {!$inside} {
+        foreach halo $halos {
+          lassign $halo hx1 hy1 hx2 hy2
+          if {$x >= $hx1 && $x < $hx2 && $y >= $hy1 && $y < $hy2} {
+            set inside 1
+            break
+          }
+        }
+      }
+      if {$inside} {
         $group addInst $inst
         incr taken
       }

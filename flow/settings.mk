@@ -67,6 +67,8 @@ IO_SEGMENT_GAP_UM ?= 20
 MACRO_HALO_UM ?= 40
 PHY_KEEPOUT_UM ?= 40
 LINK_CHANNEL_UM ?= 220
+LINK_EDGE_UM ?= 60
+LINK_STAGGER_UM ?= 300
 LINK_REGION_REACH_UM ?= 200
 BANK_CHANNEL_UM ?= 150
 BANK_COLUMN_GAP_UM ?= 240
@@ -113,6 +115,10 @@ LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 DROUTE_END_ITER ?= 64
 DROUTE_THREADS ?= 8
 FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+DECAP_CELLS ?= sg13g2_decap_8
+
+# GDS
+GDS_THREADS ?= 2
 
 # Floorplan check: room kept for the clock tree and repair cells before the tree
 CELL_GROWTH_PCT ?= 20

@@ -66,7 +66,7 @@ module bank_xbar
   logic [NUM_BANKS-1:0] read_done_q;
   logic [NUM_BANKS-1:0] read_held_q;
   logic                 read_any_q;
-  logic [63:0]          read_pin_q [NUM_BANKS];
+  logic [NUM_BANKS-1:0][63:0] read_pin_q;
   logic [63:0]          read_select;
   logic [RETURN_STAGES-1:0] return_valid_q;
   logic [63:0]          return_data_q [RETURN_STAGES];

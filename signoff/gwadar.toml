@@ -63,3 +63,116 @@ name = "phy_window"
 build = "sed -i '0,/3.6000/s//3.4000/' views/cxp_rx_phy_fast.lib"
 command = "tests/phy_views/run.sh"
 says = "PHY VIEWS FAIL"
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (sg13g2_dllrq_1) where a chain passes from one clock tree to the next"
+
+# Scan, stitched in placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_en", "test_mode"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches both chains in placement, with their ends on the out_data[1:0] muxes"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "in test mode rst_n reaches every register's reset through the reset synchronizers' bypass"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core.*reset_sync.u_sync.stage1_q", "u_core.*reset_sync.release_n", "u_core.gen_link[*].u_link_rx.u_run_sync.stage1_q"]
+reason = "rst_n is released through two-flop reset synchronizers, and starts each receiver through its run synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*", "u_core.spi_req_*", "spi_miso_c2p"]
+reason = "the SPI target takes rst_n raw, because spi_cs_n is high when rst_n rises and SCLK runs only inside a frame"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["phy_rst_n"]
+reason = "phy_rst_n clears the PHY's lock outputs, which only the lock synchronizers read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reg_file.control_q"]
+to = ["u_core.gen_link[*].u_link_rx.u_lock_sync.stage1_q"]
+reason = "link_en drives rxN_en, and the PHY drops its lock level while the channel is disabled"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reg_file.control_q"]
+to = ["u_core.gen_link[*].u_link_rx.u_run_sync.stage1_q"]
+gated_by = ["u_core.u_reg_file.reset_q"]
+reason = "link_en starts the receiver as a level, which link_reset clears"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reg_file.reset_q"]
+to = ["u_core.gen_link[*].u_link_rx.u_run_sync.stage1_q"]
+reason = "link_reset clears the receiver's run level, and is written apart from link_en, so the level changes once"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reg_file.reset_q"]
+to = ["u_core.u_out_reset_level_sync.stage1_q"]
+reason = "out_reset level from the register file"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.gen_link[*].u_link_buffer.u_commit_crossing.req_q", "u_core.gen_link[*].u_link_buffer.u_commit_crossing.ack_q", "u_core.gen_link[*].u_link_buffer.u_read_crossing.req_q", "u_core.gen_link[*].u_link_buffer.u_read_crossing.ack_q"]
+reason = "request and acknowledge toggles of the link buffer pointer handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.gen_link[*].u_link_rx.crc_event_toggle", "u_core.gen_link[*].u_link_rx.overflow_event_toggle", "u_core.gen_link[*].u_link_rx.oversize_event_toggle"]
+reason = "packet event toggles, turned into core clock pulses after the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.spi_req_toggle", "u_core.spi_ack_toggle"]
+reason = "register access request and acknowledge toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_out_fifo.read_gray_q", "u_core.u_out_fifo.u_write_ptr_sync.d"]
+reason = "Gray pointers of the output FIFO, which move by one per clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.gen_link[*].u_link_buffer.commit_held", "u_core.gen_link[*].u_link_buffer.u_read_crossing.hold_q"]
+reason = "pointer with its lock or group flag, held until acknowledged and captured once the request toggle is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.spi_req_write", "u_core.spi_req_addr", "u_core.spi_req_wdata"]
+reason = "register request fields, held until the next request and taken once its toggle is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.spi_rdata"]
+reason = "read data held by the register file, loaded once the acknowledge toggle is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_out_fifo.memory"]
+reason = "output FIFO words, read only below the synchronized Gray write pointer"
+
+# Power, in the functional mode at the typical corner
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+
+# The PHY draws 80 mA from VDDA at 1.2 V
+macro_mw.cxp_rx_phy = 96.0

@@ -41,10 +41,10 @@ signoff_verdict() {
 
 mkdir -p build/ci
 
-# The bench and its mutants run beside the flow, on cores of their own
+# The bench, its coverage and its mutants run beside the flow, on cores of their own
 echo "=== lock-design-bench: started in the background, log in build/ci/function.log"
 function_start=$SECONDS
-signoff_verdict build/ci/function.log --only lock,design,bench,mutants -j 6 > build/ci/function.out 2>&1 &
+signoff_verdict build/ci/function.log --only lock,design,bench,coverage,mutants -j 6 > build/ci/function.out 2>&1 &
 function_pid=$!
 
 run_check phy-views make check-views

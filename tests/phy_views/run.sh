@@ -37,6 +37,37 @@ for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do
   fi
 done
 
+# Every delay table holds the window's edge at every slew and load, since
+# the arrivals above sample one operating point only
+for role in slow typ fast; do
+  phy_lib=$view_dir/cxp_rx_phy_$role.lib
+  [ -f "$phy_lib" ] || continue
+  if ! python3 - "$phy_lib" <<'PYTHON'
+import re
+import sys
+
+path = sys.argv[1]
+text = open(path).read()
+tables = re.findall(r'(cell_rise|cell_fall)\s*\(\w+\)\s*\{.*?values\s*\((.*?)\)\s*;', text, re.S)
+bad = 0
+edges = set()
+for kind, body in tables:
+    values = {float(v) for v in re.findall(r'-?\d+\.?\d*', body)}
+    if len(values) != 1 or not values <= {1.0, 3.6}:
+        print(f"FAIL {path}: a {kind} table holds {sorted(values)}, not one edge of the 1.0 to 3.6 ns window")
+        bad += 1
+    edges |= values
+if not tables or edges != {1.0, 3.6}:
+    print(f"FAIL {path}: the delay tables hold {sorted(edges)}, not both window edges")
+    bad += 1
+print(f"checked {len(tables)} delay tables in {path}")
+sys.exit(1 if bad else 0)
+PYTHON
+  then
+    status=1
+  fi
+done
+
 if [ $status -eq 0 ]; then
   echo "PHY VIEWS PASS"
 else
