@@ -1003,14 +1003,24 @@ Placement
 The floorplan follows the data flow from the southwest to the northeast.
 
 * The PHY takes the southwest corner of the core. Link buffers 0 and 1 stand
-  north of it along the west edge, and 2 and 3 east of it along the south edge.
-  Each pair faces one channel that holds both links' logic and their
+  north of it near the west edge, and 2 and 3 lie east of it near the south
+  edge. Each pair faces one channel that holds both links' logic and their
   recovered-clock trees.
+* No signal wire crosses an SRAM. Vertical tracks are blocked by the SRAMs'
+  obstructions on Metal2 to Metal4, and over a standing link buffer the vias
+  from its Metal4 supply stripes to the TopMetal1 straps leave no Metal5
+  track either (run r08). Link buffers 0 and 2 therefore stand 60 um in from
+  the core edge, so that the pads beside them route into the core, and link
+  buffer 1 stands 300 um higher than buffer 0, so that the channel's wires to
+  the core pass east beneath it.
 * The reassembler, scheduler, context table and unpack lanes are placed in the
   middle of the core, next to the link buffers' read pins.
 * The eight banks form two columns of four in the northeast half. Each column
   is two facing pairs, so every bank's pins face a channel that holds its write
-  and read pipeline registers. The crossbar's root is placed south of the bank
+  and read pipeline registers. The columns stand 240 um apart, because the
+  crossbar's column registers join all four banks of a column and their wires
+  run vertically between the columns (a 40 um gap overflowed by 15,709 gcells
+  on Metal4 in run r08). The crossbar's root is placed south of the bank
   array.
 * The drain sits between the bank array and the east and north edges.
 

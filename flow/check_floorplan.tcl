@@ -314,9 +314,9 @@ proc channel_on_phy {face pins} {
       continue
     }
     set box [$sram getBBox]
-    if {$face eq "north" && [$box yMin] >= [$phy_box yMax]} {
+    if {$face eq "north" && [$box yMin] >= [$phy_box yMax] && [$box xMin] < [$phy_box xMax]} {
       incr covered
-    } elseif {$face eq "east" && [$box xMin] >= [$phy_box xMax] && [$box yMin] < [$phy_box yMax]} {
+    } elseif {$face eq "east" && [$box xMin] >= [$phy_box xMax]} {
       incr covered
     }
   }

@@ -577,6 +577,27 @@ proc domain_logic {domains} {
 }
 set members [domain_logic $link_domain]
 
+# The tie cells on a link buffer's constant pins join that link's region,
+# because the buffer's pins face the channel and a tie cell outside it
+# would need a wire around the buffer
+for {set link 0} {$link < 4} {incr link} {
+  set ties 0
+  foreach iterm [$link_buffer($link) getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set cell [$driver getInst]
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[$cell getMaster] getName]]} {
+        dict lappend members $link [$cell getName]
+        incr ties
+      }
+    }
+  }
+  puts "floorplan: link $link buffer has $ties tie cells"
+}
+
 # Each region is its half of the channel and runs on past the far end of
 # the buffers, because the halos take most of the channel's rows
 set half [expr {$channel / 2.0}]

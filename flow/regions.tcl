@@ -46,6 +46,21 @@ proc join_region_groups {block halo_um} {
         incr taken
       }
     }
-    puts "regions: [$region getName] takes $taken more cells"
+    # Bring members that lie in a halo or the keep-out to the region's
+    # nearest edge, since legalization searches for their rows from there
+    set moved 0
+    foreach inst [$group getInsts] {
+      lassign [$inst getLocation] x y
+      set box [$inst getBBox]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      set new_x [expr {min(max($x, [$region_box xMin]), [$region_box xMax] - $width)}]
+      set new_y [expr {min(max($y, [$region_box yMin]), [$region_box yMax] - $height)}]
+      if {$new_x != $x || $new_y != $y} {
+        $inst setLocation $new_x $new_y
+        incr moved
+      }
+    }
+    puts "regions: [$region getName] takes $taken more cells, moves $moved inside"
   }
 }

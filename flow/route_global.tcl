@@ -61,21 +61,32 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_iterations 100 -verbose \
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $::env(BUILD_DIR)/reports/7_congestion.rpt
 
 # Repair on the routed estimate, outside the output port as at the tree
+file delete $::env(BUILD_DIR)/reports/7_congestion_design.rpt $::env(BUILD_DIR)/reports/7_congestion_repair.rpt
 set port_outputs [get_ports {out_data[*] out_sid[*] out_valid out_line_start out_frame_end}]
 set_false_path -to $port_outputs
 unset_case_analysis [get_ports scan_en]
+# Each repair runs before the incremental routing starts, which then
+# reroutes only the nets that the repair and legalization changed.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0.0 -verbose
+global_route -start_incremental
 join_region_groups $block $::env(MACRO_HALO_UM)
 detailed_placement -max_displacement {600 600}
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/7_congestion_repair.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(BUILD_DIR)/reports/7_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0.0 -verbose
+global_route -start_incremental
+join_region_groups $block $::env(MACRO_HALO_UM)
+detailed_placement -max_displacement {600 600}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(BUILD_DIR)/reports/7_congestion_repair.rpt
 
 # Repair antennas on the global routes
 repair_antennas -iterations 5 -ratio_margin 10
@@ -84,3 +95,25 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_design_area
 write_db $::env(OUTPUT)
+
+# Count the overflow that the last routing pass left
+proc overflow_in {file} {
+  set total 0
+  if {![file exists $file]} {
+    puts "route_global: no congestion report, so no gcell overflows"
+    return 0
+  }
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {overflow:(\d+)} $line -> count]} {
+      incr total $count
+    }
+  }
+  close $channel
+  return $total
+}
+set overflow [overflow_in $::env(BUILD_DIR)/reports/7_congestion_repair.rpt]
+puts "route_global: overflow $overflow after repair, limit $::env(GRT_OVERFLOW_LIMIT)"
+if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
+  error "route_global: overflow $overflow exceeds $::env(GRT_OVERFLOW_LIMIT)"
+}

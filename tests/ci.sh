@@ -51,6 +51,7 @@ run_check phy-views make check-views
 run_check flow-place make place
 run_check floorplan-check make check-floorplan
 run_check xprop tests/xprop/run.sh
+run_check scan-shift-placed bash -c "make build/gwadar/5_place.v && tests/scan/run.sh build/gwadar/5_place.v"
 run_check signoff-early signoff_verdict build/ci/early.log --early build/gwadar/5_place.odb -j 4
 
 # Collect the background run
