@@ -64,9 +64,10 @@ set_false_path -hold -from [get_ports rst_n]
 # With scan_en held at 1 every scan flop loads SCD, so no path into a D pin is ever
 # captured while shifting. OpenSTA does not apply the cell's scan-enable condition,
 # and these paths cross between the trees of the domains that the test clock muxes
-# join, so cut them. The flow checks that every scan flop's SCE is on scan_en.
+# join, so cut those that the core clock launches. The flow checks that every scan
+# flop's SCE is on scan_en. Paths from the recovered clocks keep their bound below.
 set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdf*" *]
-set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]
+set_false_path -from [get_clocks core_clk] -to [get_pins -of_objects $scan_flops -filter "name == D"]
 
 # Recovered clocks against the core clock
 # In test mode the PHY's outputs still toggle on its own clocks and reach the capture

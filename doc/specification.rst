@@ -19,6 +19,18 @@ run. Figures marked *placed* were measured on the chip after global placement,
 before the clock tree and routing. Both kinds are fixed at RTL freeze or by
 the first routed run.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 26c43d3, the last commit that changed ``rtl/``.
+The changes that led up to it each answered a report, a model result or a
+failing test: the two reassembly races that the message model found (bench
+runs ``lock_commit`` and ``relock``), one delay cell less on the forwarded
+clock once its inverter joined the ``out_clk`` tree (run r08), and a packed
+declaration for the crossbar's read registers, which synthesis had renamed so
+that the sign-off comparison of netlist and RTL paired them wrongly. A later
+change to the RTL needs such a reason, stated in its commit.
+
 Levels and names
 ================
 
@@ -918,41 +930,42 @@ Die and pad ring
 The die is square. Its size is fixed at RTL freeze by 52% core utilization or
 by the pad ring, whichever is larger. The plan's first estimate,
 0.73 mm\ :sup:`2` of standard cells after the tree and repair, gave a 2.90 mm
-die. The placed
-chip at four contexts (run r02) has 1.5 times that cell area, which fills 60%
-of the 2.90 mm die's core, so the die is now 3.15 mm. The figures below were
-measured at placement, not after routing, and the final outline is fixed at
-RTL freeze.
+die. At RTL freeze the standard cells after the clock tree and the timing
+repair of both modes cover 1.257 mm\ :sup:`2` (run r10), 1.7 times the plan's
+estimate, so the core sets the die.
 
-.. list-table:: Die size (placed)
+.. list-table:: Die size at RTL freeze (run r10, after the tree and repair)
    :header-rows: 1
    :widths: 45 55
 
    * - Item
      - Value
-   * - Standard cells at placement
-     - 1.11 mm\ :sup:`2`
+   * - Standard cells after the tree and repair
+     - 1.257 mm\ :sup:`2`
    * - SRAMs (8 x 784.5 x 191.3 um, 4 x 702.8 x 137.0 um)
      - 1.20 + 0.39 = 1.59 mm\ :sup:`2`
    * - PHY (720 x 360 um)
      - 0.26 mm\ :sup:`2`
-   * - Ring offset and depth
-     - 140 um from the die edge (bond pad and seal ring), 180 um deep
-   * - Die
-     - 3.15 mm
-   * - Core
-     - 3.15 - 2 x (0.14 + 0.18) - 2 x 0.02 mm clearance = 2.47 mm a side,
-       6.10 mm\ :sup:`2`
-   * - Utilization at placement
-     - (1.11 + 1.85)/6.10 = 48%
+   * - Core at 52%
+     - (1.257 + 1.845)/0.52 = 5.97 mm\ :sup:`2`, 2.443 mm a side
+   * - Ring offset, depth and clearance
+     - 140 um from the die edge (bond pad and seal ring), 180 um deep, 20 um
+       to the core: 0.68 mm over the core
+   * - Die from the core
+     - 2.443 + 0.68 = 3.123 mm
+   * - Die from the pad ring
+     - 27 pads on the fullest side at 80 um, 2.16 + 0.64 = 2.80 mm
+   * - Die as built
+     - 3150 x 3150 um, core 2469.6 x 2468.3 um at (340.3, 340.2) um
    * - Pad sites
-     - 3.15 - 2 x 0.32 = 2.51 mm between the corner cells, 2,510/80 = 31
-       sites a side
+     - 3.15 - 2 x 0.32 = 2.51 mm between the corner cells, 31 sites of 80 um
+       a side
+   * - Utilization
+     - (1.257 + 1.845)/6.096 = 50.9% after the tree and repair
 
-At 48% the standard cells can still grow by at least 15% for the clock tree
-and repair before the core reaches 52%. A die of 2.85 mm, the size before the
-ring was counted in full, would leave only a 2.21 mm opening for the plan's
-2.23 mm core.
+The outline keeps 3150 um, 27 um more than the derivation, which leaves the
+core at 50.9% after the tree and repair and room for the antenna diodes and
+decap cells that routing adds.
 
 The package is a 100-lead QFN with 95 ring pads.
 
