@@ -215,6 +215,10 @@ signoff: views $(BUILD_DIR)/final.gds $(call timing_reports,final)
 
 include tests/signoff/signoff.mk
 
+# Picture of the routed chip
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/image.tcl
+	time STAGE=final OUTPUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(LOG_DIR)/9_image.log
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD_DIR)/5_place.odb flow/check_floorplan.tcl
 	time $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log

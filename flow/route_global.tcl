@@ -88,7 +88,9 @@ detailed_placement -max_displacement {600 600}
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(BUILD_DIR)/reports/7_congestion_repair.rpt
 
-# Repair antennas on the global routes
+# Repair antennas on the global routes. The repair reroutes incrementally
+# and would stop on any congestion (GRT-0232), which is counted below instead.
+grt::set_allow_congestion true
 repair_antennas -iterations 5 -ratio_margin 10
 check_placement -verbose
 
