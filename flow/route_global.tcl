@@ -72,6 +72,12 @@ unset_case_analysis [get_ports scan_en]
 # Each repair runs before the incremental routing starts, which then
 # reroutes only the nets that the repair and legalization changed.
 estimate_parasitics -global_routing
+# Keep the routed state ahead of repair, and show the worst hold paths on the
+# routed estimate, for comparison with the placement estimate of the tree stage
+write_db $::env(BUILD_DIR)/7_groute_unrepaired.odb
+report_worst_slack -min -digits 3
+report_checks -path_delay min -corner fast -format end -group_path_count 5
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3 -path_group core_clk
 repair_design
 global_route -start_incremental
 join_region_groups $block $::env(MACRO_HALO_UM)

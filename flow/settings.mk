@@ -108,6 +108,10 @@ CTS_BUF_LIST ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 SETUP_MARGIN_NS ?= 0.05
 HOLD_MARGIN_NS ?= 0.05
 PORT_SETUP_TIGHTEN_NS ?= 0.8
+# Tap buffers at the bank channels' mouths ahead of the tree builder. Runs
+# r12 to r14 found that they leave the trunk's detours round the banks and
+# worsen the skew on the global routes, so they are off.
+CTS_BANK_TAPS ?= 0
 
 # Routing
 DIODE_CELL ?= sg13g2_antennanp
