@@ -94,10 +94,9 @@ detailed_placement -max_displacement {600 600}
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(BUILD_DIR)/reports/7_congestion_repair.rpt
 
-# Repair antennas on the global routes. The repair reroutes incrementally
-# and would stop on any congestion (GRT-0232), which is counted below instead.
-grt::set_allow_congestion true
-repair_antennas -iterations 5 -ratio_margin 10
+# Antennas are repaired after detailed routing, on the real wires. Here the
+# repair's incremental routing stopped on congestion (GRT-0232, run r11)
+# even with congestion allowed.
 check_placement -verbose
 
 estimate_parasitics -global_routing
