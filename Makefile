@@ -31,19 +31,20 @@ CTS_VARS := LIBS_SLOW LIBS_FAST DONT_USE_CELLS BANK_MASTER CTS_BANK_TAPS SIGNAL_
 GROUTE_VARS := LIBS_SLOW LIBS_FAST DONT_USE_CELLS SIGNAL_LAYERS MACRO_HALO_UM PHY_MASTER DIODE_CELL \
   LAYER_ADJUSTMENTS GRT_ITERATIONS GRT_OVERFLOW_LIMIT SETUP_MARGIN_NS HOLD_MARGIN_NS NUM_THREADS
 DROUTE_VARS := LIBS_SLOW LIBS_FAST SIGNAL_LAYERS DROUTE_END_ITER DROUTE_THREADS DECAP_CELLS
+ECO_VARS := LIBS_SLOW LIBS_FAST SIGNAL_LAYERS DROUTE_END_ITER DROUTE_THREADS ECO_DECAP_REACH_UM
 FINISH_VARS := LIBS_SLOW LIBS_FAST FILL_CELLS NUM_THREADS
 GDS_VARS := TOP TECH_LEF CELL_LEFS MACRO_LEFS LINK_BUFFER_MASTER BANK_MASTER PHY_MASTER DIE_SIZE_UM \
   PHY_KEEPOUT_UM GDS_THREADS
 
 export $(sort $(SYNTH_VARS) $(FLOORPLAN_VARS) $(SCAN_VARS) $(PDN_VARS) $(PLACE_VARS) \
-  $(CTS_VARS) $(GROUTE_VARS) $(DROUTE_VARS) $(FINISH_VARS) $(GDS_VARS) \
+  $(CTS_VARS) $(GROUTE_VARS) $(DROUTE_VARS) $(ECO_VARS) $(FINISH_VARS) $(GDS_VARS) \
   PLATFORM_DIR FUNC_SDC SHIFT_SDC CELL_GROWTH_PCT BUILD_DIR)
 
 settings = $(foreach name,$(1),$(name)=$($(name)))
 stamp = flow/stamp.sh $@ "$(call settings,$(1))" $(2)
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 
-.PHONY: all synth floorplan scan pdn place cts groute droute finish gds signoff check-floorplan clean FORCE
+.PHONY: all synth floorplan scan pdn place cts groute droute eco finish gds signoff check-floorplan clean FORCE
 all: gds
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -174,11 +175,21 @@ $(BUILD_DIR)/8_droute.odb: $(BUILD_DIR)/8_droute.stamp
 	time OUTPUT=$@.tmp $(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(LOG_DIR)/8_droute.log
 	mv $@.tmp $@
 
+# ECO on the routed database: antenna diodes, routed again
+eco: $(BUILD_DIR)/8_eco.odb
+
+$(BUILD_DIR)/8_eco.stamp: $(BUILD_DIR)/8_droute.odb FORCE | $(LOG_DIR)
+	@$(call stamp,$(ECO_VARS),$(BUILD_DIR)/8_droute.odb flow/eco.tcl flow/libraries.tcl)
+
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.stamp
+	time OUTPUT=$@.tmp $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/8_eco.log
+	mv $@.tmp $@
+
 # Filler, final database, DEF and netlist
 finish: $(BUILD_DIR)/final.odb $(call timing_reports,final)
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/8_droute.odb FORCE | $(LOG_DIR)
-	@$(call stamp,$(FINISH_VARS),$(BUILD_DIR)/8_droute.odb flow/finish.tcl flow/libraries.tcl)
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/8_eco.odb FORCE | $(LOG_DIR)
+	@$(call stamp,$(FINISH_VARS),$(BUILD_DIR)/8_eco.odb flow/finish.tcl flow/libraries.tcl)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	time OUTPUT=$@.tmp $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/9_finish.log

@@ -1,5 +1,5 @@
 # Filler, netlist and DEF of the routed gwadar_chip
-read_db $::env(BUILD_DIR)/8_droute.odb
+read_db $::env(BUILD_DIR)/8_eco.odb
 source flow/libraries.tcl
 set block [ord::get_db_block]
 

@@ -122,6 +122,9 @@ DROUTE_END_ITER ?= 64
 DROUTE_THREADS ?= 8
 FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 DECAP_CELLS ?= sg13g2_decap_8
+# ECO: decaps are taken out within this reach of each gate of a net that
+# breaks an antenna rule after detailed routing
+ECO_DECAP_REACH_UM ?= 10
 
 # GDS
 GDS_THREADS ?= 2
