@@ -226,9 +226,11 @@ signoff: views $(BUILD_DIR)/final.gds $(call timing_reports,final)
 
 include tests/signoff/signoff.mk
 
-# Picture of the routed chip
+# Picture of the routed chip, reduced to 1200 pixels and 128 colours for
+# doc/images/gwadar_routed.png
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/image.tcl
-	time STAGE=final OUTPUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(LOG_DIR)/9_image.log
+	time STAGE=final OUTPUT=$@.full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(LOG_DIR)/9_image.log
+	convert $@.full.png -resize 1200x1200 -colors 128 $@
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD_DIR)/5_place.odb flow/check_floorplan.tcl

@@ -97,7 +97,8 @@ one marked *not written yet* does not exist yet.
      - While ``test_mode`` is high every asynchronous reset comes from
        ``rst_n`` through the mux in ``reset_sync``.
      - The scan shift simulation through both chains with every PHY channel
-       unlocked, not written yet
+       unlocked (``tests/scan/run.sh``): on the placed netlist in the landing
+       checks, and on the routed netlist in ``make signoff``
    * - R8
      - A two-flop reset release on ``spi_clk`` uses the first two clock edges
        of the host's first frame, so the first command is misaligned.
@@ -248,12 +249,14 @@ one marked *not written yet* does not exist yet.
        pad delay cancels, the inverted clock alone comes 0.6 ns early, and the
        placed chip showed -0.67 ns of setup slack at the slow corner.
      - high
-     - ``out_fwd_clk`` is ``out_clk`` inverted and passed through three delay
-       cells, about 2 ns at the slow corner and 1 ns at the fast one. Placed
-       setup slack is +0.36 ns (slow) and +1.04 ns (fast), hold slack 0.00 ns
-       (slow) and +1.30 ns (fast), before the clock tree.
-     - Placed timing report (``make place``), and the output-port window
-       script at both corners, not written yet
+     - ``out_fwd_clk`` is ``out_clk`` inverted and passed through two delay
+       cells, about 1.3 ns at the slow corner, with the inverter on a leaf of
+       the ``out_clk`` tree. After the tree and the port repair the setup
+       slack is +1.25 ns (slow) and +1.26 ns (fast), the hold slack +0.15 ns
+       (slow) and +1.19 ns (fast), run r10.
+     - Timing reports after the tree (``make cts``), one corner a session, and
+       the output-port window script of ``make signoff`` on the extracted
+       chip
 
 The first review also recomputed figures that it found sound. These are
 estimates from the kit's files, not runs. The bank read leaves about 1.2 ns for

@@ -896,30 +896,33 @@ centred at -1.25 ns.
 
 The data and the forwarded clock leave through equal output pads into equal
 loads, about 4.1 ns into 10 pF at the slow corner, so the pad delay cancels
-from the window. With an inverter alone the forwarded edge comes 0.6 ns too
-early for the 4.0 ns setup budget, and run r02 measured -0.67 ns of setup
-slack on the placed chip. ``out_fwd_clk`` is therefore ``out_clk`` inverted
-and then passed through three delay cells, which add about 2 ns at the slow
-corner and 1 ns at the fast one. The plan's delay of 1.2 ns assumed a 4.2 ns
-pad on the data path only. Each output register sits beside its pad.
+from the window. ``out_fwd_clk`` is ``out_clk`` inverted and passed through
+two delay cells, about 1.3 ns at the slow corner. The clock tree hangs the
+inverter on a leaf of the ``out_clk`` tree like the output registers, so the
+data and the forwarded clock leave with the same insertion delay. The bits
+that pass the scan output muxes (``out_data[1:0]``) arrive last, so the flow
+repairs the port at the slow corner alone against a budget 0.8 ns tighter
+than the setup budget, which shrinks the spread between the bits. The plan's
+delay of 1.2 ns assumed a 4.2 ns pad on the data path only. Each output
+register sits beside its pad.
 
-.. list-table:: Output port slack (placed, run r07)
+.. list-table:: Output port slack after the tree and repair (run r10)
    :header-rows: 1
 
    * - Corner
      - Setup slack
      - Hold slack
    * - Slow
-     - +1.43 ns
-     - -0.01 ns
+     - +1.25 ns
+     - +0.15 ns
    * - Fast
-     - +1.37 ns
-     - +1.29 ns
+     - +1.26 ns
+     - +1.19 ns
 
-Each corner was timed in its own session on the placed chip, before the clock
-tree and before any hold repair. The tree will move the launch later by the insertion delay of
-``out_clk``, which takes from the setup slack and adds to the hold slack, so
-these figures are estimates until the tree is built.
+Each corner was timed in its own session with parasitics estimated from
+placement, because with both corners loaded the forwarded clock's latency
+mixes them. The output-port window script of ``make signoff`` measures the
+window on the extracted parasitics at the slow, typical and fast corners.
 
 Floorplan
 =========
@@ -1040,6 +1043,30 @@ The floorplan follows the data flow from the southwest to the northeast.
 Macros are placed by script from queries on the netlist, with halos of at least
 40 um, and the script states the data-flow reason for each location.
 
+Clock trees
+-----------
+
+Each clock has its own tree, built by OpenROAD's tree builder with leaves of
+at most eight sinks (the kit's fanout limit) and buffers every 100 um. The
+forwarded clock's inverter hangs on a leaf of the ``out_clk`` tree, so that
+the data and the forwarded clock leave with the same insertion delay. After
+the tree, with parasitics estimated from placement, every clock meets setup
+and hold in both modes at both corners (runs r10 and r11).
+
+On the global routes the core clock's skew grows to about 1.7 ns at the fast
+corner (run r11). The tree builder lays out its upper levels geometrically
+and takes each wire as a straight line, but no wire crosses a bank northward:
+the banks block Metal1 to Metal4, and Metal5 runs east-west. Where a trunk
+buffer south of a bank drives one in the channel north of it, the router
+takes the wire round the column, three to four times its straight length.
+Two remedies were tried and rejected: tap buffers at the channels' mouths
+(runs r12 and r13) left the trunk's crossings in place, and a floorplan
+without cells in the closed channels (run r15) overflowed the global router
+by 22,411 gcells. The repair at global route absorbs most of the skew with
+hold buffers, at the cost of the setup misses that stand in the open items.
+The cure left is a trunk of the project's own that reaches each channel
+from its mouth.
+
 Power
 -----
 
@@ -1073,7 +1100,7 @@ below are at four contexts.
      - Result
    * - Bench runs
      - all pass
-     - 9 of 9
+     - 11 of 11
    * - ``+test=workload``, 2,048-sample lines
      - 280 Msample/s, no lost packet
      - 290.0 Msample/s, no lost packet
@@ -1085,16 +1112,28 @@ below are at four contexts.
      - 19 of 20
    * - Line coverage
      - 90%
-     - 99.0%
+     - 99.1%
    * - Branch coverage
      - 90%
      - 98.7%
 
-The bench and mutant figures come from the sign-off command's function group
-in a clean-clone run of the landing checks. The coverage figures come from an
-earlier run of that group with coverage, on the RTL before the last drain and
-reassembler changes, and coverage is not yet part of the landing checks.
+The figures come from the sign-off command's function group (design, bench,
+coverage and mutants) on the frozen RTL, in a clean-clone run of the landing
+checks at commit dc803f2.
+Coverage holds no exclusion. The one unreachable line is the ``default``
+arm of the link receiver's byte-state case, and the misses that a bench could
+reach are in the link receiver (oversize or end after a killed start), the SPI
+target and the unpack lanes.
 
 The reassembly models are run with ``make model``, outside the landing
-checks, and their results are given in *Reassembly protocol models*. The scan
-shift simulation through both chains is not written yet.
+checks, and their results are given in *Reassembly protocol models*.
+
+The scan shift simulation traces both chains in a netlist from the
+``scan_in`` pads through the scan flops and lockup latches to the
+``out_data[1:0]`` muxes, then shifts a pseudo-random pattern 100 bits longer
+than the longer chain through both at 20 MHz, with ``test_mode`` and
+``scan_en`` high and every PHY channel unlocked, and checks every bit that
+comes out. On the placed netlist both chains take 4,871 shift cycles and the
+run passes in about a minute. It fails when one chain skips a flop
+(``--fault``). The four-state reset simulation runs on the synthesized
+netlist in the landing checks and on the routed netlist in ``make signoff``.

@@ -4,9 +4,16 @@ Runs
 Each row is one run of the flow that decided something. Setup WNS and hold are
 the worst slack over every clock of the functional mode at the slow corner
 (setup) and at either corner (hold), setup TNS is summed over the clocks, with ideal clocks and parasitics
-estimated from placement. Hold is not repaired before the clock tree. Overflow
-and DRC counts need routing, which no run has reached yet. Each run has a
-record beside this table.
+estimated from placement up to run r07, from the tree stage for runs r08 to
+r10 and r13, and from the global routes for run r11 (one corner a session,
+5% derates, both modes). Hold is not repaired before the clock tree. Hold for
+runs r12 and r13 is the fast-corner figure on the global routes ahead of
+repair. Overflow is the global router's count of overflowing gcells, DRC the
+detailed router's count of violations. Each run has a record beside this
+table; r14 was stopped before global routing and appears only in r12's.
+The second r11 row is the full ``signoff run`` on the routed, ECO'd chip
+(sign-off's own extraction and corners, every mode); its DRC column is the
+detailed router's count after the ECO stage.
 
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 run    stage reached    contexts  setup WNS      setup TNS     hold WNS  overflow  DRC    cell area
@@ -19,6 +26,14 @@ r04    placement        4         -1.639 ns      -23.0 ns      -0.58 ns  -      
 r05    placement        4         -1.639 ns      -30.3 ns      -0.58 ns  -         -      1.139 mm2
 r06    none (crash)     4         -              -             -         -         -      -
 r07    placement        4         -2.614 ns      -26.7 ns      -0.59 ns  -         -      1.136 mm2
+r08    probes (groute)  4         +0.091 ns      0             met       6,983     -      -
+r09    groute (stop)    4         +0.059 ns      0             met       813       -      -
+r10    groute (stop)    4         +0.055 ns      0             met       0         -      1.257 mm2
+r11    groute           4         -3.219 ns      -24.1 ns      -0.70 ns  0         -      52% of core
+r11    sign-off         4         -3.662 ns      -131.3 ns     -0.30 ns  0         0      52% of core
+r12    groute (probe)   4         -              -             -1.84 ns  -         -      -
+r13    groute (probe)   4         +0.043 ns      0             -1.84 ns  -         -      -
+r15    groute (stop)    4         -              -             -         22,411    -      -
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a

@@ -32,7 +32,9 @@ signoff-checks: $(ANALOG_PAD_LIB)
 	  echo tests/signoff/$$script; \
 	  $(SIGNOFF_CHECK_ENV) tests/signoff/$$script || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff checks: $$failed of 4 failed"; \
+	echo tests/signoff/signal_layers.py; \
+	tests/signoff/signal_layers.py $(BUILD_DIR)/final.def Metal5 || failed=$$((failed + 1)); \
+	echo "signoff checks: $$failed of 5 failed"; \
 	test $$failed -eq 0
 
 signoff-port-window: $(ANALOG_PAD_LIB)

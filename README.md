@@ -8,53 +8,91 @@ and sends finished lines to the host FPGA over a 48-bit output port at
 100 MHz. The core runs at 115 MHz, and the chip is implemented flat, from the
 95-pad ring inward, as the level `gwadar`.
 
-![Placed chip](doc/images/gwadar_placed.png)
+![Routed chip](doc/images/gwadar_routed.png)
 
-The picture shows the placed chip of run r07: the PHY in the south-west
-corner with its own pad segment, the four link buffers beside it, the eight
-frame banks in the north-east, and the standard cells between them.
+The picture shows the routed chip of run r11 (`make build/gwadar/final.png`,
+reduced to 1200 pixels): the PHY in the south-west corner with its own pad
+segment, the four link buffers beside it, the eight frame banks in two
+columns in the north-east, and the standard cells and wires between them.
+`doc/images/gwadar_tree.png` shows the same chip after the clock tree.
 
-**Status: not signed off.** The RTL, bench, models and the flow through
-global placement are in place. Clock trees, routing, GDS and the full
-sign-off run are the next stage of work. The figures below come from run r07, made on
-the RTL and flow of commit f2a734e, which the landed commit keeps.
+**Status: not signed off.** The RTL is frozen at commit 26c43d3. The flow
+runs from synthesis through the clock trees, timing repair in both modes,
+global and detailed routing, an ECO stage for antennas, filler, GDS, seal
+ring and fill, and `make signoff` runs the sign-off command and the
+project's own checks on the result. Run r11, on the flow of commit 504d576,
+is the first full pass: a routed GDS with no routing or antenna violation,
+and a full `signoff run` whose misses stand in `signoff/pending` and below.
+The figures in this file come from run r11 unless a row says otherwise.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, slow corner setup (placed, ideal clocks) | 8.695 ns, slack no worse than -0.43 ns at placement | -0.228 ns (met) | r07 |
-| recovered clocks, slow corner setup (placed) | 8.0 ns, slack no worse than -0.40 ns at placement | -2.614 ns on rx0_clk (missed: link receiver 0's narrow region); rx1 to rx3 +1.355 ns or better | r07 |
-| output port against out_fwd_clk (placed, one corner a session) | 4.0 ns / -1.5 ns into 10 pF | setup +1.433 ns, hold -0.012 ns slow (hold not yet repaired); +1.365 ns, +1.294 ns fast | r07 |
-| sustained output rate, workload run | at least 280 Msample/s | 290.0 Msample/s, no lost packet (the bench drives 285) | bench `+test=workload` at f2a734e |
-| bench runs on the RTL | all pass | 9 of 9 | bench |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff `--only mutants`, clean-clone run of `make ci` at 4587697 |
-| line and branch coverage | 90% | 99.0% and 98.7%, on the RTL before the last drain and reassembler changes | signoff `--only coverage`, not yet in the landing checks |
-| cells at synthesis, buffers and ties aside | about 32,000 planned, at most 96,000 | 55,634 at `NUM_CONTEXTS` 4 | r01, r07 |
-| core utilization (placed, before the tree) | 52% | 48.9% on a 3.15 mm die | r07 |
-| setup and hold, every mode and corner, extracted | no negative slack | not run yet | |
-| static IR drop per core rail | 3% | not run yet | |
-| PHY supply loop drop at 80 mA | 12 mV | not run yet | |
-| DRC and LVS | clean | not run yet | |
+| setup, every clock, extracted, sign-off's corners | no negative slack | -3.66 ns on 157 endpoints of core_clk (func, slow) | r11, `signoff run` |
+| hold, both modes, every corner | no negative slack | -0.29 ns (func, fast, 260 endpoints), -0.30 ns (shift, fast, 261 endpoints) | r11, `signoff run` |
+| output port against out_fwd_clk (flow report, one corner a session) | 4.0 ns / -1.5 ns into 10 pF | setup +1.96 ns, hold +0.44 ns slow; +1.61 ns, +1.48 ns fast | r11, `make finish` reports |
+| detailed routing | no violation | 0 violations after 9 iterations; 0 after the ECO | r11 |
+| antennas | none over the rules | 382 nets after detailed routing, 0 after the ECO; `signoff run` antenna group passes | r11 |
+| global routing | no overflow | 0 | r11 |
+| signal layers | Metal1 to Metal5 | 0 routed segments above Metal5 (`tests/signoff/signal_layers.py`) | r11 |
+| sustained output rate, workload run | at least 280 Msample/s | 290.0 Msample/s, no lost packet | bench `+test=workload` |
+| bench runs on the RTL | all pass | 11 of 11 | `signoff run` bench group, r11 and landing checks |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | landing checks at dc803f2 |
+| line and branch coverage | 90% | 99.1% and 98.7% | landing checks at dc803f2 |
+| cells at synthesis, buffers and ties aside | at most 64,000 | passes the size check | r11, `signoff run` |
+| core utilization | 52% at freeze | 52% (OpenROAD's design area, decap and fill aside) | r11 |
+| metal density after fill | 35% to 60% | Metal2 24.7% (short); Activ 38.1%, GatPoly 16.8%, Metal1 38.7%, Metal3 39.5%, Metal4 41.9%, Metal5 39.0% | r11, `make gds` |
+| static IR drop per core rail | 3% | VDD 1.24%, VSS 1.25% | r11, `signoff run` ir group |
+| PHY supply loop drop at 80 mA | 12 mV, 6 mV a rail | VDDA 2.50 mV + VSSA 1.73 mV = 4.23 mV | r11, `signoff run` ir group |
+| gate-level simulation of the routed netlist | every bench run passes | passes | r11, `signoff run` gatesim group |
+| LVS | clean | six opens: IOVDD and IOVSS of the PHY pad segment, cxp_in[0] to cxp_in[3] | r11, `signoff run` |
+| DRC | clean | not ended: the drc group was still running when this file was written | r11, `signoff run` |
 
 The runs are recorded in `runs/`. The specification, the interface
 specification and the design review table are in `doc/`.
 
 ## What is open
 
-* Placed timing misses the 5% allowance on one clock, with its cause in run
-  r07: link receiver 0, whose placement region is too narrow for its logic,
-  at -2.61 ns. Hold is not repaired before the clock tree.
-* The clock trees, scan shift simulation, routing, GDS, power and IR-drop
-  checks and the full sign-off run are not done yet. Every such item stands
-  in `signoff/pending`.
-* Two rules that the Murphi models showed to be needed are not in the RTL
-  yet: a relocked link waits until the core has seen its lock before it takes
-  a packet, and a flush leaves the record that a lane is reading. Both races
-  need a lock or reset change within a few cycles of a packet commit. The
-  model's README gives each as a scenario.
-* The cell count is 1.7 times the plan's estimate, so the die grows from the
-  plan's 2.90 mm to 3.15 mm.
+Every item below stands in `signoff/pending` with its figure and cause, and
+the runs that found them are in `runs/`.
+
+* **Timing.** Setup misses by up to 3.66 ns on 157 endpoints of the core
+  clock at the slow corner, and hold by up to 0.30 ns on about 260 endpoints
+  at the fast corner in each mode (run r11). The cause is the core clock's
+  tree: the tree builder takes every wire as a straight line, but no wire
+  crosses a bank northward, so trunk nets that link a buffer south of a bank
+  to one in the channel north of it are routed round the column at three to
+  four times their length (1.7 ns of skew at the fast corner on the global
+  routes). The repair at global route then inserts hold buffers that
+  legalization moves away from their paths. Tap buffers at the channels'
+  mouths (runs r12, r13) and a floorplan without cells in the closed channels
+  (run r15) did not cure it. Next: a clock trunk of the project's own that
+  reaches each channel from its mouth, and a timing ECO stage on the routed
+  database (the ECO stage exists and now repairs antennas only). The hold
+  misses on the link buffers' write ports come from the SRAM's 0.93 ns hold
+  time at the slow corner.
+* **Electrical.** 129 pins drive more than 300 fF (hold and repair buffers far
+  from their loads), and 48 clock pins in the out_clk domain see up to 1.04 ns
+  of slew at the typical corner.
+* **PHY connections.** The coax inputs `cxp_in[0..3]` are not routed between
+  the analog pads and the PHY, and the PHY pad segment's own I/O pair is on
+  the chip's IOVDD and IOVSS nets while the ring is cut round the segment, so
+  grid, routing and LVS see them as opens.
+* **Metal2 density** after fill is 24.7% against the rules' 35%.
+* **`routing:top_layer`** is a fault of the sign-off command for a padded die:
+  it counts the bond pads' TopMetal2 ports as signal routing. The row starts
+  with 'tool:', and `tests/signoff/signal_layers.py`, which reads every routed
+  segment of the DEF, stands in for it (0 segments above Metal5, and it fails
+  on a DEF with one; run r11).
+* **Design weaknesses** listed in the specification and the design review: a
+  relocked link waits for the core only where links are grouped; short lock
+  drops are not counted; the flush rule's second half is not in the RTL; the
+  255-cycle timeout; the analog straps are drawn by script and not checked
+  against the kit's deck on their own; coverage misses in the link receiver,
+  the SPI target and the unpack lanes.
+* **Not run:** the full `make signoff` from a clean checkout on a machine of
+  its own; run r11 built the stages one by one with the same make targets.
 
 ## Using the repository
 
@@ -62,9 +100,10 @@ The test command, which the landing checks run, is:
 
     make ci
 
-It runs the bench and its mutants through the sign-off command, the PHY view
-check, the flow through global placement with its checks, the floorplan and
-scan check, the four-state reset simulation and the early sign-off run on the
+It runs the bench, its coverage and its mutants through the sign-off
+command, the PHY view check, the flow through global placement with its
+checks, the floorplan and scan check, the four-state reset simulation, the
+scan shift simulation on the placed netlist and the early sign-off run on the
 placed database. It ends with a line `N passed, M failed`.
 
 Other targets:
@@ -72,13 +111,21 @@ Other targets:
 | command | what it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan, power grid and placement, with timing reports in `build/gwadar/reports` |
+| `make cts` | clock trees, functional repair at both corners, port repair at the slow corner, shift-mode hold repair |
+| `make groute` | SRAM pin diodes, global routing with repair on its estimate |
+| `make droute` | decap cells, detailed routing, antenna repair on the detailed routes |
+| `make eco` | the ECO stage on the routed database: decaps cleared round the gates of nets that break an antenna rule, diodes, detailed routing again |
+| `make finish` | filler, the final database, DEF and netlist, with extracted timing reports |
+| `make gds` | the GDS with the kit's cells, seal ring and fill |
+| `make signoff` | all of the above from a clean checkout, then `signoff run signoff/gwadar.toml` and the project's checks: scan shift and four-state reset simulations of the routed netlist, output-port window, clock-tree skew and insertion, utilization, and the `VDDA`/`VSSA` loop drop |
 | `make check-floorplan` | holds the placed chip to the floorplan and scan targets |
 | `make bench` | every bench run on the RTL with Verilator |
 | `make model` | the Murphi models of the reassembly protocol (several minutes, not in the landing checks) |
 | `make views` | rebuilds the PHY's LEF and Liberty views into `build/views` |
 
-`NUM_THREADS` (default 4) is pinned so that runs repeat exactly.
-`build/` holds every result and is never committed.
+`NUM_THREADS` (default 4) and `DROUTE_THREADS` (default 8) are pinned so that
+runs repeat exactly. A stage reruns when the content of its inputs or its
+settings changes. `build/` holds every result and is never committed.
 
 ## Tools
 
@@ -98,7 +145,7 @@ repository.
 | `tb/` | the self-checking bench, its reference model and the PHY's simulation model |
 | `views/` | the PHY's LEF and Liberty views and their generator |
 | `constraints/` | the SDC for the `func` and `shift` modes |
-| `flow/` | the Yosys and OpenROAD scripts, one per stage, and their settings |
+| `flow/` | the Yosys, OpenROAD and KLayout scripts, one per stage, and their settings |
 | `model/` | the Murphi models |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `tests/` | the project's own checks |
