@@ -104,4 +104,15 @@ buffer ``hold32486``, which drives 596 fF at the slow corner. Sign-off's slow
 corner scales the extracted capacitance by 1.12, the flow's report does not;
 whether that explains the whole difference is not read yet.
 
-The drc group (and after it parasitics, levels, goals, faults and record) had not ended when this record was written; its verdict is given below if it ended before the hand-off.
+The drc group took 76 minutes: 12 of 15 rule groups fail (fill density in
+800 um windows on Activ and Metal1 to Metal5, global Metal2 density, and
+slit, spacing and TopVia2 rules at four supply-pad straps). parasitics
+misses cxp_in[0..3] (unrouted); goals and faults pass; levels is not
+applicable; record wrote 16 figures to ``runs/signoff.csv``. Verdict::
+
+   SIGNOFF FAIL gwadar (not signed off): 11 passed; failed: gatesim, size, equiv, rtl,
+   structure, crossings, placement, macros, antenna, power, ir, corners, record; open:
+   grid, routing, drc, lvs, parasitics, slack, clocks, electrical
+
+Every "failed" group failed only on a stale open-item row; the rows were
+replaced by the open items above.

@@ -47,7 +47,8 @@ The figures in this file come from run r11 unless a row says otherwise.
 | PHY supply loop drop at 80 mA | 12 mV, 6 mV a rail | VDDA 2.50 mV + VSSA 1.73 mV = 4.23 mV | r11, `signoff run` ir group |
 | gate-level simulation of the routed netlist | every bench run passes | passes | r11, `signoff run` gatesim group |
 | LVS | clean | six opens: IOVDD and IOVSS of the PHY pad segment, cxp_in[0] to cxp_in[3] | r11, `signoff run` |
-| DRC | clean | not ended: the drc group was still running when this file was written | r11, `signoff run` |
+| DRC | clean | 12 of 15 rule groups fail: fill density in 800 um windows (Activ, Metal1 to Metal5), global Metal2 density, and slits, spacing and TopVia2 size on four supply-pad straps | r11, `signoff run` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 11 groups pass, 13 fail only on open-item rows that the run showed stale (since removed), 8 open | r11, `signoff run`; `runs/signoff.csv` holds its figures |
 
 The runs are recorded in `runs/`. The specification, the interface
 specification and the design review table are in `doc/`.
@@ -79,7 +80,9 @@ the runs that found them are in `runs/`.
   the analog pads and the PHY, and the PHY pad segment's own I/O pair is on
   the chip's IOVDD and IOVSS nets while the ring is cut round the segment, so
   grid, routing and LVS see them as opens.
-* **Metal2 density** after fill is 24.7% against the rules' 35%.
+* **DRC.** Fill density misses in 800 um windows on Activ and Metal1 to
+  Metal5, global Metal2 density 24.7% against 35%, and slits, spacing and
+  TopVia2 rules on four supply-pad straps drawn by the power-grid script.
 * **`routing:top_layer`** is a fault of the sign-off command for a padded die:
   it counts the bond pads' TopMetal2 ports as signal routing. The row starts
   with 'tool:', and `tests/signoff/signal_layers.py`, which reads every routed
