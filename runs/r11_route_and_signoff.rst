@@ -116,3 +116,19 @@ applicable; record wrote 16 figures to ``runs/signoff.csv``. Verdict::
 
 Every "failed" group failed only on a stale open-item row; the rows were
 replaced by the open items above.
+
+The project's checks that ``make signoff`` ran after the command, all
+passing::
+
+   scan shift, routed netlist   4,971 bits a chain at 20 MHz, no mismatch or unknown
+   four-state reset, routed     XPROP PASS
+   output-port window           slow -3.378 to -0.437 ns, typ -2.677 to -0.543 ns,
+                                fast -2.188 to -0.557 ns, window -3.5 to +1.0 ns
+   clock tree                   PASS (skew and insertion for each clock and corner)
+   utilization                  51.9% against 52% at freeze
+   VDDA/VSSA loop               4.22 mV at 80 mA against 12 mV; worst segment
+                                TopMetal1 at 17.8% of its DC limit
+   signal layers                0 of 1,272,792 routed segments above Metal5
+
+``tests/signoff/signal_layers.py`` failed as it should on a two-segment DEF
+with one wire on TopMetal1 (``signal_layers: FAIL n1 on TopMetal1``, exit 1).

@@ -31,7 +31,7 @@ The figures in this file come from run r11 unless a row says otherwise.
 |---|---|---|---|
 | setup, every clock, extracted, sign-off's corners | no negative slack | -3.66 ns on 157 endpoints of core_clk (func, slow) | r11, `signoff run` |
 | hold, both modes, every corner | no negative slack | -0.29 ns (func, fast, 260 endpoints), -0.30 ns (shift, fast, 261 endpoints) | r11, `signoff run` |
-| output port against out_fwd_clk (flow report, one corner a session) | 4.0 ns / -1.5 ns into 10 pF | setup +1.96 ns, hold +0.44 ns slow; +1.61 ns, +1.48 ns fast | r11, `make finish` reports |
+| output-port window, data minus forwarded clock at the pins | -3.5 ns to +1.0 ns at every corner | slow -3.378 to -0.437 ns, typical -2.677 to -0.543 ns, fast -2.188 to -0.557 ns | r11, `tests/signoff/port_window.sh` in `make signoff` |
 | detailed routing | no violation | 0 violations after 9 iterations; 0 after the ECO | r11 |
 | antennas | none over the rules | 382 nets after detailed routing, 0 after the ECO; `signoff run` antenna group passes | r11 |
 | global routing | no overflow | 0 | r11 |
@@ -41,10 +41,12 @@ The figures in this file come from run r11 unless a row says otherwise.
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | landing checks at dc803f2 |
 | line and branch coverage | 90% | 99.1% and 98.7% | landing checks at dc803f2 |
 | cells at synthesis, buffers and ties aside | at most 64,000 | passes the size check | r11, `signoff run` |
-| core utilization | 52% at freeze | 52% (OpenROAD's design area, decap and fill aside) | r11 |
+| core utilization | 52% at freeze | 51.9%: 1.316 mm2 of standard cells (fill and decap apart), SRAMs and PHY in a 6.096 mm2 core | r11, `tests/signoff/utilization.sh` |
+| scan shift of the routed netlist, 20 MHz, PHY unlocked | every bit through both chains | 4,971 bits a chain, no mismatch or unknown | r11, `tests/scan/run.sh` in `make signoff` |
+| four-state reset simulation of the routed netlist | passes | passes | r11, `tests/xprop/run.sh` in `make signoff` |
 | metal density after fill | 35% to 60% | Metal2 24.7% (short); Activ 38.1%, GatPoly 16.8%, Metal1 38.7%, Metal3 39.5%, Metal4 41.9%, Metal5 39.0% | r11, `make gds` |
 | static IR drop per core rail | 3% | VDD 1.24%, VSS 1.25% | r11, `signoff run` ir group |
-| PHY supply loop drop at 80 mA | 12 mV, 6 mV a rail | VDDA 2.50 mV + VSSA 1.73 mV = 4.23 mV | r11, `signoff run` ir group |
+| PHY supply loop drop at 80 mA | 12 mV, 6 mV a rail | 4.22 mV (VSSA 1.73 mV); every segment within the LEF's DC limits, worst TopMetal1 at 17.8% | r11, `tests/signoff/vdda_loop.py` on the command's ir tables |
 | gate-level simulation of the routed netlist | every bench run passes | passes | r11, `signoff run` gatesim group |
 | LVS | clean | six opens: IOVDD and IOVSS of the PHY pad segment, cxp_in[0] to cxp_in[3] | r11, `signoff run` |
 | DRC | clean | 12 of 15 rule groups fail: fill density in 800 um windows (Activ, Metal1 to Metal5), global Metal2 density, and slits, spacing and TopVia2 size on four supply-pad straps | r11, `signoff run` |
@@ -94,8 +96,11 @@ the runs that found them are in `runs/`.
   255-cycle timeout; the analog straps are drawn by script and not checked
   against the kit's deck on their own; coverage misses in the link receiver,
   the SPI target and the unpack lanes.
-* **Not run:** the full `make signoff` from a clean checkout on a machine of
-  its own; run r11 built the stages one by one with the same make targets.
+* **`make signoff`** ran once on run r11 (82 minutes from the ECO'd
+  database: filler, reports, GDS, the command and the project's checks). Its
+  project checks all pass; it ends with status 1 because the command's
+  verdict is SIGNOFF FAIL. It has not been run from an empty build folder:
+  run r11 built the earlier stages with the same make targets one by one.
 
 ## Using the repository
 
