@@ -20,9 +20,23 @@ set removed [free_decaps $block [gate_points $block $nets] $::env(ECO_DECAP_REAC
 puts "eco: $removed decap cells removed"
 
 # Legalize what the routing stage's stopped repair left off its rows (two
-# diodes in run r11); every legal cell stays where it is
+# diodes in run r11). Every placed cell but the diodes is locked: with the
+# decaps' 219,000 cells free, legalization of run r17's database had not
+# ended after 25 minutes, and with them locked it took 2 s.
+set diode_master $::env(DIODE_CELL)
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne $diode_master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_connect
+check_placement -verbose
 
 # Repair and route again, up to three rounds
 for {set round 0} {$round < 3 && [llength $nets] > 0} {incr round} {
@@ -45,10 +59,15 @@ puts "eco: antenna rounds took [expr {[clock seconds] - $started}] s"
 # session times one set of constraints, so extraction, each mode's repair,
 # routing and the final timing each run in a new session on the database
 # that the step before wrote.
-proc session {script settings} {
+proc session {script settings {log ""}} {
   set started [clock seconds]
   puts "eco: $script with $settings"
-  exec env {*}$settings openroad -no_init -exit -threads $::env(NUM_THREADS) $script >@ stdout 2>@ stderr
+  set command [list env {*}$settings openroad -no_init -exit -threads $::env(NUM_THREADS) $script]
+  if {$log eq ""} {
+    exec {*}$command >@ stdout 2>@ stderr
+  } else {
+    exec {*}$command 2>@1 | tee $log >@ stdout
+  }
   puts "eco: $script took [expr {[clock seconds] - $started}] s"
 }
 file mkdir $::env(BUILD_DIR)/eco
@@ -75,8 +94,31 @@ session flow/eco_timing.tcl [list MODE=func ECO_INPUT=$antenna_db ECO_SPEF=$spef
 session flow/eco_timing.tcl [list MODE=shift ECO_INPUT=$func_db ECO_SPEF=$spef ECO_OUTPUT=$shift_db]
 
 # Route the changed nets
-set net_lists "[file rootname $func_db]_nets.txt [file rootname $shift_db]_nets.txt"
-session flow/eco_route.tcl [list ECO_INPUT=$shift_db ECO_NETS=$net_lists ECO_OUTPUT=$::env(OUTPUT)]
+# On run r11's database the router's final check stopped on DRT-0206 on
+# three nets that the repair had not touched (checkConnectivity break). The
+# router names each such net in its log: their wires are destroyed too and
+# the routing session runs again, once.
+set net_lists [list [file rootname $func_db]_nets.txt [file rootname $shift_db]_nets.txt]
+set route_log $::env(BUILD_DIR)/eco/8_eco_route.log
+for {set attempt 0} {1} {incr attempt} {
+  set settings [list ECO_INPUT=$shift_db "ECO_NETS=$net_lists" ECO_OUTPUT=$::env(OUTPUT)]
+  if {![catch {session flow/eco_route.tcl $settings $route_log} message]} {
+    break
+  }
+  set channel [open $route_log]
+  set broken [regexp -all -inline -line {checkConnectivity break, net (\S+)} [read $channel]]
+  close $channel
+  set broken [lsort -unique [lmap {line name} $broken {set name}]]
+  if {$attempt > 0 || [llength $broken] == 0} {
+    error "eco: the routing session stopped ($message), [llength $broken] broken nets named, attempt $attempt"
+  }
+  puts "eco: the router found [llength $broken] nets broken ([join $broken {, }]); routing them again"
+  set extra [file rootname $shift_db]_broken_nets.txt
+  set channel [open $extra w]
+  puts $channel [join $broken \n]
+  close $channel
+  lappend net_lists $extra
+}
 
 # Time the result as sign-off does, one mode and corner a session
 set spef $::env(BUILD_DIR)/eco/8_eco
