@@ -40,7 +40,7 @@ check_placement -verbose
 
 # Repair and route again, up to three rounds
 for {set round 0} {$round < 3 && [llength $nets] > 0} {incr round} {
-  repair_antennas
+  locked_repair_antennas $block
   global_connect
   detailed_route -output_drc $::env(BUILD_DIR)/reports/8_eco_drc.rpt \
     -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1

@@ -61,3 +61,26 @@ proc antenna_nets {report} {
   close $channel
   return $nets
 }
+
+# Repair antennas with every placed cell locked
+# The repair legalizes its diodes, and on run r17's database that moved two
+# routed buffers off their wires, so that the next detailed route stopped on
+# DRT-0206 (pin not visited). With the cells locked, the diodes go into the
+# sites that free_decaps emptied.
+proc locked_repair_antennas {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {repair_antennas} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    error "eco: antenna repair stopped: $message"
+  }
+  check_placement -verbose
+}

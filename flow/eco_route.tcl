@@ -46,7 +46,7 @@ set nets [antenna_nets $::env(BUILD_DIR)/reports/8_eco_timing_antennas.rpt]
 puts "eco: [llength $nets] nets break the antenna rules after the timing ECO"
 for {set round 0} {$round < 3 && [llength $nets] > 0} {incr round} {
   puts "eco: [free_decaps $block [gate_points $block $nets] $::env(ECO_DECAP_REACH_UM)] decap cells removed"
-  repair_antennas
+  locked_repair_antennas $block
   global_connect
   detailed_route -output_drc $::env(BUILD_DIR)/reports/8_eco_timing_drc.rpt \
     -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
