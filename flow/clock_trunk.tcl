@@ -402,7 +402,7 @@ proc tap_latency {net clock_pins} {
 # Delay the early taps to the latest one by a chain of buffers ahead of
 # each, placed on the tap, since the zones' trees are shallower than the
 # open south's
-proc balance_taps {block tap_names buffer_name rounds} {
+proc balance_taps {block tap_names buffer_name rounds {prefix clock_delay}} {
   set master [[ord::get_db] findMaster $buffer_name]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -426,7 +426,7 @@ proc balance_taps {block tap_names buffer_name rounds} {
       set count [expr {int(floor($short / $::env(TRUNK_BUFFER_DELAY_NS) + 0.5))}]
       for {set i 0} {$i < $count} {incr i} {
         lassign [trunk_centre $tap] x y
-        set buffer [trunk_buffer $block $master "clock_delay_$added" $x $y]
+        set buffer [trunk_buffer $block $master "${prefix}_$added" $x $y]
         set input [$tap findITerm A]
         set feed [$input getNet]
         $input disconnect

@@ -48,11 +48,88 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CL
   -buf_list $::env(CTS_BUF_LIST) -root_buf [lindex $::env(CTS_BUF_LIST) end] \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load -obstruction_aware \
   -clk_nets [join $clock_nets " "]
+
+# Split the tree builder's nets that are too wide or over-loaded
+source flow/clock_leaves.tcl
+# These are the nets below the taps and the other clocks' roots, through
+# every buffer that the tree builder and its wire repair added; the trunk and
+# the taps' delay buffers are left alone.
+set builder_nets {}
+foreach name $clock_nets {
+  foreach net [clock_tree_nets [$block findNet $name]] {
+    set driver_name ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_name [[$iterm getInst] getName]
+      }
+    }
+    if {![regexp {^clock_(trunk|tap|delay)_} $driver_name] && $net ni $builder_nets} {
+      lappend builder_nets $net
+    }
+  }
+}
+split_clock_leaves $block $builder_nets $::env(CTS_MAX_FANOUT) $::env(CLOCK_LEAF_REACH_UM) \
+  $::env(TRUNK_SEGMENT_UM) [lindex $::env(CTS_BUF_LIST) 1] [lindex $::env(CTS_BUF_LIST) end]
 set_dont_touch $forward_inverter
 
 # Balance the taps' trees against each other
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+
+# Balance the output port's registers
+# The out_clk registers at the port's pins stand round three sides of the
+# die, and the split nets reach them through repeaters on some sides and
+# not on others: on run r17's placement their clock arrivals spread from
+# 2.45 to 3.30 ns at the slow corner, against 300 ps from their mean that
+# sign-off allows. The leaf buffers that clock them are balanced like the
+# taps, by buffers ahead of the early ones.
+proc port_registers {block net direction depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {$direction eq "in" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      lappend found [$inst getName]
+    } elseif {$depth > 0 && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set next [expr {$direction eq "in" ? [$inst findITerm A] : [$inst findITerm X]}]
+      if {[$next getNet] ne "NULL"} {
+        lappend found {*}[port_registers $block [$next getNet] $direction [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+set port_cells {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_pad_out_(data|sid|valid|line_start|frame_end|ready)} [$inst getName]]} {
+    continue
+  }
+  foreach {pin direction} {c2p in p2c out} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend port_cells {*}[port_registers $block [$iterm getNet] $direction 4]
+    }
+  }
+}
+puts "cts: [llength [lsort -unique $port_cells]] registers at the output port's pins"
+set port_drivers {}
+foreach name [lsort -unique $port_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$driver getMaster] getName]]
+        && [$driver getName] ni $port_drivers} {
+      lappend port_drivers [$driver getName]
+    }
+  }
+}
+puts "cts: [llength $port_drivers] leaf buffers clock the output port's registers"
+puts "cts: [balance_taps $block $port_drivers [lindex $::env(CTS_BUF_LIST) 1] 3 clock_port_delay] delay buffers ahead of them"
 set tap_names [lmap net_name $tap_nets {string range $net_name 0 end-4}]
 set delay_buffers [balance_taps $block $tap_names [lindex $::env(CTS_BUF_LIST) 1] 3]
 puts "cts: $delay_buffers delay buffers ahead of the taps"

@@ -109,6 +109,10 @@ DERATE_PCT ?= 5
 CTS_CLUSTER_SIZE ?= 8
 CTS_CLUSTER_DIAMETER_UM ?= 60
 CTS_BUF_DISTANCE_UM ?= 200
+# Clock nets of the tree builder with more loads than this, or with three
+# or more loads and one farther than the reach, are split (flow/clock_leaves.tcl)
+CTS_MAX_FANOUT ?= 8
+CLOCK_LEAF_REACH_UM ?= 400
 CTS_BUF_LIST ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 SETUP_MARGIN_NS ?= 0.05
 HOLD_MARGIN_NS ?= 0.05

@@ -174,5 +174,7 @@ reason = "output FIFO words, read only below the synchronized Gray write pointer
 mode = "func"
 corner = "typ_1p20V_25C"
 
-# The PHY draws 80 mA from VDDA at 1.2 V
-macro_mw.cxp_rx_phy = 96.0
+# The PHY draws 80 mA from VDDA at 1.2 V. Its Liberty views carry that as
+# the cell's leakage on VDDA (86.4, 96.0 and 105.6 mW at the three corners),
+# which the power check counts already; naming it here as well counted it
+# twice (run r17: 401.7 mW, of which 193.3 mW for the macros).
