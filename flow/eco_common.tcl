@@ -84,3 +84,35 @@ proc locked_repair_antennas {block} {
   }
   check_placement -verbose
 }
+
+# Destroy the wires of the nets named in the file ECO_BROKEN, if any, and
+# give them new global routes, so that detailed routing routes them afresh
+proc unroute_broken_nets {block} {
+  if {![info exists ::env(ECO_BROKEN)] || $::env(ECO_BROKEN) eq ""} {
+    return 0
+  }
+  set channel [open $::env(ECO_BROKEN)]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      error "eco: broken net $name is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr count
+  }
+  global_route -end_incremental -allow_congestion
+  puts "eco: $count broken nets unrouted and routed globally again"
+  return $count
+}

@@ -19,6 +19,11 @@ foreach file $::env(ECO_NETS) {
   lappend names {*}[split [string trim [read $channel]] \n]
   close $channel
 }
+if {$::env(ECO_BROKEN) ne ""} {
+  set channel [open $::env(ECO_BROKEN)]
+  lappend names {*}[split [string trim [read $channel]] \n]
+  close $channel
+}
 global_route -start_incremental
 set marked 0
 foreach name [lsort -unique $names] {

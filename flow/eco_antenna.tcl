@@ -1,0 +1,55 @@
+# Antenna repair of the ECO stage, in a session of its own
+# The decap cells fill the rows ahead of detailed routing, so the antenna
+# repair after it found no room for its diodes (DPL-0036, run r11). This
+# session takes out the decaps next to every gate of each net that breaks an
+# antenna rule, lets the repair put its diodes there, and routes again.
+read_db $::env(ECO_INPUT)
+source flow/libraries.tcl
+source flow/eco_common.tcl
+set block [ord::get_db_block]
+set_thread_count $::env(DROUTE_THREADS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set started [clock seconds]
+
+unroute_broken_nets $block
+
+set report $::env(BUILD_DIR)/reports/8_eco_antennas_before.rpt
+set nets [antenna_nets $report]
+puts "eco: [llength $nets] nets break the antenna rules after detailed routing"
+
+# Free the decap sites round each gate of those nets
+set removed [free_decaps $block [gate_points $block $nets] $::env(ECO_DECAP_REACH_UM)]
+puts "eco: $removed decap cells removed"
+
+# Legalize what the routing stage's stopped repair left off its rows (two
+# diodes in run r11). Every placed cell but the diodes is locked: with the
+# decaps' 219,000 cells free, legalization of run r17's database had not
+# ended after 25 minutes, and with them locked it took 2 s.
+set diode_master $::env(DIODE_CELL)
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne $diode_master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+# Repair and route again, up to three rounds
+for {set round 0} {$round < 3 && [llength $nets] > 0} {incr round} {
+  locked_repair_antennas $block
+  global_connect
+  detailed_route -output_drc $::env(BUILD_DIR)/reports/8_eco_drc.rpt \
+    -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  set nets [antenna_nets $::env(BUILD_DIR)/reports/8_eco_antennas.rpt]
+  puts "eco: round $round leaves [llength $nets] nets that break the antenna rules"
+}
+report_design_area
+check_placement -verbose
+write_db $::env(ECO_OUTPUT)
+puts "eco: antenna rounds took [expr {[clock seconds] - $started}] s"
