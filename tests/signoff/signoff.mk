@@ -36,7 +36,9 @@ signoff-checks: $(ANALOG_PAD_LIB)
 	tests/signoff/signal_layers.py $(BUILD_DIR)/final.def Metal5 || failed=$$((failed + 1)); \
 	echo tests/signoff/bond_wires.py; \
 	$(PYTHON) tests/signoff/bond_wires.py $(BOND_CSV) $(BUILD_DIR)/final.def --lef $(BOND_LEF) || failed=$$((failed + 1)); \
-	echo "signoff checks: $$failed of 6 failed"; \
+	echo tests/signoff/coax_routes.py; \
+	$(PYTHON) tests/signoff/coax_routes.py $(BUILD_DIR)/final.def $(TECH_LEF) || failed=$$((failed + 1)); \
+	echo "signoff checks: $$failed of 7 failed"; \
 	test $$failed -eq 0
 
 signoff-port-window: $(ANALOG_PAD_LIB)

@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+"""Resistance and capacitance of the drawn coax routes, from the DEF and the technology LEF.
+
+The grid stage draws each coax input from its analog pad to the PHY's pin as a
+special wire (flow/phy_routes.tcl). The sign-off command's extraction reads
+only regular wiring, and a regular wire on these nets stops it (ODB-0420: the
+net's port pin lies inside the bond pad's pin), so the command finds no
+parasitics on them. This script stands in for those four nets: it reads each
+route from the DEF's SPECIALNETS section and gives its resistance from the
+layer's sheet resistance and its capacitance to substrate from the layer's
+area and edge capacitance (no coupling). It fails if a net has no route, more
+than one, or a route or layer value that it cannot read.
+
+Usage: coax_routes.py FINAL.def TECH.lef [NET_PREFIX COUNT]
+"""
+
+import re
+import sys
+from pathlib import Path
+
+
+class CannotRun(Exception):
+    pass
+
+
+def layer_values(lef_text, layer):
+    match = re.search(rf"^\s*LAYER\s+{re.escape(layer)}\s*$(.*?)^\s*END\s+{re.escape(layer)}\s*$",
+                      lef_text, re.M | re.S)
+    if not match:
+        raise CannotRun(f"no layer {layer} in the technology LEF")
+    body = match.group(1)
+    values = {}
+    for key, pattern in (("rpersq", r"RESISTANCE\s+RPERSQ\s+(\S+)\s*;"),
+                         ("cpersq", r"CAPACITANCE\s+CPERSQDIST\s+(\S+)\s*;"),
+                         ("edge", r"EDGECAPACITANCE\s+(\S+)\s*;")):
+        found = re.search(pattern, body)
+        if not found:
+            raise CannotRun(f"layer {layer} has no {key} value in the technology LEF")
+        values[key] = float(found.group(1))
+    return values
+
+
+def special_routes(def_text, prefix):
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", def_text, re.M)
+    if not units:
+        raise CannotRun("the DEF states no distance units")
+    dbu = float(units.group(1))
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", def_text, re.M | re.S)
+    if not section:
+        raise CannotRun("the DEF has no SPECIALNETS section")
+    routes = {}
+    for statement in section.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if not head or not head.group(1).startswith(prefix):
+            continue
+        name = head.group(1)
+        segments = []
+        for wiring in re.split(r"\+\s+(?:ROUTED|FIXED|COVER)\b|\bNEW\b", statement)[1:]:
+            match = re.match(r"\s*(\S+)\s+(\d+)\s+(?:\+\s+SHAPE\s+\S+\s+)?\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+                             r"\s*\(\s*(\S+)\s+(\S+)\s*\)\s*$", wiring.strip() + " ", re.S)
+            if not match:
+                raise CannotRun(f"{name}: route not read: {' '.join(wiring.split())[:120]}")
+            layer, width, x1, y1, x2, y2 = match.groups()
+            x1, y1 = int(x1), int(y1)
+            x2 = x1 if x2 == "*" else int(x2)
+            y2 = y1 if y2 == "*" else int(y2)
+            length = (abs(x2 - x1) + abs(y2 - y1)) / dbu
+            segments.append((layer, int(width) / dbu, length, (x1 / dbu, y1 / dbu, x2 / dbu, y2 / dbu)))
+        routes[name] = segments
+    return routes
+
+
+def main(argv):
+    if len(argv) not in (3, 5):
+        print(__doc__.strip().splitlines()[-1])
+        return 2
+    def_path, lef_path = Path(argv[1]), Path(argv[2])
+    prefix = argv[3] if len(argv) == 5 else "cxp_in["
+    expected = int(argv[4]) if len(argv) == 5 else 4
+    try:
+        for path in (def_path, lef_path):
+            if not path.is_file():
+                raise CannotRun(f"no file at {path}")
+        lef_text = re.sub(r"#[^\n]*", "", lef_path.read_text())
+        routes = special_routes(def_path.read_text(), prefix)
+        failures = 0
+        if len(routes) != expected:
+            print(f"coax_routes: FAIL, {len(routes)} special nets named {prefix}*, expected {expected}")
+            failures += 1
+        for name in sorted(routes):
+            segments = routes[name]
+            if len(segments) != 1:
+                print(f"coax_routes: FAIL, {name} has {len(segments)} drawn routes, expected one")
+                failures += 1
+                continue
+            layer, width, length, points = segments[0]
+            values = layer_values(lef_text, layer)
+            resistance = values["rpersq"] * length / width
+            capacitance = (values["cpersq"] * length * width + values["edge"] * 2 * length) * 1000.0
+            print(f"coax_routes: {name} on {layer}, {width:.2f} um wide, {length:.2f} um long "
+                  f"from ({points[0]:.2f}, {points[1]:.2f}) to ({points[2]:.2f}, {points[3]:.2f}): "
+                  f"{resistance:.3f} ohm, {capacitance:.2f} fF to substrate")
+    except CannotRun as error:
+        print(f"coax_routes: FAIL, cannot run: {error}")
+        return 1
+    if failures:
+        print(f"coax_routes: FAIL, {failures} problems")
+        return 1
+    print(f"coax_routes: PASS, {len(routes)} drawn routes read")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
