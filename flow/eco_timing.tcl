@@ -154,7 +154,23 @@ foreach region [$block getRegions] {
     }
   }
 }
-detailed_placement
+# A cell that the repair put where no row is near, such as a hold buffer
+# beside a PHY pin in the keep-out, finds no free site within the decaps
+# removed round it (run r19: DPL-0017 on one hold buffer of a PHY capture
+# path). Legalization then runs again with the decaps removed three and
+# nine times as far round every changed cell.
+set reach $::env(ECO_DECAP_REACH_UM)
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_placement} message]} {
+    break
+  }
+  if {$attempt >= 2} {
+    error "eco: legalization of the changed cells stopped three times: $message"
+  }
+  set reach [expr {$reach * 3}]
+  puts "eco: legalization stopped ($message); decaps removed within $reach um of each changed cell"
+  puts "eco: [free_decaps $block $points $reach] more decap cells removed"
+}
 foreach inst $locked {
   set name [$inst getName]
   if {[dict exists $statuses $name]} {
