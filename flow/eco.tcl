@@ -19,11 +19,11 @@ proc session {script settings {log ""}} {
 
 # Run a session that routes, and run it once more if the router's final
 # check stops on DRT-0206. On run r11's database (timing ECO) and on run
-# r17's (antenna repair) that check found nets broken that the session had
-# not touched ("checkConnectivity break, net NAME", pin not visited), though
-# sign-off found the same nets connected. The router names each such net in
-# its log; the second session destroys their wires and routes them again
-# (ECO_BROKEN).
+# r17's (antenna repair) that check found nets broken whose pins the session
+# had not meant to move ("checkConnectivity break, net NAME", pin not
+# visited); on r17 the legalization had moved diodes on them. The router
+# names each such net in its log; the second session destroys their wires
+# and routes them again (ECO_BROKEN).
 proc routing_session {script settings log} {
   set broken_file [file rootname $log]_broken_nets.txt
   file delete $broken_file

@@ -21,14 +21,15 @@ puts "eco: [llength $nets] nets break the antenna rules after detailed routing"
 set removed [free_decaps $block [gate_points $block $nets] $::env(ECO_DECAP_REACH_UM)]
 puts "eco: $removed decap cells removed"
 
-# Legalize what the routing stage's stopped repair left off its rows (two
-# diodes in run r11). Every placed cell but the diodes is locked: with the
-# decaps' 219,000 cells free, legalization of run r17's database had not
-# ended after 25 minutes, and with them locked it took 2 s.
-set diode_master $::env(DIODE_CELL)
+# Legalize only what has no place yet
+# Every placed cell is locked, the diodes too: with the routing stage's
+# 3,610 diodes left free, legalization moved them by 0.4 um on average, off
+# their routed wires, and run r20's sign-off found 11 nets open where their
+# routes ran through those diodes' pins. With the decaps' 219,000 cells free as
+# well, legalization of run r17's database had not ended after 25 minutes.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne $diode_master} {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
