@@ -146,8 +146,12 @@ that is still open says why.
        ``VSSA``, ``VDD`` and ``VSS`` are separate nets, but fails on six
        opens. ``IOVDD`` and ``IOVSS`` are each in two pieces across the
        segment's gaps, and ``cxp_in[0]`` to ``cxp_in[3]`` are not routed.
-       Open until a run with ``IOVDD_PHY`` and ``IOVSS_PHY`` and with the
-       coax inputs routed.
+       Run r20 carries ``IOVDD_PHY``, ``IOVSS_PHY`` and the drawn coax
+       routes: the grid group passes 19 of 19 items, and the lvs group finds
+       the I/O nets and the coax inputs whole, with ``VDDA``, ``VSSA``,
+       ``VDD`` and ``VSS`` apart. Its lvs opens are 11 signal nets at antenna
+       diodes that the ECO stage moved, a fault of the flow. The loop drop
+       of run r20 is in the PHY interface document.
    * - R11
      - A 2.85 mm die with the ring 140 um in from the edge and 180 um deep
        leaves a 2.21 mm opening for a 2.23 mm core.
@@ -322,8 +326,10 @@ that is still open says why.
        the limit on the global routes. Run r17: three, none of them round a
        bank; sign-off hold misses fell from about 260 endpoints to one at
        the fast corner, and setup to -2.365 ns on 110 endpoints, now on data
-       paths. Open: the three detours, and the wider central channel that
-       the plan names as the next step is not taken.
+       paths. Run r20: one, the trunk wire down the gap between the bank
+       columns at 1.6 times (882 um for 566 um); hold -0.007 ns on one
+       endpoint, setup -2.188 ns on 107. Open: that detour, and the wider
+       central channel that the plan names as the next step is not taken.
 
 The first review also recomputed figures that it found sound. These are
 estimates from the kit's files, not runs. The bank read leaves about 1.2 ns for

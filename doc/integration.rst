@@ -14,9 +14,12 @@ board. What the pins do cycle by cycle is in the *Gwadar-CXP interface
 specification*, and the design behind it in the *Gwadar-CXP specification*.
 
 The chip is not signed off. Every figure below names the run that made it.
-Run r11 is the last full run, from synthesis to GDS, with the sign-off
-command and the project's checks on its result. Its misses are listed in
-`Known limits and open items`_.
+Run r20 is the last full run. It went from synthesis to GDS at commit
+6429c0c, and then through the sign-off command and the project's checks. Its
+ECO stage repaired antennas only. A first attempt of that stage with the
+timing ECO on extracted routes (``ECO_TIMING=1``) left 21 routing violations
+after its detailed route and stopped, so run r20 went on with
+``ECO_TIMING=0``. Its misses are listed in `Known limits and open items`_.
 
 Pins
 ====
@@ -31,7 +34,7 @@ Leads are numbered counter-clockwise seen from the top, lead 1 at the north
 end of the west side, as the package is assumed in `Pad map and bonding`_.
 EP is the exposed pad.
 
-.. list-table:: Signal pins by lead (run r11)
+.. list-table:: Signal pins by lead (run r20)
    :header-rows: 1
    :widths: 10 22 7 21 14 26
 
@@ -185,7 +188,7 @@ The chip is built with four contexts, so ``out_sid[3:2]`` are tied low. Tie
 them from a test header that holds them low in use. Every output is timed
 into a 10 pF board load.
 
-.. list-table:: Supplies (run r11)
+.. list-table:: Supplies (run r20)
    :header-rows: 1
    :widths: 14 20 18 48
 
@@ -230,10 +233,12 @@ into a 10 pF board load.
 The PHY segment has an unfilled gap at each end, so its ring rails are cut
 off from the rest of the ring. In that segment the core-side rails carry
 ``VDDA`` and ``VSSA``, and the segment's own I/O pair feeds its I/O rails as
-the supply nets ``IOVDD_PHY`` and ``IOVSS_PHY``. The bond list of run r11 was
-made before these two nets were named, so it still shows leads 35 and 36 on
-``IOVDD`` and ``IOVSS``, and the sign-off run of r11 reports them as cut-off
-pieces of those nets (see `Known limits and open items`_).
+the supply nets ``IOVDD_PHY`` and ``IOVSS_PHY``. Run r20 is the first full
+run with these two nets. Its sign-off grid check finds no supply pin cut
+off, and its LVS finds 11 opens, as many as the routing check finds on
+signal nets (see `Known limits and open items`_). The bond list gives
+leads 35 and 36 on ``IOVDD_PHY`` and ``IOVSS_PHY`` (see `Pad map and
+bonding`_).
 
 The specification leaves it to the PHY's designers whether ``VSSA`` and
 ``VSS`` need a diode link on the die for ESD. Until they decide, you choose
@@ -242,11 +247,12 @@ where the board joins the analog and digital grounds.
 Pad map and bonding
 ===================
 
-*Pad map and bond list* gives the lead of every pad, its bond pad centre in
-run r11 and the length and angle of its wire. The package figures there are
-assumptions for an ordinary 12 x 12 mm QFN with 25 leads a side, because no
-package drawing has been chosen yet. When the assembly house's drawing
-arrives, the list is regenerated from it.
+*Pad map and bond list* gives the lead of every pad, its bond pad centre and
+the length and angle of its wire. The list is written from run r20's DEF,
+and the bond check passes on it with no crossing wire. The
+package figures there are assumptions for an ordinary 12 x 12 mm QFN with 25
+leads a side, because no package drawing has been chosen yet. When the
+assembly house's drawing arrives, the list is regenerated from it.
 
 * The west side holds 16 pads, the south side 25 (the PHY segment's 11,
   then 14), east 27 and north 27.
@@ -259,13 +265,17 @@ arrives, the list is regenerated from it.
   open on the board.
 * In all, 91 pads are bonded to leads, 4 are bonded down and 9 leads are
   unused.
-* In run r11 the steepest wire leaves ``u_pad_vdda_0`` at 41.1 degrees
+* In run r20 the steepest wire leaves ``u_pad_vdda_0`` at 41.1 degrees
   against a limit of 45 degrees. Wires to leads are 4.13 to 5.48 mm long in
   plan view, so confirm them against the assembly house's limit for the wire
   chosen.
 
-The bond check ``tests/signoff/bond_wires.py`` passes on run r11's final DEF
-(0 crossing pairs among 95 wires, 0 faults).
+On run r20's final DEF the bond check ``tests/signoff/bond_wires.py`` finds
+0 crossing pairs among the 95 wires, but fails with 2 faults. The list puts
+``u_pad_iovdd_phy`` and ``u_pad_iovss_phy`` on ``IOVDD`` and ``IOVSS``, where
+run r20 has ``IOVDD_PHY`` and ``IOVSS_PHY``. Until the list is written again
+from run r20's DEF, take the nets of leads 35 and 36 from the supply table
+above.
 
 Clocks
 ======
@@ -350,7 +360,7 @@ specification*, section "Registers".
 Timing at the pins
 ==================
 
-The figures below are from run r11, timed with the sign-off command's
+The figures below are from run r20, timed with the sign-off command's
 extracted parasitics and 5% on-chip variation at the slow (1.08 V, 125 C),
 typical and fast corners. The budgets are those of the *Gwadar-CXP interface
 specification*, section "Port timing".
@@ -366,7 +376,7 @@ clock. The window script ``tests/signoff/port_window.sh`` in
 ``make signoff`` measures it on the routed chip. The slack is the sign-off
 command's own figure for the same ports.
 
-.. list-table:: Output port at the pins (run r11)
+.. list-table:: Output port at the pins (run r20)
    :header-rows: 1
    :widths: 13 25 16 16 15 15
 
@@ -377,31 +387,33 @@ command's own figure for the same ports.
      - Setup slack
      - Hold slack
    * - Slow
-     - -3.378 to -0.437 ns
-     - 5.437 ns
-     - 1.622 ns
-     - +1.336 ns
-     - +0.183 ns
+     - -3.551 to -0.367 ns
+     - 5.367 ns
+     - 1.449 ns
+     - +1.211 ns
+     - +0.012 ns
    * - Typical
-     - -2.677 to -0.543 ns
-     - 5.543 ns
-     - 2.323 ns
-     - +1.396 ns
-     - +0.844 ns
+     - -2.807 to -0.509 ns
+     - 5.509 ns
+     - 2.193 ns
+     - +1.353 ns
+     - +0.714 ns
    * - Fast
-     - -2.188 to -0.557 ns
-     - 5.557 ns
-     - 2.812 ns
-     - +1.359 ns
-     - +1.305 ns
+     - -2.288 to -0.550 ns
+     - 5.550 ns
+     - 2.712 ns
+     - +1.346 ns
+     - +1.206 ns
 
 "Setup offered" is the time by which data lead the capturing edge of
 ``out_fwd_clk`` at the pins, and "hold offered" the time by which they trail
-the edge before. At the slow corner ``out_fwd_clk`` rises 8.800 to 9.771 ns
+the edge before. At the slow corner ``out_fwd_clk`` rises 9.282 to 10.296 ns
 after the ``out_clk`` edge that launches the data, and the data pins change
-6.392 to 8.363 ns after it. The smallest margin is the hold at the slow
-corner, where data trail the previous edge by 1.622 ns against the 1.5 ns
-asked, 0.122 ns to spare. ``out_sid[3:2]`` are tied low and are not timed.
+6.745 to 8.915 ns after it. The hold at the slow corner misses. There
+``out_data[1]`` trails the previous edge by 1.449 ns against the 1.5 ns
+asked, 0.051 ns short, so the window script fails on run r20 (see `Known
+limits and open items`_). The other five margins hold. ``out_sid[3:2]`` are
+tied low and are not timed.
 
 Each beat with ``out_valid`` high at a rising edge of ``out_fwd_clk`` is a
 transfer that the host must take, and ``out_ready`` is a stop request with
@@ -411,14 +423,14 @@ interface specification*, section "Transfer rule".
 SPI and the other ports
 -----------------------
 
-These slacks come from the flat timing of the hand-off check
-(``tests/handoff/timing.sh``) on run r11. It uses the sign-off command's
-parasitics and the constraints as signed off, and its output-port slacks
-equal the command's. The worst setup-side path from ``spi_cs_n`` is the
-recovery of the SPI bit counter's reset, which the command reports with the
-same figures.
+These slacks come from the flat timing session of the hand-off check
+(``tests/handoff/port_timing.tcl``), run on run r20's routed netlist with
+the sign-off command's parasitics and the constraints as signed off. Its
+output-port slacks equal those in the table above. The worst setup-side path
+from ``spi_cs_n`` is the recovery of the SPI bit counter's reset, which the
+command reports with the same figures.
 
-.. list-table:: Slack at the other ports (run r11)
+.. list-table:: Slack at the other ports (run r20)
    :header-rows: 1
    :widths: 16 32 13 13 13 13
 
@@ -431,45 +443,45 @@ same figures.
    * - ``spi_mosi``
      - Input delay up to 20 ns after ``spi_sclk`` falls
      - setup
-     - +2.543 ns
-     - +2.628 ns
-     - +2.716 ns
+     - +2.394 ns
+     - +2.535 ns
+     - +2.653 ns
    * - ``spi_cs_n``
      - Input delay up to 20 ns after ``spi_sclk`` falls
      - setup
-     - +0.846 ns
-     - +1.595 ns
-     - +2.043 ns
+     - +1.389 ns
+     - +1.927 ns
+     - +2.261 ns
    * - ``spi_cs_n``
      -
      - hold
-     - +1.265 ns
-     - +0.698 ns
-     - +0.407 ns
+     - +0.830 ns
+     - +0.435 ns
+     - +0.233 ns
    * - ``spi_miso``
      - Output delay 10 ns before ``spi_sclk`` rises, 10 pF
      - setup
-     - +4.893 ns
-     - +7.912 ns
-     - +9.509 ns
+     - +5.080 ns
+     - +8.032 ns
+     - +9.589 ns
    * - ``out_ready``
      - Input delay up to 4.5 ns after ``out_clk`` rises
      - setup
-     - +1.269 ns
-     - +2.682 ns
-     - +3.426 ns
+     - +1.596 ns
+     - +2.921 ns
+     - +3.601 ns
    * - ``out_ready``
      -
      - hold
-     - +1.758 ns
-     - +0.875 ns
-     - +0.422 ns
+     - +1.387 ns
+     - +0.604 ns
+     - +0.226 ns
    * - ``irq``
      - 8.0 ns from its register, a level
      - setup
-     - +2.401 ns
-     - +4.594 ns
-     - +5.657 ns
+     - +2.395 ns
+     - +4.591 ns
+     - +5.655 ns
 
 Hold at ``spi_mosi`` and ``spi_miso`` has more than 24 ns of slack at every
 corner. ``spi_cs_n`` must stay high for at least 100 ns between frames.
@@ -500,57 +512,59 @@ before shifting starts.
    * - Chain length
      - 4,871 shift cycles each. Chain 0 holds 4,872 scan flops, one of them
        on the falling edge, and 6 lockup latches. Chain 1 holds 4,871 scan
-       flops. (Run r11, routed netlist.)
+       flops. (Run r20, routed netlist.)
    * - Tester budget
      - 10 ns on every input and output against ``core_clk`` at its pin
 
 The chains use lockup latches where they pass from one clock tree to the
 next, and the SRAMs and the PHY are not on them. All 9,743 flops of the chip
 are scan flops on one of the two chains. The scan shift simulation
-(``tests/scan/run.sh``) traces both chains in run r11's routed netlist and
-shifts 4,971 bits through each, 100 more than its length, at 20 MHz with
-every PHY channel unlocked. It passes with no mismatch or unknown. The
-shift mode's timing misses of run r11 are listed in `Known limits and open
+(``tests/scan/run.sh``) traces both chains in the routed netlist and shifts
+4,971 bits through each, 100 more than its length, at 20 MHz with every PHY
+channel unlocked. On run r20's netlist it passes with no mismatch or
+unknown. The shift mode's timing misses of run r20 are listed in `Known limits and open
 items`_.
 
 Power and IR drop
 =================
 
-The sign-off command measures power on the routed netlist of run r11 with
+The sign-off command measures power on the routed netlist of run r20 with
 its extracted parasitics, in the functional mode at the typical corner. The
 activity comes from the testbench's sustained workload run
-(``+test=workload``, 182.3 us simulated), which drives one four-link camera
-at 285 Msample/s and sends 290.0 Msample/s. Glitches are not counted, and
-the PHY's power is the data sheet's 96 mW (80 mA at 1.2 V), not a
-simulation, so the figures are estimates.
+(``+test=workload``, 182.3 us simulated), which drives one four-link
+camera at 285 Msample/s and sends 290.0 Msample/s. Glitches are not counted,
+and the PHY's power is the data sheet's 96 mW (80 mA at 1.2 V), which the
+project's PHY timing views carry as the PHY's leakage on ``VDDA``. The
+figures are therefore estimates.
 
-.. list-table:: Power on the workload run (run r11)
+.. list-table:: Power on the workload run (run r20)
    :header-rows: 1
    :widths: 50 50
 
    * - Group
      - Power
-   * - Total, as the sign-off command reports it
-     - 406.9 mW
+   * - Total
+     - 308.1 mW
    * - Macros (PHY and SRAMs)
-     - 193.3 mW
+     - 97.3 mW
    * - Pads
      - 105.7 mW
    * - Clock network
-     - 50.9 mW
+     - 48.6 mW
    * - Registers
      - 46.1 mW
    * - Combinational logic
-     - 10.8 mW
+     - 10.4 mW
 
-The total counts the PHY's 96 mW twice, once from the leakage figure in the
-project's PHY timing views and once from the figure that the sign-off
-configuration adds for the PHY. The chip's power with the PHY counted once is
-therefore about 310.9 mW. Of the pad figure, 72.9 mW is in the 56 output-port
-pads driving their 10 pF loads, and 32.7 mW is put on the four coax pads,
-whose nets run r11 leaves unrouted. That second figure is not explained yet.
+These figures are the sign-off command's summary of run r20. The total
+counts the PHY once. Of the macro figure, 96.1 mW is the
+PHY and 1.2 mW the twelve SRAMs. Of the pad figure, 72.9 mW is in the 56
+output-port pads driving their 10 pF loads, 15.8 mW of it in
+``out_fwd_clk``, and 32.7 mW is put on the four coax pads. The workload's
+activity gives the coax nets no toggles, and that figure, the same as in
+run r17, is not explained yet.
 
-.. list-table:: Static IR drop at that power (run r11)
+.. list-table:: Static IR drop at that power (run r20)
    :header-rows: 1
    :widths: 22 30 22 26
 
@@ -559,30 +573,30 @@ whose nets run r11 leaves unrouted. That second figure is not explained yet.
      - Limit
      - Check
    * - ``VDD``
-     - 14.9 mV (1.24%)
+     - 14.3 mV (1.19%)
      - 36 mV (3%)
      - sign-off ir group
    * - ``VSS``
-     - 15.0 mV (1.25%)
+     - 14.3 mV (1.19%)
      - 36 mV (3%)
      - sign-off ir group
    * - ``VDDA``
-     - 2.50 mV
+     - 1.25 mV
      - 6 mV
      - ``tests/signoff/vdda_loop.py``
    * - ``VSSA``
-     - 1.73 mV
+     - 0.87 mV
      - 6 mV
      - ``tests/signoff/vdda_loop.py``
    * - ``VDDA`` to ``VSSA`` loop
-     - 4.22 mV at 80 mA
+     - 2.11 mV at 80 mA
      - 12 mV
      - ``tests/signoff/vdda_loop.py``
 
 The drops are static, with ideal supplies at the pads, and the pads' own
 current is left out. ``IOVDD`` and ``IOVSS`` are not analysed, since they
 feed no logic cell or macro. On the analog straps the worst segment carries
-17.8% of its DC current-density limit (TopMetal1, ``VSSA``). The analog loop
+8.9% of its DC current-density limit (TopMetal1, ``VSSA``). The analog loop
 is described in the *Gwadar-CXP receive PHY interface*, section "Analog
 supply".
 
@@ -619,22 +633,24 @@ how to use the timing models, in section "Timing models".
    * - ``manifest.csv``
      - Size, SHA-256, origin, run and commit of every file
 
-When you time the models, create ``out_fwd_clk`` again on the model's pin and
-apply the 5% derates of the port constraints, as the port constraints file
-does. On the files of run r11 every port path through the models lies within
-0.5 ns of the flat timing at each corner, and all five read-back checks
-pass. The PHY views are the project's own, so the figures that rest on them
-change when the analog team's views replace them (see the *Gwadar-CXP receive
-PHY interface*, section "Source of the figures").
+When you time the models, create ``out_fwd_clk`` again on the model's pin
+and apply the 5% derates of the port constraints, as the port constraints
+file does. On the files of run r20 every port path through the models lies
+within 0.5 ns of the flat timing at each corner, and all five read-back
+checks pass.
+The PHY views are the project's own, so the figures that rest on them change
+when the analog team's views replace them (see the *Gwadar-CXP receive PHY
+interface*, section "Source of the figures").
 
 Known limits and open items
 ===========================
 
-The sign-off command's verdict on run r11 is SIGNOFF FAIL. Each item below
-stands in the open items of the sign-off configuration with its figure and
-cause, except where the last column says otherwise.
+The sign-off command's verdict on run r20 is SIGNOFF FAIL. Each item below
+is a check of the command or a project check that fails on run r20. Where
+the last column says nothing else, the item stands in the open items of the
+sign-off configuration.
 
-.. list-table:: Open items (run r11)
+.. list-table:: Open items (run r20)
    :header-rows: 1
    :widths: 20 42 38
 
@@ -642,48 +658,96 @@ cause, except where the last column says otherwise.
      - Figure
      - Cause and next step
    * - Setup, ``core_clk``
-     - -3.66 ns on 157 endpoints, -131.3 ns in all (functional mode, slow
-       corner)
-     - Clock trunk nets detour round the bank columns, and hold buffers are
-       moved away from their paths. The flow now builds a clock trunk
-       through rectangles free of macros (run r16, result pending).
+     - -2.19 ns on 107 endpoints, -64.4 ns in all (functional mode, slow
+       corner), worst from the crossbar's ``read_held_q[2]`` to
+       ``return_data_q[0][28]``
+     - Run r20's ECO stage ran without the timing ECO (``ECO_TIMING=0``).
+       A first attempt with it brought the functional setup to -0.214 ns
+       before its routing, but its detailed route left 21 violations and
+       stopped the stage.
    * - Hold
-     - -0.29 ns on 260 endpoints (functional, fast) and -0.30 ns on 261
-       (shift, fast)
-     - Mostly SRAM inputs, where a write port asks 0.93 ns of hold at the
-       slow corner of a register beside the pin. There is no timing ECO
-       stage yet.
+     - -0.007 ns on one endpoint in each mode (fast corner), the scan input
+       of the SPI target's ``read_shift_q[11]``
+     - The ECO stage repaired only antennas in run r20.
    * - Recovery in shift
-     - -0.23 ns on 3 endpoints from ``rst_n`` (slow)
-     - Paths from ``rst_n`` to the banks' write-enable registers. There is
-       no timing ECO stage yet.
-   * - Load
-     - 129 pins drive more than 300 fF, worst 596 fF (slow)
-     - Hold and repair buffers moved away from their loads.
+     - -0.92 ns on 6 endpoints from ``rst_n`` to the banks' enable
+       registers, -4.57 ns in all (slow)
+     - As for setup. The timing ECO before its routing brought shift mode
+       to +0.829 ns.
+   * - Output port hold at the pins
+     - ``out_data[1]`` trails the previous edge of ``out_fwd_clk`` by
+       1.449 ns against 1.5 ns (slow). The window script fails
+     - The ``out_clk`` tree clocks ``port_data[1]`` 0.51 ns before the
+       mean of the port registers (see port skew). A project check, not in
+       the open items of the configuration.
+   * - Port skew
+     - ``out_clk`` 0.507 ns against 0.5 ns (2 of 54 port registers,
+       functional, slow), ``core_clk`` 1.792 ns against 1.5 ns in shift
+       mode (33 of 56 port registers, slow)
+     - Run r20 is the first full run with the output port's leaf buffers
+       balanced, and ``port_data[1]`` is still clocked early. Not diagnosed
+       further yet.
    * - Clock slew
-     - 48 clock pins of the ``out_clk`` domain up to 1.04 ns against 150 ps
-       (typical)
-     - Not diagnosed yet.
-   * - Coax inputs
-     - ``cxp_in[0]`` to ``cxp_in[3]`` are not routed from their pads to the
-       PHY, so routing, LVS and parasitics report four opens
-     - The analog routes are not drawn yet.
-   * - PHY segment I/O pair
-     - 42 ``IOVDD`` and 51 ``IOVSS`` pad pins cut off, and two LVS opens
-     - Run r11 put the pair on ``IOVDD`` and ``IOVSS`` across the segment's
-       gaps. The pair now feeds ``IOVDD_PHY`` and ``IOVSS_PHY``, not run yet.
+     - 12 clock pins of the SPI target up to 545 ps against 150 ps
+       (typical), worst ``read_shift_q[15]``
+     - ``spi_sclk_p2c``, the SPI clock from its pad, is one of the nets
+       without full parasitics (see parasitics). The ``out_clk`` slew of
+       run r17 is gone, and no clock net is over its fanout limit.
+   * - Load and slew
+     - 128 pins drive more than 300 fF, worst 536 fF at ``place23207``
+       (slow). Slew misses on 204 pins at the slow corner, the worst the
+       four ``cxp_in`` pins of the PHY at 150 ns, which have no parasitics
+     - The routing stage's repair does not see the routed loads, and the
+       timing ECO did not run.
+   * - Signal opens
+     - Routing finds 11 of 76,420 signal nets open, and LVS the same count,
+       among them ``scan_en_p2c``, ``scan_lockup_0_2_q`` and
+       ``u_core.gen_link[3].u_link_rx.relock_wait_q``
+     - In each open that the checks name, the piece cut off holds an
+       antenna diode of the ECO stage's repair (``ANTENNA_10`` on
+       ``net26699``, for example), and on ``net30409`` also the buffer
+       ``fanout29719``. The ECO stage's legalization moved the routing
+       stage's 3,610 diodes off their wires. The flow locks them since,
+       not yet in a full run.
+   * - Parasitics
+     - 15 nets have no or partial parasitics at each corner:
+       ``cxp_in[0]`` to ``cxp_in[3]``, and 11 other signal nets, among
+       them those that routing and LVS find open
+     - The command's extraction reads only regular wiring, and the flow
+       draws the coax routes as special wires. ``tests/signoff/coax_routes.py``
+       stands in for them and gives each route 1.143 ohm and 2.79 fF on
+       22.2 um of Metal2.
+   * - Bond list
+     - 2 faults in the bond check of ``make signoff`` on run r20
+     - The release commit's list came from run r17 and put leads 35 and 36
+       on ``IOVDD`` and ``IOVSS``. The list is now written from run r20 and
+       passes. A project check, not in the open items of the configuration.
+   * - Antenna
+     - 0 nets break an antenna rule. The check fails because the open
+       items of the configuration held a row for it
+     - The row is removed since.
+   * - RTL against the final netlist
+     - 451 of 9,816 registers' next states differ from the RTL, and 76
+       registers of the RTL and 54 of the netlist find no partner (scan off)
+     - Run r17's database passes the same check with the same command
+       and the same synthesized netlist, so the 11 open nets are the likely
+       cause. Not shown yet.
+   * - Supply grid
+     - 0 pins cut off on every supply net. The check fails because the
+       open items of the configuration held a row for run r17's ``IOVDD``
+       and ``IOVSS`` pieces
+     - The row is removed since.
    * - DRC
-     - 12 of 15 rule groups fail: fill density in 800 um windows on Activ
-       and Metal1 to Metal5, global Metal2 density 24.7% against 35%, and
-       slit, spacing and TopVia2 rules at four supply-pad straps
-     - The GDS stage's fill reaches only the global densities, and the
-       SRAMs leave few windows free. The four straps are drawn by the
-       power-grid script.
+     - Activ (AFil.g2) and Metal1 (M1Fil.h) coverage under 25% in the
+       800 um window at (800, 400) um over the PHY and the south pads. The
+       fill's 5 nm grid rules pass
+     - The fill leaves the pad cells and the PHY's keep-out empty, which
+       this window holds mostly. Not fixed yet.
    * - Top-layer check
      - The command counts the bond pads' TopMetal2 ports of 75 nets as
        signal routing
      - A fault of the command. ``tests/signoff/signal_layers.py`` stands in
-       and finds 0 of 1,272,792 routed segments above Metal5.
+       and finds 0 of 1,253,695 routed segments above Metal5.
    * - Package
      - Package figures are assumed
      - No package drawing yet. Not in the open items of the configuration.
@@ -712,4 +776,4 @@ interface specification*, section "Stream rules", and the open races in the
   kit's deck on their own.
 * Coverage misses that a bench run could reach remain in the link receiver,
   the SPI target and the unpack lanes (99.1% of lines and 98.7% of branches
-  covered, sign-off run of r11).
+  covered, sign-off run of r20).

@@ -1,5 +1,5 @@
 Run r19: probes on run r17's databases for the ECO stage and the clock leaves
-==========================================================================
+=============================================================================
 
 Short sessions on copies of run r17's databases (``5_place.odb``,
 ``6_cts.odb``, ``8_droute.odb``), each deciding one change of the flow
@@ -12,8 +12,12 @@ Run r17's ECO stage ran ``detailed_placement`` for 25 minutes without an
 end after removing 414 decap cells. On ``8_droute.odb`` the database was
 legal (``check_placement`` clean, 219,782 placed and 499 firm instances);
 the same legalization with every placed cell locked moved nothing and took
-2 s. The stage now locks every placed cell but the antenna diodes around
-that legalization (commit de2221c).
+2 s. The stage then locked every placed cell but the antenna diodes around
+that legalization (commit de2221c). Run r20 showed that this moved the
+routing stage's 3,610 diodes by 0.4 um on average, off their wires, so that
+11 nets were open at sign-off; since commit 038a36f the diodes are locked
+too. The DRT-0206 stops below are likely the same movement seen by the
+router.
 
 ECO antenna repair
 ------------------

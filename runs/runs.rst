@@ -36,6 +36,8 @@ r13    groute (probe)   4         +0.043 ns      0             -1.84 ns  -      
 r15    groute (stop)    4         -              -             -         22,411    -      -
 r16    groute (probe)   4         -              -             -0.26 ns  -         -      -
 r17    sign-off         4         -2.365 ns      -60.2 ns      -0.05 ns  0         0      -
+r19    probes (r17 db)  4         -              -             -         -         -      -
+r20    sign-off         4         -2.188 ns      -64.35 ns     -0.01 ns  0         0      -
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -50,3 +52,8 @@ core clock net of 1,776 read over 1.5 times its pins' spanning tree. r17 is
 ``make signoff`` from an empty build folder, with the detour check let through
 and the ECO stage skipped (its record gives both); its row is the sign-off
 command's figures, hold the worst of every mode and corner.
+r19 is a set of probes on copies of run r17's databases for the ECO stage
+and the clock leaves (no figures of its own in the table). r20 is release
+1.0, ``make signoff`` and ``make handoff`` from a clean checkout, with the
+timing ECO off after its routing left shorts; its row is the sign-off
+command's figures, hold the worst of every mode and corner (-0.007 ns).

@@ -10,7 +10,7 @@ and sends finished lines to the host FPGA over a 48-bit output port at
 
 ![Routed chip](doc/images/gwadar_routed.png)
 
-The picture shows the routed chip of run r17 (`make build/gwadar/final.png`,
+The picture shows the routed chip of run r20 (`make build/gwadar/final.png`,
 reduced to 1200 pixels): the PHY in the south-west corner with its own pad
 segment, the four link buffers beside it, the eight frame banks in two
 columns in the north-east, and the standard cells and wires between them.
@@ -19,103 +19,127 @@ columns in the north-east, and the standard cells and wires between them.
 runs from synthesis through the clock trees, repair in both modes, global
 and detailed routing, an ECO stage, filler, GDS with seal ring and fill, and
 `make signoff`, which runs the sign-off command and the project's checks.
-Run r17 is the latest full pass: `make signoff` from an empty build folder
-on commit ad21c1d, with two departures written down in its record: the
-clock detour check was let through with three detours, and the ECO stage
-was skipped after its legalization ran 25 minutes without ending. Its
-verdict is SIGNOFF FAIL: its antenna group fails outside the open-item
-rows, and its record check against the figures of run r11. The PHY connection fix, the timing ECO, the corrected final
-reports and the fill kept on the 5 nm grid landed after r17 started
-(commits b124158, 6b27071, 4c86558, 36343cb) and are not in its figures.
-`make signoff` at the current commit stops before detailed routing while
-the clock detour check finds a detour (r17 found three). Figures below come
-from run r17 unless a row says otherwise.
+Release 1.0 (below) is run r20: `make signoff` and `make handoff` from a
+clean checkout of commit 6429c0c. Its verdict is SIGNOFF FAIL. Figures
+below come from run r20 unless a row says otherwise.
+
+## Release 1.0
+
+Release 1.0 is commit 6429c0c with run r20, recorded in
+`runs/r20_release.rst`. The run was a clean clone with an empty build
+folder, 8 threads, made as
+
+    make signoff NUM_THREADS=8 DROUTE_THREADS=8 ECO_TIMING=0 CLOCK_DETOURS_ALLOWED=6 SIGNOFF_ARGS=--record
+    make handoff NUM_THREADS=8 DROUTE_THREADS=8 ECO_TIMING=0 CLOCK_DETOURS_ALLOWED=6
+
+with three departures that its record states in full. The run was started
+at commit 82e8532 and moved to 6429c0c as its ECO stage began, a change to
+the ECO scripts and the checks only. `CLOCK_DETOURS_ALLOWED=6` let the
+clock detour check pass the one detour that it found. The timing ECO
+(`ECO_TIMING=1`) ran as far as its routing session, which left 21 shorts on
+one net, so the ECO stage went on without it.
+
+The verdict is SIGNOFF FAIL. The sign-off command fails the antenna and grid
+groups only because `signoff/pending` at commit 6429c0c still held rows for
+items that r20 passes ("nothing fails under the pending row"); those rows
+are gone since. What r20 leaves open is listed under *What is open*. Two of
+its misses come from a fault of the ECO stage that r20 found: the
+legalization ahead of the antenna repair moved the routing stage's 3,610
+diodes off their wires, and 11 nets are open in the routing, LVS and
+parasitics checks. The fault is fixed in the flow since commit 038a36f and
+not yet in a full run. The best routed database is r20's.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| setup, every clock, extracted, sign-off's corners | no negative slack | -2.365 ns on 110 endpoints (func, slow, TNS -60.2 ns), crossbar to bank write registers through weak buffers on long nets; r11 read -3.662 ns on 157 | r17, `signoff run` |
-| hold, both modes, every corner | no negative slack | func slow -0.047 ns (8 endpoints, PHY channel 0 capture), func fast -0.014 ns (1), shift fast -0.014 ns (1); r11 read -0.29 ns on 260 | r17, `signoff run` |
-| recovery, shift mode | no negative slack | -0.216 ns on 6 endpoints from `rst_n` | r17, `signoff run` |
-| PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | setup slow 4.049 / 4.068 / 4.574 / 4.560 ns, fast 4.059 / 4.055 / 4.257 / 4.259 ns; hold slow -0.047 / 0.432 / 0.051 / 0.078 ns, fast 0.461 / 0.687 / 0.523 / 0.527 ns (channels 0 to 3) | r17, `make phy-doc` on sign-off's parasitics |
-| recovered-clock trees | reported | insertion slow 1.124-1.190, 1.267-1.295, 1.029-1.083, 1.037-1.080 ns (skew 66, 27, 53, 43 ps); fast 0.494-0.538, 0.544-0.563, 0.443-0.475, 0.456-0.481 ns (skew 44, 19, 32, 25 ps) | r17, `make phy-doc` |
-| core clock detours on the global routes | no net over 1.5 times its pins' spanning tree | 3 of 1,776 nets (1.5 to 2.0 times); 60 trunk nets at 2 to 4 times in r11 | r17, `flow/route_global.tcl` |
-| clock slew at the typical corner | 150 ps | 1,057 ps on 29 clock pins of the out_clk domain's reset synchronizers | r17, `signoff run` clocks group |
-| output-port window, data minus forwarded clock at the pins | -3.5 ns to +1.0 ns at every corner | slow -3.385 to -0.484 ns, typical -2.679 to -0.566 ns, fast -2.193 to -0.574 ns | r17, `tests/signoff/port_window.sh` |
-| capacitance, slew and fanout | within the kit's and the specification's limits | 117 pins over 300 fF at slow (worst 503 fF), 168 slew misses at slow (the four unrouted `cxp_in` pins at 150 ns among them), 7 clock buffers with a fanout of 32 | r17, `signoff run` |
-| detailed routing | no violation | 0 violations | r17 |
-| antennas | none over the rules | 361 nets, then 27, then 3 after the routing stage's two rounds; the ECO stage, which cleared them in r11, was skipped | r17, `signoff run` |
-| global routing | no overflow | 0 | r17 |
-| signal layers | Metal1 to Metal5 | 0 of 1,250,793 routed segments above Metal5 (`tests/signoff/signal_layers.py`) | r17 |
-| sustained output rate, workload run | at least 280 Msample/s | 290.0 Msample/s, no lost packet | bench `+test=workload` |
-| bench runs on the RTL | all pass | 16 of 16 items | r17, `signoff run` bench group |
-| gate-level simulation of the routed netlist | every bench run passes | 22 of 22 items | r17, `signoff run` gatesim group |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | landing checks at dc803f2 |
-| line and branch coverage | 90% | 99.1% and 98.7% | landing checks at dc803f2 |
-| scan shift and four-state reset of the routed netlist | pass | scan shift: 4,971 bits a chain, no mismatch or unknown; four-state reset passes | r17, `tests/scan/run.sh`, `tests/xprop/run.sh` |
-| metal density after fill | every deck rule | the density deck found no marker; Metal2 42.5% globally (24.7% in r11). A rebuilt GDS with the grid fix reads Metal2 39.0% | r17, `signoff run` drc group; rebuilt GDS, `make gds` log |
-| static IR drop per core rail | 3% | ir group passes (4 of 4) | r17, `signoff run` |
-| PHY supply loop drop at 80 mA | 12 mV, 6 mV a rail | 4.22 mV; worst current density TopMetal2 on VSSA at 5.5% of its limit | r17, `tests/signoff/vdda_loop.py` |
-| PHY keep-out | no core cell, strap, fill or foreign route | 0 of each; 53 PHY nets pass through its channels | r17, `tests/signoff/phy_keepout.py` |
-| pad map and bond list | every pad bonded, no crossing wire | 91 wires to leads, 4 down-bonds, 9 unused leads, largest angle 41.09 degrees, 0 crossings | r17, `tests/signoff/bond_wires.py` |
-| LVS | clean | 6 opens in r17: IOVDD and IOVSS of the PHY pad segment, `cxp_in[0]` to `cxp_in[3]`. With the fix of commit b124158 applied to a copy of run r11's database, LVS passed 28 of 28 and the grid check 19 of 19 | r17, `signoff run` |
-| DRC | clean | 3 of 9 items pass; the 6 that fail are the fill layers' 5 nm grid rules, 525,972 shapes (fixed in the flow since, not yet run). The density rules and the supply-pad strap rules that failed in r11 found no marker | r17, `signoff run` drc group |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 22 groups pass; antenna (3 nets) and record fail, the latter because `runs/signoff.csv` still holds run r11's figures (not rerun with `--record`); grid, routing, drc, lvs, parasitics, slack, clocks and electrical open | r17, `signoff run` |
+| setup, every clock, extracted, sign-off's corners | no negative slack | -2.188 ns on 107 endpoints (func, slow, TNS -64.35 ns), crossbar to bank read-return registers through weak buffers on long nets; r17 read -2.365 ns on 110. The timing ECO brought it to -0.214 ns (TNS -0.263 ns) on r20's extraction before its routing failed | r20, `signoff run` |
+| hold, both modes, every corner | no negative slack | func fast and shift fast -0.007 ns on 1 endpoint (an SPI shift register's scan input); the PHY channel-0 capture miss of r17 is gone | r20, `signoff run` |
+| recovery, shift mode | no negative slack | -0.916 ns on 6 bank enables from `rst_n` (r17 -0.216 ns) | r20, `signoff run` |
+| PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | setup slow 4.633 / 4.078 / 4.575 / 4.580 ns, fast 4.294 / 4.046 / 4.257 / 4.266 ns; hold slow +0.003 / +0.442 / +0.046 / +0.055 ns, fast +0.487 / +0.703 / +0.518 / +0.519 ns (channels 0 to 3); r17's channel-0 hold miss of -0.047 ns is gone | r20, `make phy-doc` on sign-off's parasitics |
+| recovered-clock trees | reported | insertion slow 1.081-1.175, 1.249-1.281, 1.030-1.087, 1.051-1.088 ns (skew 94, 33, 57, 38 ps); fast 0.480-0.526, 0.527-0.550, 0.444-0.479, 0.460-0.483 ns (skew 46, 23, 35, 23 ps) | r20, `make phy-doc` |
+| core clock detours on the global routes | no net over 1.5 times its pins' spanning tree | 1 of 1,803 nets: the trunk wire down the bank-column gap, 882 um for a 566 um spanning tree (1.6 times); r17 had 3 | r20, `flow/route_global.tcl` |
+| clock slew at the typical corner | 150 ps | 545 ps on 12 clock pins of the SPI shift register (r17: 1,057 ps on 29 out_clk pins, now within the limit) | r20, `signoff run` clocks group |
+| clock arrival at port registers | within 500 ps of the mean (with macros) | func out_clk 0.507 ns (2 of 54 registers over); shift core_clk 1.792 ns against 1.5 ns (33 of 56) | r20, `signoff run` clocks group |
+| output-port window, data minus forwarded clock at the pins | -3.5 ns to +1.0 ns at every corner | slow -3.551 to -0.367 ns, 0.051 ns past the window's early edge at `out_data[1]` (FAIL); typical -2.807 to -0.509 ns, fast -2.288 to -0.550 ns (pass). r17 passed at all three; the balanced out_clk leaves moved the window's centre | r20, `tests/signoff/port_window.sh` |
+| capacitance, slew and fanout | within the kit's and the specification's limits | 128 pins over 300 fF at slow (worst 535.7 fF); 204 slew misses at slow, the four `cxp_in` PHY pins among them at 150 ns, since the timer sees no parasitics on their drawn routes; no fanout miss (r17: 7 clock buffers at 16 and 32) | r20, `signoff run` |
+| detailed routing | no violation | 0 violations | r20 |
+| antennas | none over the rules | 370 nets, then 14, then 2 after the routing stage's two rounds; 0 after the ECO stage | r20, `signoff run` antenna group |
+| routing opens | none | 11 nets open at antenna diodes that the ECO stage's legalization moved (fixed in the flow since 038a36f, not rerun); the four coax inputs now reach their ports | r20, `signoff run` routing group |
+| global routing | no overflow | 0 | r20 |
+| signal layers | Metal1 to Metal5 | 0 of 1,253,695 routed segments above Metal5 | r20, `tests/signoff/signal_layers.py` |
+| sustained output rate, workload run | at least 280 Msample/s | 290.0 Msample/s, no lost packet | r20, `signoff run` bench group |
+| bench runs on the RTL | all pass | 16 of 16 items | r20, `signoff run` bench group |
+| gate-level simulation of the routed netlist | every bench run passes | 22 of 22 items | r20, `signoff run` gatesim group |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | r20, `signoff run` mutants group |
+| line and branch coverage | 90% | 99.1% of lines and 98.7% of branches | r20, `signoff run` coverage group |
+| scan shift and four-state reset of the routed netlist | pass | scan shift: 4,971 bits a chain, no mismatch or unknown; four-state reset passes | r20, `tests/scan/run.sh`, `tests/xprop/run.sh` |
+| power on the workload run | reported | 308.1 mW: macros 97.3 mW (the PHY's 96 mW counted once since the configuration no longer names it again; r17 read 401.7 mW), pads 105.7 mW, clock 48.6 mW, registers 46.1 mW, logic 10.4 mW | r20, `signoff run` power group |
+| static IR drop per core rail | 3% | VDD 14.3 mV (1.19%), VSS 14.3 mV (1.19%), ir group 4 of 4 | r20, `signoff run` |
+| PHY supply loop drop at 80 mA | 12 mV, 6 mV a rail | 2.11 mV (VDDA 1.25 mV, VSSA 0.87 mV); worst current density TopMetal1 on VSSA at 8.9% of its limit. r17 read 4.22 mV; the cause of the change is not looked into | r20, `tests/signoff/vdda_loop.py` |
+| PHY keep-out | no core cell, strap, fill or foreign route | 0 core cells, straps, fill shapes or foreign routes; 53 PHY nets pass through its channels | r20, `tests/signoff/phy_keepout.py` |
+| pad map and bond list | every pad bonded, no crossing wire | 91 wires to leads, 4 down-bonds, 9 unused leads, largest angle 41.09 degrees, 0 crossings. The check failed in the run on the committed list of r17, which gave the PHY segment's I/O pair as `IOVDD`/`IOVSS`; the list regenerated from r20 (`doc/bond_list.*`) passes on r20's DEF | r20, `tests/signoff/bond_wires.py` |
+| power grid | every supply pin joined | 19 of 19 items; the PHY pad segment's `IOVDD_PHY` and `IOVSS_PHY` close the two-piece `IOVDD`/`IOVSS` of r17 | r20, `signoff run` grid group |
+| LVS | clean | 27 of 28 items; the 11 ECO opens above. `VDDA`, `VSSA`, `VDD`, `VSS` and the I/O nets apart, the coax inputs joined | r20, `signoff run` lvs group |
+| DRC | clean | 3 of 5 items; the fill's grid rules pass now (525,972 off-grid shapes in r17). Two density rules fail in the 800 um window at (800, 400) um over the PHY and its pads: Activ (AFil.g2) and Metal1 (M1Fil.h) under 25%. The deck also marks Pad.fR at every pad's bond pad, which the command does not count | r20, `signoff run` drc group |
+| coax route parasitics | extracted | the command's extraction cannot read them (see below); `tests/signoff/coax_routes.py` gives 1.143 ohm and 2.79 fF to substrate for each of the four routes (22.2 um of 2 um Metal2) | r20 |
+| hand-off views with read-back checks | all pass | 5 of 5 read-back checks pass: LEF and both netlists in OpenROAD, the Liberty models against flat timing within 0.5 ns at all three corners, the GDS in KLayout against the abstract (3150 um square, 95 pin labels). `make handoff` ran while the sign-off command's DRC group was still running, on the SPEF its parasitics group had written | r20, `make handoff` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 20 groups pass; rtl, grid and antenna fail; routing, drc, lvs, parasitics, slack, clocks and electrical open. grid and antenna fail only on pending rows for items that r20 passes; rtl fails on 451 of 9,816 registers unmatched or unproved and 2 that differ, where run r17's database passes with the same command and the same synthesis netlist, so the 11 open nets are the likely cause (not shown). The project's checks: 5 of 7 pass, port window and bond check fail | r20, `signoff run` |
 
-The runs are recorded in `runs/`: run r16 for the clock trunk's attempts and
-run r17 for this pass. The specification, the interface specification, the
-integration notes, the PHY interface, the hand-off files, the pad map and
-bond list and the design review table are in `doc/`.
+The runs are recorded in `runs/`: run r19 for the probes on run r17's
+databases that decided this session's flow changes, and run r20 for the
+release. The specification, the interface specification, the integration
+notes, the PHY interface, the hand-off files, the pad map and bond list and
+the design review table are in `doc/`.
 
 ## What is open
 
-Every item below stands in `signoff/pending` with its figure and cause, except the clock detours, which the sign-off command does not check: their figure stands here and in run r17's record.
+Every item of the sign-off command below stands in `signoff/pending` with
+its figure and cause. The clock detours, the output-port window and the
+bond list are the project's own checks and stand here and in run r20's
+record.
 
-* **Setup and electrical limits.** Setup misses by up to 2.365 ns on 110
-  endpoints at the slow corner, and 117 pins drive more than 300 fF. The
-  worst paths run from the crossbar's registers to the banks' write
-  registers through `buf_1` and `nor3_2` cells driving 0.2 to 0.37 pF of
-  wire: the repair at global route did not see those loads. The timing ECO
-  on extracted routes (`ECO_TIMING=1`) is written; on run r11's database it
-  brought setup from -3.662 to -0.474 ns and hold to +0.051 ns before its
-  routing, but its detailed route stopped on DRT-0206 there, and on run r17
-  the ECO stage's legalization did not end. It has not run through yet.
-* **Hold.** 8 capture flops of PHY channel 0 miss hold by up to 0.047 ns at
-  the slow corner, one scan path by 0.014 ns at the fast corner in each
-  mode, and six bank enables miss recovery in shift mode from `rst_n` by up
-  to 0.216 ns.
-* **Core clock detours.** After the project's clock trunk (run r16), three
-  core clock nets of 1,776 are still routed at 1.5 to 2.0 times their pins'
-  spanning tree in run r17: one trunk wire in the gap between the bank
-  columns, where the banks' nets fill the vertical tracks, and two leaf
-  nets among the link buffers' read registers. The check holds detailed
-  routing back on them; run r17 was let through by a setting on the command
-  line. The issue's next step, a bank arrangement with a wider central
-  channel, is not taken yet.
-* **Clock structure.** The out_clk tree links the output-port registers
-  with its reset synchronizers 1.3 mm away round a bank column, which gives
-  1,057 ps of clock slew on 29 pins and 0.528 ns of port skew; the tree
-  builder's top level of seven taps drives 32 buffers each, over the kit's
-  fanout limit of 8.
-* **PHY connections and supplies.** Fixed in the flow at commit b124158
-  (own `IOVDD_PHY`/`IOVSS_PHY` nets, coax routes drawn on Metal2 under the
-  PHY), and checked on a copy of run r11's database; not yet in a full run.
-  The drawn coax wires are special wires, which the extraction leaves out,
-  so `parasitics` will still miss `cxp_in[0..3]`.
-* **Antennas.** Three nets in run r17, since its ECO stage was skipped.
-* **DRC.** Run r17's fill put 525,972 shapes off the kit's 5 nm grid;
-  `flow/gds.py` snaps them since commit 36343cb, and a GDS rebuilt from
-  r17 has none, but no DRC has run on it. The density rules and the
-  supply-pad strap rules, which failed in r11, found no marker. The deck's
-  report also lists the recommended Pad.fR rule at every pad, which the
-  command does not judge.
+* **Setup and electrical limits.** Setup misses by up to 2.188 ns on 107
+  endpoints at the slow corner, and 128 pins drive more than 300 fF. The
+  worst paths run from the crossbar's registers to the banks' read-return
+  registers through weak buffers on long nets, which the repair at global
+  route did not see. The timing ECO on extracted routes (`ECO_TIMING=1`)
+  repairs them (-0.214 ns on r20's extraction), but its routing session
+  left 21 shorts on one net, a link buffer's output that the repair had
+  buffered across the SRAM, so that the route could only cross the
+  memory's straps on Metal5. Where the repair places its buffers beside a
+  memory is the next fix.
+* **Recovery and hold.** Six bank enables miss recovery in shift mode from
+  `rst_n` by up to 0.916 ns, and one SPI scan path misses hold by 0.007 ns
+  at the fast corner.
+* **Clock structure.** The split of the wide clock nets took the out_clk
+  clock slew within the limit, but 12 clock pins of the SPI shift register
+  see 545 ps at the typical corner (`spi_sclk_p2c`, the SPI clock from its
+  pad, is among the nets without full parasitics, next to the ECO opens), the output-port registers' arrivals sit
+  0.507 ns from their mean (limit 0.5 ns), and in shift mode, where every
+  register runs on `core_clk`, the port registers spread 1.792 ns from
+  their mean against 1.5 ns, since the output port's leaf buffers are now
+  balanced to the latest of them.
+* **Core clock detours.** One trunk wire of 1,803 core clock nets, in the
+  gap between the bank columns, is routed at 1.6 times its pins' spanning
+  tree. The bank arrangement with a wider central channel, the plan's next
+  step, is not taken.
+* **ECO opens.** 11 nets open at antenna diodes (routing, LVS, parasitics),
+  from the ECO stage's legalization; fixed since commit 038a36f, not rerun.
+* **`parasitics` on the coax inputs.** The command's extraction reads only
+  regular wiring, and the coax routes from the analog pads to the PHY are
+  drawn as special wires, since the pad ring makes the net special. Given
+  regular wiring, the same extraction stops on these nets (ODB-0420, the
+  port's pin inside the bond pad's pin). `tests/signoff/coax_routes.py`
+  stands in with each route's resistance and capacitance from the
+  technology LEF.
 * **`routing:top_layer`** is a fault of the sign-off command for a padded
-  die: it counts the bond pads' TopMetal2 ports as signal routing (run r17,
-  as in r11). `tests/signoff/signal_layers.py` stands in for it.
-* **Power report.** The PHY's 96 mW is counted twice in the command's total
-  (its Liberty leakage and the configuration's `macro_mw`); the IR figures
-  take it once.
+  die: it counts the bond pads' TopMetal2 ports as signal routing (runs r17
+  and r20, signoff 1.6d). `tests/signoff/signal_layers.py` stands in.
+* **DRC density over the PHY.** Activ and Metal1 coverage fall under 25% in the 800 um window at (800, 400) um, which holds the PHY, its keep-out and the south pads, where `flow/gds.py` puts no fill since the pad cells block fill on every layer (commit 36343cb); r17 passed these rules. The fill's grid rules pass.
+* **Output-port window.** At the slow corner the data leave 0.051 ns before the window's early edge at `out_data[1]`; the balancing of the out_clk leaves moved the data's arrivals, and the window is not re-centred yet.
+* **`rtl` check.** It fails on r20's database (see the verdict row) and passes on r17's; the 11 ECO opens are the likely cause.
+* **Bond list.** The committed list of the release commit was r17's; the list from r20 is committed since and passes the check on r20's DEF.
 * **Design weaknesses** listed in the specification and the design review
   are unchanged.
 
@@ -139,7 +163,7 @@ Other targets:
 | `make cts` | clock trees, functional repair at both corners, port repair at the slow corner, shift-mode hold repair |
 | `make groute` | SRAM pin diodes, global routing with repair on its estimate |
 | `make droute` | decap cells, detailed routing, antenna repair on the detailed routes |
-| `make eco` | the ECO stage on the routed database: decaps cleared round the gates of nets that break an antenna rule, diodes, detailed routing again, and extraction at each corner; with `ECO_TIMING=1` also the timing and electrical repair on the extracted routes (written, not yet run through) |
+| `make eco` | the ECO stage on the routed database: decaps cleared round the gates of nets that break an antenna rule, diodes, detailed routing again, and extraction at each corner; with `ECO_TIMING=1` also the timing and electrical repair on the extracted routes (run r20: its repair works, its routing session left shorts, see `runs/r20_release.rst`) |
 | `make finish` | filler, the final database, DEF and netlist, with extracted timing reports |
 | `make gds` | the GDS with the kit's cells, seal ring and fill |
 | `make signoff` | all of the above from a clean checkout, then `signoff run signoff/gwadar.toml` and the project's checks: scan shift and four-state reset simulations of the routed netlist, output-port window, clock-tree skew and insertion, utilization, and the `VDDA`/`VSSA` loop drop |
