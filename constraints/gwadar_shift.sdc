@@ -41,6 +41,13 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sg13g2_IOPadAnalog]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sg13g2_IOPadAnalog]
 
+# The analog pad's only arc runs from its pad pin back to the same pin, a
+# loop of 1000 ns and a 150 to 200 ns edge that stands for no digital path:
+# the coax inputs pass the pad to the PHY as analog signals, which the PHY
+# times itself. Cut the loop at that arc, so that its edge does not reach the
+# PHY's coax pins.
+set_disable_timing -from pad -to pad [get_cells {u_pad_cxp_in_0 u_pad_cxp_in_1 u_pad_cxp_in_2 u_pad_cxp_in_3}]
+
 # Board
 # The pads see 1 ns edges from the board and drive 10 pF into it.
 set_input_transition 1.0 [get_ports {spi_sclk spi_cs_n spi_mosi core_clk rst_n test_mode scan_en scan_in[*] phy_rst_n phy_refclk out_ready out_clk}]

@@ -25,6 +25,61 @@ set tap_nets [build_clock_trunk $block $root_net [lindex $::env(CTS_BUF_LIST) en
   $::env(MACRO_HALO_UM) $::env(TRUNK_SEGMENT_UM)]
 global_connect
 
+# Hang the output clock mux's test input on the trunk
+# In scan shift the core clock reaches the out_clk registers through this
+# mux. Left among the core clock's sinks it sits below a tap's tree, so that
+# the output port's registers get a leaf's latency and the out_clk tree's on
+# top of it: on run r20 they arrived at 4.10 to 4.54 ns at the slow corner
+# in shift, against the core clock's mean of 2.75 ns, and 33 of them lay
+# more than the 1.5 ns that sign-off allows from it. The tree builder moves
+# the mux to the centre of its loads' bounding box (on r20 from (2580, 1588)
+# to (1705, 1576) um), so the mux's test input is fed from the trunk buffer
+# with the earliest arrival within a trunk segment of that centre.
+set out_mux [$block findInst u_core.u_out_clock_mux.u_mux]
+if {$out_mux eq "NULL"} {
+  error "cts: no output clock mux u_core.u_out_clock_mux.u_mux"
+}
+set xs {}
+set ys {}
+foreach iterm [[[$out_mux findITerm X] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [trunk_centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+set_propagated_clock [get_clocks core_clk]
+estimate_parasitics -placement
+set feed ""
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_trunk_} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {[llength [$net getITerms]] > $::env(CTS_MAX_FANOUT)} {
+    continue
+  }
+  lassign [trunk_centre $inst] x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+  set within [expr {$distance <= [trunk_dbu $::env(TRUNK_SEGMENT_UM)]}]
+  if {$feed eq "" || ($within && !$feed_within) || ($within == $feed_within
+      && ($within ? $arrival < $feed_arrival : $distance < $feed_distance))} {
+    lassign [list $inst $distance $arrival $within] feed feed_distance feed_arrival feed_within
+  }
+}
+unset_propagated_clock [get_clocks core_clk]
+if {$feed eq ""} {
+  error "cts: no trunk buffer with room for the output clock mux"
+}
+set test_input [$out_mux findITerm A1]
+$test_input disconnect
+$test_input connect [[$feed findITerm X] getNet]
+puts [format "cts: output clock mux's test input on %s, %.3f ns, %.0f um from its loads' centre (%.0f %.0f) um" \
+  [$feed getName] $feed_arrival [trunk_um $feed_distance] [trunk_um $centre_x] [trunk_um $centre_y]]
+
 # List every clock net for the tree builder: the taps' nets and the other
 # clocks' nets, but not the trunk, which it would buffer again
 set clock_nets $tap_nets
@@ -92,8 +147,19 @@ proc port_registers {block net direction depth} {
     set inst [$iterm getInst]
     if {[$inst findITerm CLK] ne "NULL"} {
       lappend found [$inst getName]
-    } elseif {$depth > 0 && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-      set next [expr {$direction eq "in" ? [$inst findITerm A] : [$inst findITerm X]}]
+    } elseif {$depth > 0 && [regexp {^sg13g2_(buf|dlygate|mux2)} [[$inst getMaster] getName]]} {
+      # Through buffers, and through the scan output muxes ahead of
+      # out_data[0] and out_data[1] by their functional input A0 (place.tcl
+      # hands each chain's end to A1); run r20 left those two registers out,
+      # and they arrived 0.51 ns ahead of the out_clk mean after routing
+      if {[string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+        set next [expr {$direction eq "in" ? [$inst findITerm A0] : "NULL"}]
+      } else {
+        set next [expr {$direction eq "in" ? [$inst findITerm A] : [$inst findITerm X]}]
+      }
+      if {$next eq "NULL"} {
+        continue
+      }
       if {[$next getNet] ne "NULL"} {
         lappend found {*}[port_registers $block [$next getNet] $direction [expr {$depth - 1}]]
       }

@@ -60,22 +60,33 @@ if {!$::env(ECO_TIMING)} {
   puts "eco: timing repair is off (ECO_TIMING = 0)"
   exit
 }
-set spef $::env(BUILD_DIR)/eco/8_eco_antenna
-set func_db $::env(BUILD_DIR)/8_eco_func.odb
-set shift_db $::env(BUILD_DIR)/8_eco_shift.odb
+# Repair and route in rounds, each on the extraction of the round before
+# Each session reads the routed wires' parasitics from the extraction and
+# estimates only the nets that it changes, over their placement. On run
+# r20's database one round's repair read -0.214 ns of setup on its estimate,
+# and -0.939 ns on the extraction of its own routes, on the crossbar's
+# return paths, whose small gates the next round can size on real wires.
+set input $antenna_db
+set rounds $::env(ECO_TIMING_ROUNDS)
+for {set round 1} {$round <= $rounds} {incr round} {
+  set spef $::env(BUILD_DIR)/eco/8_eco_round${round}_input
+  set func_db $::env(BUILD_DIR)/8_eco_round${round}_func.odb
+  set shift_db $::env(BUILD_DIR)/8_eco_round${round}_shift.odb
+  set routed [expr {$round == $rounds ? $::env(OUTPUT) : "$::env(BUILD_DIR)/8_eco_round${round}.odb"}]
+  puts "eco: timing round $round of $rounds on $input"
+  session flow/eco_extract.tcl [list EXTRACT_INPUT=$input EXTRACT_OUTPUT=$spef]
 
-# Extract the antenna-clean routes
-session flow/eco_extract.tcl [list EXTRACT_INPUT=$antenna_db EXTRACT_OUTPUT=$spef]
+  # Repair slew, capacitance, setup and hold in the functional mode, then
+  # hold in scan shift, both at the slow and the fast corner
+  session flow/eco_timing.tcl [list MODE=func ECO_INPUT=$input ECO_SPEF=$spef ECO_OUTPUT=$func_db]
+  session flow/eco_timing.tcl [list MODE=shift ECO_INPUT=$func_db ECO_SPEF=$spef ECO_OUTPUT=$shift_db]
 
-# Repair slew, capacitance, setup and hold in the functional mode, then hold
-# in scan shift, both at the slow and the fast corner
-session flow/eco_timing.tcl [list MODE=func ECO_INPUT=$antenna_db ECO_SPEF=$spef ECO_OUTPUT=$func_db]
-session flow/eco_timing.tcl [list MODE=shift ECO_INPUT=$func_db ECO_SPEF=$spef ECO_OUTPUT=$shift_db]
-
-# Route the changed nets
-set net_lists [list [file rootname $func_db]_nets.txt [file rootname $shift_db]_nets.txt]
-routing_session flow/eco_route.tcl [list ECO_INPUT=$shift_db "ECO_NETS=$net_lists" ECO_OUTPUT=$::env(OUTPUT)] \
-  $::env(BUILD_DIR)/eco/8_eco_route.log
+  # Route the changed nets
+  set net_lists [list [file rootname $func_db]_nets.txt [file rootname $shift_db]_nets.txt]
+  routing_session flow/eco_route.tcl [list ECO_INPUT=$shift_db "ECO_NETS=$net_lists" ECO_OUTPUT=$routed] \
+    $::env(BUILD_DIR)/eco/8_eco_round${round}_route.log
+  set input $routed
+}
 
 # Time the result as sign-off does, one mode and corner a session
 set spef $::env(BUILD_DIR)/eco/8_eco

@@ -116,3 +116,81 @@ proc unroute_broken_nets {block} {
   puts "eco: $count broken nets unrouted and routed globally again"
   return $count
 }
+
+# The point of a row nearest to (x, y), in database units, with its distance
+proc nearest_row_point {rows x y} {
+  set best_distance inf
+  set best {}
+  foreach box $rows {
+    set px [expr {min(max($x, [lindex $box 0]), [lindex $box 2])}]
+    set py [expr {min(max($y, [lindex $box 1]), [lindex $box 3])}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $px $py]
+    }
+  }
+  return [list $best_distance {*}$best]
+}
+
+# Take each of the given cells that stands where no row is, to the row point
+# nearest to one of the pins that it serves
+# The resizer puts a buffer on the straight line between the pins that it
+# splits, and that line can run through a memory or the PHY keep-out, where
+# the rows are cut. Legalization then takes the buffer to the nearest free
+# site, which can lie on the memory's far side: on run r20 a buffer of
+# sram_dout[15] of link buffer 3 went 250 um north of the memory whose pin on
+# its south edge it drives, and its route over the memory on Metal5 left 21
+# shorts; hold buffers beside the PHY went up to 455 um away. Each such cell
+# goes to the row point next to the pin of its nets that is nearest to it,
+# and legalization starts from there.
+proc pull_into_rows {block cells} {
+  set rows [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [$box xMin] [$box yMin] [expr {[$box xMax] - 1}] [expr {[$box yMax] - 1}]
+  }]
+  set dbu [$block getDbUnitsPerMicron]
+  set pulled 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[lindex [nearest_row_point $rows $x $y] 0] == 0} {
+      continue
+    }
+    set best_distance inf
+    set target {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} {
+          continue
+        }
+        set pin_box [[$other getInst] getBBox]
+        lassign [$other getAvgXY] found px py
+        if {!$found} {
+          set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+          set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        }
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set target [lrange [nearest_row_point $rows $px $py] 1 2]
+        }
+      }
+    }
+    if {$target eq ""} {
+      continue
+    }
+    lassign $target tx ty
+    $inst setLocation [expr {$tx - ([$box xMax] - [$box xMin]) / 2}] [expr {$ty - ([$box yMax] - [$box yMin]) / 2}]
+    puts [format "eco: %s taken from (%.1f, %.1f) to (%.1f, %.1f) um, beside the pin nearest to it" \
+      [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}]]
+    incr pulled
+  }
+  return $pulled
+}

@@ -96,8 +96,11 @@ foreach net [$block getNets] {
 # Repair within the stage's effort
 # Slew and capacitance limits do not depend on the mode, so they are
 # repaired once, in the functional session.
+# The margins cover the nets that the repair changes, which it sees only
+# as placement estimates: on run r20's database one round left 69 pins over
+# their capacitance limit on its own extraction, most within 0.1 pF of it.
 if {$mode eq "func"} {
-  repair_design -verbose
+  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT) -verbose
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(ECO_SETUP_TNS_PCT) \
   -max_passes $::env(ECO_SETUP_PASSES) -verbose
@@ -114,6 +117,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $mode repair added or resized [llength $changed] cells"
+
+# Take the new cells that stand where no row is to the rows beside their
+# pins. A resized cell keeps its legal origin, even where its larger master
+# now reaches past the end of its row.
+set added [lmap inst $changed {
+  if {[dict exists $masters [$inst getName]]} continue
+  set inst
+}]
+puts "eco: [pull_into_rows $block $added] new cells taken out of memories and keep-outs"
 
 # Free the decap sites round each of them
 set points [lmap inst $changed {$inst getLocation}]

@@ -273,14 +273,32 @@ instance_boxes.merge()
 
 def blocks_on(drawn_layers):
     indexes = [chip.find_layer(layer, datatype) for layer, datatype in drawn_layers]
+
+    def draws(cell):
+        return any(index is not None and not chip.cell(cell).bbox(index).empty() for index in indexes)
+
     # Pads and their ring cells take no fill on any layer, since fill that
-    # touches a pad counts as a metal exit of it (Pad.fR, run r17)
-    drawing = set(cell for cell in block_cells
-                  if not chip.cell(cell).name.startswith("RM_IHPSG13_")
-                  or any(index is not None and not chip.cell(cell).bbox(index).empty() for index in indexes))
+    # touches a pad counts as a metal exit of it (Pad.fR, run r17). The bond
+    # pads draw Metal2 and up but no front-end layer and no Metal1, and the
+    # fill under them is what brings the 800 um windows over the PHY, which
+    # is a black box with its keep-out, to the 25% of Activ and Metal1 that
+    # AFil.g2 and M1Fil.h ask (run r17 passed them with this fill; run r20,
+    # without it, had 22.4% and 21.4% in the window (400, 0) to (1200, 800)).
+    # Metal1 keeps off a band of 0.5 um on either side of a bond pad's edge,
+    # so that no fill shape crosses it: Pad.fR counts the part of a metal
+    # outside the pad's frame that touches its opening.
+    bond_edge = micron(0.5)
+    metal1 = chip.find_layer(8, 0) in indexes
     region = pya.Region(phy_block)
     for cell, box in block_boxes:
-        if cell in drawing:
+        name = chip.cell(cell).name
+        if name.startswith("RM_IHPSG13_"):
+            if draws(cell):
+                region.insert(box)
+        elif name.startswith("bondpad_") and not draws(cell):
+            if metal1:
+                region += pya.Region(box.enlarged(bond_edge, bond_edge)) - pya.Region(box.enlarged(-bond_edge, -bond_edge))
+        else:
             region.insert(box)
     return region.merged()
 

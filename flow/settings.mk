@@ -151,9 +151,11 @@ DECAP_CELLS ?= sg13g2_decap_8
 # breaks an antenna rule after detailed routing
 ECO_DECAP_REACH_UM ?= 10
 # ECO: repair timing and electrical limits on the extracted routes after the
-# antenna rounds. Off until its detailed route has run through on a fresh
-# database (run r11's stopped on DRT-0206).
-ECO_TIMING ?= 0
+# antenna rounds. Run r20's routing of it left 21 shorts on a net whose new
+# buffer legalization had put across a memory from its pin; with the new
+# buffers taken to the rows beside their pins first, the same repair on run
+# r20's database routed with no violation (run r21's probe).
+ECO_TIMING ?= 1
 # ECO: capacitance of the slow and the fast corner against the nominal
 # extraction, as the sign-off's SPEF at each corner carries it (run r11)
 EXTRACT_CAP_SCALE ?= slow 1.12 fast 0.88
@@ -161,7 +163,13 @@ EXTRACT_CAP_SCALE ?= slow 1.12 fast 0.88
 # after this many passes or this share of the failing endpoints, and hold
 # repair may add buffers up to this percentage of the cells.
 ECO_SETUP_PASSES ?= 3
-ECO_SETUP_TNS_PCT ?= 10
+ECO_SETUP_TNS_PCT ?= 100
+# ECO: rounds of timing repair and routing, each on the extraction of the
+# round before (run r20's database: one round reached -0.939 ns of setup on
+# its own extraction, against the -0.214 ns that its estimate read)
+ECO_TIMING_ROUNDS ?= 2
+# ECO: slew and capacitance margin of its electrical repair, in percent
+ECO_DESIGN_MARGIN_PCT ?= 10
 ECO_HOLD_BUFFER_PCT ?= 5
 
 # GDS
