@@ -65,12 +65,13 @@ proc eco_figures {label} {
     $label $::mode {*}$counts]
 }
 
-# Report only when no output is asked for
+# Report only when no output is asked for. The session runs the script at
+# its top level, where return is an error, so it ends with exit.
 if {![info exists ::env(ECO_OUTPUT)]} {
   eco_figures result
   report_checks -path_delay max -group_path_count 3 -format end
   report_checks -path_delay min -group_path_count 3 -format end
-  return
+  exit
 }
 eco_figures before
 
