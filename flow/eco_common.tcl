@@ -194,3 +194,143 @@ proc pull_into_rows {block cells} {
   }
   return $pulled
 }
+
+# Driver pins of the nets with a pin over its capacitance or slew limit,
+# apart from the pads' board side, as "pin_name check" pairs
+proc limit_violations {} {
+  set found {}
+  foreach check {capacitance slew} {
+    sta::redirect_string_begin
+    report_check_types -max_$check -violators -no_line_splits
+    set text [sta::redirect_string_end]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+      if {![string match u_pad_*/pad $pin]} {
+        lappend found [list $pin $check]
+      }
+    }
+  }
+  return $found
+}
+
+# Mend the capacitance and slew limits that the extraction still shows
+# repair_design buffers a net on its own estimate of the wire, and leaves a
+# net whose extracted load is over a limit while its estimate is not: on run
+# r20's database, after two rounds, 47 pins over their capacitance limit and
+# 33 over their slew limit, at registers' Q pins with 300 fF on two to four
+# loads, at memory outputs, at the test_mode pad's 23 loads and at tie cells
+# on memories' unused pins. Each driver of such a net is sized up within its
+# family; a memory output or a cell without a larger size gets a buffer
+# beside its pin; a tie cell's load over its limit gets a tie cell of its own
+# beside it. The test_mode pad's net stays to repair_design with the case
+# analysis lifted, since it leaves constant nets alone.
+proc mend_limits {block buffer_name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster $buffer_name]
+  set rows [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [$box xMin] [$box yMin] [expr {[$box xMax] - 1}] [expr {[$box yMax] - 1}]
+  }]
+  set sized 0
+  set buffered 0
+  set tied 0
+  set done [dict create]
+  foreach item [limit_violations] {
+    lassign $item pin_name check
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[$master isPad]} {
+      continue
+    }
+    # A tie cell: a tie of the same kind beside the load over its limit
+    if {[regexp {^sg13g2_tie(hi|lo)$} $master_name]} {
+      if {[$iterm isOutputSignal] || [dict exists $done $pin_name]} {
+        continue
+      }
+      dict set done $pin_name 1
+      set box [[$iterm getInst] getBBox]
+      lassign [lrange [nearest_row_point $rows [$box xMin] [$box yMin]] 1 2] x y
+      set tie [odb::dbInst_create $block $master "eco_tie_[dict size $done]_[$inst getName]"]
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      set tie_net [odb::dbNet_create $block "eco_tie_net_[dict size $done]_[$inst getName]"]
+      foreach output [$tie getITerms] {
+        if {[$output isOutputSignal]} {
+          $output connect $tie_net
+        }
+      }
+      $iterm disconnect
+      $iterm connect $tie_net
+      incr tied
+      continue
+    }
+    # A memory's outputs are mended one by one, a cell's once
+    set key [expr {[$master isBlock] ? "[$inst getName]/[[$driver getMTerm] getName]" : [$inst getName]}]
+    if {[dict exists $done $key]} {
+      continue
+    }
+    dict set done $key 1
+    # A standard cell with a larger size of its own kind
+    if {![$master isBlock] && [regexp {^(.*_)(\d+)$} $master_name -> family size]} {
+      set larger ""
+      foreach candidate [lsort -integer [lmap lib_cell [get_lib_cells */${family}*] {
+          set name [get_name $lib_cell]
+          if {![regexp "^[string map {[ \\[ ] \\]} $family](\\d+)\$" $name -> candidate_size]} continue
+          set candidate_size}]] {
+        if {$candidate > $size} {
+          set larger ${family}$candidate
+          break
+        }
+      }
+      if {$larger ne ""} {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+        incr sized
+        continue
+      }
+    }
+    # A memory output or a cell without a larger size: a buffer beside it
+    set box [$inst getBBox]
+    lassign [$driver getAvgXY] found px py
+    if {!$found} {
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign [lrange [nearest_row_point $rows $px $py] 1 2] x y
+    # insert_buffer stopped with a segmentation fault here, so the buffer is
+    # put in by hand: the net's loads move to the buffer's output
+    incr buffered
+    set buffer [odb::dbInst_create $block $buffer_master "eco_limit_buffer_${buffered}"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffered_net [odb::dbNet_create $block "eco_limit_net_${buffered}"]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $inst} {
+        $load disconnect
+        $load connect $buffered_net
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered_net
+  }
+  puts "eco: limits mended on the extraction: $sized drivers sized up, $buffered buffered, $tied loads given tie cells of their own"
+}

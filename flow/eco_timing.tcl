@@ -102,6 +102,11 @@ foreach net [$block getNets] {
 # their capacitance limit on its own extraction, most within 0.1 pF of it.
 if {$mode eq "func"} {
   repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT) -verbose
+  mend_limits $block $::env(ECO_LIMIT_BUFFER)
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT) -verbose
+  set_case_analysis 0 [get_ports test_mode]
+  eco_figures mended
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(ECO_SETUP_TNS_PCT) \
   -max_passes $::env(ECO_SETUP_PASSES) -verbose

@@ -170,6 +170,8 @@ ECO_SETUP_TNS_PCT ?= 100
 ECO_TIMING_ROUNDS ?= 2
 # ECO: slew and capacitance margin of its electrical repair, in percent
 ECO_DESIGN_MARGIN_PCT ?= 10
+# ECO: buffer at a memory output or a cell with no larger size over a limit
+ECO_LIMIT_BUFFER ?= sg13g2_buf_4
 ECO_HOLD_BUFFER_PCT ?= 5
 
 # GDS
