@@ -66,15 +66,45 @@ if {!$::env(ECO_TIMING)} {
 # r20's database one round's repair read -0.214 ns of setup on its estimate,
 # and -0.939 ns on the extraction of its own routes, on the crossbar's
 # return paths, whose small gates the next round can size on real wires.
+# After the rounds that the settings ask for, the result is extracted and
+# timed one mode and corner a session; one more round follows if a setup or
+# hold miss is left (on run r20's database the second round left -0.219 ns
+# of setup and -0.047 ns of hold at a memory input, both on nets that it had
+# changed).
+proc time_result {db spef} {
+  session flow/eco_extract.tcl [list EXTRACT_INPUT=$db EXTRACT_OUTPUT=$spef]
+  set missed 0
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set log [file rootname $spef]_${mode}_${corner}.log
+      session flow/eco_timing.tcl [list MODE=$mode CORNER=$corner ECO_INPUT=$db ECO_SPEF=$spef] $log
+      set channel [open $log]
+      set text [read $channel]
+      close $channel
+      if {![regexp -line {^eco: result +\S+ +\S+ +setup +(\S+) ns, tns +\S+ ns, hold +(\S+) ns} $text -> setup hold]} {
+        error "eco: no result line in $log"
+      }
+      if {$setup < 0 || $hold < 0} {
+        incr missed
+      }
+    }
+  }
+  return $missed
+}
+
 set input $antenna_db
 set rounds $::env(ECO_TIMING_ROUNDS)
-for {set round 1} {$round <= $rounds} {incr round} {
+for {set round 1} {1} {incr round} {
   set spef $::env(BUILD_DIR)/eco/8_eco_round${round}_input
   set func_db $::env(BUILD_DIR)/8_eco_round${round}_func.odb
   set shift_db $::env(BUILD_DIR)/8_eco_round${round}_shift.odb
-  set routed [expr {$round == $rounds ? $::env(OUTPUT) : "$::env(BUILD_DIR)/8_eco_round${round}.odb"}]
-  puts "eco: timing round $round of $rounds on $input"
-  session flow/eco_extract.tcl [list EXTRACT_INPUT=$input EXTRACT_OUTPUT=$spef]
+  set routed $::env(BUILD_DIR)/8_eco_round${round}.odb
+  puts "eco: timing round $round on $input"
+  if {$round <= $rounds} {
+    session flow/eco_extract.tcl [list EXTRACT_INPUT=$input EXTRACT_OUTPUT=$spef]
+  } else {
+    set spef $::env(BUILD_DIR)/eco/8_eco
+  }
 
   # Repair slew, capacitance, setup and hold in the functional mode, then
   # hold in scan shift, both at the slow and the fast corner
@@ -86,14 +116,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   routing_session flow/eco_route.tcl [list ECO_INPUT=$shift_db "ECO_NETS=$net_lists" ECO_OUTPUT=$routed] \
     $::env(BUILD_DIR)/eco/8_eco_round${round}_route.log
   set input $routed
-}
+  if {$round < $rounds} {
+    continue
+  }
 
-# Time the result as sign-off does, one mode and corner a session
-set spef $::env(BUILD_DIR)/eco/8_eco
-session flow/eco_extract.tcl [list EXTRACT_INPUT=$::env(OUTPUT) EXTRACT_OUTPUT=$spef]
-foreach mode {func shift} {
-  foreach corner {slow fast} {
-    session flow/eco_timing.tcl [list MODE=$mode CORNER=$corner ECO_INPUT=$::env(OUTPUT) ECO_SPEF=$spef]
+  # Time the result as sign-off does, one mode and corner a session
+  set missed [time_result $routed $::env(BUILD_DIR)/eco/8_eco]
+  puts "eco: round $round leaves $missed of 4 modes and corners with a setup or hold miss"
+  if {$missed == 0 || $round > $rounds} {
+    break
   }
 }
+file copy -force $routed $::env(OUTPUT)
 puts "eco: stage took [expr {[clock seconds] - $started}] s"

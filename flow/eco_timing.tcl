@@ -110,7 +110,10 @@ if {$mode eq "func"} {
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(ECO_SETUP_TNS_PCT) \
   -max_passes $::env(ECO_SETUP_PASSES) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0.0 \
+# Hold is repaired to three times the flow's margin here: on run r20's
+# database a memory input that the second round had repaired to +0.054 ns on
+# its estimate read -0.047 ns on the extraction of its routes.
+repair_timing -hold -hold_margin [expr {3 * $::env(HOLD_MARGIN_NS)}] -setup_margin 0.0 \
   -max_buffer_percent $::env(ECO_HOLD_BUFFER_PCT) -verbose
 eco_figures repaired
 
