@@ -11,11 +11,35 @@ set_thread_count $::env(DROUTE_THREADS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set started [clock seconds]
 
-unroute_broken_nets $block
-
 set report $::env(BUILD_DIR)/reports/8_eco_antennas_before.rpt
 set nets [antenna_nets $report]
 puts "eco: [llength $nets] nets break the antenna rules after detailed routing"
+
+# Diodes that the routing stage's repair could not place
+# When that repair stops on DPL-0036 (no site for a diode), its diodes stay
+# connected where it put them, overlapping or off the rows, and unrouted:
+# run r22's routing stage left 348 nets so. Those nets' diodes are left
+# free in the legalization below, and the nets are routed again from the
+# global route, so that every pin of theirs is reached.
+set failed_nets [dict create]
+foreach name $nets {
+  dict set failed_nets $name 1
+}
+set free_diodes [dict create]
+set rerouted {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(DIODE_CELL) || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $failed_nets [$net getName]]} {
+      dict set free_diodes [$inst getName] 1
+      lappend rerouted [$net getName]
+    }
+  }
+}
+puts "eco: [dict size $free_diodes] diodes on those nets left free for legalization"
 
 # Free the decap sites round each gate of those nets
 set removed [free_decaps $block [gate_points $block $nets] $::env(ECO_DECAP_REACH_UM)]
@@ -29,7 +53,7 @@ puts "eco: $removed decap cells removed"
 # well, legalization of run r17's database had not ended after 25 minutes.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free_diodes [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -40,6 +64,7 @@ foreach inst $locked {
 }
 global_connect
 check_placement -verbose
+unroute_broken_nets $block [lsort -unique $rerouted]
 
 # Repair and route again, up to three rounds
 for {set round 0} {$round < 3 && [llength $nets] > 0} {incr round} {

@@ -87,13 +87,16 @@ proc locked_repair_antennas {block} {
 
 # Destroy the wires of the nets named in the file ECO_BROKEN, if any, and
 # give them new global routes, so that detailed routing routes them afresh
-proc unroute_broken_nets {block} {
-  if {![info exists ::env(ECO_BROKEN)] || $::env(ECO_BROKEN) eq ""} {
+proc unroute_broken_nets {block {names {}}} {
+  if {[info exists ::env(ECO_BROKEN)] && $::env(ECO_BROKEN) ne ""} {
+    set channel [open $::env(ECO_BROKEN)]
+    lappend names {*}[split [string trim [read $channel]] \n]
+    close $channel
+  }
+  set names [lsort -unique $names]
+  if {[llength $names] == 0} {
     return 0
   }
-  set channel [open $::env(ECO_BROKEN)]
-  set names [split [string trim [read $channel]] \n]
-  close $channel
   foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
