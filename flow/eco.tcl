@@ -33,8 +33,13 @@ proc routing_session {script settings log} {
       return
     }
     set channel [open $log]
-    set broken [regexp -all -inline -line {checkConnectivity break, net (\S+)} [read $channel]]
+    set text [read $channel]
     close $channel
+    set broken [regexp -all -inline -line {checkConnectivity break, net (\S+)} $text]
+    # DRT-1231 names a pin without an access point instead (run r22's
+    # antenna session, on a register that the session had not touched); its
+    # net is routed again the same way
+    lappend broken {*}[regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
     set broken [lsort -unique [lmap {line name} $broken {set name}]]
     if {$attempt > 0 || [llength $broken] == 0} {
       error "eco: $script stopped ($message), [llength $broken] broken nets named, attempt $attempt"
@@ -67,8 +72,8 @@ if {!$::env(ECO_TIMING)} {
 # and -0.939 ns on the extraction of its own routes, on the crossbar's
 # return paths, whose small gates the next round can size on real wires.
 # After the rounds that the settings ask for, the result is extracted and
-# timed one mode and corner a session; one more round follows if a setup or
-# hold miss is left (on run r20's database the second round left -0.219 ns
+# timed one mode and corner a session; up to ECO_EXTRA_ROUNDS more rounds
+# follow while a setup or hold miss is left (on run r20's database the second round left -0.219 ns
 # of setup and -0.047 ns of hold at a memory input, both on nets that it had
 # changed).
 proc time_result {db spef} {
@@ -123,7 +128,7 @@ for {set round 1} {1} {incr round} {
   # Time the result as sign-off does, one mode and corner a session
   set missed [time_result $routed $::env(BUILD_DIR)/eco/8_eco]
   puts "eco: round $round leaves $missed of 4 modes and corners with a setup or hold miss"
-  if {$missed == 0 || $round > $rounds} {
+  if {$missed == 0 || $round >= $rounds + $::env(ECO_EXTRA_ROUNDS)} {
     break
   }
 }

@@ -104,6 +104,23 @@ proc unroute_broken_nets {block {names {}}} {
   set count 0
   foreach name $names {
     set net [$block findNet $name]
+    if {$net eq "NULL" && [regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+      # A pin that the router named: its instance, with the escapes of the
+      # router's line or without
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set plain [string map {\\ ""} $inst_name]
+        foreach candidate [$block getInsts] {
+          if {[string map {\\ ""} [$candidate getName]] eq $plain} {
+            set inst $candidate
+            break
+          }
+        }
+      }
+      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
+        set net [[$inst findITerm $pin_name] getNet]
+      }
+    }
     if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
       error "eco: broken net $name is not in the database"
     }

@@ -168,6 +168,9 @@ ECO_SETUP_TNS_PCT ?= 100
 # round before (run r20's database: one round reached -0.939 ns of setup on
 # its own extraction, against the -0.214 ns that its estimate read)
 ECO_TIMING_ROUNDS ?= 2
+# ECO: further rounds, each only while the last one's extraction still shows
+# a setup or hold miss (about 30 minutes each at 8 threads)
+ECO_EXTRA_ROUNDS ?= 0
 # ECO: slew and capacitance margin of its electrical repair, in percent
 ECO_DESIGN_MARGIN_PCT ?= 10
 # ECO: buffer at a memory output or a cell with no larger size over a limit
