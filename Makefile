@@ -182,7 +182,7 @@ $(BUILD_DIR)/8_droute.odb: $(BUILD_DIR)/8_droute.stamp
 eco: $(BUILD_DIR)/8_eco.odb
 
 $(BUILD_DIR)/8_eco.stamp: $(BUILD_DIR)/8_droute.odb FORCE | $(LOG_DIR)
-	@$(call stamp,$(ECO_VARS),$(BUILD_DIR)/8_droute.odb flow/eco.tcl flow/eco_common.tcl flow/eco_antenna.tcl flow/eco_extract.tcl \
+	@$(call stamp,$(ECO_VARS),$(BUILD_DIR)/8_droute.odb flow/eco.tcl flow/eco_common.tcl flow/eco_diodes.tcl flow/eco_antenna.tcl flow/eco_extract.tcl \
 	  flow/eco_timing.tcl flow/eco_route.tcl flow/libraries.tcl $(TECH_LEF) $(FUNC_SDC) $(SHIFT_SDC))
 
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.stamp

@@ -53,8 +53,11 @@ proc routing_session {script settings log} {
 
 # Repair the antennas that detailed routing left
 set antenna_db $::env(BUILD_DIR)/8_eco_antenna.odb
+set diodes_db $::env(BUILD_DIR)/8_eco_diodes.odb
+set rerouted $::env(BUILD_DIR)/eco/8_eco_rerouted_nets.txt
+session flow/eco_diodes.tcl [list ECO_INPUT=$::env(BUILD_DIR)/8_droute.odb ECO_OUTPUT=$diodes_db ECO_REROUTE=$rerouted]
 routing_session flow/eco_antenna.tcl \
-  [list ECO_INPUT=$::env(BUILD_DIR)/8_droute.odb ECO_OUTPUT=$antenna_db] \
+  [list ECO_INPUT=$diodes_db ECO_OUTPUT=$antenna_db ECO_REROUTE=$rerouted] \
   $::env(BUILD_DIR)/eco/8_eco_antenna.log
 
 # Stop here unless the timing ECO is on, after extracting the result for the

@@ -15,41 +15,14 @@ set report $::env(BUILD_DIR)/reports/8_eco_antennas_before.rpt
 set nets [antenna_nets $report]
 puts "eco: [llength $nets] nets break the antenna rules after detailed routing"
 
-# Diodes that the routing stage's repair could not place
-# When that repair stops on DPL-0036 (no site for a diode), its diodes stay
-# connected where it put them, overlapping or off the rows, and unrouted:
-# run r22's routing stage left 348 nets so. Left free in the legalization
-# below, 450 such diodes moved next to other cells' pins, and the router
-# then stopped twice on a register's pin without an access point beside
-# one of them (DRT-1231). The diodes of the nets that still break a rule are
-# removed instead, their nets are routed again from the global route, and
-# the repair below gives them diodes in the sites cleared for it.
-set failed_nets [dict create]
-foreach name $nets {
-  dict set failed_nets $name 1
-}
-set removed_diodes 0
+# The nets whose diodes the session before removed are routed again from
+# the global route, so that every pin of theirs is reached
 set rerouted {}
-foreach inst [$block getInsts] {
-  # The global-route stage's diodes at the memories' pins stay
-  if {[[$inst getMaster] getName] ne $::env(DIODE_CELL) || [$inst getPlacementStatus] ne "PLACED"
-      || [string match sram_diode_* [$inst getName]]} {
-    continue
-  }
-  set on_failed 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [dict exists $failed_nets [$net getName]]} {
-      set on_failed 1
-      lappend rerouted [$net getName]
-    }
-  }
-  if {$on_failed} {
-    odb::dbInst_destroy $inst
-    incr removed_diodes
-  }
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
+  set channel [open $::env(ECO_REROUTE)]
+  set rerouted [lsearch -all -inline -not -exact [split [string trim [read $channel]] \n] ""]
+  close $channel
 }
-puts "eco: $removed_diodes diodes removed from those nets"
 
 # Free the decap sites round each gate of those nets
 set removed [free_decaps $block [gate_points $block $nets] $::env(ECO_DECAP_REACH_UM)]
