@@ -5,9 +5,7 @@
 # session's legalization, 450 such diodes moved beside other cells' pins,
 # and the router stopped twice on a register's pin without an access point
 # beside one of them (DRT-1231). The diodes of the nets that still break a
-# rule are removed here, in a session of its own, since repair_antennas in
-# the session that removed them stopped on a segmentation fault in
-# dbInst::getBBox; the antenna session routes those nets again and gives
+# rule are removed here; the antenna session routes those nets again and gives
 # them diodes in the sites that it clears. The global-route stage's diodes
 # at the memories' pins stay.
 read_db $::env(ECO_INPUT)
@@ -40,6 +38,20 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
+# The repair names its diodes ANTENNA_ and a number, and with some of the
+# routing stage's removed it stopped on a segmentation fault in
+# dbInst::getBBox (run r22), as a new name met one still in use. The routing
+# stage's remaining diodes take names of their own.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+    if {![$inst rename "route_diode_$number"]} {
+      error "eco: diode [$inst getName] could not be renamed"
+    }
+    incr renamed
+  }
+}
+puts "eco: $renamed diodes of the routing stage renamed route_diode_N"
 set rerouted [lsort -unique $rerouted]
 puts "eco: [llength $nets] nets break the antenna rules after detailed routing; $removed diodes removed from [llength $rerouted] of them"
 set channel [open $::env(ECO_REROUTE) w]
