@@ -15,14 +15,21 @@ set report $::env(BUILD_DIR)/reports/8_eco_antennas_before.rpt
 set nets [antenna_nets $report]
 puts "eco: [llength $nets] nets break the antenna rules after detailed routing"
 
-# The nets whose diodes the session before removed are routed again from
-# the global route, so that every pin of theirs is reached
+# The nets whose diodes the session before removed keep their routes: the
+# routing stage's stopped repair had given those diodes no wires, so the
+# routes still reach every remaining pin, and the repair below gives the
+# nets new diodes. Routed again from a new global route, one of them
+# (a register's scan input net) stopped the router three times on DRT-1231
+# at a pin that it had reached in the routing stage (run r22); the router's
+# final connectivity check still names any net left open (DRT-0206), and the
+# retry routes it again.
 set rerouted {}
 if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
   set channel [open $::env(ECO_REROUTE)]
   set rerouted [lsearch -all -inline -not -exact [split [string trim [read $channel]] \n] ""]
   close $channel
 }
+puts "eco: [llength $rerouted] nets whose diodes were removed keep their routes"
 
 # Free the decap sites round each gate of those nets
 set removed [free_decaps $block [gate_points $block $nets] $::env(ECO_DECAP_REACH_UM)]
@@ -47,7 +54,7 @@ foreach inst $locked {
 }
 global_connect
 check_placement -verbose
-unroute_broken_nets $block [lsort -unique $rerouted]
+unroute_broken_nets $block
 
 # Repair and route again, up to three rounds
 for {set round 0} {$round < 3 && [llength $nets] > 0} {incr round} {

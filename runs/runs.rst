@@ -38,6 +38,7 @@ r16    groute (probe)   4         -              -             -0.26 ns  -      
 r17    sign-off         4         -2.365 ns      -60.2 ns      -0.05 ns  0         0      -
 r19    probes (r17 db)  4         -              -             -         -         -      -
 r20    sign-off         4         -2.188 ns      -64.35 ns     -0.01 ns  0         0      -
+r21    probes (r20 db)  4         -              -             -         -         -      -
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -57,3 +58,5 @@ and the clock leaves (no figures of its own in the table). r20 is release
 1.0, ``make signoff`` and ``make handoff`` from a clean checkout, with the
 timing ECO off after its routing left shorts; its row is the sign-off
 command's figures, hold the worst of every mode and corner (-0.007 ns).
+r21 is a set of probes on copies of run r20's databases for the timing
+ECO, the out_clk tree and the fill (no figures of its own in the table).
