@@ -55,10 +55,18 @@ proc routing_session {script settings log} {
 set antenna_db $::env(BUILD_DIR)/8_eco_antenna.odb
 set diodes_db $::env(BUILD_DIR)/8_eco_diodes.odb
 set rerouted $::env(BUILD_DIR)/eco/8_eco_rerouted_nets.txt
-session flow/eco_diodes.tcl [list ECO_INPUT=$::env(BUILD_DIR)/8_droute.odb ECO_OUTPUT=$diodes_db ECO_REROUTE=$rerouted]
-routing_session flow/eco_antenna.tcl \
-  [list ECO_INPUT=$diodes_db ECO_OUTPUT=$antenna_db ECO_REROUTE=$rerouted] \
-  $::env(BUILD_DIR)/eco/8_eco_antenna.log
+# ECO_REUSE_ANTENNA = 1 takes the antenna session's database of an earlier
+# try of this stage on the same routed database, when a fix touched only the
+# timing rounds (run r22, about 45 minutes saved); the flow's default of 0
+# always runs the sessions, which repeat exactly at a fixed thread count.
+if {$::env(ECO_REUSE_ANTENNA) && [file exists $antenna_db]} {
+  puts "eco: the antenna session's database of an earlier try is taken ($antenna_db, ECO_REUSE_ANTENNA = 1)"
+} else {
+  session flow/eco_diodes.tcl [list ECO_INPUT=$::env(BUILD_DIR)/8_droute.odb ECO_OUTPUT=$diodes_db ECO_REROUTE=$rerouted]
+  routing_session flow/eco_antenna.tcl \
+    [list ECO_INPUT=$diodes_db ECO_OUTPUT=$antenna_db ECO_REROUTE=$rerouted] \
+    $::env(BUILD_DIR)/eco/8_eco_antenna.log
+}
 
 # Stop here unless the timing ECO is on, after extracting the result for the
 # final reports

@@ -254,6 +254,7 @@ proc mend_limits {block buffer_name} {
   set buffered 0
   set tied 0
   set done [dict create]
+  set unloaded [dict create]
   foreach item [limit_violations] {
     lassign $item pin_name check
     set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
@@ -299,6 +300,12 @@ proc mend_limits {block buffer_name} {
       $iterm disconnect
       $iterm connect $tie_net
       incr tied
+      # A tie left with no load is removed after the loop, with its net and
+      # wires: routed again as a net of one pin, it had no global route to
+      # reach its pin, and the router stopped on DRT-0222 (run r22)
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        dict set unloaded [$inst getName] [list $inst $net]
+      }
       continue
     }
     # A memory's outputs are mended one by one, a cell's once
@@ -352,5 +359,10 @@ proc mend_limits {block buffer_name} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffered_net
   }
-  puts "eco: limits mended on the extraction: $sized drivers sized up, $buffered buffered, $tied loads given tie cells of their own"
+  dict for {name item} $unloaded {
+    lassign $item inst net
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $inst
+  }
+  puts "eco: limits mended on the extraction: $sized drivers sized up, $buffered buffered, $tied loads given tie cells of their own, [dict size $unloaded] tie cells left without a load removed"
 }

@@ -171,6 +171,9 @@ ECO_TIMING_ROUNDS ?= 2
 # ECO: further rounds, each only while the last one's extraction still shows
 # a setup or hold miss (about 30 minutes each at 8 threads)
 ECO_EXTRA_ROUNDS ?= 0
+# ECO: take the antenna session's database of an earlier try of the stage
+# (1) instead of running the session again (0); a departure to be recorded
+ECO_REUSE_ANTENNA ?= 0
 # ECO: slew and capacitance margin of its electrical repair, in percent
 ECO_DESIGN_MARGIN_PCT ?= 10
 # ECO: buffer at a memory output or a cell with no larger size over a limit

@@ -163,7 +163,7 @@ Other targets:
 | `make cts` | clock trees, functional repair at both corners, port repair at the slow corner, shift-mode hold repair |
 | `make groute` | SRAM pin diodes, global routing with repair on its estimate |
 | `make droute` | decap cells, detailed routing, antenna repair on the detailed routes |
-| `make eco` | the ECO stage on the routed database: decaps cleared round the gates of nets that break an antenna rule, diodes, detailed routing again, and extraction at each corner; with `ECO_TIMING=1` also the timing and electrical repair on the extracted routes (run r20: its repair works, its routing session left shorts, see `runs/r20_release.rst`) |
+| `make eco` | the ECO stage on the routed database: the routing stage's unrouted diodes removed from the nets that still break an antenna rule, decaps cleared round those nets' gates, antenna repair and detailed routing again; then the timing and electrical repair on the extracted routes in `ECO_TIMING_ROUNDS` rounds (default 2), each round's changed nets routed, and the result extracted and timed one mode and corner a session (`ECO_TIMING=0` stops after the antenna repair) |
 | `make finish` | filler, the final database, DEF and netlist, with extracted timing reports |
 | `make gds` | the GDS with the kit's cells, seal ring and fill |
 | `make signoff` | all of the above from a clean checkout, then `signoff run signoff/gwadar.toml` and the project's checks: scan shift and four-state reset simulations of the routed netlist, output-port window, clock-tree skew and insertion, utilization, and the `VDDA`/`VSSA` loop drop |
