@@ -116,6 +116,22 @@ for {set round 1} {1} {incr round} {
   set shift_db $::env(BUILD_DIR)/8_eco_round${round}_shift.odb
   set routed $::env(BUILD_DIR)/8_eco_round${round}.odb
   puts "eco: timing round $round on $input"
+  # ECO_REUSE_ROUNDS takes the routed database of as many rounds of an
+  # earlier try on the same antenna database, as ECO_REUSE_ANTENNA does for
+  # the antenna session (run r22)
+  if {$round <= $::env(ECO_REUSE_ROUNDS) && $::env(ECO_REUSE_ANTENNA) && [file exists $routed]} {
+    puts "eco: round $round's routed database of an earlier try is taken ($routed, ECO_REUSE_ROUNDS = $::env(ECO_REUSE_ROUNDS))"
+    set input $routed
+    if {$round < $rounds} {
+      continue
+    }
+    set missed [time_result $routed $::env(BUILD_DIR)/eco/8_eco]
+    puts "eco: round $round leaves $missed of 4 modes and corners with a setup or hold miss"
+    if {$missed == 0 || $round >= $rounds + $::env(ECO_EXTRA_ROUNDS)} {
+      break
+    }
+    continue
+  }
   if {$round <= $rounds} {
     session flow/eco_extract.tcl [list EXTRACT_INPUT=$input EXTRACT_OUTPUT=$spef]
   } else {

@@ -174,6 +174,9 @@ ECO_EXTRA_ROUNDS ?= 0
 # ECO: take the antenna session's database of an earlier try of the stage
 # (1) instead of running the session again (0); a departure to be recorded
 ECO_REUSE_ANTENNA ?= 0
+# ECO: with ECO_REUSE_ANTENNA, take the routed databases of this many timing
+# rounds of an earlier try (0: none)
+ECO_REUSE_ROUNDS ?= 0
 # ECO: slew and capacitance margin of its electrical repair, in percent
 ECO_DESIGN_MARGIN_PCT ?= 10
 # ECO: buffer at a memory output or a cell with no larger size over a limit
