@@ -39,6 +39,7 @@ r17    sign-off         4         -2.365 ns      -60.2 ns      -0.05 ns  0      
 r19    probes (r17 db)  4         -              -             -         -         -      -
 r20    sign-off         4         -2.188 ns      -64.35 ns     -0.01 ns  0         0      -
 r21    probes (r20 db)  4         -              -             -         -         -      -
+r22    ECO (extracted)  4         -0.771 ns      -1.58 ns      +0.03 ns  0         0      -
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -60,3 +61,6 @@ timing ECO off after its routing left shorts; its row is the sign-off
 command's figures, hold the worst of every mode and corner (-0.007 ns).
 r21 is a set of probes on copies of run r20's databases for the timing
 ECO, the out_clk tree and the fill (no figures of its own in the table).
+r22 is the closure run from a clean checkout; its row is the ECO stage's
+own extraction after one timing round, timed one mode and corner a session
+(hold the worst of both modes and corners).

@@ -10,61 +10,75 @@ and sends finished lines to the host FPGA over a 48-bit output port at
 
 ![Routed chip](doc/images/gwadar_routed.png)
 
-The picture shows the routed chip of run r20 (`make build/gwadar/final.png`,
+The picture shows the routed chip of run r22 (`make build/gwadar/final.png`,
 reduced to 1200 pixels): the PHY in the south-west corner with its own pad
 segment, the four link buffers beside it, the eight frame banks in two
 columns in the north-east, and the standard cells and wires between them.
 
 **Status: not signed off.** The RTL is frozen at commit 26c43d3. The flow
 runs from synthesis through the clock trees, repair in both modes, global
-and detailed routing, an ECO stage, filler, GDS with seal ring and fill, and
-`make signoff`, which runs the sign-off command and the project's checks.
-Release 1.0 (below) is run r20: `make signoff` and `make handoff` from a
-clean checkout of commit 6429c0c. Its verdict is SIGNOFF FAIL. Figures
-below come from run r20 unless a row says otherwise.
+and detailed routing, an ECO stage with antenna repair and timing and
+electrical repair on the extracted routes, filler, GDS with seal ring and
+fill, and `make signoff`, which runs the sign-off command and the project's
+checks. Release 1.0 (below) is run r20, SIGNOFF FAIL. The closure run r22
+is recorded in `runs/r22_closure.rst`; figures below come from run r20
+unless a row names r22.
+
+## Closure run r22
+
+Run r22 is a clean clone with an empty build folder at 8 threads, made as
+
+    make finish gds NUM_THREADS=8 DROUTE_THREADS=8 CLOCK_DETOURS_ALLOWED=6 ECO_REUSE_ANTENNA=1 ECO_TIMING_ROUNDS=1 ECO_REUSE_ROUNDS=1
+    make signoff NUM_THREADS=8 DROUTE_THREADS=8 CLOCK_DETOURS_ALLOWED=6 ECO_REUSE_ANTENNA=1 ECO_TIMING_ROUNDS=1 ECO_REUSE_ROUNDS=1 SIGNOFF_ARGS=--record
+
+from commit 16a8eb5 through synthesis, placement, the trees and routing;
+its ECO stage stopped twice and went on at commits 0eaae5a and 5d7940c,
+changes to the ECO scripts only, and its sign-off run is at commit
+089d77a, which changed only the open items. Its departures, all in its
+record: `CLOCK_DETOURS_ALLOWED=6` lets the clock detour check pass its one
+detour; `ECO_REUSE_ANTENNA=1` and `ECO_REUSE_ROUNDS=1` took the antenna
+session's and the first timing round's databases of the try before, on the
+same routed database; and `ECO_TIMING_ROUNDS=1` ended the timing ECO after
+one round for time, where the flow's default is two.
+
+On the ECO stage's own extraction, timed one mode and corner a session,
+r22 ends with setup -0.771 ns at the slow corner in the functional mode
+(TNS -1.583 ns; -4.338 ns before the ECO), hold +0.033 ns and better in
+both modes, 10 pins over their capacitance limit and 13 slew misses at
+the slow corner, and no net over the antenna rules. The sign-off
+command was still running on r22 at this commit; the targets table below
+holds run r20's sign-off figures, and r22's ECO figures where a row names
+r22.
 
 ## Release 1.0
 
 Release 1.0 is commit 6429c0c with run r20, recorded in
-`runs/r20_release.rst`. The run was a clean clone with an empty build
-folder, 8 threads, made as
+`runs/r20_release.rst`, made as
 
     make signoff NUM_THREADS=8 DROUTE_THREADS=8 ECO_TIMING=0 CLOCK_DETOURS_ALLOWED=6 SIGNOFF_ARGS=--record
     make handoff NUM_THREADS=8 DROUTE_THREADS=8 ECO_TIMING=0 CLOCK_DETOURS_ALLOWED=6
 
-with three departures that its record states in full. The run was started
-at commit 82e8532 and moved to 6429c0c as its ECO stage began, a change to
-the ECO scripts and the checks only. `CLOCK_DETOURS_ALLOWED=6` let the
-clock detour check pass the one detour that it found. The timing ECO
-(`ECO_TIMING=1`) ran as far as its routing session, which left 21 shorts on
-one net, so the ECO stage went on without it.
-
-The verdict is SIGNOFF FAIL. The sign-off command fails the antenna and grid
-groups only because `signoff/pending` at commit 6429c0c still held rows for
-items that r20 passes ("nothing fails under the pending row"); those rows
-are gone since. What r20 leaves open is listed under *What is open*. Two of
-its misses come from a fault of the ECO stage that r20 found: the
-legalization ahead of the antenna repair moved the routing stage's 3,610
-diodes off their wires, and 11 nets are open in the routing, LVS and
-parasitics checks. The fault is fixed in the flow since commit 038a36f and
-not yet in a full run. The best routed database is r20's.
+with the departures that its record states; its timing ECO was left out
+after its routing left shorts. The verdict is SIGNOFF FAIL. Eleven nets
+were open at antenna diodes that the ECO stage's legalization had moved,
+which the flow fixes since commit 038a36f.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| setup, every clock, extracted, sign-off's corners | no negative slack | -2.188 ns on 107 endpoints (func, slow, TNS -64.35 ns), crossbar to bank read-return registers through weak buffers on long nets; r17 read -2.365 ns on 110. The timing ECO brought it to -0.214 ns (TNS -0.263 ns) on r20's extraction before its routing failed | r20, `signoff run` |
-| hold, both modes, every corner | no negative slack | func fast and shift fast -0.007 ns on 1 endpoint (an SPI shift register's scan input); the PHY channel-0 capture miss of r17 is gone | r20, `signoff run` |
+| setup, every clock, extracted, sign-off's corners | no negative slack | -2.188 ns on 107 endpoints (func, slow, TNS -64.35 ns), crossbar to bank read-return registers through weak buffers on long nets; r17 read -2.365 ns on 110. The timing ECO brought it to -0.214 ns (TNS -0.263 ns) on r20's extraction before its routing failed. r22, on the ECO stage's extraction after one timing round: -0.771 ns (TNS -1.583 ns), from -4.338 ns | r20, `signoff run`; r22, ECO stage |
+| hold, both modes, every corner | no negative slack | func fast and shift fast -0.007 ns on 1 endpoint (an SPI shift register's scan input); the PHY channel-0 capture miss of r17 is gone. r22, on the ECO stage's extraction: +0.060 ns at slow and +0.033 ns at fast in both modes | r20, `signoff run`; r22, ECO stage |
 | recovery, shift mode | no negative slack | -0.916 ns on 6 bank enables from `rst_n` (r17 -0.216 ns) | r20, `signoff run` |
 | PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | setup slow 4.633 / 4.078 / 4.575 / 4.580 ns, fast 4.294 / 4.046 / 4.257 / 4.266 ns; hold slow +0.003 / +0.442 / +0.046 / +0.055 ns, fast +0.487 / +0.703 / +0.518 / +0.519 ns (channels 0 to 3); r17's channel-0 hold miss of -0.047 ns is gone | r20, `make phy-doc` on sign-off's parasitics |
 | recovered-clock trees | reported | insertion slow 1.081-1.175, 1.249-1.281, 1.030-1.087, 1.051-1.088 ns (skew 94, 33, 57, 38 ps); fast 0.480-0.526, 0.527-0.550, 0.444-0.479, 0.460-0.483 ns (skew 46, 23, 35, 23 ps) | r20, `make phy-doc` |
-| core clock detours on the global routes | no net over 1.5 times its pins' spanning tree | 1 of 1,803 nets: the trunk wire down the bank-column gap, 882 um for a 566 um spanning tree (1.6 times); r17 had 3 | r20, `flow/route_global.tcl` |
+| core clock detours on the global routes | no net over 1.5 times its pins' spanning tree | 1 of 1,803 nets: the trunk wire down the bank-column gap, 882 um for a 566 um spanning tree (1.6 times); r17 had 3. r22: 1 of 1,800, the leaf net of tap 9 in the narrow channel west of the link buffers, 475 um for 205 um (2.3 times) | r20, r22, `flow/route_global.tcl` |
 | clock slew at the typical corner | 150 ps | 545 ps on 12 clock pins of the SPI shift register (r17: 1,057 ps on 29 out_clk pins, now within the limit) | r20, `signoff run` clocks group |
 | clock arrival at port registers | within 500 ps of the mean (with macros) | func out_clk 0.507 ns (2 of 54 registers over); shift core_clk 1.792 ns against 1.5 ns (33 of 56) | r20, `signoff run` clocks group |
 | output-port window, data minus forwarded clock at the pins | -3.5 ns to +1.0 ns at every corner | slow -3.551 to -0.367 ns, 0.051 ns past the window's early edge at `out_data[1]` (FAIL); typical -2.807 to -0.509 ns, fast -2.288 to -0.550 ns (pass). r17 passed at all three; the balanced out_clk leaves moved the window's centre | r20, `tests/signoff/port_window.sh` |
 | capacitance, slew and fanout | within the kit's and the specification's limits | 128 pins over 300 fF at slow (worst 535.7 fF); 204 slew misses at slow, the four `cxp_in` PHY pins among them at 150 ns, since the timer sees no parasitics on their drawn routes; no fanout miss (r17: 7 clock buffers at 16 and 32) | r20, `signoff run` |
-| detailed routing | no violation | 0 violations | r20 |
-| antennas | none over the rules | 370 nets, then 14, then 2 after the routing stage's two rounds; 0 after the ECO stage | r20, `signoff run` antenna group |
+| detailed routing | no violation | 0 violations; r22 0 after the routing stage and after each ECO routing session | r20, r22 |
+| antennas | none over the rules | 370 nets, then 14, then 2 after the routing stage's two rounds; 0 after the ECO stage. r22: 348 nets after the routing stage, whose repair stopped on DPL-0036; 12, 3, then 2 after the ECO's antenna session, 0 after its timing round; the sign-off command's antenna group passed (1 of 1) | r20, `signoff run` antenna group; r22, ECO stage and `signoff run` |
 | routing opens | none | 11 nets open at antenna diodes that the ECO stage's legalization moved (fixed in the flow since 038a36f, not rerun); the four coax inputs now reach their ports | r20, `signoff run` routing group |
 | global routing | no overflow | 0 | r20 |
 | signal layers | Metal1 to Metal5 | 0 of 1,253,695 routed segments above Metal5 | r20, `tests/signoff/signal_layers.py` |
@@ -94,38 +108,35 @@ the design review table are in `doc/`.
 
 ## What is open
 
-Every item of the sign-off command below stands in `signoff/pending` with
+Every open item of the sign-off command stands in `signoff/pending` with
 its figure and cause. The clock detours, the output-port window and the
-bond list are the project's own checks and stand here and in run r20's
-record.
+bond list are the project's own checks and stand here and in the run
+records.
 
-* **Setup and electrical limits.** Setup misses by up to 2.188 ns on 107
-  endpoints at the slow corner, and 128 pins drive more than 300 fF. The
-  worst paths run from the crossbar's registers to the banks' read-return
-  registers through weak buffers on long nets, which the repair at global
-  route did not see. The timing ECO on extracted routes (`ECO_TIMING=1`)
-  repairs them (-0.214 ns on r20's extraction), but its routing session
-  left 21 shorts on one net, a link buffer's output that the repair had
-  buffered across the SRAM, so that the route could only cross the
-  memory's straps on Metal5. Where the repair places its buffers beside a
-  memory is the next fix.
-* **Recovery and hold.** Six bank enables miss recovery in shift mode from
-  `rst_n` by up to 0.916 ns, and one SPI scan path misses hold by 0.007 ns
-  at the fast corner.
-* **Clock structure.** The split of the wide clock nets took the out_clk
-  clock slew within the limit, but 12 clock pins of the SPI shift register
-  see 545 ps at the typical corner (`spi_sclk_p2c`, the SPI clock from its
-  pad, is among the nets without full parasitics, next to the ECO opens), the output-port registers' arrivals sit
-  0.507 ns from their mean (limit 0.5 ns), and in shift mode, where every
-  register runs on `core_clk`, the port registers spread 1.792 ns from
-  their mean against 1.5 ns, since the output port's leaf buffers are now
-  balanced to the latest of them.
-* **Core clock detours.** One trunk wire of 1,803 core clock nets, in the
-  gap between the bank columns, is routed at 1.6 times its pins' spanning
-  tree. The bank arrangement with a wider central channel, the plan's next
-  step, is not taken.
-* **ECO opens.** 11 nets open at antenna diodes (routing, LVS, parasitics),
-  from the ECO stage's legalization; fixed since commit 038a36f, not rerun.
+* **Setup.** Run r22's ECO stage takes the functional setup at the slow
+  corner from -4.338 ns to -0.771 ns (TNS -1.583 ns) on its own extraction
+  in one timing round; the second round of the flow's default was not run
+  for time. Run r20's database went from -0.939 to -0.219 ns in a second
+  round (run r21), so one more round is the next step, not a new cause.
+* **Electrical limits.** 10 pins over their capacitance limit and 13 slew
+  misses at the slow corner on r22's ECO extraction (r20's sign-off: 128 and
+  204). The ECO repairs them in the functional mode only, and the nets that
+  its own round changes are judged only on the next extraction.
+* **Recovery in shift mode.** Run r20 missed recovery from `rst_n` by
+  0.916 ns on six bank enables; no flow step repairs recovery.
+* **Clock structure.** In r20, 12 clock pins of the SPI shift register saw
+  545 ps of slew at the typical corner against 150 ps; the output-port
+  registers' spread is rebalanced since commit de9edc2 (run r21's tree
+  probe), and r22's sign-off figures are in its record.
+* **Core clock detours.** r22 has one clock net over 1.5 times its pins'
+  spanning tree, the leaf net of tap 9 (2.3 times, 2 sinks), let through by
+  `CLOCK_DETOURS_ALLOWED=6`. The bank arrangement with a wider central
+  channel, the plan's next step, is not taken.
+* **Routing stage antenna repair.** Its repair stops on DPL-0036 when the
+  decaps leave no site for its diodes (r22: 348 nets, 450 diodes left
+  unplaced and unrouted); the ECO stage removes those diodes and repairs
+  the nets. Clearing decaps ahead of the routing stage's repair, as the ECO
+  does, is not done.
 * **`parasitics` on the coax inputs.** The command's extraction reads only
   regular wiring, and the coax routes from the analog pads to the PHY are
   drawn as special wires, since the pad ring makes the net special. Given
@@ -136,10 +147,15 @@ record.
 * **`routing:top_layer`** is a fault of the sign-off command for a padded
   die: it counts the bond pads' TopMetal2 ports as signal routing (runs r17
   and r20, signoff 1.6d). `tests/signoff/signal_layers.py` stands in.
-* **DRC density over the PHY.** Activ and Metal1 coverage fall under 25% in the 800 um window at (800, 400) um, which holds the PHY, its keep-out and the south pads, where `flow/gds.py` puts no fill since the pad cells block fill on every layer (commit 36343cb); r17 passed these rules. The fill's grid rules pass.
-* **Output-port window.** At the slow corner the data leave 0.051 ns before the window's early edge at `out_data[1]`; the balancing of the out_clk leaves moved the data's arrivals, and the window is not re-centred yet.
-* **`rtl` check.** It fails on r20's database (see the verdict row) and passes on r17's; the 11 ECO opens are the likely cause.
-* **Bond list.** The committed list of the release commit was r17's; the list from r20 is committed since and passes the check on r20's DEF.
+* **Fill density over the PHY.** Fill goes under the bond pads since commit
+  de9edc2; on r20's layout a scratch measure gave Activ 27.01% and Metal1
+  25.31% in the 800 um window at (800, 400) um against 25% (run r21), a
+  margin of 0.31 points on Metal1.
+* **Output-port window.** At the slow corner r20's data left 0.051 ns before
+  the window's early edge at `out_data[1]`; the out_clk tree changed since.
+* **ECO reuse settings.** `ECO_REUSE_ANTENNA` and `ECO_REUSE_ROUNDS` take
+  databases of an earlier try by their names, not by a check of their
+  inputs' content; they are for restarting one run and are off by default.
 * **Design weaknesses** listed in the specification and the design review
   are unchanged.
 
