@@ -14,12 +14,13 @@ board. What the pins do cycle by cycle is in the *Gwadar-CXP interface
 specification*, and the design behind it in the *Gwadar-CXP specification*.
 
 The chip is not signed off. Every figure below names the run that made it.
-Run r20 is the last full run. It went from synthesis to GDS at commit
-6429c0c, and then through the sign-off command and the project's checks. Its
-ECO stage repaired antennas only. A first attempt of that stage with the
-timing ECO on extracted routes (``ECO_TIMING=1``) left 21 routing violations
-after its detailed route and stopped, so run r20 went on with
-``ECO_TIMING=0``. Its misses are listed in `Known limits and open items`_.
+Run r20 went from synthesis to GDS at commit 6429c0c, and then through the
+sign-off command and the project's checks, with an ECO stage that repaired
+antennas only. Run r22, the closure run, went from synthesis to GDS with
+the timing and electrical repair on extracted routes in its ECO stage; its
+pads, pad map and bond list are the same as r20's, and the tables below
+keep r20's figures where they were measured on r20. Both runs' misses are
+listed in `Known limits and open items`_ and in their run records.
 
 Pins
 ====
