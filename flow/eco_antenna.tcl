@@ -67,5 +67,6 @@ for {set round 0} {$round < 3 && [llength $nets] > 0} {incr round} {
 }
 report_design_area
 check_placement -verbose
+check_wired $block {antenna session}
 write_db $::env(ECO_OUTPUT)
 puts "eco: antenna rounds took [expr {[clock seconds] - $started}] s"

@@ -366,3 +366,31 @@ proc mend_limits {block buffer_name} {
   }
   puts "eco: limits mended on the extraction: $sized drivers sized up, $buffered buffered, $tied loads given tie cells of their own, [dict size $unloaded] tie cells left without a load removed"
 }
+
+# Return the signal nets of two or more pins that have no wire
+# Run r22's first timing round left 1,091 of the nets that it had listed
+# for routing without wires while the router reported no violation: the
+# incremental global route in the routing session printed nothing, the
+# nets that the repair had made had no guides, and the router passed them
+# over. The sign-off command found them open. A session that routes
+# stops on any such net.
+proc unwired_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} {
+      continue
+    }
+    lappend names [$net getName]
+  }
+  return $names
+}
+proc check_wired {block session} {
+  set names [unwired_nets $block]
+  puts "eco: [llength $names] signal nets without wires after the $session"
+  if {[llength $names] > 0} {
+    error "eco: the $session leaves [llength $names] signal nets without wires, first [lrange $names 0 4]"
+  }
+}

@@ -75,4 +75,5 @@ if {$markers > 0 || [llength $nets] > 0} {
 check_placement -verbose
 report_design_area
 puts "eco: routing of the timing ECO took [expr {[clock seconds] - $started}] s"
+check_wired $block {timing ECO routing}
 write_db $::env(ECO_OUTPUT)
