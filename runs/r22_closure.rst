@@ -179,4 +179,27 @@ Sign-off
 for the ECO opens, LVS opens, the rtl check and the fill density dropped,
 since the flow fixes their causes since r20). Its early groups passed
 (structure 7 of 7, antenna 1 of 1, equiv 6 of 6, coverage 3 of 3); the run
-had not ended when this record was written.
+had not ended when this record was written. Its routing group failed::
+
+   FAIL  routing      4 of 6 items passed, 1902 s
+           fail opens: 1091 of 77538 signal nets open: net31856 (ANTENNA_275/A on Metal1 at 2782.105 1513.905 um does not reach ANTENNA_276/A), net31954 (ANTENNA_632/A on Metal1 at 540.505 1570.575 um does not reach ANTENNA_609/A), ...
+
+Diagnosis, by short sessions on the run's databases: the diodes named did
+not move between the antenna session's database and ``final.odb``; the
+nets named were made by the timing round's repair (``net31954`` is the
+output of buffer ``fanout31955``, with five of ``test_mode_p2c``'s diodes
+and one load) and are listed in the round's net list, yet have no wire in
+the round's routed database. Of its signal nets with two or more pins,
+1,091 have no wire, all 1,091 in the round's lists (188 with a diode),
+against 0 in the antenna session's database. The func session had listed
+2,441 nets, 1,351 of them with wires that it destroyed; the rest, about
+1,090, were new. The routing session's log shows no global router line
+between ``eco: 2442 nets marked for global routing`` and the detailed
+router: the incremental global route in a fresh session gave the new nets
+no guides, and the detailed router, which took the stored guides of the
+old nets, passed the new ones over without a violation. The ECO's routing
+sessions stop on such nets since commit 7bc3b58; the check fails on the
+round-1 database (1,091 nets) and passes on the antenna session's (0). The
+fix of the global route is not written or run. The stage's result timing
+above treats these nets as unrouted and estimates them, so its figures are
+not a routed result.

@@ -45,10 +45,15 @@ On the ECO stage's own extraction, timed one mode and corner a session,
 r22 ends with setup -0.771 ns at the slow corner in the functional mode
 (TNS -1.583 ns; -4.338 ns before the ECO), hold +0.033 ns and better in
 both modes, 10 pins over their capacitance limit and 13 slew misses at
-the slow corner, and no net over the antenna rules. The sign-off
-command was still running on r22 at this commit; the targets table below
-holds run r20's sign-off figures, and r22's ECO figures where a row names
-r22.
+the slow corner, and no net over the antenna rules. Those figures are
+not a routed result, though: the sign-off command's routing group found
+1,091 of 77,538 signal nets open, and they are the nets that the timing
+round's repair had made. Its routing session left them without wires while
+the router reported no violation, since the session's incremental global
+route gave them no guides (see *What is open*); since commit 7bc3b58 the
+ECO's routing sessions stop on such nets. The sign-off command was still
+running on r22 at this commit; the targets table below holds run r20's
+sign-off figures, and r22's where a row names r22.
 
 ## Release 1.0
 
@@ -79,7 +84,7 @@ which the flow fixes since commit 038a36f.
 | capacitance, slew and fanout | within the kit's and the specification's limits | 128 pins over 300 fF at slow (worst 535.7 fF); 204 slew misses at slow, the four `cxp_in` PHY pins among them at 150 ns, since the timer sees no parasitics on their drawn routes; no fanout miss (r17: 7 clock buffers at 16 and 32) | r20, `signoff run` |
 | detailed routing | no violation | 0 violations; r22 0 after the routing stage and after each ECO routing session | r20, r22 |
 | antennas | none over the rules | 370 nets, then 14, then 2 after the routing stage's two rounds; 0 after the ECO stage. r22: 348 nets after the routing stage, whose repair stopped on DPL-0036; 12, 3, then 2 after the ECO's antenna session, 0 after its timing round; the sign-off command's antenna group passed (1 of 1) | r20, `signoff run` antenna group; r22, ECO stage and `signoff run` |
-| routing opens | none | 11 nets open at antenna diodes that the ECO stage's legalization moved (fixed in the flow since 038a36f, not rerun); the four coax inputs now reach their ports | r20, `signoff run` routing group |
+| routing opens | none | 11 nets open at antenna diodes that the ECO stage's legalization moved (fixed in the flow since 038a36f, not rerun); the four coax inputs now reach their ports. r22: 1,091 of 77,538 signal nets open, the nets that the timing round's repair made, left without wires by its routing session (see *What is open*) | r20, r22, `signoff run` routing group |
 | global routing | no overflow | 0 | r20 |
 | signal layers | Metal1 to Metal5 | 0 of 1,253,695 routed segments above Metal5 | r20, `tests/signoff/signal_layers.py` |
 | sustained output rate, workload run | at least 280 Msample/s | 290.0 Msample/s, no lost packet | r20, `signoff run` bench group |
@@ -113,6 +118,17 @@ its figure and cause. The clock detours, the output-port window and the
 bond list are the project's own checks and stand here and in the run
 records.
 
+* **ECO routing of new nets.** In run r22 the timing round's routing
+  session left the 1,091 nets that its repair had made without wires: its
+  `global_route -start_incremental` and `-end_incremental` in a fresh
+  session printed nothing, the new nets had no guides, and the detailed
+  router passed them over with no violation, while the nets with stored
+  guides were routed. The sign-off command's routing group found them open.
+  The sessions now stop on any such net (commit 7bc3b58, seen failing on
+  r22's round-1 database and passing on its antenna-session database). The
+  fix, a global route in the session that gives the new nets guides, is
+  not written or run. Run r21's probe routing and run r20's timing ECO had
+  the same session and were not signed off.
 * **Setup.** Run r22's ECO stage takes the functional setup at the slow
   corner from -4.338 ns to -0.771 ns (TNS -1.583 ns) on its own extraction
   in one timing round; the second round of the flow's default was not run
