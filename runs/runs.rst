@@ -63,4 +63,5 @@ r21 is a set of probes on copies of run r20's databases for the timing
 ECO, the out_clk tree and the fill (no figures of its own in the table).
 r22 is the closure run from a clean checkout; its row is the ECO stage's
 own extraction after one timing round, timed one mode and corner a session
-(hold the worst of both modes and corners).
+(hold the worst of both modes and corners); that routing left 1,091 new nets
+without wires, which the timing estimated, so the row is not a routed result.
