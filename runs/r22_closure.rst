@@ -199,7 +199,13 @@ router: the incremental global route in a fresh session gave the new nets
 no guides, and the detailed router, which took the stored guides of the
 old nets, passed the new ones over without a violation. The ECO's routing
 sessions stop on such nets since commit 7bc3b58; the check fails on the
-round-1 database (1,091 nets) and passes on the antenna session's (0). The
-fix of the global route is not written or run. The stage's result timing
+round-1 database (1,091 nets) and passes on the antenna session's (0). A
+session on the round's input database (``8_eco_round1_shift.odb``) with
+the round's 2,442 nets marked as the routing session marks them confirmed
+it: ``global_route -start_incremental`` and ``-end_incremental`` left all
+1,091 new nets without guides, and a full ``global_route -allow_congestion``
+in the same kind of session gave every one of them guides (0 left). Using
+the full global route in the routing session, and routing the round again,
+is the next step; it is not written or run. The stage's result timing
 above treats these nets as unrouted and estimates them, so its figures are
 not a routed result.
