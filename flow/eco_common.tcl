@@ -100,7 +100,6 @@ proc unroute_broken_nets {block {names {}}} {
   foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -start_incremental
   set count 0
   foreach name $names {
     set net [$block findNet $name]
@@ -132,7 +131,9 @@ proc unroute_broken_nets {block {names {}}} {
     $iterm connect $net
     incr count
   }
-  global_route -end_incremental -allow_congestion
+  # A full global route, since the incremental one in a fresh session gave
+  # new nets no guides (run r22's timing round)
+  global_route -allow_congestion
   puts "eco: $count broken nets unrouted and routed globally again"
   return $count
 }

@@ -24,7 +24,6 @@ if {$::env(ECO_BROKEN) ne ""} {
   lappend names {*}[split [string trim [read $channel]] \n]
   close $channel
 }
-global_route -start_incremental
 set marked 0
 foreach name [lsort -unique $names] {
   set net [$block findNet $name]
@@ -39,8 +38,12 @@ foreach name [lsort -unique $names] {
   $iterm connect $net
   incr marked
 }
-puts "eco: $marked nets marked for global routing"
-global_route -end_incremental -allow_congestion \
+puts "eco: $marked nets unrouted for routing"
+# A full global route: the incremental one, started in this fresh session,
+# printed nothing and gave the nets that the repair had made no guides, so
+# that the detailed router passed 1,091 of them over in run r22. The nets
+# that keep their wires keep them; the new guides serve the unrouted ones.
+global_route -allow_congestion \
   -congestion_report_file $::env(BUILD_DIR)/reports/8_eco_congestion.rpt
 detailed_route -output_drc $::env(BUILD_DIR)/reports/8_eco_timing_drc.rpt \
   -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1

@@ -184,6 +184,40 @@ had not ended when this record was written. Its routing group failed::
    FAIL  routing      4 of 6 items passed, 1902 s
            fail opens: 1091 of 77538 signal nets open: net31856 (ANTENNA_275/A on Metal1 at 2782.105 1513.905 um does not reach ANTENNA_276/A), net31954 (ANTENNA_632/A on Metal1 at 540.505 1570.575 um does not reach ANTENNA_609/A), ...
 
+The groups that had ended when this record was written, from the
+command's lines:
+
+=============  ====================================================================
+group          r22
+=============  ====================================================================
+routing        FAIL, 4 of 6: the 1,091 open nets (below); top_layer as in r17 and
+               r20 (75 pad nets, the command's fault, pending row)
+lvs            FAIL, 27 of 28: the same 1,091 nets in pieces
+rtl            FAIL, 5 of 6: 456 of 9,816 registers' next states differ from the
+               RTL, 76 RTL registers without a partner; r20 read 451 with 11 open
+               nets, so the open nets are the likely cause (not shown)
+parasitics     OPEN, 0 of 3: 1,095 loaded nets without full parasitics at each
+               corner, the open nets and the coax inputs
+slack          OPEN, 38 of 39: setup func slow -0.771 ns,
+               ``u_reg_file.addr_q[1]`` to ``spi_rdata[31]``, 5 of 20,826
+               endpoints, TNS -1.583 ns; hold and recovery pass in both modes
+clocks         OPEN, 12 of 13: shift-mode core_clk port registers 1.719 ns from
+               their mean against 1.5 ns, ``spi_miso_c2p`` at 4.4 ns against a
+               mean of 2.682 ns (1 of 56); the SPI clock slew of r20 and the
+               out_clk spread pass
+electrical     OPEN, 11 of 19: slow 13 slew misses (worst 3.534 ns against
+               2.507 ns) and 10 pins over 300 fF (worst ``drain_rd_addr[0]``
+               536.9 fF); typical 7 and fast 4 capacitance misses
+pass           rebuilt, design, size, bench 16 of 16, structure, antenna 1 of 1,
+               placement, crossings, equiv, coverage, grid 19 of 19, corners,
+               power, macros, exceptions, constrained, sdc, gatesim 22 of 22, ir,
+               mutants
+=============  ====================================================================
+
+The pending rows of commit 089d77a dropped the rtl row, expecting the
+opens of r20 gone; with the new opens the rtl, routing and lvs groups fail
+outright. The DRC group was still running.
+
 Diagnosis, by short sessions on the run's databases: the diodes named did
 not move between the antenna session's database and ``final.odb``; the
 nets named were made by the timing round's repair (``net31954`` is the

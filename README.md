@@ -51,9 +51,19 @@ not a routed result, though: the sign-off command's routing group found
 round's repair had made. Its routing session left them without wires while
 the router reported no violation, since the session's incremental global
 route gave them no guides (see *What is open*); since commit 7bc3b58 the
-ECO's routing sessions stop on such nets. The sign-off command was still
-running on r22 at this commit; the targets table below holds run r20's
-sign-off figures, and r22's where a row names r22.
+ECO's routing sessions stop on such nets. The sign-off command's
+groups on r22, as far as the run had reached at this commit (its DRC group
+was still running): 24 pass, among them antenna, grid, power, ir, gatesim
+22 of 22, mutants, coverage, equiv, corners, sdc and constrained; routing
+and lvs fail on the 1,091 open nets, and rtl on 456 of 9,816 registers
+whose next states differ (r20: 451 with 11 open nets; the open nets are
+the likely cause, not shown); parasitics (the open nets and the coax
+inputs), slack (setup -0.771 ns on 5 endpoints, func slow; hold and
+recovery pass), clocks (shift-mode core_clk port registers 1.719 ns from
+their mean against 1.5 ns, at `spi_miso_c2p`) and electrical (10
+capacitance and 13 slew misses at slow) are open under their pending
+rows. The targets table below holds run r20's sign-off figures, and r22's
+where a row names r22.
 
 ## Release 1.0
 
@@ -74,7 +84,7 @@ which the flow fixes since commit 038a36f.
 |---|---|---|---|
 | setup, every clock, extracted, sign-off's corners | no negative slack | -2.188 ns on 107 endpoints (func, slow, TNS -64.35 ns), crossbar to bank read-return registers through weak buffers on long nets; r17 read -2.365 ns on 110. The timing ECO brought it to -0.214 ns (TNS -0.263 ns) on r20's extraction before its routing failed. r22, on the ECO stage's extraction after one timing round: -0.771 ns (TNS -1.583 ns), from -4.338 ns | r20, `signoff run`; r22, ECO stage |
 | hold, both modes, every corner | no negative slack | func fast and shift fast -0.007 ns on 1 endpoint (an SPI shift register's scan input); the PHY channel-0 capture miss of r17 is gone. r22, on the ECO stage's extraction: +0.060 ns at slow and +0.033 ns at fast in both modes | r20, `signoff run`; r22, ECO stage |
-| recovery, shift mode | no negative slack | -0.916 ns on 6 bank enables from `rst_n` (r17 -0.216 ns) | r20, `signoff run` |
+| recovery, shift mode | no negative slack | -0.916 ns on 6 bank enables from `rst_n` (r17 -0.216 ns); r22 passes (slack group 38 of 39, setup its only miss) | r20, r22, `signoff run` |
 | PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | setup slow 4.633 / 4.078 / 4.575 / 4.580 ns, fast 4.294 / 4.046 / 4.257 / 4.266 ns; hold slow +0.003 / +0.442 / +0.046 / +0.055 ns, fast +0.487 / +0.703 / +0.518 / +0.519 ns (channels 0 to 3); r17's channel-0 hold miss of -0.047 ns is gone | r20, `make phy-doc` on sign-off's parasitics |
 | recovered-clock trees | reported | insertion slow 1.081-1.175, 1.249-1.281, 1.030-1.087, 1.051-1.088 ns (skew 94, 33, 57, 38 ps); fast 0.480-0.526, 0.527-0.550, 0.444-0.479, 0.460-0.483 ns (skew 46, 23, 35, 23 ps) | r20, `make phy-doc` |
 | core clock detours on the global routes | no net over 1.5 times its pins' spanning tree | 1 of 1,803 nets: the trunk wire down the bank-column gap, 882 um for a 566 um spanning tree (1.6 times); r17 had 3. r22: 1 of 1,800, the leaf net of tap 9 in the narrow channel west of the link buffers, 475 um for 205 um (2.3 times) | r20, r22, `flow/route_global.tcl` |
