@@ -240,6 +240,12 @@ it: ``global_route -start_incremental`` and ``-end_incremental`` left all
 1,091 new nets without guides, and a full ``global_route -allow_congestion``
 in the same kind of session gave every one of them guides (0 left). Using
 the full global route in the routing session, and routing the round again,
-is the next step; it is not written or run. The stage's result timing
+is the next step. Commit ecc946f writes it: the routing session
+destroys the listed nets' wires and runs a full global route. The same
+session on the round's input database (4 threads) then routed the 2,442
+nets to 0 violations in 3,000 s of detailed routing and found 66 nets over
+the antenna rules for its repair rounds; the session's end, with its
+antenna rounds and the wire check, had not been reached when this record
+was written, and no timing, finish or sign-off ran on it. The stage's result timing
 above treats these nets as unrouted and estimates them, so its figures are
 not a routed result.
