@@ -137,8 +137,10 @@ records.
   The sessions now stop on any such net (commit 7bc3b58, seen failing on
   r22's round-1 database and passing on its antenna-session database).  A
   session on the round's input database showed that a full `global_route`
-  gives all 1,091 nets guides where the incremental one gives none; the fix
-  with it is not written or run. Run r21's probe routing and run r20's timing ECO had
+  gives all 1,091 nets guides where the incremental one gives none; the routing
+  sessions use the full global route since commit ecc946f, and on r22's
+  round input it routed the round's nets to 0 violations; no full run,
+  timing or sign-off has used it yet. Run r21's probe routing and run r20's timing ECO had
   the same session and were not signed off.
 * **Setup.** Run r22's ECO stage takes the functional setup at the slow
   corner from -4.338 ns to -0.771 ns (TNS -1.583 ns) on its own extraction
