@@ -211,6 +211,7 @@ set tap_names [lmap net_name $tap_nets {string range $net_name 0 end-4}]
 set delay_buffers [balance_taps $block $tap_names [lindex $::env(CTS_BUF_LIST) 1] 3]
 puts "cts: $delay_buffers delay buffers ahead of the taps"
 global_connect
+puts "cts: [pull_clock_buffers_to_loads $block $::env(MACRO_HALO_UM)] clock buffers taken out of link regions and memory halos to their loads"
 join_region_groups $block $::env(MACRO_HALO_UM)
 detailed_placement -max_displacement {600 600}
 

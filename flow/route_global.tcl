@@ -130,6 +130,24 @@ puts "route_global: overflow $overflow after repair, limit $::env(GRT_OVERFLOW_L
 # Hold detailed routing back while a core clock net takes a detour
 set core_clock_nets [clock_tree_nets [pad_clock_net $block core_clk]]
 set detours [report_clock_detours $core_clock_nets $::env(CLOCK_DETOUR_RATIO) $::env(CLOCK_DETOUR_EXCESS_UM)]
+# The other clocks' trees, reported and not held to the limit: in run r25
+# the SPI clock's tree took nets round the link buffers' memories (2,542 um
+# for six loads 380 um apart), which this check did not show, and sign-off
+# found its register clock pins at 606.8 ps of slew
+set other_clock_nets {}
+foreach root {u_core.spi_clk_int u_core.out_clk_int} {
+  set root_net [$block findNet $root]
+  if {$root_net eq "NULL"} {
+    error "route_global: no clock net $root"
+  }
+  foreach net [clock_tree_nets $root_net] {
+    if {$net ni $core_clock_nets && $net ni $other_clock_nets} {
+      lappend other_clock_nets $net
+    }
+  }
+}
+puts "route_global: the SPI and output clocks' trees, reported only"
+report_clock_detours $other_clock_nets $::env(CLOCK_DETOUR_RATIO) $::env(CLOCK_DETOUR_EXCESS_UM)
 if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
   error "route_global: overflow $overflow exceeds $::env(GRT_OVERFLOW_LIMIT)"
 }
