@@ -1,5 +1,5 @@
-Run r24: clean run with the SPI clock mux on the trunk and buffers on long routes (in progress)
-============================================================================================
+Run r24: clean run with the SPI clock mux on the trunk and buffers on long routes (ended in its ECO stage)
+==========================================================================================================
 
 A fresh clone with ``build/`` linked to an empty folder, started at commit
 c78d26d as::
@@ -89,3 +89,12 @@ r23's first round, sizing drivers on the same kind of nets, left 9 and 2.
 These are the session's figures, with the new nets estimated over their
 placement; the routed result is the next extraction's. The round went on
 to route 2,396 nets.
+
+End
+---
+
+The working session that ran r24 ended while its ECO stage's first
+routing session ran, and every run of that session ended with it; its
+build folder did not survive. Run r25 (``runs/r25_clean_run.rst``) repeats
+it at 12 threads from an empty build folder with the same flow; its trees
+and global route are r24's, with the same four core clock detours.

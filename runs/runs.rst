@@ -42,6 +42,7 @@ r21    probes (r20 db)  4         -              -             -         -      
 r22    ECO (extracted)  4         -0.771 ns      -1.58 ns      +0.03 ns  0         0      -
 r23    sign-off         4         -0.123 ns      -0.25 ns      +0.14 ns  0         0      -
 r24    routed (ECO on)  4         -2.790 ns      -171.9 ns     -0.08 ns  0         0      -
+r25    sign-off         4         +0.004 ns      0             +0.13 ns  0         0      -
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -73,4 +74,7 @@ the sign-off command's figures (hold the worst of every mode and corner on
 the ECO stage's extraction, the command's slack group passing hold). r24 is
 a clean clone at 6 threads with the SPI clock mux and long-route fixes; its
 row is the extraction of its routed database at the start of its ECO
-stage's first timing round, which was running when this table was written.
+stage's first timing round; the working session that ran it ended in its ECO stage, and r25 repeats it.
+r25 is a clean build from an empty build folder at 12 threads on a newly
+laid machine, with the flow of r24; its row is the sign-off command's slack
+group on its final database (hold the worst of every mode and corner).

@@ -10,96 +10,84 @@ and sends finished lines to the host FPGA over a 48-bit output port at
 
 ![Routed chip](doc/images/gwadar_routed.png)
 
-The picture shows the routed chip of run r23 (`flow/image.tcl` on its
+The picture shows the routed chip of run r25 (`flow/image.tcl` on its
 `final.odb`, reduced to 1200 pixels): the PHY in the south-west corner
 with its own pad segment, the four link buffers beside it, the eight frame
 banks in two columns in the north-east, and the standard cells and wires
 between them.
 
-**Status: not signed off.** The RTL is frozen at commit 26c43d3. The flow
+**Status: not signed off; SIGNOFF OPEN at run r25** (routing and
+parasitics open on the sign-off command's own faults, clocks on the SPI
+shift register's clock slew). The RTL is frozen at commit 26c43d3. The flow
 runs from synthesis through the clock trees, repair in both modes, global
 and detailed routing, an ECO stage with antenna repair and timing and
 electrical repair on the extracted routes, filler, GDS with seal ring and
 fill, and `make signoff`, which runs the sign-off command and the project's
-checks. Release 1.0 (below) is run r20, SIGNOFF FAIL. The closure runs are
-r22 (a clean build whose ECO left 1,091 nets unrouted), r23 (r22's routed
-database through the fixed ECO stage, with its sign-off run) and r24 (a
-clean build with two later fixes, still running at this commit). The
-figures below come from run r23 where a row names it, otherwise from r22
-or r20 as the row says.
+checks. Release 1.0 (below) is run r20, SIGNOFF FAIL. The latest closure
+run is r25, a clean build from an empty build folder at commit e64c63c
+(its sign-off run at commit 0acd5fd, which changes only the open items);
+the figures below come from r25 where a row names it, otherwise from the
+run that the row names.
 
-## Closure runs r22, r23 and r24
+## Run r25
 
-**Run r22** (`runs/r22_closure.rst`) is a clean clone with an empty build
-folder at 8 threads, from commit 16a8eb5 through synthesis, placement, the
-trees and routing. Its ECO stage's first timing round left the 1,091 nets
-that its repair had made without wires: its routing session's incremental
-global route, started in a fresh session, gave them no guides, and the
-router passed them over. Its sign-off run failed routing, lvs and rtl on
-those nets; its DRC group had not ended when the working session did.
+**Run r25** (`runs/r25_clean_run.rst`) is a fresh clone on a newly laid
+machine with `build/` linked to an empty folder, made at 12 threads as
 
-**Run r23** (`runs/r23_closure.rst`) is r22's clone and build folder moved
-to commit c78d26d, whose only changes since are to the ECO scripts: the
-routing sessions' full global route (ecc946f) and their check that no
-signal net is left without wires (7bc3b58). Every stage up to detailed
-routing kept its content stamp, so r23 is r22's synthesis to detailed
-routing with a new ECO stage, made as
+    make droute NUM_THREADS=12 DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=6
+    make finish gds NUM_THREADS=12 DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=6
+    make signoff NUM_THREADS=12 DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=6 SIGNOFF_ARGS=--record SIGNOFF_JOBS=14
 
-    make finish gds NUM_THREADS=8 DROUTE_THREADS=8 CLOCK_DETOURS_ALLOWED=6 ECO_REUSE_ANTENNA=1
-    make signoff NUM_THREADS=8 DROUTE_THREADS=8 CLOCK_DETOURS_ALLOWED=6 ECO_REUSE_ANTENNA=1 SIGNOFF_ARGS=--record
+which is `make signoff` taken in three steps with the same settings, so
+that the open items could be set from the command's early groups on the
+final database before the full run. Its one departure is
+`CLOCK_DETOURS_ALLOWED=6`, which lets four core clock detours through (see
+*What is open*). Synthesis to GDS took 2 hours (detailed routing 37
+minutes, the ECO stage 55).
 
-with the flow's two timing rounds. Its departures: it is not a clean
-build (above); `ECO_REUSE_ANTENNA=1` took the antenna session's database
-that r22 used, on the same routed database; and `CLOCK_DETOURS_ALLOWED=6`
-lets r22's one clock detour through. Its sign-off run is at commit 2281f70,
-which is c78d26d with `signoff/pending` brought to r23's ECO figures (the
-same rows as on the main line; merged into it, so that the commit is in
-its history).
+Global route 0 overflow; detailed route 0 violations; the ECO stage's
+antenna session and both timing rounds routed with 0 violations, 0
+antenna nets and 0 signal nets without wires. On the ECO stage's own
+extraction, timed one mode and corner a session, setup went from -2.790 ns
+before the ECO to -0.043 ns after the first round and +0.004 ns after the
+second, with hold +0.129 ns at worst and no capacitance or slew miss in
+either mode. The long-route repair (commit df9e35e) put 89 buffers on 42
+nets that the routing stage had taken round the memory columns, and the
+SPI clock mux's test input hangs on the trunk (commit 35adda1).
 
-Both of r23's routing sessions left 0 routing violations, 0 antenna nets
-and 0 signal nets without wires. On the ECO stage's own extraction, timed
-one mode and corner a session, r23 ends with setup -0.123 ns at the slow
-corner in the functional mode (TNS -0.250 ns, three endpoints; -0.399 ns
-after the first round, -4.338 ns before the ECO), hold +0.140 ns and better
-in both modes, 2 pins over their capacitance limit at the slow corner and
-no slew miss. Its sign-off run ended SIGNOFF FAIL: 24 groups pass, among them lvs 28 of 28, antenna,
-grid 19 of 19, power, ir, gatesim 22 of 22, mutants, coverage, equiv and
-corners; routing (the `top_layer` tool row alone), parasitics (the coax
-inputs alone, a tool row), slack (setup -0.123 ns on 3 endpoints), clocks
-(the shift-mode port skew at `spi_miso_c2p`) and electrical (2 pins at
-306.6 and 303.4 fF against 300 fF) are open under their pending rows; rtl
-fails (below). The DRC group passes (3 of 3, after 174 minutes), with the
-deck's 1,384 recommended Pad.fR markers at the bond pads not counted. The project's checks, run beside the command
-on the same database: 7 of 7 pass (output-port window, clock tree,
-utilization, `VDDA`/`VSSA` loop, signal layers, bond wires, coax routes),
-and the scan shift and four-state reset simulations pass.
+The command's early groups on the final database, run on their own:
+slack passes (setup +0.0043 ns, hold +0.129 ns), electrical passes, rtl
+passes (7 of 7, 16 of 32,932 compare points on random cycles), routing and
+parasitics are open on their tool rows alone (tried again with signoff
+1.6d), and clocks is open on one item: 12 clock pins of the SPI shift
+register at 606.8 ps of slew at the typical corner against 150 ps, since
+the SPI clock tree's buffers were legalized into the link regions across
+a memory from their loads (see *What is open*). The shift-mode port skew
+that r23 missed passes (0.858 ns against 1.5 ns).
 
-The rtl group fails as r20 and r22 did: 462 of 9,816 registers not proved
-equal to the RTL, of which 460 unmatched, 8 undecided (link CRC registers)
-and 2 that differ (`gen_link[0].u_link_buffer.grouped_core`,
-`u_reassembler.skip_armed_q`). With no open net in r23, LVS clean and the
-routed netlist passing every gate-level bench run, the opens that r20's and
-r22's records named as the likely cause are not it. Among the
-unmatched are netlist registers that carry names of the core's wires
-(`u_core.frame_line`, `frame_total`, `head_ready`, `group_loss`), and 76
-RTL registers inside the units have no partner (such as
-`u_scheduler.commit_kind_q[0]`); whether the synthesis netlist's register
-names are the cause is not shown.
+The full `make signoff` ended **SIGNOFF OPEN**: 28 groups pass, DRC (0
+markers counted, 85 minutes), LVS 28 of 28, rtl, slack and electrical
+among them; routing and parasitics are open on their `tool:` rows alone
+and clocks on the SPI shift register's clock slew. This is the first
+verdict of the chip that is not FAIL; it is not the issue's done-when,
+which allows only the `top_layer` row open. The project's checks all pass
+(scan shift, four-state reset, and 7 of 7 in `make signoff-checks`), and
+`make handoff` passes 5 of 5. The PHY keep-out check, which `make phy-doc`
+runs, fails on one foreign net (see *What is open*).
 
-**Run r24** (`runs/r24_clean_run.rst`) is a clean clone at 6 threads with
-two fixes that r23 does not have: the SPI clock mux's test input hangs on
-the clock trunk (commit 35adda1), for r22's one port-skew miss, and the
-ECO's electrical repair puts buffers on the route of a long net over its
-capacitance limit (commit df9e35e). It was started so that its stages up to
-detailed routing are done when the working session ends. At this commit
-its routing stage had ended with 0 violations and 3 nets over the antenna
-rules (its own repair did not stop, where r22's did on DPL-0036), its
-antenna session had repaired those, and its first timing round had mended
-the electrical limits to 3 capacitance and 0 slew misses on the session's
-own view (89 buffers on 42 long routes) and repaired setup to +0.070 ns
-on its estimate (-2.790 ns on the extraction before it); its routing
-session was running. It has four core clock detours (see *What is
-open*). It has no sign-off run.
+**The rtl check.** Runs r20, r22 and r23 failed it (451 to 462 of 9,816
+registers unmatched or unproved). In r25 it passes on every database that
+was tried, from the scan database to the final one (`signoff run --only
+rtl` with a copy of the configuration naming each database, in folders of
+their own); the cause of the earlier failures is not shown.
+
+**Runs r22 to r24.** r22 (`runs/r22_closure.rst`) was a clean build whose
+ECO left 1,091 nets unrouted. r23 (`runs/r23_closure.rst`) took r22's
+routed database through the fixed ECO stage: SIGNOFF FAIL with 24 groups
+passing, setup -0.123 ns, 2 capacitance misses, one shift-mode port-skew
+miss and the rtl failure. r24 (`runs/r24_clean_run.rst`) was a clean build
+at 6 threads with the two fixes above; the working session that ran it
+ended in its ECO stage, and r25 repeats it.
 
 ## Release 1.0
 
@@ -118,38 +106,39 @@ which the flow fixes since commit 038a36f.
 
 | target | specification | result | run |
 |---|---|---|---|
-| setup, every clock, extracted, sign-off's corners | no negative slack | r23: -0.123 ns on 3 of 20,826 endpoints (func, slow, TNS -0.250 ns), link buffer 0's `read_ptr_core[3]` to `head_ready[3]`; the other two end at `head_ready[2]` and `spi_rdata[31]`. The ECO's first round took it from -4.338 to -0.399 ns and its second to -0.123 ns. r22 (one round, with 1,091 nets unrouted): -0.771 ns; r20: -2.188 ns on 107 endpoints | r23, `signoff run` slack group |
-| hold, both modes, every corner | no negative slack | r23 passes in both modes at all three corners (slack group 38 of 39, setup its only miss); on the ECO stage's extraction the worst is +0.140 ns at the fast corner. r20: -0.007 ns on 1 endpoint | r23, `signoff run` slack group |
-| recovery, shift mode | no negative slack | r23 and r22 pass (r20: -0.916 ns on 6 bank enables from `rst_n`) | r23, r22, `signoff run` |
-| PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | r23: setup slow 3.953 / 4.076 / 3.917 / 3.769 ns, fast 4.020 / 4.061 / 3.990 / 3.943 ns; hold slow +0.583 / +0.450 / +0.636 / +0.648 ns, fast +0.731 / +0.689 / +0.769 / +0.773 ns (channels 0 to 3, 10 endpoints each, none failing). r20: hold slow +0.003 ns on channel 0 | r23, the timing steps of `make phy-doc PHY_RUN=r23` on sign-off's parasitics |
-| recovered-clock trees | reported | r23: insertion slow 1.103-1.155, 1.242-1.279, 1.016-1.072, 1.023-1.066 ns (skew 52, 37, 57, 43 ps); fast 0.486-0.518, 0.542-0.562, 0.437-0.473, 0.449-0.473 ns (skew 32, 19, 35, 24 ps), 264 registers each | r23, as above |
-| core clock detours on the global routes | no net over 1.5 times its pins' spanning tree | r22 (and so r23): 1 of 1,800 nets, the leaf net of tap 9 in the narrow channel west of the link buffers, 475 um for 205 um (2.3 times). r24, whose tree differs only at the SPI clock mux: 4 of 1,798, the leaf of tap 5 (1.9 times), trunk nets 18 and 26 (2.3 and 1.5 times) and tap 15's net (1.5 times). r20: 1 | r22, r24, `flow/route_global.tcl` |
-| clock slew at the typical corner | 150 ps | r23 and r22 pass (clocks group: the port skew below its one miss); r20: 545 ps on 12 clock pins of the SPI shift register | r23, `signoff run` clocks group |
-| clock arrival at port registers | within 500 ps of the mean (with macros) | r23: func out_clk passes; shift core_clk 1.720 ns against 1.5 ns at `spi_miso_c2p` (4.4 ns, mean 2.681 ns), 1 of 56, on r22's trees (fixed in the tree script since 35adda1, see *What is open*); r20: 0.507 ns and 1.792 ns | r23, `signoff run` clocks group |
-| output-port window, data minus forwarded clock at the pins | -3.5 ns to +1.0 ns at every corner | r23: slow -3.339 to -0.457 ns, typical -2.657 to -0.551 ns, fast -2.169 to -0.560 ns, all within the window (53 data pins; `out_sid[2]` and `[3]` tied off). r20 failed at slow by 0.051 ns at `out_data[1]` | r23, `tests/signoff/port_window.sh` |
-| capacitance, slew and fanout | within the kit's and the specification's limits | r23: 2 pins over 300 fF at the slow corner in each mode, `place23113/X` 306.6 fF and `gen_bank[7].u_bank.wdata[11]`'s register 303.4 fF; no slew or fanout miss, and none at the typical and fast corners (electrical group 17 of 19). r22: 10 and 13 slew misses; r20: 128 and 204 | r23, `signoff run` electrical group |
-| detailed routing | no violation | 0 violations after the routing stage (r22's, which r23 keeps) and after each of r23's ECO routing sessions (2,442 and 162 nets), with 0 signal nets left without wires | r22, r23 |
-| antennas | none over the rules | r23: 0 after each ECO routing session (66, 4, 1, 0 nets in round 1's repair; 3, 0 in round 2's); the sign-off command's antenna group passes (1 of 1). The routing stage's own repair stopped on DPL-0036 in r22 (348 nets), which the ECO stage took up; r24's routing stage, on a new placement, repaired 373 nets to 19 in its first round and did not stop | r23, `signoff run` antenna group; r24, routing stage |
-| routing opens | none | r23: 0 of 77,515 signal nets open (routing group 5 of 6, `top_layer` its only miss, a pending `tool:` row). r22: 1,091 open, the nets that its timing round made, left without wires by its routing session, fixed by the full global route of ecc946f | r23, `signoff run` routing group |
-| global routing | no overflow | 0 (r22's routing stage, which r23 keeps; r24 0) | r22, r24 |
-| signal layers | Metal1 to Metal5 | r23: 0 of 1,271,729 routed segments above Metal5 | r23, `tests/signoff/signal_layers.py` |
-| sustained output rate, workload run | at least 280 Msample/s | r23: bench group passes (16 of 16); r20: 290.0 Msample/s, no lost packet | r23; r20, `signoff run` bench group |
-| bench runs on the RTL | all pass | r23: 16 of 16 items (r20 the same) | r23; r20, `signoff run` bench group |
-| gate-level simulation of the routed netlist | every bench run passes | r23: 22 of 22 items | r23, `signoff run` gatesim group |
-| mutants caught | 26 of 30, 14 of 20 in control | r23: mutants group passes (2 of 2), with the same survivors; r20: 28 of 30, 19 of 20 in control | r23; r20, `signoff run` mutants group |
-| line and branch coverage | 90% | r23: coverage group passes (3 of 3); r20: 99.1% of lines and 98.7% of branches | r23; r20, `signoff run` coverage group |
-| scan shift and four-state reset of the routed netlist | pass | r23: scan shift 4,971 of 4,971 bits checked, no mismatch or unknown; four-state reset passes (run beside the sign-off command on r23's `final.v`) | r23, `tests/scan/run.sh`, `tests/xprop/run.sh` |
-| power on the workload run | reported | r23: 308.0 mW, power group 5 of 5; r20: 308.1 mW: macros 97.3 mW (the PHY's 96 mW counted once since the configuration no longer names it again; r17 read 401.7 mW), pads 105.7 mW, clock 48.6 mW, registers 46.1 mW, logic 10.4 mW | r23; r20, `signoff run` power group |
-| static IR drop per core rail | 3% | r23: ir group passes (4 of 4), its figures not read at this commit; r20: VDD 14.3 mV (1.19%), VSS 14.3 mV (1.19%), ir group 4 of 4 | r23; r20, `signoff run` |
-| PHY supply loop drop at 80 mA | 12 mV, 6 mV a rail | r23: 2.11 mV (VDDA 1.25 mV, VSSA 0.87 mV); worst current density TopMetal1 on VSSA at 8.9% of its limit (as r20) | r23, `tests/signoff/vdda_loop.py` |
-| PHY keep-out | no core cell, strap, fill or foreign route | r23: 0 core cells, straps, fill shapes or foreign routes; 53 PHY nets pass through its channels | r23, `tests/signoff/phy_keepout.py` in `make phy-doc` |
-| pad map and bond list | every pad bonded, no crossing wire | 91 wires to leads, 4 down-bonds, 9 unused leads, largest angle 41.09 degrees, 0 crossings; the list regenerated from r23's DEF (`doc/bond_list.*`, the same assignment as r20 and r22) passes on it | r23, `tests/signoff/bond_wires.py` |
-| power grid | every supply pin joined | r23: 19 of 19 items, with the PHY pad segment's `IOVDD_PHY` and `IOVSS_PHY` apart from `IOVDD`/`IOVSS` | r23, `signoff run` grid group |
-| LVS | clean | r23: 28 of 28 items, with `VDDA`, `VSSA`, `VDD`, `VSS` and the I/O nets apart and the coax inputs joined. r22 and r20 failed on their open nets | r23, `signoff run` lvs group |
-| DRC | clean | r23: PASS, 3 of 3 items; no marker that the command counts. The deck's 1,384 recommended Pad.fR markers where a bond pad meets its I/O cell are not counted (inside black boxes). r20 failed Activ and Metal1 density in one 800 um window; r22's group never ended | r23, `signoff run` drc group |
-| coax route parasitics | extracted | the command's extraction cannot read them (see below; in r23 they are the parasitics group's only misses); `tests/signoff/coax_routes.py` gives 1.143 ohm and 2.79 fF to substrate for each of the four routes (22.2 um of 2 um Metal2) | r23 |
-| hand-off views with read-back checks | all pass | r23: 5 of 5 read-back checks pass: LEF and both netlists in OpenROAD, the Liberty models against flat timing within 0.5 ns at all three corners, the GDS in KLayout against the abstract (95 pin labels). `make handoff` ran while the sign-off command's DRC group was still running, on the SPEF its parasitics group had written | r23, `make handoff` |
-| sign-off verdict | SIGNOFF PASS | r23: SIGNOFF FAIL, 24 groups pass (drc and lvs among them); rtl fails (462 of 9,816 registers unmatched or unproved, see above); routing, parasitics, slack, clocks and electrical are open under their pending rows. The project's checks: 7 of 7 pass. `runs/signoff.csv` is r23's record | r23, `signoff run` and `make signoff-checks` |
+| setup, every clock, extracted, sign-off's corners | no negative slack | r25: +0.004 ns (func, slow; slack group, early run on the final database), after the ECO's two timing rounds (-2.790 ns before the ECO, -0.043 ns after its first round, on the stage's own extraction). r23: -0.123 ns on 3 endpoints; r20: -2.188 ns on 107 | r25, `signoff run` slack group |
+| hold, both modes, every corner | no negative slack | r25: +0.129 ns at worst (slack group passes); r23 passed; r20: -0.007 ns on 1 endpoint | r25, `signoff run` slack group |
+| recovery, shift mode | no negative slack | r25, r23 and r22 pass (slack group; r20: -0.916 ns on 6 bank enables from `rst_n`) | r25, `signoff run` slack group |
+| PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | r25: setup slow 3.948 / 4.135 / 3.918 / 3.794 ns, fast 4.026 / 4.082 / 3.991 / 3.952 ns; hold slow +0.566 / +0.377 / +0.634 / +0.647 ns, fast +0.722 / +0.664 / +0.768 / +0.774 ns (channels 0 to 3, 10 endpoints each, none failing). r20: hold slow +0.003 ns on channel 0 | r25, `make phy-report` on the sign-off command's parasitics of the final database |
+| recovered-clock trees | reported | r25: insertion slow 1.110-1.178, 1.279-1.339, 1.018-1.075, 1.025-1.071 ns (skew 68, 60, 57, 46 ps); fast 0.488-0.526, 0.535-0.582, 0.438-0.475, 0.448-0.474 ns (skew 39, 47, 37, 26 ps), 264 registers each | r25, as above |
+| core clock detours on the global routes | no net over 1.5 times its pins' spanning tree | r25 (as r24): 4 of 1,798 nets, the leaf of tap 5 (1.9 times), trunk nets 18 and 26 (2.3 and 1.5 times) and tap 15's net (1.5 times); with the tree change of commit 1dac7aa on r25's placement, 3 (tap 5's two leaves, 1.9 and 1.8 times; trunk 26, 1.6 times). r22: 1 | r25, `flow/route_global.tcl` |
+| clock slew at the typical corner | 150 ps | r25: 12 of 9,749 clock pins over, 606.8 ps at the SPI shift register, in both modes (SPI tree buffers legalized across a memory from their loads; see *What is open*). r23 and r22 passed; r20: 545 ps on 12 pins of the same register | r25, `signoff run` clocks group |
+| clock arrival at port registers | within 500 ps of the mean (with macros) | r25 passes in both modes: shift core_clk 0.858 ns against 1.5 ns (r23: 1.720 ns at `spi_miso_c2p`), func out_clk 0.277 ns against 0.5 ns, func spi_clk 0.916 ns against 1.5 ns | r25, `signoff run` clocks group |
+| output-port window, data minus forwarded clock at the pins | -3.5 ns to +1.0 ns at every corner | r25: slow -3.314 to -0.424 ns, typical -2.639 to -0.609 ns, fast -2.158 to -0.647 ns, all within the window (53 data pins; `out_sid[2]` and `[3]` tied off). r20 failed at slow by 0.051 ns | r25, `tests/signoff/port_window.sh` |
+| capacitance, slew and fanout | within the kit's and the specification's limits | r25: electrical group passes (19 of 20 in the early run, the 20th being r23's stale open-item row); the ECO's long-route repair put 89 buffers on 42 nets routed round the memory columns. r23: 2 pins at 306.6 and 303.4 fF; r20: 128 and 204 | r25, `signoff run` electrical group |
+| detailed routing | no violation | r25: 0 violations after the routing stage and after each ECO routing session (antenna session; 2,396 and 138 nets in the timing rounds), 0 signal nets without wires | r25 |
+| antennas | none over the rules | r25: the routing stage's repair took 373 nets to 19 and then 3; the ECO's antenna session left 0; each timing round's routing left 0; the command's antenna group passes | r25, `signoff run` antenna group |
+| routing opens | none | r25: routing group 5 of 6, `top_layer` its only miss (a pending `tool:` row); no open net | r25, `signoff run` routing group |
+| global routing | no overflow | r25: 0 after repair | r25 |
+| signal layers | Metal1 to Metal5 | r25: 0 of 1,271,953 routed segments above Metal5 | r25, `tests/signoff/signal_layers.py` |
+| sustained output rate, workload run | at least 280 Msample/s | r25: bench group passes (16 of 16); r20: 290.0 Msample/s, no lost packet | r25; r20, `signoff run` bench group |
+| bench runs on the RTL | all pass | r25: 16 of 16 items | r25, `signoff run` bench group |
+| gate-level simulation of the routed netlist | every bench run passes | r25: 22 of 22 items | r25, `signoff run` gatesim group |
+| mutants caught | 26 of 30, 14 of 20 in control | r25: mutants group passes (2 of 2); r20: 28 of 30, 19 of 20 in control | r25; r20, `signoff run` mutants group |
+| line and branch coverage | 90% | r25: coverage group passes (3 of 3); r20: 99.1% of lines and 98.7% of branches | r25; r20, `signoff run` coverage group |
+| scan shift and four-state reset of the routed netlist | pass | r25: scan shift 4,971 of 4,971 bits checked, no mismatch or unknown; four-state reset passes | r25, `tests/scan/run.sh`, `tests/xprop/run.sh` on `final.v` |
+| power on the workload run | reported | r25: 308.0 mW (power group 5 of 5): macros 97.3 mW (the PHY's 96 mW from its Liberty view), pads 105.7 mW, clock 48.5 mW, registers 46.1 mW, logic 10.5 mW; internal 105.0, switching 106.9, leakage 96.1 mW | r25, `signoff run` power group |
+| static IR drop per core rail | 3% | r25: VDD 14.4 mV (1.196%), VSS 14.4 mV (1.197%), VDDA 1.25 mV, VSSA 0.87 mV, ir group 4 of 4 (static, pads' own current left out) | r25, `signoff run` ir group |
+| PHY supply loop drop at 80 mA | 12 mV, 6 mV a rail | r25: 2.11 mV (VDDA 1.25 mV, VSSA 0.87 mV) | r25, `tests/signoff/vdda_loop.py` |
+| PHY keep-out | no core cell, strap, fill or foreign route | r25: FAIL, 1 foreign net: `net29162`, a wire buffer's net from the global route stage's repair, routed over 2,345 um round link buffer 1's memory for two pins 460 um apart, has 5 shapes in the keep-out; 0 core cells, straps or fill shapes; 53 PHY nets through its channels. r23: 0 | r25, `tests/signoff/phy_keepout.py` (`make phy-keepout`) |
+| pad map and bond list | every pad bonded, no crossing wire | 91 wires to leads, 4 down-bonds, 9 unused leads, largest angle 41.09 degrees, 0 crossings; the list regenerated from r25's DEF (`doc/bond_list.*`, the same assignment as r20 to r23) passes on it | r25, `tests/signoff/bond_wires.py` |
+| power grid | every supply pin joined | r25: 19 of 19 items, with the PHY pad segment's `IOVDD_PHY` and `IOVSS_PHY` apart from `IOVDD`/`IOVSS` | r25, `signoff run` grid group |
+| LVS | clean | r25: 28 of 28 items, with `VDDA`, `VSSA`, `VDD`, `VSS` and the I/O nets apart and the coax inputs joined | r25, `signoff run` lvs group |
+| the final netlist against the RTL | proved equal, register by register | r25: rtl group passes, 7 of 7 items, 16 of 32,932 compare points resting on 20,000 random cycles (the unpacker lanes' `group_sample_q` bits). r20 to r23 failed it (451 to 462 registers), cause not shown | r25, `signoff run` rtl group |
+| DRC | clean | r25: PASS, 3 of 3 items, 863 KLayout rules and density, 0 markers counted (85 minutes); the deck's 1,384 recommended Pad.fR markers where a bond pad meets its I/O cell are inside black boxes and not counted, as in r23 | r25, `signoff run` drc group |
+| coax route parasitics | extracted | the command's extraction cannot read them (see *What is open*; in r25 they are the parasitics group's only misses); `tests/signoff/coax_routes.py` gives 1.143 ohm and 2.79 fF to substrate for each of the four routes (22.2 um of 2 um Metal2) | r25 |
+| hand-off views with read-back checks | all pass | r25: 5 of 5 read-back checks pass: LEF and both netlists in OpenROAD, the Liberty models against flat timing within 0.5 ns at all three corners, the GDS in KLayout against the abstract (95 pin labels) | r25, `make handoff` |
+| sign-off verdict | SIGNOFF PASS | r25: **SIGNOFF OPEN**, 28 groups pass (drc, lvs, rtl, slack, electrical, antenna, grid, ir, power, gatesim, mutants, coverage, equiv, crossings and corners among them); open under their pending rows: routing (`top_layer`, a `tool:` row), parasitics (the coax inputs, a `tool:` row) and clocks (the SPI shift register's clock slew); N/A: frozen, levels, record (written with `--record`). The project's checks after the command: scan shift, four-state reset and 7 of 7 `make signoff-checks` pass; `make signoff` exits 0. `runs/signoff.csv` is r25's record. r23: SIGNOFF FAIL | r25, `make signoff` |
 
 The runs are recorded in `runs/`, with a table in `runs/runs.rst`: run r20
 for release 1.0, r22 and r23 for the closure runs, and r24 for the clean
@@ -166,71 +155,74 @@ its figure and cause. The clock detours, the output-port window and the
 bond list are the project's own checks and stand here and in the run
 records.
 
-* **Setup.** Run r23 misses by 0.123 ns on 3 endpoints after the ECO's two
-  timing rounds (link buffer 0's read pointer to `head_ready[3]`, and
-  `head_ready[2]`, `spi_rdata[31]`). Each round closes most of what the
-  last left (-4.338, -0.399, -0.123 ns); a third round, which
-  `ECO_EXTRA_ROUNDS` allows, was not run for time.
-* **Electrical limits.** Run r23 has 2 pins over 300 fF at the slow corner
-  (306.6 and 303.4 fF) and no slew miss. Its ECO sized up the drivers of
-  nets whose routes detour round the memory columns, which leaves their
-  wire's load on the pin: on r22's routing stage a two-pin net 265 um from
-  end to end was routed over 2,811 um. Since commit df9e35e the repair puts
-  buffers on such a net's route instead (`ECO_SPLIT_UM`, 600 um of route a
-  piece). On r22's round-1 input, in the session, it left 7 capacitance and
-  0 slew misses where sizing left 9 and 2; no routed run has used it yet
-  (r24's ECO stage will).
-* **Shift-mode port skew.** r23 keeps r22's trees, where the SPI clock
-  mux's test input hangs below tap 16's 14 delay buffers, so the SPI
-  output register is clocked 1.72 ns from the mean of the core_clk port
-  registers in shift mode, against 1.5 ns. Since commit 35adda1 that input
-  hangs on the trunk like the output clock mux's; on r24's tree, on the
-  placement estimate, the port registers' launch arrivals lie within
-  0.68 ns of their mean (1.92 ns on r22's). Not yet signed off.
-* **`rtl` check.** 462 of 9,816 registers are not proved equal to the RTL
-  in r23 (460 unmatched, 8 undecided, 2 that differ), as in r20 and r22.
-  r23 has no open net, so the opens are not the cause; the unmatched
-  include netlist registers with names of the core's wires. Cause not
-  shown.
-* **Clock structure.** The SPI shift register's clock slew of r20 (545 ps
-  at the typical corner) and the out_clk port registers' spread pass in
-  r22's sign-off (clocks group 12 of 13, the shift-mode port skew above
-  its one miss); r23's clocks group is 12 of 13 as well, on the same trees.
-* **Core clock detours.** r22 and r23 have one clock net over 1.5 times
-  its pins' spanning tree (the leaf net of tap 9, 2.3 times, 2 sinks), and
-  r24, whose tree differs only at the SPI clock mux, has four others; the
-  clock nets are routed with the signal nets in one global route, so their
-  detours move with each placement's congestion. `CLOCK_DETOURS_ALLOWED=6`
-  lets them through. The bank arrangement with a wider central channel,
-  the plan's next step, is not taken.
-* **Routing stage antenna repair.** Its repair stops on DPL-0036 when the
-  decaps leave no site for its diodes (r22: 348 nets, 450 diodes left
-  unplaced and unrouted); the ECO stage removes those diodes and repairs
-  the nets. On r24's placement it repaired 373 nets to 19 in its first
-  round and did not stop. Clearing decaps ahead of the routing stage's
-  repair, as the ECO does, is not done.
+* **Clock slew at the SPI shift register.** Run r25 has 12 clock pins of
+  the SPI shift register at up to 606.8 ps of slew at the typical corner,
+  against 150 ps (clocks group, both modes). The tree builder put ten of
+  the SPI clock tree's buffers inside the link regions between the link
+  buffers' memories, or in a memory's halo beside them; the flow's region
+  step took them into the regions' groups and legalized them there, up to
+  356 um from their loads and across link buffer 1's memory, and the
+  router took their nets round the memory (2,542 um for six loads 380 um
+  apart). Since commit 1dac7aa the tree stage takes such a buffer (two
+  loads or more, none in a region) to its loads' centre before the region
+  step (`pull_clock_buffers_to_loads` in `flow/regions.tcl`), and the
+  global route stage reports the SPI and output clocks' detours beside the
+  core clock's. On r25's placement the tree stage then moves 16 buffers,
+  the ten SPI ones among them, and every SPI leaf buffer stands within 80
+  um of its loads' centre (341 and 356 um before). On that placement's
+  global route the SPI leaves with six loads no longer detour, while three
+  of the SPI tree's upper nets, whose loads lie on both sides of link
+  buffer 1's memory, do (up to 4.5 times), as do nine more nets of the SPI
+  and output clocks' trees (12 of 298); these are reported, not held to the limit, and whether the
+  register clock pins then meet 150 ps is shown only by a routed run. No routed
+  or signed-off run has this change yet.
+* **PHY keep-out.** In r25 one foreign net crosses the PHY's keep-out:
+  `net29162`, the net between two wire buffers that the global route
+  stage's repair added, routed over 2,345 um round link buffer 1's memory
+  for two pins 460 um apart, with 5 shapes in the keep-out
+  (`tests/signoff/phy_keepout.py`, which `make phy-doc` runs; it is not
+  among `make signoff`'s checks). The keep-out carries routing
+  obstructions on every layer, with channels on Metal2 to Metal5 left
+  open for the PHY's own 53 nets, and those channels are open to any net;
+  r23's routes kept out of them. Closing the channels to other nets (for
+  example by routing the PHY's nets first, or by a non-default rule) is
+  not done.
+* **Core clock detours.** r25 has four core clock nets over 1.5 times
+  their pins' spanning tree on the global routes (the leaf of tap 5, 1.9
+  times; trunk nets 18 and 26, 2.3 and 1.5 times; tap 15's net, 1.5
+  times), as r24; `CLOCK_DETOURS_ALLOWED=6` lets them through. The clock
+  nets are routed with the signal nets in one global route, so their
+  detours move with each placement's congestion. The bank arrangement with
+  a wider central channel, the plan's next step, is not taken.
+* **Setup margin.** r25 meets setup by 4.3 ps at the slow corner after
+  the ECO's two timing rounds (-0.043 ns after the first); `ECO_EXTRA_ROUNDS`
+  would add a round while a miss is left. Hold is +0.129 ns at worst.
+* **`rtl` check.** It passes in r25 on every database tried. Why r20, r22
+  and r23 failed it (451 to 462 registers) is not shown; their databases
+  are gone.
 * **`parasitics` on the coax inputs.** The command's extraction reads only
   regular wiring, and the coax routes from the analog pads to the PHY are
   drawn as special wires, since the pad ring makes the net special. Given
   regular wiring, the same extraction stops on these nets (ODB-0420, the
   port's pin inside the bond pad's pin). `tests/signoff/coax_routes.py`
   stands in with each route's resistance and capacitance from the
-  technology LEF.
+  technology LEF. Tried again with signoff 1.6d on r25: the same four nets
+  are its only misses.
 * **`routing:top_layer`** is a fault of the sign-off command for a padded
-  die: it counts the bond pads' TopMetal2 ports as signal routing (runs r17
-  and r20, signoff 1.6d). `tests/signoff/signal_layers.py` stands in.
-* **Fill density.** Fill goes under the bond pads since commit de9edc2. In
-  r22's sign-off the DRC group's density deck ended with no marker (its
-  other decks had not all ended when the session did); r20 had failed
-  Activ and Metal1 in the 800 um window at (800, 400) um. r23's DRC group passes,
-  density included.
-* **Output-port window.** At the slow corner r20's data left 0.051 ns before
-  the window's early edge at `out_data[1]`; the out_clk tree changed since.
-  r23 passes at all three corners: slow -3.339 to -0.457 ns, typical
-  -2.657 to -0.551 ns, fast -2.169 to -0.560 ns.
+  die: it counts the bond pads' TopMetal2 ports as signal routing (runs
+  r17, r20 and r25, signoff 1.6d). `tests/signoff/signal_layers.py` stands
+  in.
+* **Routing stage antenna repair.** Its repair stopped on DPL-0036 in r22
+  when the decaps left no site for its diodes; on r24's and r25's
+  placement it repaired 373 nets to 19 and then 3, and did not stop.
+  Clearing decaps ahead of the routing stage's repair, as the ECO does, is
+  not done.
 * **ECO reuse settings.** `ECO_REUSE_ANTENNA` and `ECO_REUSE_ROUNDS` take
   databases of an earlier try by their names, not by a check of their
   inputs' content; they are for restarting one run and are off by default.
+* **Documents.** `doc/phy_interface.rst` and the integration notes still
+  hold r20's and r22's figures; the PHY capture figures of r25 are in the
+  targets table above.
 * **Design weaknesses** listed in the specification and the design review
   are unchanged.
 
