@@ -141,12 +141,12 @@ which the flow fixes since commit 038a36f.
 | sign-off verdict | SIGNOFF PASS | r25: **SIGNOFF OPEN**, 28 groups pass (drc, lvs, rtl, slack, electrical, antenna, grid, ir, power, gatesim, mutants, coverage, equiv, crossings and corners among them); open under their pending rows: routing (`top_layer`, a `tool:` row), parasitics (the coax inputs, a `tool:` row) and clocks (the SPI shift register's clock slew); N/A: frozen, levels, record (written with `--record`). The project's checks after the command: scan shift, four-state reset and 7 of 7 `make signoff-checks` pass; `make signoff` exits 0. `runs/signoff.csv` is r25's record. r23: SIGNOFF FAIL | r25, `make signoff` |
 
 The runs are recorded in `runs/`, with a table in `runs/runs.rst`: run r20
-for release 1.0, r22 and r23 for the closure runs, and r24 for the clean
-run under way at this commit. The specification, the interface
+for release 1.0, r22, r23 and r25 for the closure runs, and r24 for the
+clean run that r25 repeats. The specification, the interface
 specification, the integration notes, the PHY interface, the hand-off
 files, the pad map and bond list and the design review table are in
-`doc/`; the integration notes and the PHY interface document still hold
-r20's and r22's figures.
+`doc/`; the PHY interface document is generated from r25, and the
+integration notes still hold r20's and r22's figures.
 
 ## What is open
 
@@ -220,9 +220,9 @@ records.
 * **ECO reuse settings.** `ECO_REUSE_ANTENNA` and `ECO_REUSE_ROUNDS` take
   databases of an earlier try by their names, not by a check of their
   inputs' content; they are for restarting one run and are off by default.
-* **Documents.** `doc/phy_interface.rst` and the integration notes still
-  hold r20's and r22's figures; the PHY capture figures of r25 are in the
-  targets table above.
+* **Documents.** `doc/phy_interface.rst` is generated from r25 (`make
+  phy-doc PHY_RUN=r25`); the integration notes still hold r20's and r22's
+  figures.
 * **Design weaknesses** listed in the specification and the design review
   are unchanged.
 
@@ -243,8 +243,8 @@ Other targets:
 | command | what it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan, power grid and placement, with timing reports in `build/gwadar/reports` |
-| `make cts` | clock trees, functional repair at both corners, port repair at the slow corner, shift-mode hold repair |
-| `make groute` | SRAM pin diodes, global routing with repair on its estimate |
+| `make cts` | clock trees (the core clock's own trunk and taps; tree buffers that would land in a link region away from all their loads taken to their loads first), functional repair at both corners, port repair at the slow corner, shift-mode hold repair |
+| `make groute` | SRAM pin diodes, global routing with repair on its estimate; the core clock's detour check, which stops the flow above `CLOCK_DETOURS_ALLOWED` (default 0), and a report of the SPI and output clocks' detours |
 | `make droute` | decap cells, detailed routing, antenna repair on the detailed routes |
 | `make eco` | the ECO stage on the routed database: the routing stage's unrouted diodes removed from the nets that still break an antenna rule, decaps cleared round those nets' gates, antenna repair and detailed routing again; then the timing and electrical repair on the extracted routes in `ECO_TIMING_ROUNDS` rounds (default 2), a net over its capacitance limit whose route is longer than `ECO_SPLIT_UM` gets buffers on that route; each round's changed nets routed with a full global route, and the session stops on any signal net left without wires; the result extracted and timed one mode and corner a session (`ECO_TIMING=0` stops after the antenna repair) |
 | `make finish` | filler, the final database, DEF and netlist, with extracted timing reports |
