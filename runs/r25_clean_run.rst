@@ -259,3 +259,25 @@ memory; it is routed over 2,345 um, the same on the routing stage's
 database, so the ECO did not make it. The keep-out's routing obstructions
 leave channels on Metal2 to Metal5 for the PHY's own nets, and nothing
 keeps other nets out of those channels.
+
+Clock check on the probe's routes
+---------------------------------
+
+The probe clone went on through ``make droute`` (0 violations after the
+routing stage), and ``signoff run --only clocks`` ran on its
+``8_droute.odb`` (a copy of the configuration naming that database, in a
+folder of its own; before any ECO stage, which does not change clock
+nets)::
+
+   PASS  clocks       13 of 13 items passed, 1608 s
+   slew/func/typ_1p20V_25C | 67.249 ps (at most 150), u_core.port_data[12]$_DFFE_PN0P_/CLK; 0 of 9749 pins over
+   slew/shift/typ_1p20V_25C | 67.249 ps (at most 150), u_core.port_data[12]$_DFFE_PN0P_/CLK; 0 of 9749 pins over
+   port_skew/func/slow_1p08V_125C/out_clk | 0.40597 ns (at most 0.5), u_core.u_out_port.ready_q$_DFF_PN0_/CLK at 3.19, mean 2.784; 0 of 54 port registers over
+   port_skew/shift/slow_1p08V_125C/core_clk | 0.92468 ns (at most 1.5), out_line_start_c2p$_DFFE_PN0P_/CLK at 3.622, mean 2.698; 0 of 56 port registers over
+
+With the tree change the worst clock slew at the typical corner is
+67.2 ps against r25's 606.8 ps, and every port skew item passes; the
+output clock's port registers are spread 0.406 ns from their mean at the
+slow corner, against r25's 0.277 ns and the 0.5 ns limit, which leaves
+less room there. This is a routed database without the ECO stage and
+without a full sign-off run; the full run with the change is not made.
