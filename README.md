@@ -173,9 +173,13 @@ records.
   global route the SPI leaves with six loads no longer detour, while three
   of the SPI tree's upper nets, whose loads lie on both sides of link
   buffer 1's memory, do (up to 4.5 times), as do nine more nets of the SPI
-  and output clocks' trees (12 of 298); these are reported, not held to the limit, and whether the
-  register clock pins then meet 150 ps is shown only by a routed run. No routed
-  or signed-off run has this change yet.
+  and output clocks' trees (12 of 298); these are reported, not held to
+  the limit. That probe went on through detailed routing, and `signoff run
+  --only clocks` on its routed database (before any ECO stage) passes 13
+  of 13: worst clock slew 67.2 ps at the typical corner (r25: 606.8 ps),
+  output clock port registers 0.406 ns from their mean at the slow corner
+  against 0.5 ns (r25: 0.277 ns). No full run or sign-off run has this
+  change yet.
 * **PHY keep-out.** In r25 one foreign net crosses the PHY's keep-out:
   `net29162`, the net between two wire buffers that the global route
   stage's repair added, routed over 2,345 um round link buffer 1's memory
