@@ -204,9 +204,9 @@ limit is on the register clock pins' slew, which only a routed run shows.
 Full sign-off run
 -----------------
 
-``make signoff`` (third line above) at commit 0acd5fd, with ``../shared``
-linked beside the clone so that the lock group compares the locked
-limits::
+``make signoff`` (third line above) at commit 0acd5fd, with the folder of
+locked files linked beside the clone, so that the lock group compares them
+(without it the group reads N/A)::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  drc          3 of 3 items passed, 5085 s

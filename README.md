@@ -69,7 +69,7 @@ The full `make signoff` ended **SIGNOFF OPEN**: 28 groups pass, DRC (0
 markers counted, 85 minutes), LVS 28 of 28, rtl, slack and electrical
 among them; routing and parasitics are open on their `tool:` rows alone
 and clocks on the SPI shift register's clock slew. This is the first
-verdict of the chip that is not FAIL; it is not the issue's done-when,
+verdict of the chip that is not FAIL; it is not the closure target,
 which allows only the `top_layer` row open. The project's checks all pass
 (scan shift, four-state reset, and 7 of 7 in `make signoff-checks`), and
 `make handoff` passes 5 of 5. The PHY keep-out check, which `make phy-doc`
