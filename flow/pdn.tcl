@@ -523,6 +523,24 @@ foreach span $east_channels {
 # The obstructions are fill obstructions too (FILLS in DEF), which the
 # routers still treat as blockages. The placement blockages that the
 # floorplan put on the keep-out cover it whole, channels included.
+# A channel is open along its whole depth only on the layers that run
+# across the face, the direction in which the PHY's own nets leave it. On
+# the other channel layers it is open only in a strip of PDN_PIN_ACCESS_UM
+# against the PHY, for the vias on the pins, so that no other net can run
+# along the face inside the keep-out: run r25's routes took a core net
+# (net29162) into the channels in front of the PHY's north face.
+set access [expr {round($::env(PDN_PIN_ACCESS_UM) * $dbu)}]
+proc channel_pockets {spans axis low high} {
+  set pockets {}
+  foreach span $spans {
+    if {$axis eq "x"} {
+      lappend pockets [list [lindex $span 0] $low [lindex $span 1] $high]
+    } else {
+      lappend pockets [list $low [lindex $span 0] $high [lindex $span 1]]
+    }
+  }
+  return $pockets
+}
 set keepout_obstructions 0
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING"} {
@@ -531,6 +549,14 @@ foreach layer [$tech getLayers] {
   if {[$layer getName] in $::env(PDN_PIN_CHANNEL_LAYERS)} {
     set boxes [concat [cut_zone $keepout_north $north_channels x] \
       [cut_zone $keepout_east $east_channels y]]
+    if {[$layer getDirection] ne "VERTICAL"} {
+      set boxes [concat $boxes [channel_pockets $north_channels x \
+        [expr {[$phy_box yMax] + $access}] $keepout_y]]
+    }
+    if {[$layer getDirection] ne "HORIZONTAL"} {
+      set boxes [concat $boxes [channel_pockets $east_channels y \
+        [expr {[$phy_box xMax] + $access}] $keepout_x]]
+    }
   } else {
     set boxes [list $keepout_north $keepout_east]
   }

@@ -95,6 +95,7 @@ PDN_ANALOG_CURRENT_MA ?= 80
 PDN_ANALOG_DROP_MV ?= 6
 # Channels through the keep-out to the PHY's signal pins
 PDN_PIN_CHANNEL_UM ?= 5
+PDN_PIN_ACCESS_UM ?= 2
 PDN_PIN_CHANNEL_LAYERS ?= Metal2 Metal3 Metal4 Metal5
 
 # Placement
