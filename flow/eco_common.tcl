@@ -665,3 +665,60 @@ proc check_wired {block session} {
     error "eco: the $session leaves [llength $names] signal nets without wires, first [lrange $names 0 4]"
   }
 }
+
+# Buffers on a violating path that stand along a detour
+# For each run of buffers between two other cells on one of the worst
+# violating setup paths, compare the distance through the buffers with the
+# distance between the two cells; a run that goes ratio times as far, and
+# excess_um further, is listed for removal. Run r26's ECO left one miss
+# (u_core.spi_rdata[31], -1.431 ns) on a path whose wire buffers from the
+# global route stage's repair stood along a detour round the bank columns:
+# 2,523 um through four buffers between cells 506 um apart, which
+# repair_timing only sized.
+proc detour_buffers {block ratio excess_um path_count} {
+  set dbu [$block getDbUnitsPerMicron]
+  set found [dict create]
+  set paths [find_timing_paths -path_delay max -group_path_count $path_count \
+    -endpoint_path_count 1 -slack_max 0]
+  foreach path $paths {
+    set cells {}
+    foreach point [get_property $path points] {
+      set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
+      if {[llength $cells] && [lindex $cells end] eq $inst} {
+        continue
+      }
+      lappend cells $inst
+    }
+    set run {}
+    set start ""
+    foreach inst $cells {
+      set master [$inst getMaster]
+      set buffer [regexp {^sg13g2_buf_[0-9]+$} [$master getName]]
+      if {$buffer && $start ne "" && ![$inst isDoNotTouch]} {
+        lappend run $inst
+        continue
+      }
+      if {[llength $run] && $start ne ""} {
+        set through 0
+        set previous [$start getLocation]
+        foreach step [concat $run [list $inst]] {
+          set here [$step getLocation]
+          set through [expr {$through + abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
+          set previous $here
+        }
+        lassign [$start getLocation] x1 y1
+        lassign [$inst getLocation] x2 y2
+        set direct [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        if {$through > $ratio * $direct && ($through - $direct) > $excess_um * $dbu} {
+          foreach buffer $run {
+            dict set found [$buffer getName] [format "%s to %s: %.0f um through %d buffers for %.0f um" \
+              [$start getName] [$inst getName] [expr {double($through) / $dbu}] [llength $run] [expr {double($direct) / $dbu}]]
+          }
+        }
+      }
+      set run {}
+      set start $inst
+    }
+  }
+  return $found
+}

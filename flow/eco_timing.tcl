@@ -110,6 +110,28 @@ if {$mode eq "func"} {
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(ECO_SETUP_TNS_PCT) \
   -max_passes $::env(ECO_SETUP_PASSES) -verbose
+# Where a setup miss is left, take out the buffer runs that stand along a
+# detour on the worst violating paths, so that their driver reaches the
+# load straight, then repair the limits and setup again. The names are
+# listed one by one: remove_buffers with no name strips every buffer.
+set detours [dict create]
+foreach corner $corners {
+  if {[sta::worst_slack -corner $corner -max] < 0} {
+    set detours [dict merge $detours [detour_buffers $block $::env(ECO_DETOUR_RATIO) \
+      $::env(ECO_DETOUR_EXCESS_UM) $::env(ECO_DETOUR_PATHS)]]
+  }
+}
+dict for {name reason} $detours {
+  puts "eco: detour buffer $name, $reason"
+}
+if {[dict size $detours]} {
+  remove_buffers {*}[dict keys $detours]
+  puts "eco: [dict size $detours] buffers along detours removed"
+  eco_figures unchained
+  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT) -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(ECO_SETUP_TNS_PCT) \
+    -max_passes $::env(ECO_SETUP_PASSES) -verbose
+}
 # Hold is repaired to three times the flow's margin here: on run r20's
 # database a memory input that the second round had repaired to +0.054 ns on
 # its estimate read -0.047 ns on the extraction of its routes.

@@ -186,6 +186,12 @@ ECO_LIMIT_BUFFER ?= sg13g2_buf_4
 # get buffers on the route (run r22: 0.26 fF/um on its detoured nets, so
 # 600 um is about 155 fF against 300 fF)
 ECO_SPLIT_UM ?= 600
+# Buffer runs on a path that setup repair leaves failing, taken out where
+# they go ECO_DETOUR_RATIO times as far as their ends lie apart and
+# ECO_DETOUR_EXCESS_UM further (the worst ECO_DETOUR_PATHS endpoints)
+ECO_DETOUR_RATIO ?= 2
+ECO_DETOUR_EXCESS_UM ?= 300
+ECO_DETOUR_PATHS ?= 50
 ECO_HOLD_BUFFER_PCT ?= 5
 
 # GDS
