@@ -43,6 +43,8 @@ r22    ECO (extracted)  4         -0.771 ns      -1.58 ns      +0.03 ns  0      
 r23    sign-off         4         -0.123 ns      -0.25 ns      +0.14 ns  0         0      -
 r24    routed (ECO on)  4         -2.790 ns      -171.9 ns     -0.08 ns  0         0      -
 r25    sign-off         4         +0.004 ns      0             +0.13 ns  0         0      -
+r26    sign-off         4         -1.431 ns      -1.431 ns     +0.14 ns  0         0      -
+r27    ECO (extracted)  4         -0.651 ns      -8.001 ns     +0.14 ns  0         0      -
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -78,3 +80,10 @@ stage's first timing round; the working session that ran it ended in its ECO sta
 r25 is a clean build from an empty build folder at 12 threads on a newly
 laid machine, with the flow of r24; its row is the sign-off command's slack
 group on its final database (hold the worst of every mode and corner).
+r26 is a clean build at 12 threads with the tree change (commit 1dac7aa)
+and the keep-out channel change (commit 9e28f89); its row is the sign-off
+command's figures (SIGNOFF FAIL on rtl; setup -1.431 ns at
+u_core.spi_rdata[31]). r27 is r26's build folder through a third ECO round
+with the detour step (commit 9fa04ac), reusing r26's ECO rounds by name;
+its row is the ECO stage's own extraction, timed one mode and corner a
+session; no sign-off run.
