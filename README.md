@@ -10,15 +10,18 @@ and sends finished lines to the host FPGA over a 48-bit output port at
 
 ![Routed chip](doc/images/gwadar_routed.png)
 
-The picture shows the routed chip of run r25 (`flow/image.tcl` on its
+The picture shows the routed chip of run r26 (`flow/image.tcl` on its
 `final.odb`, reduced to 1200 pixels): the PHY in the south-west corner
 with its own pad segment, the four link buffers beside it, the eight frame
 banks in two columns in the north-east, and the standard cells and wires
 between them.
 
-**Status: not signed off; SIGNOFF OPEN at run r25** (routing and
-parasitics open on the sign-off command's own faults, clocks on the SPI
-shift register's clock slew). The RTL is frozen at commit 26c43d3. The flow
+**Status: not signed off; SIGNOFF FAIL at run r26** (the latest clean
+run, at commit 9e28f89 with its sign-off run at 2289a16: rtl fails on 494
+registers, cause not shown; slack open at -1.431 ns on one endpoint;
+routing and parasitics open on the sign-off command's own faults). Run
+r25 before it ended SIGNOFF OPEN (clocks open on the SPI shift register's
+clock slew, which r26 closes). The RTL is frozen at commit 26c43d3. The flow
 runs from synthesis through the clock trees, repair in both modes, global
 and detailed routing, an ECO stage with antenna repair and timing and
 electrical repair on the extracted routes, filler, GDS with seal ring and
@@ -28,6 +31,40 @@ run is r25, a clean build from an empty build folder at commit e64c63c
 (its sign-off run at commit 0acd5fd, which changes only the open items);
 the figures below come from r25 where a row names it, otherwise from the
 run that the row names.
+
+## Run r26
+
+**Run r26** (`runs/r26_clean_run.rst`) is a fresh clone at commit 9e28f89
+with an empty build folder, made at 12 threads with the same three make
+lines as r25 (below), its sign-off run at commit 2289a16 with
+`SIGNOFF_JOBS=8`. It adds to r25 the tree change of commit 1dac7aa and the
+keep-out channel change of commit 9e28f89 (channels through the PHY
+keep-out open along their depth only on the layers that run across the
+PHY's face). Synthesis to GDS took about 2 hours (ECO stage 62 minutes).
+
+* Global route 0 overflow, 5 core clock detours (r25: 4); detailed route 0
+  violations; every ECO routing session 0 signal nets without wires and 0
+  antenna nets.
+* **SIGNOFF FAIL**: 27 groups pass, among them **clocks 13 of 13** (r25's
+  606.8 ps SPI clock slew is gone), drc 3 of 3, lvs 28 of 28, electrical,
+  gatesim 22 of 22, ir, power (308.0 mW). **rtl fails**: 494 of 9,816
+  registers' next states differ from the RTL (r25 passed it; r20, r22 and
+  r23 failed it); the cause is not shown and was not looked into.
+  **slack is open**: setup -1.431 ns at `u_core.spi_rdata[31]`, one
+  endpoint, on a path through four wire buffers that the global route
+  stage's repair placed along a detour (2,523 um for cells 506 um apart);
+  hold +0.140 ns. routing and parasitics are open on their `tool:` rows
+  alone (tried again on r26's routed database with signoff 1.6d).
+* The project's checks after the command pass (0 of 7 failed), and the
+  **PHY keep-out check passes** (0 foreign nets; r25 had one).
+* **Run r27** took r26's databases through a third ECO round with a new
+  step (commit 9fa04ac) that takes such detour buffer runs out where setup
+  repair leaves a miss: on its estimate setup was met (+0.074 ns), on the
+  extraction of its routes `u_core.head_ready[3]` reads -0.651 ns (TNS
+  -8.0 ns). No sign-off run on r27; it reused r26's ECO rounds by name.
+
+The picture and `runs/signoff.csv` are r26's. The rows of the table below
+that name r25 are r25's figures; r26's figures are in its record.
 
 ## Run r25
 
@@ -106,13 +143,13 @@ which the flow fixes since commit 038a36f.
 
 | target | specification | result | run |
 |---|---|---|---|
-| setup, every clock, extracted, sign-off's corners | no negative slack | r25: +0.004 ns (func, slow; slack group, early run on the final database), after the ECO's two timing rounds (-2.790 ns before the ECO, -0.043 ns after its first round, on the stage's own extraction). r23: -0.123 ns on 3 endpoints; r20: -2.188 ns on 107 | r25, `signoff run` slack group |
+| setup, every clock, extracted, sign-off's corners | no negative slack | r26: -1.431 ns at `u_core.spi_rdata[31]`, 1 endpoint (slack group open); r27 (third ECO round on r26's databases, ECO extraction): -0.651 ns at `u_core.head_ready[3]`. r25: +0.004 ns (func, slow; slack group, early run on the final database), after the ECO's two timing rounds (-2.790 ns before the ECO, -0.043 ns after its first round, on the stage's own extraction). r23: -0.123 ns on 3 endpoints; r20: -2.188 ns on 107 | r25, `signoff run` slack group |
 | hold, both modes, every corner | no negative slack | r25: +0.129 ns at worst (slack group passes); r23 passed; r20: -0.007 ns on 1 endpoint | r25, `signoff run` slack group |
 | recovery, shift mode | no negative slack | r25, r23 and r22 pass (slack group; r20: -0.916 ns on 6 bank enables from `rst_n`) | r25, `signoff run` slack group |
 | PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | r25: setup slow 3.948 / 4.135 / 3.918 / 3.794 ns, fast 4.026 / 4.082 / 3.991 / 3.952 ns; hold slow +0.566 / +0.377 / +0.634 / +0.647 ns, fast +0.722 / +0.664 / +0.768 / +0.774 ns (channels 0 to 3, 10 endpoints each, none failing). r20: hold slow +0.003 ns on channel 0 | r25, `make phy-report` on the sign-off command's parasitics of the final database |
 | recovered-clock trees | reported | r25: insertion slow 1.110-1.178, 1.279-1.339, 1.018-1.075, 1.025-1.071 ns (skew 68, 60, 57, 46 ps); fast 0.488-0.526, 0.535-0.582, 0.438-0.475, 0.448-0.474 ns (skew 39, 47, 37, 26 ps), 264 registers each | r25, as above |
 | core clock detours on the global routes | no net over 1.5 times its pins' spanning tree | r25 (as r24): 4 of 1,798 nets, the leaf of tap 5 (1.9 times), trunk nets 18 and 26 (2.3 and 1.5 times) and tap 15's net (1.5 times); with the tree change of commit 1dac7aa on r25's placement, 3 (tap 5's two leaves, 1.9 and 1.8 times; trunk 26, 1.6 times). r22: 1 | r25, `flow/route_global.tcl` |
-| clock slew at the typical corner | 150 ps | r25: 12 of 9,749 clock pins over, 606.8 ps at the SPI shift register, in both modes (SPI tree buffers legalized across a memory from their loads; see *What is open*). r23 and r22 passed; r20: 545 ps on 12 pins of the same register | r25, `signoff run` clocks group |
+| clock slew at the typical corner | 150 ps | r26: clocks group passes, 13 of 13. r25: 12 of 9,749 clock pins over, 606.8 ps at the SPI shift register, in both modes (SPI tree buffers legalized across a memory from their loads; see *What is open*). r23 and r22 passed; r20: 545 ps on 12 pins of the same register | r25, `signoff run` clocks group |
 | clock arrival at port registers | within 500 ps of the mean (with macros) | r25 passes in both modes: shift core_clk 0.858 ns against 1.5 ns (r23: 1.720 ns at `spi_miso_c2p`), func out_clk 0.277 ns against 0.5 ns, func spi_clk 0.916 ns against 1.5 ns | r25, `signoff run` clocks group |
 | output-port window, data minus forwarded clock at the pins | -3.5 ns to +1.0 ns at every corner | r25: slow -3.314 to -0.424 ns, typical -2.639 to -0.609 ns, fast -2.158 to -0.647 ns, all within the window (53 data pins; `out_sid[2]` and `[3]` tied off). r20 failed at slow by 0.051 ns | r25, `tests/signoff/port_window.sh` |
 | capacitance, slew and fanout | within the kit's and the specification's limits | r25: electrical group passes (19 of 20 in the early run, the 20th being r23's stale open-item row); the ECO's long-route repair put 89 buffers on 42 nets routed round the memory columns. r23: 2 pins at 306.6 and 303.4 fF; r20: 128 and 204 | r25, `signoff run` electrical group |
@@ -130,15 +167,15 @@ which the flow fixes since commit 038a36f.
 | power on the workload run | reported | r25: 308.0 mW (power group 5 of 5): macros 97.3 mW (the PHY's 96 mW from its Liberty view), pads 105.7 mW, clock 48.5 mW, registers 46.1 mW, logic 10.5 mW; internal 105.0, switching 106.9, leakage 96.1 mW | r25, `signoff run` power group |
 | static IR drop per core rail | 3% | r25: VDD 14.4 mV (1.196%), VSS 14.4 mV (1.197%), VDDA 1.25 mV, VSSA 0.87 mV, ir group 4 of 4 (static, pads' own current left out) | r25, `signoff run` ir group |
 | PHY supply loop drop at 80 mA | 12 mV, 6 mV a rail | r25: 2.11 mV (VDDA 1.25 mV, VSSA 0.87 mV) | r25, `tests/signoff/vdda_loop.py` |
-| PHY keep-out | no core cell, strap, fill or foreign route | r25: FAIL, 1 foreign net: `net29162`, a wire buffer's net from the global route stage's repair, routed over 2,345 um round link buffer 1's memory for two pins 460 um apart, has 5 shapes in the keep-out; 0 core cells, straps or fill shapes; 53 PHY nets through its channels. r23: 0 | r25, `tests/signoff/phy_keepout.py` (`make phy-keepout`) |
+| PHY keep-out | no core cell, strap, fill or foreign route | r26: PASS, 0 foreign nets, 53 PHY nets. r25: FAIL, 1 foreign net: `net29162`, a wire buffer's net from the global route stage's repair, routed over 2,345 um round link buffer 1's memory for two pins 460 um apart, has 5 shapes in the keep-out; 0 core cells, straps or fill shapes; 53 PHY nets through its channels. r23: 0 | r25, `tests/signoff/phy_keepout.py` (`make phy-keepout`) |
 | pad map and bond list | every pad bonded, no crossing wire | 91 wires to leads, 4 down-bonds, 9 unused leads, largest angle 41.09 degrees, 0 crossings; the list regenerated from r25's DEF (`doc/bond_list.*`, the same assignment as r20 to r23) passes on it | r25, `tests/signoff/bond_wires.py` |
 | power grid | every supply pin joined | r25: 19 of 19 items, with the PHY pad segment's `IOVDD_PHY` and `IOVSS_PHY` apart from `IOVDD`/`IOVSS` | r25, `signoff run` grid group |
 | LVS | clean | r25: 28 of 28 items, with `VDDA`, `VSSA`, `VDD`, `VSS` and the I/O nets apart and the coax inputs joined | r25, `signoff run` lvs group |
-| the final netlist against the RTL | proved equal, register by register | r25: rtl group passes, 7 of 7 items, 16 of 32,932 compare points resting on 20,000 random cycles (the unpacker lanes' `group_sample_q` bits). r20 to r23 failed it (451 to 462 registers), cause not shown | r25, `signoff run` rtl group |
+| the final netlist against the RTL | proved equal, register by register | r26: FAIL, 494 of 9,816 registers differ, cause not shown. r25: rtl group passes, 7 of 7 items, 16 of 32,932 compare points resting on 20,000 random cycles (the unpacker lanes' `group_sample_q` bits). r20 to r23 failed it (451 to 462 registers), cause not shown | r25, `signoff run` rtl group |
 | DRC | clean | r25: PASS, 3 of 3 items, 863 KLayout rules and density, 0 markers counted (85 minutes); the deck's 1,384 recommended Pad.fR markers where a bond pad meets its I/O cell are inside black boxes and not counted, as in r23 | r25, `signoff run` drc group |
 | coax route parasitics | extracted | the command's extraction cannot read them (see *What is open*; in r25 they are the parasitics group's only misses); `tests/signoff/coax_routes.py` gives 1.143 ohm and 2.79 fF to substrate for each of the four routes (22.2 um of 2 um Metal2) | r25 |
 | hand-off views with read-back checks | all pass | r25: 5 of 5 read-back checks pass: LEF and both netlists in OpenROAD, the Liberty models against flat timing within 0.5 ns at all three corners, the GDS in KLayout against the abstract (95 pin labels) | r25, `make handoff` |
-| sign-off verdict | SIGNOFF PASS | r25: **SIGNOFF OPEN**, 28 groups pass (drc, lvs, rtl, slack, electrical, antenna, grid, ir, power, gatesim, mutants, coverage, equiv, crossings and corners among them); open under their pending rows: routing (`top_layer`, a `tool:` row), parasitics (the coax inputs, a `tool:` row) and clocks (the SPI shift register's clock slew); N/A: frozen, levels, record (written with `--record`). The project's checks after the command: scan shift, four-state reset and 7 of 7 `make signoff-checks` pass; `make signoff` exits 0. `runs/signoff.csv` is r25's record. r23: SIGNOFF FAIL | r25, `make signoff` |
+| sign-off verdict | SIGNOFF PASS | r26: **SIGNOFF FAIL**, 27 groups pass, rtl fails (494 registers), slack, routing and parasitics open; `runs/signoff.csv` is r26's record. r25: **SIGNOFF OPEN**, 28 groups pass (drc, lvs, rtl, slack, electrical, antenna, grid, ir, power, gatesim, mutants, coverage, equiv, crossings and corners among them); open under their pending rows: routing (`top_layer`, a `tool:` row), parasitics (the coax inputs, a `tool:` row) and clocks (the SPI shift register's clock slew); N/A: frozen, levels, record (written with `--record`). The project's checks after the command: scan shift, four-state reset and 7 of 7 `make signoff-checks` pass; `make signoff` exits 0. r23: SIGNOFF FAIL | r25, `make signoff` |
 
 The runs are recorded in `runs/`, with a table in `runs/runs.rst`: run r20
 for release 1.0, r22, r23 and r25 for the closure runs, and r24 for the
@@ -155,7 +192,13 @@ its figure and cause. The clock detours, the output-port window and the
 bond list are the project's own checks and stand here and in the run
 records.
 
-* **Clock slew at the SPI shift register.** Run r25 has 12 clock pins of
+* **Sign-off of run r26.** rtl fails (494 registers, cause not shown;
+  r25 passed it on every database tried); setup misses by 1.431 ns at one
+  endpoint (r26) and by 0.651 ns at `u_core.head_ready[3]` after r27's
+  extra ECO round. A clean run with the ECO detour step of commit 9fa04ac
+  from an empty build folder is not made.
+* **Clock slew at the SPI shift register** (closed in run r26: clocks 13
+  of 13). Run r25 has 12 clock pins of
   the SPI shift register at up to 606.8 ps of slew at the typical corner,
   against 150 ps (clocks group, both modes). The tree builder put ten of
   the SPI clock tree's buffers inside the link regions between the link
@@ -180,7 +223,8 @@ records.
   output clock port registers 0.406 ns from their mean at the slow corner
   against 0.5 ns (r25: 0.277 ns). No full run or sign-off run has this
   change yet.
-* **PHY keep-out.** In r25 one foreign net crosses the PHY's keep-out:
+* **PHY keep-out** (closed in run r26 by commit 9e28f89: 0 foreign
+  nets). In r25 one foreign net crossed the PHY's keep-out:
   `net29162`, the net between two wire buffers that the global route
   stage's repair added, routed over 2,345 um round link buffer 1's memory
   for two pins 460 um apart, with 5 shapes in the keep-out
@@ -191,7 +235,8 @@ records.
   r23's routes kept out of them. Closing the channels to other nets (for
   example by routing the PHY's nets first, or by a non-default rule) is
   not done.
-* **Core clock detours.** r25 has four core clock nets over 1.5 times
+* **Core clock detours.** r26 has five (the leaves of tap 5, 1.7 and 1.9
+  times; trunk 18, 1.8; tap 15, 1.6; trunk 26, 1.5). r25 has four core clock nets over 1.5 times
   their pins' spanning tree on the global routes (the leaf of tap 5, 1.9
   times; trunk nets 18 and 26, 2.3 and 1.5 times; tap 15's net, 1.5
   times), as r24; `CLOCK_DETOURS_ALLOWED=6` lets them through. The clock
@@ -201,7 +246,7 @@ records.
 * **Setup margin.** r25 meets setup by 4.3 ps at the slow corner after
   the ECO's two timing rounds (-0.043 ns after the first); `ECO_EXTRA_ROUNDS`
   would add a round while a miss is left. Hold is +0.129 ns at worst.
-* **`rtl` check.** It passes in r25 on every database tried. Why r20, r22
+* **`rtl` check.** It fails again in r26 (494 registers). It passes in r25 on every database tried. Why r20, r22
   and r23 failed it (451 to 462 registers) is not shown; their databases
   are gone.
 * **`parasitics` on the coax inputs.** The command's extraction reads only
