@@ -63,6 +63,7 @@ proc eco_figures {label} {
   }
   puts [format "eco: %-8s %-5s capacitance violations %d (and %d pad pins), slew violations %d (and %d pad pins)" \
     $label $::mode {*}$counts]
+  return $counts
 }
 
 # Report only when no output is asked for. The session runs the script at
@@ -73,7 +74,7 @@ if {![info exists ::env(ECO_OUTPUT)]} {
   report_checks -path_delay min -group_path_count 3 -format end
   exit
 }
-eco_figures before
+set before_counts [eco_figures before]
 
 # Record cells and connections ahead of the repair
 set masters [dict create]
@@ -100,7 +101,15 @@ foreach net [$block getNets] {
 # The margins cover the nets that the repair changes, which it sees only
 # as placement estimates: on run r20's database one round left 69 pins over
 # their capacitance limit on its own extraction, most within 0.1 pF of it.
-if {$mode eq "func"} {
+# A round whose extraction shows no cell pin over a limit skips this repair:
+# in run r27's third round, with none over, the margins still put 3 buffers
+# on nets within 10% of a limit, 28 more endpoints missed setup on the
+# estimate (total -1.431 to -8.573 ns), and once routed u_core.head_ready[3]
+# read -0.651 ns where the round before had met it.
+lassign $before_counts cap_cells cap_pads slew_cells slew_pads
+if {$mode eq "func" && $cap_cells + $slew_cells == 0} {
+  puts "eco: no capacitance or slew violation on a cell pin, so no electrical repair in this round"
+} elseif {$mode eq "func"} {
   repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT) -verbose
   mend_limits $block $::env(ECO_LIMIT_BUFFER)
   unset_case_analysis [get_ports test_mode]

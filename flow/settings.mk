@@ -170,8 +170,10 @@ ECO_SETUP_TNS_PCT ?= 100
 # its own extraction, against the -0.214 ns that its estimate read)
 ECO_TIMING_ROUNDS ?= 2
 # ECO: further rounds, each only while the last one's extraction still shows
-# a setup or hold miss (about 30 minutes each at 8 threads)
-ECO_EXTRA_ROUNDS ?= 0
+# a setup or hold miss (about 30 minutes each at 8 threads); one by
+# default, since run r26's two rounds left a miss that a third round's
+# detour step took out on its estimate (run r27)
+ECO_EXTRA_ROUNDS ?= 1
 # ECO: take the antenna session's database of an earlier try of the stage
 # (1) instead of running the session again (0); a departure to be recorded
 ECO_REUSE_ANTENNA ?= 0
