@@ -1,7 +1,10 @@
 # Gwadar-CXP chip, implementation settings
 include = "signoff/gwadar.limits.toml"
 design = "design.json"
-patience = 4
+# Time-outs are doubled from 4: on run r26's final database the rtl check
+# failed inside the full run (494 registers, 3,415 s) and passed when run
+# alone (858 s), with nothing else changed
+patience = 8
 
 [files]
 synth = "build/gwadar/1_synth.v"
