@@ -208,3 +208,43 @@ capacitance miss. ``spi_rdata[31]`` is no longer the worst. The
 ``head_ready`` endpoints were among r23's misses too. No sign-off run was
 made on r27, and it does not stand for a clean run, since its ECO stage
 reused r26's databases by name.
+
+Why r27's third round lost setup
+--------------------------------
+
+Read from r27's ECO log. The round's extraction showed no capacitance or
+slew miss on a cell pin (``eco: before ... capacitance violations 0 (and
+60 pad pins), slew violations 0``), but its electrical repair runs with 10%
+margins, and these alone put buffers on nets near a limit::
+
+   [INFO RSZ-0038] Inserted 3 buffers in 56 nets.
+   eco: mended   func  slow setup  -1.431 ns, tns    -8.573 ns, hold   0.334 ns, tns    0.000 ns
+
+28 more endpoints missed setup on the estimate. ``repair_timing`` then
+brought them back on the estimate with four resized cells and pin swaps
+(EnTNS -8.6 to -1.7 ns) while the buffers stayed, and the routed
+extraction showed the ``head_ready`` endpoints at -0.651 ns. Fix, commit
+0106066: a round whose extraction shows no cell pin over a limit skips
+the electrical repair; one further round is the default
+(``ECO_EXTRA_ROUNDS=1``) while a miss is left.
+
+Probes on r26's final database after the run
+--------------------------------------------
+
+In a later working session, on the unchanged r26 clone (commit 2289a16),
+each with its own output folder:
+
+* ``signoff run signoff/gwadar.toml --only rtl -j 3``: **rtl PASS**, 7 of 7
+  items, 858 s, with 16 of 32,932 compare points resting on random cycles
+  (``u_core.gen_lane[0].u_unpack_lane.group_sample_q`` bits). The same
+  check on the same final database failed inside r26's full sign-off run
+  (494 registers, 3,415 s), where it ran beside the other groups at eight
+  jobs. No input differed between the two, and the cause of the
+  difference is not known. The sign-off settings' time-outs were doubled
+  (patience 8, commit 4959953) for the next full run.
+* ``--only routing,parasitics -j 4``: routing's ``top_layer`` item fails as
+  before (75 pad nets on TopMetal2, first ``core_clk`` at 105, 1653 um),
+  the other five items pass; parasitics fails at each corner on the four
+  coax nets alone (``4 of 77585 loaded nets have no or partial
+  parasitics``: ``cxp_in[0]`` to ``cxp_in[3]``). Both stay on their
+  ``tool:`` rows.
