@@ -101,14 +101,20 @@ foreach net [$block getNets] {
 # The margins cover the nets that the repair changes, which it sees only
 # as placement estimates: on run r20's database one round left 69 pins over
 # their capacitance limit on its own extraction, most within 0.1 pF of it.
-# A round whose extraction shows no cell pin over a limit skips this repair:
-# in run r27's third round, with none over, the margins still put 3 buffers
-# on nets within 10% of a limit, 28 more endpoints missed setup on the
-# estimate (total -1.431 to -8.573 ns), and once routed u_core.head_ready[3]
-# read -0.651 ns where the round before had met it.
+# A round whose extraction shows no cell pin over a capacitance or slew
+# limit repairs with no margin: in run r27's third round, with none over,
+# the margins went over 56 nets and 28 more endpoints missed setup on the
+# estimate (total -1.431 to -8.573 ns). Without a margin the same round
+# still finds 3 fanout and 1 capacitance violations and puts 3 buffers on
+# 4 nets (probe on r26's second-round database), so this does not remove
+# those buffers. The repair is not left out, since repair_timing then
+# stopped on a segmentation fault in its first pin swap
+# (grt::GlobalRouter::addDirtyNet from dbITerm::disconnect, the same probe).
 lassign $before_counts cap_cells cap_pads slew_cells slew_pads
 if {$mode eq "func" && $cap_cells + $slew_cells == 0} {
-  puts "eco: no capacitance or slew violation on a cell pin, so no electrical repair in this round"
+  puts "eco: no capacitance or slew violation on a cell pin, so the electrical repair runs without margins"
+  repair_design -slew_margin 0 -cap_margin 0 -verbose
+  eco_figures mended
 } elseif {$mode eq "func"} {
   repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT) -verbose
   mend_limits $block $::env(ECO_LIMIT_BUFFER)
