@@ -140,7 +140,16 @@ for {set round 1} {1} {incr round} {
 
   # Repair slew, capacitance, setup and hold in the functional mode, then
   # hold in scan shift, both at the slow and the fast corner
-  session flow/eco_timing.tcl [list MODE=func ECO_INPUT=$input ECO_SPEF=$spef ECO_OUTPUT=$func_db]
+  # The functional session runs once more without the detour step if it
+  # stops: on run r26's second-round database, repair_timing stopped on a
+  # segmentation fault in the resizer's router callbacks
+  # (grt::GlobalRouter::addDirtyNet, grt::GlobalRouter::getPinGridPositions)
+  # whenever buffers had been removed after the last repair_design, or no
+  # repair_design of the session had put in a buffer
+  if {[catch {session flow/eco_timing.tcl [list MODE=func ECO_INPUT=$input ECO_SPEF=$spef ECO_OUTPUT=$func_db]} message]} {
+    puts "eco: the functional session stopped ($message); again without the detour step"
+    session flow/eco_timing.tcl [list MODE=func ECO_INPUT=$input ECO_SPEF=$spef ECO_OUTPUT=$func_db ECO_DETOUR_PATHS=0]
+  }
   session flow/eco_timing.tcl [list MODE=shift ECO_INPUT=$func_db ECO_SPEF=$spef ECO_OUTPUT=$shift_db]
 
   # Route the changed nets

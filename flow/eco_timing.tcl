@@ -63,7 +63,6 @@ proc eco_figures {label} {
   }
   puts [format "eco: %-8s %-5s capacitance violations %d (and %d pad pins), slew violations %d (and %d pad pins)" \
     $label $::mode {*}$counts]
-  return $counts
 }
 
 # Report only when no output is asked for. The session runs the script at
@@ -74,7 +73,7 @@ if {![info exists ::env(ECO_OUTPUT)]} {
   report_checks -path_delay min -group_path_count 3 -format end
   exit
 }
-set before_counts [eco_figures before]
+eco_figures before
 
 # Record cells and connections ahead of the repair
 set masters [dict create]
@@ -101,21 +100,7 @@ foreach net [$block getNets] {
 # The margins cover the nets that the repair changes, which it sees only
 # as placement estimates: on run r20's database one round left 69 pins over
 # their capacitance limit on its own extraction, most within 0.1 pF of it.
-# A round whose extraction shows no cell pin over a capacitance or slew
-# limit repairs with no margin: in run r27's third round, with none over,
-# the margins went over 56 nets and 28 more endpoints missed setup on the
-# estimate (total -1.431 to -8.573 ns). Without a margin the same round
-# still finds 3 fanout and 1 capacitance violations and puts 3 buffers on
-# 4 nets (probe on r26's second-round database), so this does not remove
-# those buffers. The repair is not left out, since repair_timing then
-# stopped on a segmentation fault in its first pin swap
-# (grt::GlobalRouter::addDirtyNet from dbITerm::disconnect, the same probe).
-lassign $before_counts cap_cells cap_pads slew_cells slew_pads
-if {$mode eq "func" && $cap_cells + $slew_cells == 0} {
-  puts "eco: no capacitance or slew violation on a cell pin, so the electrical repair runs without margins"
-  repair_design -slew_margin 0 -cap_margin 0 -verbose
-  eco_figures mended
-} elseif {$mode eq "func"} {
+if {$mode eq "func"} {
   repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT) -verbose
   mend_limits $block $::env(ECO_LIMIT_BUFFER)
   unset_case_analysis [get_ports test_mode]
@@ -131,7 +116,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(EC
 # listed one by one: remove_buffers with no name strips every buffer.
 set detours [dict create]
 foreach corner $corners {
-  if {[sta::worst_slack -corner $corner -max] < 0} {
+  if {$::env(ECO_DETOUR_PATHS) > 0 && [sta::worst_slack -corner $corner -max] < 0} {
     set detours [dict merge $detours [detour_buffers $block $::env(ECO_DETOUR_RATIO) \
       $::env(ECO_DETOUR_EXCESS_UM) $::env(ECO_DETOUR_PATHS)]]
   }
