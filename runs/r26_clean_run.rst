@@ -214,8 +214,8 @@ Why r27's third round lost setup
 
 Read from r27's ECO log. The round's extraction showed no capacitance or
 slew miss on a cell pin (``eco: before ... capacitance violations 0 (and
-60 pad pins), slew violations 0``), but its electrical repair runs with 10%
-margins, and these alone put buffers on nets near a limit::
+60 pad pins), slew violations 0``), but its electrical repair (with 10%
+margins) still put in three buffers::
 
    [INFO RSZ-0038] Inserted 3 buffers in 56 nets.
    eco: mended   func  slow setup  -1.431 ns, tns    -8.573 ns, hold   0.334 ns, tns    0.000 ns
@@ -223,10 +223,47 @@ margins, and these alone put buffers on nets near a limit::
 28 more endpoints missed setup on the estimate. ``repair_timing`` then
 brought them back on the estimate with four resized cells and pin swaps
 (EnTNS -8.6 to -1.7 ns) while the buffers stayed, and the routed
-extraction showed the ``head_ready`` endpoints at -0.651 ns. Fix, commit
-0106066: a round whose extraction shows no cell pin over a limit skips
-the electrical repair; one further round is the default
-(``ECO_EXTRA_ROUNDS=1``) while a miss is left.
+extraction showed the ``head_ready`` endpoints at -0.651 ns.
+
+The three buffers went on nets that are over the Liberty fanout limit of 8
+only with their antenna diodes counted (``report_check_types -max_fanout``
+on r26's second-round database: ``fanout32817/X`` 10, ``fanout31754/X`` 9,
+``fanout32811/X`` 9, with 5, 1 and 1 antenna diodes among the loads); the
+sign-off command leaves diodes out of the fanout. ``fanout31754`` drives
+the path to ``u_core.head_ready[3]``, and the buffer put under it
+(``fanout32852``) reads 0.905 ns there.
+
+Fixes tried on r26's second-round database, each in one functional
+session of the ECO stage (probes, not runs of the stage):
+
+* leaving the electrical repair out where no cell pin is over a
+  capacitance or slew limit (commit 0106066): ``repair_timing`` stopped on
+  a segmentation fault in its first pin swap
+  (``grt::GlobalRouter::addDirtyNet`` from ``dbITerm::disconnect``);
+* the repair without margins there (commit 4ebe33e): it still finds 3
+  fanout and 1 capacitance violations and puts in the same 3 buffers;
+* taking those buffers out again with ``remove_buffers``: the estimate
+  goes back to TNS -1.431 ns, then ``repair_timing`` stopped on a
+  segmentation fault in its first buffer removal
+  (``grt::GlobalRouter::getPinGridPositions``);
+* disconnecting the diodes of those nets after the extraction is read:
+  ``repair_design`` stopped on EST-0104 (inconsistent parasitics state);
+  disconnected before it is read, ``repair_design`` put in no buffer and
+  ``repair_timing`` stopped in its first sizing (``addDirtyNet`` from
+  ``dbInst::swapMaster``), also with pin swaps and buffer removal turned
+  off;
+* ``global_route -start_incremental`` after the extraction is read:
+  sizing and pin swaps then ran (10 cells resized, 5 swapped), and the
+  detour step's repair stopped on GRT-0703 (no route segment reaches a
+  pin), the routes of that session being the database's guides.
+
+So in this version of the resizer a functional session's ``repair_timing``
+runs only after a ``repair_design`` of the same session has put in a
+buffer, and none has been removed since; r26's and r27's rounds met that
+by chance. Commit a8ed6a0 goes back to the margins in every round and runs
+a functional session that stops once more without the detour step. The
+diode-only fanout buffers stay an open cause of setup loss in the ECO
+stage.
 
 Probes on r26's final database after the run
 --------------------------------------------
