@@ -14,13 +14,13 @@ board. What the pins do cycle by cycle is in the *Gwadar-CXP interface
 specification*, and the design behind it in the *Gwadar-CXP specification*.
 
 The chip is not signed off. Every figure below names the run that made it.
-Run r20 went from synthesis to GDS at commit 6429c0c, and then through the
-sign-off command and the project's checks, with an ECO stage that repaired
-antennas only. Run r22, the closure run, went from synthesis to GDS with
-the timing and electrical repair on extracted routes in its ECO stage; its
-pads, pad map and bond list are the same as r20's, and the tables below
-keep r20's figures where they were measured on r20. Both runs' misses are
-listed in `Known limits and open items`_ and in their run records.
+Run r26 went from synthesis to GDS at commit 9e28f89 from an empty build
+folder. Its ECO stage repaired antennas and then timing and electrical
+limits on the extracted routes in two rounds. Its sign-off run was made at
+commit 2289a16, which changes only the open items, and ended SIGNOFF FAIL.
+The pads and the pad map have not changed since run r20, and the bond list
+was last written from run r25's DEF. The misses of run r26 are listed in
+`Known limits and open items`_ and in its run record.
 
 Pins
 ====
@@ -33,9 +33,10 @@ their own on the south edge, described below.
 
 Leads are numbered counter-clockwise seen from the top, lead 1 at the north
 end of the west side, as the package is assumed in `Pad map and bonding`_.
-EP is the exposed pad.
+EP is the exposed pad. The leads below are those of the bond list, and the
+pad cells were read from run r26's final DEF.
 
-.. list-table:: Signal pins by lead (run r20)
+.. list-table:: Signal pins by lead (bond list of r25, pad cells of r26)
    :header-rows: 1
    :widths: 10 22 7 21 14 26
 
@@ -189,7 +190,7 @@ The chip is built with four contexts, so ``out_sid[3:2]`` are tied low. Tie
 them from a test header that holds them low in use. Every output is timed
 into a 10 pF board load.
 
-.. list-table:: Supplies (run r20)
+.. list-table:: Supplies (bond list of r25, nets checked on r26)
    :header-rows: 1
    :widths: 14 20 18 48
 
@@ -234,11 +235,10 @@ into a 10 pF board load.
 The PHY segment has an unfilled gap at each end, so its ring rails are cut
 off from the rest of the ring. In that segment the core-side rails carry
 ``VDDA`` and ``VSSA``, and the segment's own I/O pair feeds its I/O rails as
-the supply nets ``IOVDD_PHY`` and ``IOVSS_PHY``. Run r20 is the first full
-run with these two nets. Its sign-off grid check finds no supply pin cut
-off, and its LVS finds 11 opens, as many as the routing check finds on
-signal nets (see `Known limits and open items`_). The bond list gives
-leads 35 and 36 on ``IOVDD_PHY`` and ``IOVSS_PHY`` (see `Pad map and
+the supply nets ``IOVDD_PHY`` and ``IOVSS_PHY``. In run r26 the sign-off
+grid check finds each of the eight supply nets fed from its pads, with no
+pin or shape cut off, and LVS passes with no open or short. The bond list
+gives leads 35 and 36 on ``IOVDD_PHY`` and ``IOVSS_PHY`` (see `Pad map and
 bonding`_).
 
 The specification leaves it to the PHY's designers whether ``VSSA`` and
@@ -249,11 +249,12 @@ Pad map and bonding
 ===================
 
 *Pad map and bond list* gives the lead of every pad, its bond pad centre and
-the length and angle of its wire. The list is written from run r20's DEF,
-and the bond check passes on it with no crossing wire. The
-package figures there are assumptions for an ordinary 12 x 12 mm QFN with 25
-leads a side, because no package drawing has been chosen yet. When the
-assembly house's drawing arrives, the list is regenerated from it.
+the length and angle of its wire. The list was written from run r25's DEF
+(``make bond-list``), and the pads have not moved since (see the bond check
+below). The package figures there are assumptions for an ordinary
+12 x 12 mm QFN with 25 leads a side, because no package drawing has been
+chosen yet. When the assembly house's drawing arrives, the list is
+regenerated from it.
 
 * The west side holds 16 pads, the south side 25 (the PHY segment's 11,
   then 14), east 27 and north 27.
@@ -266,17 +267,16 @@ assembly house's drawing arrives, the list is regenerated from it.
   open on the board.
 * In all, 91 pads are bonded to leads, 4 are bonded down and 9 leads are
   unused.
-* In run r20 the steepest wire leaves ``u_pad_vdda_0`` at 41.1 degrees
-  against a limit of 45 degrees. Wires to leads are 4.13 to 5.48 mm long in
-  plan view, so confirm them against the assembly house's limit for the wire
-  chosen.
+* In the bond list of run r25 the steepest wire leaves ``u_pad_vdda_0`` at
+  41.09 degrees against a limit of 45 degrees. Wires to leads are 4.13 to
+  5.48 mm long in plan view, so confirm them against the assembly house's
+  limit for the wire chosen.
 
-On run r20's final DEF the bond check ``tests/signoff/bond_wires.py`` finds
-0 crossing pairs among the 95 wires, but fails with 2 faults. The list puts
-``u_pad_iovdd_phy`` and ``u_pad_iovss_phy`` on ``IOVDD`` and ``IOVSS``, where
-run r20 has ``IOVDD_PHY`` and ``IOVSS_PHY``. Until the list is written again
-from run r20's DEF, take the nets of leads 35 and 36 from the supply table
-above.
+On run r26's final DEF the bond check ``tests/signoff/bond_wires.py``
+(``make bond-check``) passes with 0 faults. The place, side and net of every
+pad in the list equal those in the DEF, and 0 pairs of the 95 wires cross.
+The list puts leads 35 and 36 (``u_pad_iovdd_phy`` and ``u_pad_iovss_phy``)
+on ``IOVDD_PHY`` and ``IOVSS_PHY``.
 
 Clocks
 ======
@@ -361,10 +361,10 @@ specification*, section "Registers".
 Timing at the pins
 ==================
 
-The figures below are from run r20, timed with the sign-off command's
-extracted parasitics and 5% on-chip variation at the slow (1.08 V, 125 C),
-typical and fast corners. The budgets are those of the *Gwadar-CXP interface
-specification*, section "Port timing".
+The figures below are from run r26, timed on its final database with the
+sign-off command's extracted parasitics and 5% on-chip variation at the slow
+(1.08 V, 125 C), typical and fast corners. The budgets are those of the
+*Gwadar-CXP interface specification*, section "Port timing".
 
 Output port
 -----------
@@ -374,10 +374,11 @@ The host captures ``out_data``, ``out_sid``, ``out_valid``,
 ``out_fwd_clk``. The interface asks for 4.0 ns of setup and 1.5 ns of hold at
 the pins into 10 pF, which is a window of -3.5 ns to +1.0 ns for data minus
 clock. The window script ``tests/signoff/port_window.sh`` in
-``make signoff`` measures it on the routed chip. The slack is the sign-off
-command's own figure for the same ports.
+``make signoff`` measures it on the routed chip. The slack comes from the
+same timing session and equals the sign-off command's own output setup and
+hold slack for these ports.
 
-.. list-table:: Output port at the pins (run r20)
+.. list-table:: Output port at the pins (run r26)
    :header-rows: 1
    :widths: 13 25 16 16 15 15
 
@@ -388,33 +389,32 @@ command's own figure for the same ports.
      - Setup slack
      - Hold slack
    * - Slow
-     - -3.551 to -0.367 ns
-     - 5.367 ns
-     - 1.449 ns
-     - +1.211 ns
-     - +0.012 ns
+     - -3.320 to -0.407 ns
+     - 5.407 ns
+     - 1.680 ns
+     - +1.272 ns
+     - +0.227 ns
    * - Typical
-     - -2.807 to -0.509 ns
-     - 5.509 ns
-     - 2.193 ns
-     - +1.353 ns
-     - +0.714 ns
+     - -2.641 to -0.515 ns
+     - 5.515 ns
+     - 2.359 ns
+     - +1.342 ns
+     - +0.869 ns
    * - Fast
-     - -2.288 to -0.550 ns
-     - 5.550 ns
-     - 2.712 ns
-     - +1.346 ns
-     - +1.206 ns
+     - -2.158 to -0.531 ns
+     - 5.531 ns
+     - 2.842 ns
+     - +1.317 ns
+     - +1.331 ns
 
 "Setup offered" is the time by which data lead the capturing edge of
 ``out_fwd_clk`` at the pins, and "hold offered" the time by which they trail
-the edge before. At the slow corner ``out_fwd_clk`` rises 9.282 to 10.296 ns
+the edge before. At the slow corner ``out_fwd_clk`` rises 9.198 to 10.189 ns
 after the ``out_clk`` edge that launches the data, and the data pins change
-6.745 to 8.915 ns after it. The hold at the slow corner misses. There
-``out_data[1]`` trails the previous edge by 1.449 ns against the 1.5 ns
-asked, 0.051 ns short, so the window script fails on run r20 (see `Known
-limits and open items`_). The other five margins hold. ``out_sid[3:2]`` are
-tied low and are not timed.
+6.869 to 8.791 ns after it. All six margins hold, and the window script
+passes on run r26. The smallest margin is the hold at the slow corner, where
+``out_data[16]`` trails the previous edge by 1.680 ns against the 1.5 ns
+asked. ``out_sid[3:2]`` are tied low and are not timed.
 
 Each beat with ``out_valid`` high at a rising edge of ``out_fwd_clk`` is a
 transfer that the host must take, and ``out_ready`` is a stop request with
@@ -425,13 +425,15 @@ SPI and the other ports
 -----------------------
 
 These slacks come from the flat timing session of the hand-off check
-(``tests/handoff/port_timing.tcl``), run on run r20's routed netlist with
-the sign-off command's parasitics and the constraints as signed off. Its
-output-port slacks equal those in the table above. The worst setup-side path
-from ``spi_cs_n`` is the recovery of the SPI bit counter's reset, which the
-command reports with the same figures.
+(``tests/handoff/port_timing.tcl``), run on run r26's routed netlist with
+the sign-off command's parasitics and the functional constraints as signed
+off, every clock propagated. Its output-port slacks equal those in the
+table above. The worst setup-side path from ``spi_cs_n`` is the recovery of
+the SPI bit counter's reset, and the worst hold-side path the removal at the
+``spi_miso`` output register. The command reports both with the same
+figures.
 
-.. list-table:: Slack at the other ports (run r20)
+.. list-table:: Slack at the other ports (run r26)
    :header-rows: 1
    :widths: 16 32 13 13 13 13
 
@@ -444,45 +446,45 @@ command reports with the same figures.
    * - ``spi_mosi``
      - Input delay up to 20 ns after ``spi_sclk`` falls
      - setup
-     - +2.394 ns
-     - +2.535 ns
-     - +2.653 ns
+     - +2.428 ns
+     - +2.551 ns
+     - +2.659 ns
    * - ``spi_cs_n``
      - Input delay up to 20 ns after ``spi_sclk`` falls
      - setup
-     - +1.389 ns
-     - +1.927 ns
-     - +2.261 ns
+     - +1.452 ns
+     - +1.962 ns
+     - +2.277 ns
    * - ``spi_cs_n``
      -
      - hold
-     - +0.830 ns
-     - +0.435 ns
-     - +0.233 ns
+     - +0.773 ns
+     - +0.405 ns
+     - +0.217 ns
    * - ``spi_miso``
      - Output delay 10 ns before ``spi_sclk`` rises, 10 pF
      - setup
-     - +5.080 ns
-     - +8.032 ns
-     - +9.589 ns
+     - +5.015 ns
+     - +7.998 ns
+     - +9.569 ns
    * - ``out_ready``
      - Input delay up to 4.5 ns after ``out_clk`` rises
      - setup
-     - +1.596 ns
-     - +2.921 ns
-     - +3.601 ns
+     - +1.613 ns
+     - +2.927 ns
+     - +3.608 ns
    * - ``out_ready``
      -
      - hold
-     - +1.387 ns
-     - +0.604 ns
-     - +0.226 ns
+     - +1.398 ns
+     - +0.614 ns
+     - +0.228 ns
    * - ``irq``
      - 8.0 ns from its register, a level
      - setup
-     - +2.395 ns
-     - +4.591 ns
-     - +5.655 ns
+     - +2.392 ns
+     - +4.589 ns
+     - +5.654 ns
 
 Hold at ``spi_mosi`` and ``spi_miso`` has more than 24 ns of slack at every
 corner. ``spi_cs_n`` must stay high for at least 100 ns between frames.
@@ -513,7 +515,7 @@ before shifting starts.
    * - Chain length
      - 4,871 shift cycles each. Chain 0 holds 4,872 scan flops, one of them
        on the falling edge, and 6 lockup latches. Chain 1 holds 4,871 scan
-       flops. (Run r20, routed netlist.)
+       flops. (Run r26, routed netlist.)
    * - Tester budget
      - 10 ns on every input and output against ``core_clk`` at its pin
 
@@ -522,14 +524,15 @@ next, and the SRAMs and the PHY are not on them. All 9,743 flops of the chip
 are scan flops on one of the two chains. The scan shift simulation
 (``tests/scan/run.sh``) traces both chains in the routed netlist and shifts
 4,971 bits through each, 100 more than its length, at 20 MHz with every PHY
-channel unlocked. On run r20's netlist it passes with no mismatch or
-unknown. The shift mode's timing misses of run r20 are listed in `Known limits and open
-items`_.
+channel unlocked. On run r26's netlist it passes with no mismatch or
+unknown. In run r26 the shift mode meets setup, hold and
+recovery at every corner, with the recovery from ``rst_n`` at the slow
+corner the closest (+0.137 ns).
 
 Power and IR drop
 =================
 
-The sign-off command measures power on the routed netlist of run r20 with
+The sign-off command measures power on the routed netlist of run r26 with
 its extracted parasitics, in the functional mode at the typical corner. The
 activity comes from the testbench's sustained workload run
 (``+test=workload``, 182.3 us simulated), which drives one four-link
@@ -538,34 +541,35 @@ and the PHY's power is the data sheet's 96 mW (80 mA at 1.2 V), which the
 project's PHY timing views carry as the PHY's leakage on ``VDDA``. The
 figures are therefore estimates.
 
-.. list-table:: Power on the workload run (run r20)
+.. list-table:: Power on the workload run (run r26)
    :header-rows: 1
    :widths: 50 50
 
    * - Group
      - Power
    * - Total
-     - 308.1 mW
+     - 308.0 mW
    * - Macros (PHY and SRAMs)
      - 97.3 mW
    * - Pads
      - 105.7 mW
    * - Clock network
-     - 48.6 mW
+     - 48.5 mW
    * - Registers
      - 46.1 mW
    * - Combinational logic
-     - 10.4 mW
+     - 10.5 mW
 
-These figures are the sign-off command's summary of run r20. The total
-counts the PHY once. Of the macro figure, 96.1 mW is the
-PHY and 1.2 mW the twelve SRAMs. Of the pad figure, 72.9 mW is in the 56
-output-port pads driving their 10 pF loads, 15.8 mW of it in
+These figures are the sign-off command's summary of run r26, and the split
+of the macro and pad figures is summed from its power of each instance in
+the same run. The total counts the PHY once. Of the macro figure, 96.1 mW
+is the PHY and 1.2 mW the twelve SRAMs. Of the pad figure, 72.9 mW is in the
+56 output-port pads driving their 10 pF loads, 15.8 mW of it in
 ``out_fwd_clk``, and 32.7 mW is put on the four coax pads. The workload's
 activity gives the coax nets no toggles, and that figure, the same as in
-run r17, is not explained yet.
+run r20, is not explained yet.
 
-.. list-table:: Static IR drop at that power (run r20)
+.. list-table:: Static IR drop at that power (run r26)
    :header-rows: 1
    :widths: 22 30 22 26
 
@@ -574,11 +578,11 @@ run r17, is not explained yet.
      - Limit
      - Check
    * - ``VDD``
-     - 14.3 mV (1.19%)
+     - 14.4 mV (1.20%)
      - 36 mV (3%)
      - sign-off ir group
    * - ``VSS``
-     - 14.3 mV (1.19%)
+     - 14.5 mV (1.21%)
      - 36 mV (3%)
      - sign-off ir group
    * - ``VDDA``
@@ -636,9 +640,11 @@ how to use the timing models, in section "Timing models".
 
 When you time the models, create ``out_fwd_clk`` again on the model's pin
 and apply the 5% derates of the port constraints, as the port constraints
-file does. On the files of run r20 every port path through the models lies
-within 0.5 ns of the flat timing at each corner, and all five read-back
-checks pass.
+file does. The files of run r26 were built from its final database and its
+sign-off parasitics, without the manifest, and all five read-back checks of
+``make handoff`` pass on them. The slack of every port path through the
+models lies within 0.5 ns of the flat timing at each corner. The largest
+difference is 0.450 ns, at the slow corner, over 68 compared ports.
 The PHY views are the project's own, so the figures that rest on them change
 when the analog team's views replace them (see the *Gwadar-CXP receive PHY
 interface*, section "Source of the figures").
@@ -646,12 +652,12 @@ interface*, section "Source of the figures").
 Known limits and open items
 ===========================
 
-The sign-off command's verdict on run r20 is SIGNOFF FAIL. Each item below
-is a check of the command or a project check that fails on run r20. Where
-the last column says nothing else, the item stands in the open items of the
-sign-off configuration.
+The sign-off command's verdict on run r26 is SIGNOFF FAIL, with 27 groups
+passing. Each item below is a check of the command or a project check that
+misses on run r26. Where the last column says nothing else, the item stands
+in the open items of the sign-off configuration.
 
-.. list-table:: Open items (run r20)
+.. list-table:: Open items (run r26)
    :header-rows: 1
    :widths: 20 42 38
 
@@ -659,96 +665,47 @@ sign-off configuration.
      - Figure
      - Cause and next step
    * - Setup, ``core_clk``
-     - -2.19 ns on 107 endpoints, -64.4 ns in all (functional mode, slow
-       corner), worst from the crossbar's ``read_held_q[2]`` to
-       ``return_data_q[0][28]``
-     - Run r20's ECO stage ran without the timing ECO (``ECO_TIMING=0``).
-       A first attempt with it brought the functional setup to -0.214 ns
-       before its routing, but its detailed route left 21 violations and
-       stopped the stage.
-   * - Hold
-     - -0.007 ns on one endpoint in each mode (fast corner), the scan input
-       of the SPI target's ``read_shift_q[11]``
-     - The ECO stage repaired only antennas in run r20.
-   * - Recovery in shift
-     - -0.92 ns on 6 endpoints from ``rst_n`` to the banks' enable
-       registers, -4.57 ns in all (slow)
-     - As for setup. The timing ECO before its routing brought shift mode
-       to +0.829 ns.
-   * - Output port hold at the pins
-     - ``out_data[1]`` trails the previous edge of ``out_fwd_clk`` by
-       1.449 ns against 1.5 ns (slow). The window script fails
-     - The ``out_clk`` tree clocks ``port_data[1]`` 0.51 ns before the
-       mean of the port registers (see port skew). A project check, not in
-       the open items of the configuration.
-   * - Port skew
-     - ``out_clk`` 0.507 ns against 0.5 ns (2 of 54 port registers,
-       functional, slow), ``core_clk`` 1.792 ns against 1.5 ns in shift
-       mode (33 of 56 port registers, slow)
-     - Run r20 is the first full run with the output port's leaf buffers
-       balanced, and ``port_data[1]`` is still clocked early. Not diagnosed
-       further yet.
-   * - Clock slew
-     - 12 clock pins of the SPI target up to 545 ps against 150 ps
-       (typical), worst ``read_shift_q[15]``
-     - ``spi_sclk_p2c``, the SPI clock from its pad, is one of the nets
-       without full parasitics (see parasitics). The ``out_clk`` slew of
-       run r17 is gone, and no clock net is over its fanout limit.
-   * - Load and slew
-     - 128 pins drive more than 300 fF, worst 536 fF at ``place23207``
-       (slow). Slew misses on 204 pins at the slow corner, the worst the
-       four ``cxp_in`` pins of the PHY at 150 ns, which have no parasitics
-     - The routing stage's repair does not see the routed loads, and the
-       timing ECO did not run.
-   * - Signal opens
-     - Routing finds 11 of 76,420 signal nets open, and LVS the same count,
-       among them ``scan_en_p2c``, ``scan_lockup_0_2_q`` and
-       ``u_core.gen_link[3].u_link_rx.relock_wait_q``
-     - In each open that the checks name, the piece cut off holds an
-       antenna diode of the ECO stage's repair (``ANTENNA_10`` on
-       ``net26699``, for example), and on ``net30409`` also the buffer
-       ``fanout29719``. The ECO stage's legalization moved the routing
-       stage's 3,610 diodes off their wires. The flow locks them since,
-       not yet in a full run.
-   * - Parasitics
-     - 15 nets have no or partial parasitics at each corner:
-       ``cxp_in[0]`` to ``cxp_in[3]``, and 11 other signal nets, among
-       them those that routing and LVS find open
-     - The command's extraction reads only regular wiring, and the flow
-       draws the coax routes as special wires. ``tests/signoff/coax_routes.py``
-       stands in for them and gives each route 1.143 ohm and 2.79 fF on
-       22.2 um of Metal2.
-   * - Bond list
-     - 2 faults in the bond check of ``make signoff`` on run r20
-     - The release commit's list came from run r17 and put leads 35 and 36
-       on ``IOVDD`` and ``IOVSS``. The list is now written from run r20 and
-       passes. A project check, not in the open items of the configuration.
-   * - Antenna
-     - 0 nets break an antenna rule. The check fails because the open
-       items of the configuration held a row for it
-     - The row is removed since.
+     - -1.431 ns on 1 of 20,826 endpoints (functional mode, slow corner),
+       from the register file's ``addr_q[0]`` to ``u_core.spi_rdata[31]``.
+       The typical and fast corners meet setup (+2.259 ns and +2.659 ns)
+     - The path runs through four wire buffers that the global route
+       stage's repair placed along a detour round the bank columns, and
+       the ECO stage's timing repair only resized cells on it. The ECO
+       stage now takes such buffer runs out where a setup miss is left.
+       Tried on run r26's databases (run r27), it met setup on its
+       estimate, but the extraction of its routes reads -0.651 ns at
+       ``u_core.head_ready[3]``. No full run has this step yet. Until the
+       miss is closed, the functional mode is not shown to run at 115 MHz
+       at the slow corner.
    * - RTL against the final netlist
-     - 451 of 9,816 registers' next states differ from the RTL, and 76
-       registers of the RTL and 54 of the netlist find no partner (scan off)
-     - Run r17's database passes the same check with the same command
-       and the same synthesized netlist, so the 11 open nets are the likely
-       cause. Not shown yet.
-   * - Supply grid
-     - 0 pins cut off on every supply net. The check fails because the
-       open items of the configuration held a row for run r17's ``IOVDD``
-       and ``IOVSS`` pieces
-     - The row is removed since.
-   * - DRC
-     - Activ (AFil.g2) and Metal1 (M1Fil.h) coverage under 25% in the
-       800 um window at (800, 400) um over the PHY and the south pads. The
-       fill's 5 nm grid rules pass
-     - The fill leaves the pad cells and the PHY's keep-out empty, which
-       this window holds mostly. Not fixed yet.
+     - 494 of 9,816 registers' next states differ from the RTL in the full
+       sign-off run (3,415 s). The same check on the same final database
+       passes when it runs alone (7 of 7 items, 858 s)
+     - No input differed between the two runs of the check, and the cause
+       of the difference is not known. Gate-level simulation of the routed
+       netlist passes (22 of 22), as do the scan shift and four-state
+       reset simulations. The sign-off settings now allow the checks twice
+       the time. Not in the open items of the configuration, so the
+       verdict is FAIL.
    * - Top-layer check
      - The command counts the bond pads' TopMetal2 ports of 75 nets as
        signal routing
      - A fault of the command. ``tests/signoff/signal_layers.py`` stands in
-       and finds 0 of 1,253,695 routed segments above Metal5.
+       and finds 0 of 1,269,204 routed segments above Metal5.
+   * - Parasitics
+     - The four coax nets ``cxp_in[0]`` to ``cxp_in[3]`` have no
+       parasitics at each corner. The other 77,581 loaded nets are
+       extracted
+     - The command's extraction reads only regular wiring, and the flow
+       draws the coax routes as special wires. ``tests/signoff/coax_routes.py``
+       stands in for them and gives each route 1.143 ohm and 2.79 fF on
+       22.2 um of Metal2.
+   * - Core clock detours
+     - 5 of 1,798 core clock nets are routed over 1.5 times their pins'
+       spanning tree on the global routes
+     - The run let up to 6 through (``CLOCK_DETOURS_ALLOWED=6``). The
+       command's clocks group passes 13 of 13 with them. A project check,
+       not in the open items of the configuration.
    * - Package
      - Package figures are assumed
      - No package drawing yet. Not in the open items of the configuration.
@@ -756,6 +713,16 @@ sign-off configuration.
      - Not specified
      - The supply sequence and the PHY's reset timing are for the PHY's
        data sheet. Not in the open items of the configuration.
+
+Every other group of the command that applies passes on run r26. Among
+them are hold in both modes at every corner (+0.140 ns at worst, fast
+corner), clocks (clock slew at most 68.5 ps against 150 ps, and every port
+skew within its limit), electrical, antenna, the supply grid, LVS (28 of 28
+items) and DRC (3 of 3 items). DRC does not count the 1,384 markers of the
+kit's pad rules (Pad.fR) where a bond pad meets its I/O cell, because they
+lie inside the kit's cells. The project's checks after the command passed
+in run r26's ``make signoff``, and the PHY keep-out check finds no foreign
+cell, shape or net in the keep-out.
 
 The design also has known limits and weaknesses. The rules that bind the
 cameras and the host are given with their reasons in the *Gwadar-CXP
@@ -777,4 +744,4 @@ interface specification*, section "Stream rules", and the open races in the
   kit's deck on their own.
 * Coverage misses that a bench run could reach remain in the link receiver,
   the SPI target and the unpack lanes (99.1% of lines and 98.7% of branches
-  covered, sign-off run of r20).
+  covered, sign-off run of r26).
