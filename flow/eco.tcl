@@ -90,6 +90,7 @@ if {!$::env(ECO_TIMING)} {
 proc time_result {db spef} {
   session flow/eco_extract.tcl [list EXTRACT_INPUT=$db EXTRACT_OUTPUT=$spef]
   set missed 0
+  set worst ""
   foreach mode {func shift} {
     foreach corner {slow fast} {
       set log [file rootname $spef]_${mode}_${corner}.log
@@ -103,9 +104,29 @@ proc time_result {db spef} {
       if {$setup < 0 || $hold < 0} {
         incr missed
       }
+      foreach slack [list $setup $hold] {
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
     }
   }
+  dict set ::timed_rounds $db $worst
   return $missed
+}
+
+# Keep the timed round with the best worst slack: in run r28 the third round
+# read -0.389 ns where the second had read -0.008 ns, its electrical repair
+# having put buffers on the nets of near-critical paths again
+set ::timed_rounds [dict create]
+proc best_round {} {
+  set best ""
+  dict for {db worst} $::timed_rounds {
+    if {$best eq "" || $worst > [dict get $::timed_rounds $best]} {
+      set best $db
+    }
+  }
+  return $best
 }
 
 set input $antenna_db
@@ -167,6 +188,12 @@ for {set round 1} {1} {incr round} {
   if {$missed == 0 || $round >= $rounds + $::env(ECO_EXTRA_ROUNDS)} {
     break
   }
+}
+set best [best_round]
+if {$best ne "" && $best ne $routed} {
+  puts "eco: $best has the best worst slack of the timed rounds ([dict get $::timed_rounds $best] ns against [dict get $::timed_rounds $routed] ns) and is kept"
+  time_result $best $::env(BUILD_DIR)/eco/8_eco
+  set routed $best
 }
 file copy -force $routed $::env(OUTPUT)
 puts "eco: stage took [expr {[clock seconds] - $started}] s"
