@@ -1,0 +1,64 @@
+Run r28: clean run with the ECO detour step, at 12 threads
+=========================================================
+
+A fresh clone of commit 0106066 with an empty build folder, made at 12
+threads with ``CLOCK_DETOURS_ALLOWED=6`` as r25 and r26::
+
+   make gds NUM_THREADS=12 DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=6
+
+The make was stopped once detailed routing had written its database, and
+the clone was moved to commit a8ed6a0 before the ECO stage began (the
+stages before it read none of the files that changed). The ECO stage ran
+at a8ed6a0. Its third round came out worse than its second, so the stage
+was given a rule to keep the best timed round (commit dab910c) and run
+again as::
+
+   make gds NUM_THREADS=12 DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=6 ECO_REUSE_ANTENNA=1 ECO_REUSE_ROUNDS=3
+
+which took the antenna session and the three rounds of the first try by
+their names, timed rounds 2 and 3 again and kept round 2. Departures:
+``CLOCK_DETOURS_ALLOWED=6`` (as in r25 and r26) and the reuse of the ECO
+rounds by name. Up to detailed routing r28 repeats r26 (the same flow
+files up to that stage and the same thread count): global route 0
+overflow, the same 5 core clock detours, detailed route 0 violations.
+
+Stage times: synthesis 1 min 9 s, placement 7 min 39 s, trees 2 min 33 s,
+global route 9 min 20 s, detailed route 39 min 16 s, ECO stage 98 min for
+the first try (three rounds, stopped while it timed the third round's
+result) and 7 min 24 s for the second, filler 9 s, GDS 5 min 24 s.
+
+ECO stage
+---------
+
+Against r26, the stage now has the detour step of commit 9fa04ac and one
+extra round while a miss is left. In round 1 the detour step took out the
+six buffers that r26 kept on the path to ``u_core.spi_rdata[31]``::
+
+   eco: before   func  slow setup  -3.039 ns, tns   -69.379 ns, hold  -0.038 ns, tns   -0.134 ns
+   eco: mended   func  slow setup  -1.733 ns, tns   -18.784 ns, hold  -0.043 ns, tns   -0.285 ns
+   eco: 6 buffers along detours removed
+   eco: unchained func  slow setup  -0.018 ns, tns    -0.018 ns, hold  -0.043 ns, tns   -0.285 ns
+   eco: repaired func  slow setup   0.078 ns, tns     0.000 ns, hold   0.225 ns, tns    0.000 ns
+
+===========  ===================  ===========================  ======================
+round        setup at slow,       setup after the round's      r26, same point
+             round's input        repair (estimate)
+===========  ===================  ===========================  ======================
+1            -3.039 ns            +0.078 ns                    -1.676 ns (estimate)
+2            -0.234 ns            +0.084 ns                    -1.431 ns (input)
+result 2     -0.008 ns, 1 endpoint (``u_core.fifo_write_beat[19]``), hold +0.223 ns
+3            -0.008 ns            +0.056 ns
+result 3     -0.389 ns, 1 endpoint
+===========  ===================  ===========================  ======================
+
+In round 3, as in r27's third round, the electrical repair put buffers on
+nets that are over the fanout limit only with their antenna diodes
+counted (``mended func slow setup -0.542 ns, tns -5.427 ns``); the
+routed result lost 0.381 ns against round 2. The stage now keeps the round
+with the best worst slack (commit dab910c)::
+
+   eco: build/gwadar/8_eco_round2.odb has the best worst slack of the timed rounds (-0.008 ns against -0.389 ns) and is kept
+
+Shift mode at the slow corner +0.036 ns, fast corner hold +0.137 ns,
+0 capacitance and 0 slew misses on cell pins, every routing session 0
+signal nets without wires, 0 antenna nets left.
