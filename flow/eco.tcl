@@ -195,5 +195,8 @@ if {$best ne "" && $best ne $routed} {
   time_result $best $::env(BUILD_DIR)/eco/8_eco
   set routed $best
 }
+# Date the copy now, since a kept earlier round is older than the stage's
+# stamp and make would run the stage again at every call (run r28)
 file copy -force $routed $::env(OUTPUT)
+file mtime $::env(OUTPUT) [clock seconds]
 puts "eco: stage took [expr {[clock seconds] - $started}] s"
