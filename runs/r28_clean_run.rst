@@ -19,8 +19,10 @@ which took the antenna session and the three rounds of the first try by
 their names, timed rounds 2 and 3 again and kept round 2. Departures:
 ``CLOCK_DETOURS_ALLOWED=6`` (as in r25 and r26) and the reuse of the ECO
 rounds by name. Up to detailed routing r28 repeats r26 (the same flow
-files up to that stage and the same thread count): global route 0
-overflow, the same 5 core clock detours, detailed route 0 violations.
+files up to that stage and the same thread count): its global route and
+detailed route databases are byte for byte r26's (equal MD5 sums of
+``7_groute.odb`` and ``8_droute.odb``), with 0 overflow, the same 5 core
+clock detours and 0 routing violations.
 
 Stage times: synthesis 1 min 9 s, placement 7 min 39 s, trees 2 min 33 s,
 global route 9 min 20 s, detailed route 39 min 16 s, ECO stage 98 min for
@@ -62,3 +64,12 @@ with the best worst slack (commit dab910c)::
 Shift mode at the slow corner +0.036 ns, fast corner hold +0.137 ns,
 0 capacitance and 0 slew misses on cell pins, every routing session 0
 signal nets without wires, 0 antenna nets left.
+
+During the sign-off run a picture target (``make build/gwadar/final.png``)
+was started in the clone at 2 threads. Since the thread count is part of
+each stage's stamp, it rebuilt floorplan, scan, power grid, placement and
+the trees in the build folder, and was stopped in the global route stage.
+The files that the sign-off run and its checks read (``1_synth.v``,
+``final.odb``, ``final.def``, ``final.v``, ``final.gds``) and the routed
+databases were not written. The picture was then made from
+``final.odb`` with ``flow/image.tcl`` run directly.

@@ -45,6 +45,7 @@ r24    routed (ECO on)  4         -2.790 ns      -171.9 ns     -0.08 ns  0      
 r25    sign-off         4         +0.004 ns      0             +0.13 ns  0         0      -
 r26    sign-off         4         -1.431 ns      -1.431 ns     +0.14 ns  0         0      -
 r27    ECO (extracted)  4         -0.651 ns      -8.001 ns     +0.14 ns  0         0      -
+r28    sign-off         4         -0.009 ns      -0.009 ns     +0.14 ns  0         0      -
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -86,4 +87,8 @@ command's figures (SIGNOFF FAIL on rtl; setup -1.431 ns at
 u_core.spi_rdata[31]). r27 is r26's build folder through a third ECO round
 with the detour step (commit 9fa04ac), reusing r26's ECO rounds by name;
 its row is the ECO stage's own extraction, timed one mode and corner a
-session; no sign-off run.
+session; no sign-off run. r28 is a clean build at 12 threads with the
+detour step, the extra round and the kept best round (commits a8ed6a0 and
+dab910c; the ECO stage run a second time reusing its first try's rounds by
+name); its row is the sign-off command's slack figures (setup -0.0085 ns at
+u_core.fifo_write_beat[19], hold +0.137 ns).
