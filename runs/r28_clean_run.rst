@@ -73,3 +73,50 @@ The files that the sign-off run and its checks read (``1_synth.v``,
 ``final.odb``, ``final.def``, ``final.v``, ``final.gds``) and the routed
 databases were not written. The picture was then made from
 ``final.odb`` with ``flow/image.tcl`` run directly.
+
+Sign-off run
+------------
+
+At commit 11f50ee (only the open items changed), in the same clone::
+
+   make signoff NUM_THREADS=12 DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=6 ECO_REUSE_ANTENNA=1 ECO_REUSE_ROUNDS=3 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8
+
+The ECO stage ran a third time first (414 s, the same round kept), since
+the kept round's database carried its older date (fixed in commit
+e4fbbd8)::
+
+   FAIL  rtl          5 of 6 items passed, 3615 s
+           fail registers: 494 of 9816 registers' next states differ from the RTL: u_core.gen_link[0].u_link_buffer.grouped_core, u_core.u_reassembler.skip_armed_q, ...
+   OPEN  slack        38 of 39 items passed, 1740 s
+   OPEN  routing      5 of 6 items passed, 2798 s
+   OPEN  parasitics   0 of 3 items passed, 1738 s
+   PASS  drc          3 of 3 items passed, 5027 s
+   PASS  lvs          28 of 28 items passed, 3631 s
+   figures: power_mw=308 setup_slack_ns=-0.008478 hold_slack_ns=0.13659 wire_length_um=6.5402e+06
+   SIGNOFF FAIL gwadar (not signed off): 27 passed; failed: rtl; open: routing, parasitics, slack; not applicable: frozen, levels, record
+
+Setup: one endpoint, ``u_core.fifo_write_beat[19]`` from
+``u_core.u_out_drain.head_select_q[6]``, -0.0085 ns at the slow corner in
+the functional mode, the same figure as the ECO stage's extraction. Every
+other group passes, clocks 13 of 13 and electrical 19 of 19 among them.
+
+rtl: the same 494 registers as in r26, with patience doubled. Run alone on
+r28's final database after the full run::
+
+   signoff run signoff/gwadar.toml --only rtl -j 3 --out ...
+   PASS  rtl          7 of 7 items passed, 819 s
+
+As on r26 (858 s), the check passes alone and fails in the full run on
+one database and one configuration. It now stands as a ``tool:`` row;
+nothing of the project's own stands in for it.
+
+Project checks after the command: scan shift 4,971 of 4,971 bits, no
+mismatch or unknown; four-state reset passes; ``signoff checks: 0 of 7
+failed``. ``make phy-doc PHY_RUN=r28``: every channel meets capture setup
+and hold at both corners (smallest hold +0.476 ns, ``rx1_clk`` slow;
+smallest setup 3.778 ns, ``rx3_clk`` slow), keep-out check 0 foreign nets.
+``runs/signoff.csv``, the picture and the PHY interface document are
+r28's.
+
+Not done: a sign-off run at commit e4fbbd8 and a clean run in which the
+ECO stage runs once; the core clock detours (5, allowed by the setting).

@@ -10,27 +10,61 @@ and sends finished lines to the host FPGA over a 48-bit output port at
 
 ![Routed chip](doc/images/gwadar_routed.png)
 
-The picture shows the routed chip of run r26 (`flow/image.tcl` on its
+The picture shows the routed chip of run r28 (`flow/image.tcl` on its
 `final.odb`, reduced to 1200 pixels): the PHY in the south-west corner
 with its own pad segment, the four link buffers beside it, the eight frame
 banks in two columns in the north-east, and the standard cells and wires
 between them.
 
-**Status: not signed off; SIGNOFF FAIL at run r26** (the latest clean
-run, at commit 9e28f89 with its sign-off run at 2289a16: rtl fails on 494
-registers, cause not shown; slack open at -1.431 ns on one endpoint;
-routing and parasitics open on the sign-off command's own faults). Run
-r25 before it ended SIGNOFF OPEN (clocks open on the SPI shift register's
-clock slew, which r26 closes). The RTL is frozen at commit 26c43d3. The flow
-runs from synthesis through the clock trees, repair in both modes, global
-and detailed routing, an ECO stage with antenna repair and timing and
-electrical repair on the extracted routes, filler, GDS with seal ring and
-fill, and `make signoff`, which runs the sign-off command and the project's
-checks. Release 1.0 (below) is run r20, SIGNOFF FAIL. The latest closure
-run is r25, a clean build from an empty build folder at commit e64c63c
-(its sign-off run at commit 0acd5fd, which changes only the open items);
-the figures below come from r25 where a row names it, otherwise from the
+**Status: not signed off; SIGNOFF FAIL at run r28** (the latest clean run,
+at commit 0106066 up to detailed routing and a8ed6a0 and dab910c for its ECO
+stage, its sign-off run at commit 11f50ee: setup misses by 0.0085 ns at one
+endpoint, under its pending row; routing and parasitics open on the
+sign-off command's own faults; the rtl check fails inside the full run on 494 registers and passes when run alone on the same database, as in r26). The RTL is frozen at commit
+26c43d3. The flow runs from synthesis through the clock trees, repair in
+both modes, global and detailed routing, an ECO stage with antenna repair
+and timing and electrical repair on the extracted routes, filler, GDS with
+seal ring and fill, and `make signoff`, which runs the sign-off command
+and the project's checks. Release 1.0 (below) is run r20, SIGNOFF FAIL.
+The figures below come from r28 where a row names it, otherwise from the
 run that the row names.
+
+## Run r28
+
+**Run r28** (`runs/r28_clean_run.rst`) is a fresh clone with an empty
+build folder, made at 12 threads with `CLOCK_DETOURS_ALLOWED=6` as r25 and
+r26. Up to detailed routing it repeats r26 (0 overflow, the same five core
+clock detours, 0 routing violations). Its ECO stage has the detour step
+of commit 9fa04ac, one extra round while a miss is left, and keeps the
+timed round with the best worst slack (commit dab910c). The stage was run
+a second time with `ECO_REUSE_ANTENNA=1 ECO_REUSE_ROUNDS=3`, which took
+its first try's rounds by name, so that this rule could keep round 2; this
+reuse is a departure from a clean run.
+
+* The detour step took out in round 1 the six buffers that held r26 at
+  -1.431 ns. Round 2's routes read -0.008 ns on the stage's extraction,
+  round 3's -0.389 ns, and round 2 is kept.
+* The sign-off command times r28 at **-0.0085 ns setup** on one endpoint,
+  `u_core.fifo_write_beat[19]`, at the slow corner in the functional mode
+  (slack 38 of 39, under its pending row), with no hold miss.
+* **SIGNOFF FAIL**: 27 groups pass, among them drc 3 of 3, lvs 28 of 28,
+  clocks 13 of 13, electrical 19 of 19, gatesim 22 of 22, ir 4 of 4 and
+  power (308 mW). **rtl fails** inside the full run: 494 of 9,816
+  registers' next states differ, the same registers as in r26. On the same
+  final database `signoff run --only rtl` passes, 7 of 7 items (819 s), as
+  it did on r26's; the patience doubled for this run changed nothing. This
+  is now listed as a `tool:` row. routing and parasitics are open on their
+  `tool:` rows alone. The project's checks after the command pass: scan
+  shift (4,971 of 4,971 bits), four-state reset, and 0 of 7
+  `make signoff-checks` failed. `make signoff` exits 2 on the FAIL.
+* The PHY keep-out check passes (0 foreign nets, 53 PHY nets), and the
+  PHY interface document is regenerated from r28.
+* Round 3 lost 0.381 ns because its electrical repair buffered nets that
+  are over the fanout limit of 8 only with their antenna diodes counted,
+  as in r27. The sign-off command leaves diodes out of the fanout. Leaving
+  the repair out, or taking those buffers out again, made `repair_timing`
+  stop on segmentation faults in this version of the resizer (probes in
+  r26's record), so the cause stays open.
 
 ## Run r26
 
@@ -63,7 +97,7 @@ PHY's face). Synthesis to GDS took about 2 hours (ECO stage 62 minutes).
   extraction of its routes `u_core.head_ready[3]` reads -0.651 ns (TNS
   -8.0 ns). No sign-off run on r27; it reused r26's ECO rounds by name.
 
-The picture and `runs/signoff.csv` are r26's. The rows of the table below
+The picture and `runs/signoff.csv` are now r28's. The rows of the table below
 that name r25 are r25's figures; r26's figures are in its record.
 
 ## Run r25
@@ -143,12 +177,12 @@ which the flow fixes since commit 038a36f.
 
 | target | specification | result | run |
 |---|---|---|---|
-| setup, every clock, extracted, sign-off's corners | no negative slack | r26: -1.431 ns at `u_core.spi_rdata[31]`, 1 endpoint (slack group open); r27 (third ECO round on r26's databases, ECO extraction): -0.651 ns at `u_core.head_ready[3]`. r25: +0.004 ns (func, slow; slack group, early run on the final database), after the ECO's two timing rounds (-2.790 ns before the ECO, -0.043 ns after its first round, on the stage's own extraction). r23: -0.123 ns on 3 endpoints; r20: -2.188 ns on 107 | r25, `signoff run` slack group |
-| hold, both modes, every corner | no negative slack | r25: +0.129 ns at worst (slack group passes); r23 passed; r20: -0.007 ns on 1 endpoint | r25, `signoff run` slack group |
+| setup, every clock, extracted, sign-off's corners | no negative slack | r28: -0.0085 ns at `u_core.fifo_write_beat[19]`, 1 endpoint, func slow (slack 38 of 39, pending row); the ECO stage's round 2 read -0.008 ns and round 3 -0.389 ns on its own extraction. r26: -1.431 ns at `u_core.spi_rdata[31]`, 1 endpoint (slack group open); r27 (third ECO round on r26's databases, ECO extraction): -0.651 ns at `u_core.head_ready[3]`. r25: +0.004 ns (func, slow; slack group, early run on the final database), after the ECO's two timing rounds (-2.790 ns before the ECO, -0.043 ns after its first round, on the stage's own extraction). r23: -0.123 ns on 3 endpoints; r20: -2.188 ns on 107 | r28, `signoff run` slack group |
+| hold, both modes, every corner | no negative slack | r28: no hold miss in either mode at any corner (ECO extraction +0.137 ns at worst). r25: +0.129 ns at worst (slack group passes); r23 passed; r20: -0.007 ns on 1 endpoint | r28, `signoff run` slack group |
 | recovery, shift mode | no negative slack | r25, r23 and r22 pass (slack group; r20: -0.916 ns on 6 bank enables from `rst_n`) | r25, `signoff run` slack group |
-| PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | r25: setup slow 3.948 / 4.135 / 3.918 / 3.794 ns, fast 4.026 / 4.082 / 3.991 / 3.952 ns; hold slow +0.566 / +0.377 / +0.634 / +0.647 ns, fast +0.722 / +0.664 / +0.768 / +0.774 ns (channels 0 to 3, 10 endpoints each, none failing). r20: hold slow +0.003 ns on channel 0 | r25, `make phy-report` on the sign-off command's parasitics of the final database |
-| recovered-clock trees | reported | r25: insertion slow 1.110-1.178, 1.279-1.339, 1.018-1.075, 1.025-1.071 ns (skew 68, 60, 57, 46 ps); fast 0.488-0.526, 0.535-0.582, 0.438-0.475, 0.448-0.474 ns (skew 39, 47, 37, 26 ps), 264 registers each | r25, as above |
-| core clock detours on the global routes | no net over 1.5 times its pins' spanning tree | r25 (as r24): 4 of 1,798 nets, the leaf of tap 5 (1.9 times), trunk nets 18 and 26 (2.3 and 1.5 times) and tap 15's net (1.5 times); with the tree change of commit 1dac7aa on r25's placement, 3 (tap 5's two leaves, 1.9 and 1.8 times; trunk 26, 1.6 times). r22: 1 | r25, `flow/route_global.tcl` |
+| PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | r28: setup slow 3.894 / 4.043 / 3.919 / 3.778 ns, fast 4.015 / 4.041 / 3.991 / 3.949 ns; hold slow +0.535 / +0.476 / +0.621 / +0.643 ns, fast +0.704 / +0.708 / +0.764 / +0.769 ns (channels 0 to 3). r25: setup slow 3.948 / 4.135 / 3.918 / 3.794 ns, fast 4.026 / 4.082 / 3.991 / 3.952 ns; hold slow +0.566 / +0.377 / +0.634 / +0.647 ns, fast +0.722 / +0.664 / +0.768 / +0.774 ns (channels 0 to 3, 10 endpoints each, none failing). r20: hold slow +0.003 ns on channel 0 | r28, `make phy-report` on the sign-off command's parasitics of the final database |
+| recovered-clock trees | reported | r28: insertion slow 1.145-1.200, 1.212-1.242, 1.025-1.087, 1.029-1.075 ns (skew 56, 30, 62, 46 ps); fast 0.512-0.548, 0.517-0.536, 0.440-0.476, 0.454-0.480 ns (skew 36, 19, 35, 26 ps). r25: insertion slow 1.110-1.178, 1.279-1.339, 1.018-1.075, 1.025-1.071 ns (skew 68, 60, 57, 46 ps); fast 0.488-0.526, 0.535-0.582, 0.438-0.475, 0.448-0.474 ns (skew 39, 47, 37, 26 ps), 264 registers each | r28, as above |
+| core clock detours on the global routes | no net over 1.5 times its pins' spanning tree | r28 and r26 (the same global route): 5 of 1,798 nets (the leaves of tap 5, 1.7 and 1.9 times; trunk 18, 1.8; tap 15, 1.6; trunk 26, 1.5), let through by `CLOCK_DETOURS_ALLOWED=6`. r25 (as r24): 4 of 1,798 nets, the leaf of tap 5 (1.9 times), trunk nets 18 and 26 (2.3 and 1.5 times) and tap 15's net (1.5 times); with the tree change of commit 1dac7aa on r25's placement, 3 (tap 5's two leaves, 1.9 and 1.8 times; trunk 26, 1.6 times). r22: 1 | r25, `flow/route_global.tcl` |
 | clock slew at the typical corner | 150 ps | r26: clocks group passes, 13 of 13. r25: 12 of 9,749 clock pins over, 606.8 ps at the SPI shift register, in both modes (SPI tree buffers legalized across a memory from their loads; see *What is open*). r23 and r22 passed; r20: 545 ps on 12 pins of the same register | r25, `signoff run` clocks group |
 | clock arrival at port registers | within 500 ps of the mean (with macros) | r25 passes in both modes: shift core_clk 0.858 ns against 1.5 ns (r23: 1.720 ns at `spi_miso_c2p`), func out_clk 0.277 ns against 0.5 ns, func spi_clk 0.916 ns against 1.5 ns | r25, `signoff run` clocks group |
 | output-port window, data minus forwarded clock at the pins | -3.5 ns to +1.0 ns at every corner | r25: slow -3.314 to -0.424 ns, typical -2.639 to -0.609 ns, fast -2.158 to -0.647 ns, all within the window (53 data pins; `out_sid[2]` and `[3]` tied off). r20 failed at slow by 0.051 ns | r25, `tests/signoff/port_window.sh` |
@@ -171,11 +205,11 @@ which the flow fixes since commit 038a36f.
 | pad map and bond list | every pad bonded, no crossing wire | 91 wires to leads, 4 down-bonds, 9 unused leads, largest angle 41.09 degrees, 0 crossings; the list regenerated from r25's DEF (`doc/bond_list.*`, the same assignment as r20 to r23) passes on it | r25, `tests/signoff/bond_wires.py` |
 | power grid | every supply pin joined | r25: 19 of 19 items, with the PHY pad segment's `IOVDD_PHY` and `IOVSS_PHY` apart from `IOVDD`/`IOVSS` | r25, `signoff run` grid group |
 | LVS | clean | r25: 28 of 28 items, with `VDDA`, `VSSA`, `VDD`, `VSS` and the I/O nets apart and the coax inputs joined | r25, `signoff run` lvs group |
-| the final netlist against the RTL | proved equal, register by register | r26: FAIL, 494 of 9,816 registers differ, cause not shown. r25: rtl group passes, 7 of 7 items, 16 of 32,932 compare points resting on 20,000 random cycles (the unpacker lanes' `group_sample_q` bits). r20 to r23 failed it (451 to 462 registers), cause not shown | r25, `signoff run` rtl group |
+| the final netlist against the RTL | proved equal, register by register | r28: FAIL in the full run, 494 of 9,816 registers (the same as r26); PASS, 7 of 7, with `--only rtl` on the same database (819 s); a `tool:` row. r26: FAIL, 494 of 9,816 registers differ, cause not shown. r25: rtl group passes, 7 of 7 items, 16 of 32,932 compare points resting on 20,000 random cycles (the unpacker lanes' `group_sample_q` bits). r20 to r23 failed it (451 to 462 registers), cause not shown | r28, `signoff run` rtl group |
 | DRC | clean | r25: PASS, 3 of 3 items, 863 KLayout rules and density, 0 markers counted (85 minutes); the deck's 1,384 recommended Pad.fR markers where a bond pad meets its I/O cell are inside black boxes and not counted, as in r23 | r25, `signoff run` drc group |
 | coax route parasitics | extracted | the command's extraction cannot read them (see *What is open*; in r25 they are the parasitics group's only misses); `tests/signoff/coax_routes.py` gives 1.143 ohm and 2.79 fF to substrate for each of the four routes (22.2 um of 2 um Metal2) | r25 |
 | hand-off views with read-back checks | all pass | r25: 5 of 5 read-back checks pass: LEF and both netlists in OpenROAD, the Liberty models against flat timing within 0.5 ns at all three corners, the GDS in KLayout against the abstract (95 pin labels) | r25, `make handoff` |
-| sign-off verdict | SIGNOFF PASS | r26: **SIGNOFF FAIL**, 27 groups pass, rtl fails (494 registers), slack, routing and parasitics open; `runs/signoff.csv` is r26's record. r25: **SIGNOFF OPEN**, 28 groups pass (drc, lvs, rtl, slack, electrical, antenna, grid, ir, power, gatesim, mutants, coverage, equiv, crossings and corners among them); open under their pending rows: routing (`top_layer`, a `tool:` row), parasitics (the coax inputs, a `tool:` row) and clocks (the SPI shift register's clock slew); N/A: frozen, levels, record (written with `--record`). The project's checks after the command: scan shift, four-state reset and 7 of 7 `make signoff-checks` pass; `make signoff` exits 0. r23: SIGNOFF FAIL | r25, `make signoff` |
+| sign-off verdict | SIGNOFF PASS | r28: **SIGNOFF FAIL**, 27 groups pass, rtl fails (494 registers; passes alone), slack (-0.0085 ns), routing and parasitics open under their rows; project checks pass; `runs/signoff.csv` is r28's record. r26: **SIGNOFF FAIL**, 27 groups pass, rtl fails (494 registers), slack, routing and parasitics open; `runs/signoff.csv` is r26's record. r25: **SIGNOFF OPEN**, 28 groups pass (drc, lvs, rtl, slack, electrical, antenna, grid, ir, power, gatesim, mutants, coverage, equiv, crossings and corners among them); open under their pending rows: routing (`top_layer`, a `tool:` row), parasitics (the coax inputs, a `tool:` row) and clocks (the SPI shift register's clock slew); N/A: frozen, levels, record (written with `--record`). The project's checks after the command: scan shift, four-state reset and 7 of 7 `make signoff-checks` pass; `make signoff` exits 0. r23: SIGNOFF FAIL | r28, `make signoff` |
 
 The runs are recorded in `runs/`, with a table in `runs/runs.rst`: run r20
 for release 1.0, r22, r23 and r25 for the closure runs, and r24 for the
@@ -192,11 +226,18 @@ its figure and cause. The clock detours, the output-port window and the
 bond list are the project's own checks and stand here and in the run
 records.
 
-* **Sign-off of run r26.** rtl fails (494 registers, cause not shown;
-  r25 passed it on every database tried); setup misses by 1.431 ns at one
-  endpoint (r26) and by 0.651 ns at `u_core.head_ready[3]` after r27's
-  extra ECO round. A clean run with the ECO detour step of commit 9fa04ac
-  from an empty build folder is not made.
+* **Sign-off of run r28.** Setup misses by 0.0085 ns at
+  `u_core.fifo_write_beat[19]` (func, slow). The rtl check fails inside the full sign-off run and passes alone on the same database (r26 and r28), now a `tool:` row. The ECO stage's
+  third round lost 0.381 ns on nets that the resizer counts over the
+  fanout limit only with their antenna diodes; keeping such buffers out
+  made `repair_timing` stop on segmentation faults in this resizer
+  (r26's record), so the stage keeps its best round instead. The setup
+  target has now been missed by the ECO stage in r20, r22, r23, r24, r26
+  and r28 and met in r25 (+0.004 ns); r28's figure is its best since r25.
+* **ECO stage runs a second time at every make call** when it keeps an
+  earlier round, on commits before e4fbbd8 (Tcl's `file copy` keeps the
+  round's older date); e4fbbd8 dates the output when written. No run has
+  been made with that commit.
 * **Clock slew at the SPI shift register** (closed in run r26: clocks 13
   of 13). Run r25 has 12 clock pins of
   the SPI shift register at up to 606.8 ps of slew at the typical corner,
@@ -243,12 +284,13 @@ records.
   nets are routed with the signal nets in one global route, so their
   detours move with each placement's congestion. The bank arrangement with
   a wider central channel, the plan's next step, is not taken.
-* **Setup margin.** r25 meets setup by 4.3 ps at the slow corner after
-  the ECO's two timing rounds (-0.043 ns after the first); `ECO_EXTRA_ROUNDS`
-  would add a round while a miss is left. Hold is +0.129 ns at worst.
-* **`rtl` check.** It fails again in r26 (494 registers). It passes in r25 on every database tried. Why r20, r22
-  and r23 failed it (451 to 462 registers) is not shown; their databases
-  are gone.
+* **`rtl` check.** It fails inside the full sign-off run of r26 and r28
+  (494 registers, the same in both) and passes with `--only rtl` on each
+  of the same final databases (858 s and 819 s, 7 of 7 items). No input
+  differs between the two runs, so it stands as a `tool:` row. No own
+  check stands in for it; the command's equiv group (final netlist proved
+  equal to the synthesised one) and gatesim group (22 of 22 on the final
+  netlist) pass. r25 passed it in the full run; r20 to r23 failed it.
 * **`parasitics` on the coax inputs.** The command's extraction reads only
   regular wiring, and the coax routes from the analog pads to the PHY are
   drawn as special wires, since the pad ring makes the net special. Given
@@ -269,9 +311,7 @@ records.
 * **ECO reuse settings.** `ECO_REUSE_ANTENNA` and `ECO_REUSE_ROUNDS` take
   databases of an earlier try by their names, not by a check of their
   inputs' content; they are for restarting one run and are off by default.
-* **Documents.** `doc/phy_interface.rst` is generated from r25 (`make
-  phy-doc PHY_RUN=r25`); the integration notes still hold r20's and r22's
-  figures.
+* **Documents.** `doc/phy_interface.rst` is generated from r28 (`make phy-doc PHY_RUN=r28`). The integration notes hold r26's figures.
 * **Design weaknesses** listed in the specification and the design review
   are unchanged.
 
