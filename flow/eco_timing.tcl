@@ -108,7 +108,7 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
   eco_figures mended
 }
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(ECO_SETUP_TNS_PCT) \
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns $::env(ECO_SETUP_TNS_PCT) \
   -max_passes $::env(ECO_SETUP_PASSES) -verbose
 # Where a setup miss is left, take out the buffer runs that stand along a
 # detour on the worst violating paths, so that their driver reaches the
@@ -129,7 +129,7 @@ if {[dict size $detours]} {
   puts "eco: [dict size $detours] buffers along detours removed"
   eco_figures unchained
   repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT) -verbose
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(ECO_SETUP_TNS_PCT) \
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns $::env(ECO_SETUP_TNS_PCT) \
     -max_passes $::env(ECO_SETUP_PASSES) -verbose
 }
 # Hold is repaired to three times the flow's margin here: on run r20's

@@ -165,6 +165,13 @@ EXTRACT_CAP_SCALE ?= slow 1.12 fast 0.88
 # repair may add buffers up to this percentage of the cells.
 ECO_SETUP_PASSES ?= 3
 ECO_SETUP_TNS_PCT ?= 100
+# ECO: setup margin of its timing repair, which sees the nets that it
+# changes only as placement estimates. In run r28 the second round's repair
+# read +0.084 ns on its estimate and -0.008 ns on the extraction of its own
+# routes (0.092 ns apart) at the flow's margin of 0.05 ns; on r28's final
+# database 12 endpoints lie under 0.15 ns at the slow corner, so the wider
+# margin adds little work.
+ECO_SETUP_MARGIN_NS ?= 0.15
 # ECO: rounds of timing repair and routing, each on the extraction of the
 # round before (run r20's database: one round reached -0.939 ns of setup on
 # its own extraction, against the -0.214 ns that its estimate read)
