@@ -233,6 +233,47 @@ proc limit_violations {} {
   return $found
 }
 
+# Nets over the fanout limit only with their antenna diodes counted, and
+# with no pin over a capacitance or slew limit
+proc diode_fanout_nets {block diode_master limit} {
+  set violating {}
+  foreach pair [limit_violations] {
+    lappend violating [lindex $pair 0]
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads 0
+    set diodes 0
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq $diode_master} {
+        incr diodes
+      }
+    }
+    if {$loads <= $limit || $loads - $diodes > $limit} {
+      continue
+    }
+    set clean 1
+    foreach pin $pins {
+      if {[lsearch -exact $violating $pin] >= 0} {
+        set clean 0
+      }
+    }
+    if {$clean} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 # A name for a new cell or net that no cell or net of the block has yet, so
 # that a later round's names do not meet an earlier round's
 proc fresh_name {block stem} {

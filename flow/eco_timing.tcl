@@ -100,12 +100,27 @@ foreach net [$block getNets] {
 # The margins cover the nets that the repair changes, which it sees only
 # as placement estimates: on run r20's database one round left 69 pins over
 # their capacitance limit on its own extraction, most within 0.1 pF of it.
+# Nets that are over the fanout limit only with their antenna diodes are
+# kept from the electrical repair, since sign-off leaves diodes out of the
+# fanout: in runs r27 and r28 the buffers that it put on them cost up to
+# 0.9 ns on the paths to u_core.head_ready.
 if {$mode eq "func"} {
+  set held {}
+  if {$::env(ECO_HOLD_DIODE_FANOUT)} {
+    set held [diode_fanout_nets $block $::env(DIODE_CELL) $::env(ECO_MAX_FANOUT)]
+    foreach net $held {
+      puts "eco: [$net getName] kept from the electrical repair, over the fanout limit only with its antenna diodes"
+      $net setDoNotTouch 1
+    }
+  }
   repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT) -verbose
   mend_limits $block $::env(ECO_LIMIT_BUFFER)
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT) -verbose
   set_case_analysis 0 [get_ports test_mode]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
   eco_figures mended
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns $::env(ECO_SETUP_TNS_PCT) \

@@ -189,6 +189,11 @@ ECO_REUSE_ANTENNA ?= 0
 ECO_REUSE_ROUNDS ?= 0
 # ECO: slew and capacitance margin of its electrical repair, in percent
 ECO_DESIGN_MARGIN_PCT ?= 10
+# ECO: keep nets that are over the Liberty fanout limit only with their
+# antenna diodes from the electrical repair (1), since sign-off counts no
+# diode, or let it buffer them (0)
+ECO_HOLD_DIODE_FANOUT ?= 1
+ECO_MAX_FANOUT ?= 8
 # ECO: buffer at a memory output or a cell with no larger size over a limit
 ECO_LIMIT_BUFFER ?= sg13g2_buf_4
 # ECO: longest piece of route that a net over a limit keeps; longer routes
