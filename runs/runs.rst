@@ -46,6 +46,7 @@ r25    sign-off         4         +0.004 ns      0             +0.13 ns  0      
 r26    sign-off         4         -1.431 ns      -1.431 ns     +0.14 ns  0         0      -
 r27    ECO (extracted)  4         -0.651 ns      -8.001 ns     +0.14 ns  0         0      -
 r28    sign-off         4         -0.009 ns      -0.009 ns     +0.14 ns  0         0      -
+r29    ECO (extracted)  4         -0.647 ns      -8.007 ns     +0.14 ns  0         0      -
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -92,3 +93,7 @@ detour step, the extra round and the kept best round (commits a8ed6a0 and
 dab910c; the ECO stage run a second time reusing its first try's rounds by
 name); its row is the sign-off command's slack figures (setup -0.0085 ns at
 u_core.fifo_write_beat[19], hold +0.137 ns).
+r29 is a clean build at 12 threads of commit 03d52f4 (the ECO stage's own
+setup margin of 0.15 ns), with the ECO stage run once; its row is the ECO
+stage's extraction of the kept second round, timed one mode and corner a
+session; no sign-off run.
