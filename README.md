@@ -234,10 +234,11 @@ records.
   (r26's record), so the stage keeps its best round instead. The setup
   target has now been missed by the ECO stage in r20, r22, r23, r24, r26
   and r28 and met in r25 (+0.004 ns); r28's figure is its best since r25.
-* **ECO stage runs a second time at every make call** when it keeps an
-  earlier round, on commits before e4fbbd8 (Tcl's `file copy` keeps the
-  round's older date); e4fbbd8 dates the output when written. No run has
-  been made with that commit.
+* **ECO stage runs a second time at every make call** (closed by commit
+  e4fbbd8, which dates the stage's output when written, since Tcl's
+  `file copy` keeps a kept round's older date). In r29's clone, where the
+  stage kept round 2, a second `make gds` with the same settings ran no
+  stage.
 * **Clock slew at the SPI shift register** (closed in run r26: clocks 13
   of 13). Run r25 has 12 clock pins of
   the SPI shift register at up to 606.8 ps of slew at the typical corner,
@@ -311,7 +312,7 @@ records.
 * **ECO reuse settings.** `ECO_REUSE_ANTENNA` and `ECO_REUSE_ROUNDS` take
   databases of an earlier try by their names, not by a check of their
   inputs' content; they are for restarting one run and are off by default.
-* **Documents.** `doc/phy_interface.rst` is generated from r28 (`make phy-doc PHY_RUN=r28`). The integration notes hold r26's figures.
+* **Documents.** `doc/phy_interface.rst` is generated from r28 (`make phy-doc PHY_RUN=r28`), and the integration notes hold r28's figures.
 * **Design weaknesses** listed in the specification and the design review
   are unchanged.
 
