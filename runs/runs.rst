@@ -47,6 +47,7 @@ r26    sign-off         4         -1.431 ns      -1.431 ns     +0.14 ns  0      
 r27    ECO (extracted)  4         -0.651 ns      -8.001 ns     +0.14 ns  0         0      -
 r28    sign-off         4         -0.009 ns      -0.009 ns     +0.14 ns  0         0      -
 r29    ECO (extracted)  4         -0.647 ns      -8.007 ns     +0.14 ns  0         0      -
+r30    ECO (extracted)  4         +0.006 ns      0             +0.14 ns  0         0      -
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -97,3 +98,7 @@ r29 is a clean build at 12 threads of commit 03d52f4 (the ECO stage's own
 setup margin of 0.15 ns), with the ECO stage run once; its row is the ECO
 stage's extraction of the kept second round, timed one mode and corner a
 session; no sign-off run.
+r30 is r29's build folder through the ECO stage of commit 4b6f6b7 (diode-only
+fanout nets kept from the electrical repair), filler and GDS; its row is the
+ECO stage's extraction of the kept third round; its sign-off run had not
+finished when the row was written.

@@ -10,24 +10,60 @@ and sends finished lines to the host FPGA over a 48-bit output port at
 
 ![Routed chip](doc/images/gwadar_routed.png)
 
-The picture shows the routed chip of run r28 (`flow/image.tcl` on its
+The picture shows the routed chip of run r30 (`flow/image.tcl` on its
 `final.odb`, reduced to 1200 pixels): the PHY in the south-west corner
 with its own pad segment, the four link buffers beside it, the eight frame
 banks in two columns in the north-east, and the standard cells and wires
 between them.
 
-**Status: not signed off; SIGNOFF FAIL at run r28** (the latest clean run,
-at commit 0106066 up to detailed routing and a8ed6a0 and dab910c for its ECO
-stage, its sign-off run at commit 11f50ee: setup misses by 0.0085 ns at one
-endpoint, under its pending row; routing and parasitics open on the
-sign-off command's own faults; the rtl check fails inside the full run on 494 registers and passes when run alone on the same database, as in r26). The RTL is frozen at commit
-26c43d3. The flow runs from synthesis through the clock trees, repair in
-both modes, global and detailed routing, an ECO stage with antenna repair
-and timing and electrical repair on the extracted routes, filler, GDS with
-seal ring and fill, and `make signoff`, which runs the sign-off command
-and the project's checks. Release 1.0 (below) is run r20, SIGNOFF FAIL.
-The figures below come from r28 where a row names it, otherwise from the
-run that the row names.
+**Status: not signed off.** The last completed sign-off run is r28's,
+**SIGNOFF FAIL** (at commit 0106066 up to detailed routing and a8ed6a0 and
+dab910c for its ECO stage, its sign-off run at commit 11f50ee: setup
+misses by 0.0085 ns at one endpoint; routing and parasitics open on the
+sign-off command's own faults; the rtl check fails inside the full run on
+494 registers and passes when run alone on the same database). Run r30
+(commit 4b6f6b7, ECO stage on r29's routed database, the same bytes that a
+clean run gives up to detailed routing) meets setup and hold in both
+modes at both corners on the ECO stage's own extraction (+0.006 ns
+setup at the slow corner); its sign-off run at commit 81805b8 was started
+and had not finished when these figures were written, so no verdict is
+claimed for it. The RTL is frozen at commit 26c43d3. The flow runs from
+synthesis through the clock trees, repair in both modes, global and
+detailed routing, an ECO stage with antenna repair and timing and
+electrical repair on the extracted routes, filler, GDS with seal ring and
+fill, and `make signoff`, which runs the sign-off command and the
+project's checks. Release 1.0 (below) is run r20, SIGNOFF FAIL. The
+figures below come from r28 where a row names it, otherwise from the run
+that the row names.
+
+## Runs r29 and r30
+
+**Run r29** (`runs/r29_clean_run.rst`) is a strict clean run of commit
+03d52f4 at 12 threads, with the ECO stage run once. Up to detailed routing
+it repeats r26 and r28 byte for byte. The ECO stage's own setup margin of
+0.15 ns (commit 03d52f4) did not carry to the routes: the stage kept its
+second round at -0.647 ns (`u_core.head_ready[3]`), and its third round's
+electrical repair, buffering nets that are over the fanout limit only
+with their antenna diodes, took the estimate from -0.647 to -1.517 ns.
+No sign-off run was made on r29.
+
+**Run r30** (`runs/r30_eco_diode_fanout.rst`) runs the ECO stage of
+commit 4b6f6b7, which keeps those nets from the electrical repair, on a
+copy of r29's build folder. The repair no longer costs setup on the
+estimate, and the third round is kept:
+
+| mode, corner | setup | hold |
+|---|---|---|
+| func, slow | +0.006 ns | +0.221 ns |
+| func, fast | +1.318 ns | +0.140 ns |
+| shift, slow | +0.384 ns | +0.337 ns |
+| shift, fast | +3.769 ns | +0.140 ns |
+
+with 0 capacitance and 0 slew misses on cell pins (ECO stage's
+extraction, one mode and corner a session). In r28 this extraction read
+the same worst setup as the sign-off command to 0.0005 ns. The margin is
+6 ps. The slack row was taken out of `signoff/pending` for r30's sign-off
+run (commit 81805b8).
 
 ## Run r28
 
@@ -177,8 +213,8 @@ which the flow fixes since commit 038a36f.
 
 | target | specification | result | run |
 |---|---|---|---|
-| setup, every clock, extracted, sign-off's corners | no negative slack | r28: -0.0085 ns at `u_core.fifo_write_beat[19]`, 1 endpoint, func slow (slack 38 of 39, pending row); the ECO stage's round 2 read -0.008 ns and round 3 -0.389 ns on its own extraction. r26: -1.431 ns at `u_core.spi_rdata[31]`, 1 endpoint (slack group open); r27 (third ECO round on r26's databases, ECO extraction): -0.651 ns at `u_core.head_ready[3]`. r25: +0.004 ns (func, slow; slack group, early run on the final database), after the ECO's two timing rounds (-2.790 ns before the ECO, -0.043 ns after its first round, on the stage's own extraction). r23: -0.123 ns on 3 endpoints; r20: -2.188 ns on 107 | r28, `signoff run` slack group |
-| hold, both modes, every corner | no negative slack | r28: no hold miss in either mode at any corner (ECO extraction +0.137 ns at worst). r25: +0.129 ns at worst (slack group passes); r23 passed; r20: -0.007 ns on 1 endpoint | r28, `signoff run` slack group |
+| setup, every clock, extracted, sign-off's corners | no negative slack | r30 (ECO stage's extraction, sign-off run not finished): +0.006 ns (func, slow), every mode and corner met. r29 (ECO extraction): -0.647 ns at `u_core.head_ready[3]`. r28: -0.0085 ns at `u_core.fifo_write_beat[19]`, 1 endpoint, func slow (slack 38 of 39, pending row); the ECO stage's round 2 read -0.008 ns and round 3 -0.389 ns on its own extraction. r26: -1.431 ns at `u_core.spi_rdata[31]`, 1 endpoint (slack group open); r27 (third ECO round on r26's databases, ECO extraction): -0.651 ns at `u_core.head_ready[3]`. r25: +0.004 ns (func, slow; slack group, early run on the final database), after the ECO's two timing rounds (-2.790 ns before the ECO, -0.043 ns after its first round, on the stage's own extraction). r23: -0.123 ns on 3 endpoints; r20: -2.188 ns on 107 | r28, `signoff run` slack group |
+| hold, both modes, every corner | no negative slack | r30 (ECO extraction): +0.140 ns at worst. r28: no hold miss in either mode at any corner (ECO extraction +0.137 ns at worst). r25: +0.129 ns at worst (slack group passes); r23 passed; r20: -0.007 ns on 1 endpoint | r28, `signoff run` slack group |
 | recovery, shift mode | no negative slack | r25, r23 and r22 pass (slack group; r20: -0.916 ns on 6 bank enables from `rst_n`) | r25, `signoff run` slack group |
 | PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | r28: setup slow 3.894 / 4.043 / 3.919 / 3.778 ns, fast 4.015 / 4.041 / 3.991 / 3.949 ns; hold slow +0.535 / +0.476 / +0.621 / +0.643 ns, fast +0.704 / +0.708 / +0.764 / +0.769 ns (channels 0 to 3). r25: setup slow 3.948 / 4.135 / 3.918 / 3.794 ns, fast 4.026 / 4.082 / 3.991 / 3.952 ns; hold slow +0.566 / +0.377 / +0.634 / +0.647 ns, fast +0.722 / +0.664 / +0.768 / +0.774 ns (channels 0 to 3, 10 endpoints each, none failing). r20: hold slow +0.003 ns on channel 0 | r28, `make phy-report` on the sign-off command's parasitics of the final database |
 | recovered-clock trees | reported | r28: insertion slow 1.145-1.200, 1.212-1.242, 1.025-1.087, 1.029-1.075 ns (skew 56, 30, 62, 46 ps); fast 0.512-0.548, 0.517-0.536, 0.440-0.476, 0.454-0.480 ns (skew 36, 19, 35, 26 ps). r25: insertion slow 1.110-1.178, 1.279-1.339, 1.018-1.075, 1.025-1.071 ns (skew 68, 60, 57, 46 ps); fast 0.488-0.526, 0.535-0.582, 0.438-0.475, 0.448-0.474 ns (skew 39, 47, 37, 26 ps), 264 registers each | r28, as above |
@@ -226,14 +262,18 @@ its figure and cause. The clock detours, the output-port window and the
 bond list are the project's own checks and stand here and in the run
 records.
 
+* **Sign-off of run r30.** Its `make signoff` (commit 81805b8) was
+  started and had not finished when these figures were written. Setup
+  meets by 6 ps on the ECO stage's extraction, so the slack group may
+  still miss on the command's own extraction. The rtl check's `tool:` row
+  stays (it failed inside the full runs of r26 and r28). Keeping setup
+  repair from removing buffers (`-skip_buffer_removal`), which round 2's
+  miss in r30 points to, was tried on one functional session and not
+  routed; it is not in the flow.
 * **Sign-off of run r28.** Setup misses by 0.0085 ns at
-  `u_core.fifo_write_beat[19]` (func, slow). The rtl check fails inside the full sign-off run and passes alone on the same database (r26 and r28), now a `tool:` row. The ECO stage's
-  third round lost 0.381 ns on nets that the resizer counts over the
-  fanout limit only with their antenna diodes; keeping such buffers out
-  made `repair_timing` stop on segmentation faults in this resizer
-  (r26's record), so the stage keeps its best round instead. The setup
-  target has now been missed by the ECO stage in r20, r22, r23, r24, r26
-  and r28 and met in r25 (+0.004 ns); r28's figure is its best since r25.
+  `u_core.fifo_write_beat[19]` (func, slow). The setup target has been
+  missed by the ECO stage in r20, r22, r23, r24, r26, r28 and r29 and met
+  in r25 (+0.004 ns) and r30 (+0.006 ns, ECO extraction only).
 * **ECO stage runs a second time at every make call** (closed by commit
   e4fbbd8, which dates the stage's output when written, since Tcl's
   `file copy` keeps a kept round's older date). In r29's clone, where the
