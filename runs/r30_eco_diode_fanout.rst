@@ -58,7 +58,14 @@ at the kept third round::
    eco: result   shift fast setup   3.769 ns, tns     0.000 ns, hold   0.140 ns
 
 with 0 capacitance and 0 slew misses on cell pins in every mode and
-corner. The margin is 6 ps.
+corner. The margin is 6 ps. The flow's own timing reports on the final
+database, which ``make signoff`` writes ahead of the command
+(``flow/report_timing.tcl``, extracted parasitics, one mode and corner a
+session), read the same::
+
+   core_clk     slow        0.006        0.000      0.337        0.000        0    (func)
+   core_clk     fast        5.187        0.000      0.140        0.000        0    (func)
+   core_clk     slow        0.384        0.000      0.337        0.000        0    (shift)
 
 Round 2's miss
 --------------
