@@ -92,9 +92,21 @@ row removed), in the same clone::
 
    make signoff NUM_THREADS=12 DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=6 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8
 
-It was started once the GDS was written and had not finished when this record was
-written; its verdict is not known here, and ``runs/signoff.csv`` is still
-r28's.
+It was started once the GDS was written and had not finished when this
+record was written; its verdict is not known here, and
+``runs/signoff.csv`` is still r28's. The timing reports that the command
+had written by then (its own extraction, 5% derates, one mode and corner a
+session) give the worst slack in each::
+
+   func  slow  setup +0.0056 ns  hold +0.2211 ns   (u_core.u_bank_xbar.read_held_q[7] to return_data_q[0][25])
+   func  typ   setup +1.3424 ns  hold +0.2153 ns
+   func  fast  setup +1.3176 ns  hold +0.1397 ns
+   shift slow  setup +0.3837 ns  hold +0.3371 ns
+   shift typ   setup +3.4755 ns  hold +0.2153 ns
+   shift fast  setup +3.7690 ns  hold +0.1397 ns
+
+These are read from the reports, not the slack group's verdict, which
+also judges port budgets and skew.
 
 Not done
 --------

@@ -62,8 +62,12 @@ estimate, and the third round is kept:
 with 0 capacitance and 0 slew misses on cell pins (ECO stage's
 extraction, one mode and corner a session). In r28 this extraction read
 the same worst setup as the sign-off command to 0.0005 ns. The margin is
-6 ps. The slack row was taken out of `signoff/pending` for r30's sign-off
-run (commit 81805b8).
+6 ps. The timing reports that r30's sign-off run had written at landing
+(its own extraction, every mode at the slow, typical and fast corners)
+read +0.0056 ns setup at worst (func, slow, `u_core.u_bank_xbar.return_data_q[0][25]`)
+and +0.1397 ns hold at worst; the slack group's verdict and the run's
+other groups were not out. The slack row was taken out of
+`signoff/pending` for that run (commit 81805b8).
 
 ## Run r28
 
@@ -213,7 +217,7 @@ which the flow fixes since commit 038a36f.
 
 | target | specification | result | run |
 |---|---|---|---|
-| setup, every clock, extracted, sign-off's corners | no negative slack | r30 (ECO stage's extraction, sign-off run not finished): +0.006 ns (func, slow), every mode and corner met. r29 (ECO extraction): -0.647 ns at `u_core.head_ready[3]`. r28: -0.0085 ns at `u_core.fifo_write_beat[19]`, 1 endpoint, func slow (slack 38 of 39, pending row); the ECO stage's round 2 read -0.008 ns and round 3 -0.389 ns on its own extraction. r26: -1.431 ns at `u_core.spi_rdata[31]`, 1 endpoint (slack group open); r27 (third ECO round on r26's databases, ECO extraction): -0.651 ns at `u_core.head_ready[3]`. r25: +0.004 ns (func, slow; slack group, early run on the final database), after the ECO's two timing rounds (-2.790 ns before the ECO, -0.043 ns after its first round, on the stage's own extraction). r23: -0.123 ns on 3 endpoints; r20: -2.188 ns on 107 | r28, `signoff run` slack group |
+| setup, every clock, extracted, sign-off's corners | no negative slack | r30: +0.0056 ns (func, slow) in the sign-off command's timing reports, +0.006 ns on the ECO stage's extraction, every mode and corner met; the slack group's verdict was not out at landing. r29 (ECO extraction): -0.647 ns at `u_core.head_ready[3]`. r28: -0.0085 ns at `u_core.fifo_write_beat[19]`, 1 endpoint, func slow (slack 38 of 39, pending row); the ECO stage's round 2 read -0.008 ns and round 3 -0.389 ns on its own extraction. r26: -1.431 ns at `u_core.spi_rdata[31]`, 1 endpoint (slack group open); r27 (third ECO round on r26's databases, ECO extraction): -0.651 ns at `u_core.head_ready[3]`. r25: +0.004 ns (func, slow; slack group, early run on the final database), after the ECO's two timing rounds (-2.790 ns before the ECO, -0.043 ns after its first round, on the stage's own extraction). r23: -0.123 ns on 3 endpoints; r20: -2.188 ns on 107 | r28, `signoff run` slack group |
 | hold, both modes, every corner | no negative slack | r30 (ECO extraction): +0.140 ns at worst. r28: no hold miss in either mode at any corner (ECO extraction +0.137 ns at worst). r25: +0.129 ns at worst (slack group passes); r23 passed; r20: -0.007 ns on 1 endpoint | r28, `signoff run` slack group |
 | recovery, shift mode | no negative slack | r25, r23 and r22 pass (slack group; r20: -0.916 ns on 6 bank enables from `rst_n`) | r25, `signoff run` slack group |
 | PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | r28: setup slow 3.894 / 4.043 / 3.919 / 3.778 ns, fast 4.015 / 4.041 / 3.991 / 3.949 ns; hold slow +0.535 / +0.476 / +0.621 / +0.643 ns, fast +0.704 / +0.708 / +0.764 / +0.769 ns (channels 0 to 3). r25: setup slow 3.948 / 4.135 / 3.918 / 3.794 ns, fast 4.026 / 4.082 / 3.991 / 3.952 ns; hold slow +0.566 / +0.377 / +0.634 / +0.647 ns, fast +0.722 / +0.664 / +0.768 / +0.774 ns (channels 0 to 3, 10 endpoints each, none failing). r20: hold slow +0.003 ns on channel 0 | r28, `make phy-report` on the sign-off command's parasitics of the final database |
