@@ -14,16 +14,18 @@ board. What the pins do cycle by cycle is in the *Gwadar-CXP interface
 specification*, and the design behind it in the *Gwadar-CXP specification*.
 
 The chip is not signed off. Every figure below names the run that made it.
-Run r28 went from synthesis to detailed routing at commit 0106066 from an
-empty build folder. Its ECO stage ran at commit a8ed6a0. It was run again
-at commit dab910c, which keeps the timed round with the best worst slack,
-and reused the antenna repair and the three rounds of the first try. The
-stage repaired antennas and then timing and electrical limits on the
-extracted routes in three rounds, and the second round was kept. The sign-off run was made
-at commit 11f50ee, which changes only the open items, and ended SIGNOFF
-FAIL. The pads and the pad map have not changed since run r20, and
-the bond list was last written from run r25's DEF. The misses of run r28 are
-listed in `Known limits and open items`_ and in its run record.
+Run r30 ran the ECO stage of commit 4b6f6b7, then filler and GDS, on a copy
+of run r29's build folder. Run r29 was a clean run, and the stages before
+the ECO have not changed since, so run r30 is what a clean run of commit
+4b6f6b7 gives. Its global and detailed routes are byte for byte those of
+runs r26 and r28. The ECO stage repaired antennas and then timing and
+electrical limits on the extracted routes in three rounds, and the third
+round was kept. Nets that are over the fanout limit only with their antenna
+diodes counted were kept out of its electrical repair. The sign-off run was
+made at commit 81805b8, which changes only the open items and documents, and
+ended SIGNOFF OPEN. The pads and the pad map have not changed since run r20,
+and the bond list was last written from run r25's DEF. The open items of run
+r30 are listed in `Known limits and open items`_ and in its run record.
 
 Pins
 ====
@@ -37,9 +39,9 @@ their own on the south edge, described below.
 Leads are numbered counter-clockwise seen from the top, lead 1 at the north
 end of the west side, as the package is assumed in `Pad map and bonding`_.
 EP is the exposed pad. The leads below are those of the bond list, and the
-pad cells were read from run r28's final DEF.
+pad cells were read from run r30's final DEF.
 
-.. list-table:: Signal pins by lead (bond list of r25, pad cells of r28)
+.. list-table:: Signal pins by lead (bond list of r25, pad cells of r30)
    :header-rows: 1
    :widths: 10 22 7 21 14 26
 
@@ -193,7 +195,7 @@ The chip is built with four contexts, so ``out_sid[3:2]`` are tied low. Tie
 them from a test header that holds them low in use. Every output is timed
 into a 10 pF board load.
 
-.. list-table:: Supplies (bond list of r25, nets checked on r28)
+.. list-table:: Supplies (bond list of r25, nets checked on r30)
    :header-rows: 1
    :widths: 14 20 18 48
 
@@ -238,7 +240,7 @@ into a 10 pF board load.
 The PHY segment has an unfilled gap at each end, so its ring rails are cut
 off from the rest of the ring. In that segment the core-side rails carry
 ``VDDA`` and ``VSSA``, and the segment's own I/O pair feeds its I/O rails as
-the supply nets ``IOVDD_PHY`` and ``IOVSS_PHY``. In run r28 the sign-off
+the supply nets ``IOVDD_PHY`` and ``IOVSS_PHY``. In run r30 the sign-off
 grid check finds each of the eight supply nets fed from its pads, with no
 pin or shape cut off, and LVS passes with no open or short. The bond list
 gives leads 35 and 36 on ``IOVDD_PHY`` and ``IOVSS_PHY`` (see `Pad map and
@@ -254,7 +256,7 @@ Pad map and bonding
 *Pad map and bond list* gives the lead of every pad, its bond pad centre and
 the length and angle of its wire. The list was written from run r25's DEF
 (``make bond-list``), and the pads have not moved since. Written again from
-run r28's final DEF, the list is the same row for row. The package figures
+run r30's final DEF, the list is the same row for row. The package figures
 there are assumptions for an ordinary 12 x 12 mm QFN with 25 leads a side,
 because no package drawing has been chosen yet. When the assembly house's
 drawing arrives, the list is regenerated from it.
@@ -275,7 +277,7 @@ drawing arrives, the list is regenerated from it.
   5.48 mm long in plan view, so confirm them against the assembly house's
   limit for the wire chosen.
 
-On run r28's final DEF the bond check ``tests/signoff/bond_wires.py``
+On run r30's final DEF the bond check ``tests/signoff/bond_wires.py``
 (``make bond-check``) passes with 0 faults. The place, side and net of every
 pad in the list equal those in the DEF, and 0 pairs of the 95 wires cross.
 The list puts leads 35 and 36 (``u_pad_iovdd_phy`` and ``u_pad_iovss_phy``)
@@ -364,7 +366,7 @@ specification*, section "Registers".
 Timing at the pins
 ==================
 
-The figures below are from run r28, timed on its final database with the
+The figures below are from run r30, timed on its final database with the
 sign-off command's extracted parasitics and 5% on-chip variation at the slow
 (1.08 V, 125 C), typical and fast corners. The budgets are those of the
 *Gwadar-CXP interface specification*, section "Port timing".
@@ -381,7 +383,7 @@ clock. The window script ``tests/signoff/port_window.sh`` in
 same timing session and equals the sign-off command's own output setup and
 hold slack for these ports.
 
-.. list-table:: Output port at the pins (run r28)
+.. list-table:: Output port at the pins (run r30)
    :header-rows: 1
    :widths: 13 25 16 16 15 15
 
@@ -392,31 +394,31 @@ hold slack for these ports.
      - Setup slack
      - Hold slack
    * - Slow
-     - -3.324 to -0.413 ns
-     - 5.413 ns
-     - 1.676 ns
-     - +1.253 ns
-     - +0.223 ns
+     - -3.326 to -0.409 ns
+     - 5.409 ns
+     - 1.674 ns
+     - +1.255 ns
+     - +0.221 ns
    * - Typical
-     - -2.644 to -0.520 ns
-     - 5.520 ns
-     - 2.356 ns
-     - +1.347 ns
-     - +0.866 ns
+     - -2.645 to -0.516 ns
+     - 5.516 ns
+     - 2.355 ns
+     - +1.342 ns
+     - +0.864 ns
    * - Fast
-     - -2.160 to -0.534 ns
-     - 5.534 ns
-     - 2.840 ns
-     - +1.321 ns
-     - +1.329 ns
+     - -2.161 to -0.531 ns
+     - 5.531 ns
+     - 2.839 ns
+     - +1.318 ns
+     - +1.328 ns
 
 "Setup offered" is the time by which data lead the capturing edge of
 ``out_fwd_clk`` at the pins, and "hold offered" the time by which they trail
-the edge before. At the slow corner ``out_fwd_clk`` rises 9.202 to 10.194 ns
+the edge before. At the slow corner ``out_fwd_clk`` rises 9.198 to 10.189 ns
 after the ``out_clk`` edge that launches the data, and the data pins change
-6.870 to 8.789 ns after it. All six margins hold, and the window script
-passes on run r28. The smallest margin is the hold at the slow corner, where
-``out_data[16]`` trails the previous edge by 1.676 ns against the 1.5 ns
+6.863 to 8.789 ns after it. All six margins hold, and the window script
+passes on run r30. The smallest margin is the hold at the slow corner, where
+``out_data[16]`` trails the previous edge by 1.674 ns against the 1.5 ns
 asked. ``out_sid[3:2]`` are tied low and are not timed.
 
 Each beat with ``out_valid`` high at a rising edge of ``out_fwd_clk`` is a
@@ -428,7 +430,7 @@ SPI and the other ports
 -----------------------
 
 These slacks come from the flat timing session of the hand-off check
-(``tests/handoff/port_timing.tcl``), run on run r28's routed netlist with
+(``tests/handoff/port_timing.tcl``), run on run r30's routed netlist with
 the sign-off command's parasitics and the functional constraints as signed
 off, every clock propagated. Its output-port slacks equal those in the
 table above. The worst setup-side path from ``spi_cs_n`` is the recovery of
@@ -436,7 +438,7 @@ the SPI bit counter's reset, and the worst hold-side path the removal at the
 ``spi_miso`` output register. The command reports both with the same
 figures.
 
-.. list-table:: Slack at the other ports (run r28)
+.. list-table:: Slack at the other ports (run r30)
    :header-rows: 1
    :widths: 16 32 13 13 13 13
 
@@ -473,14 +475,14 @@ figures.
    * - ``out_ready``
      - Input delay up to 4.5 ns after ``out_clk`` rises
      - setup
-     - +1.642 ns
-     - +2.943 ns
-     - +3.617 ns
+     - +1.636 ns
+     - +2.940 ns
+     - +3.616 ns
    * - ``out_ready``
      -
      - hold
-     - +1.370 ns
-     - +0.599 ns
+     - +1.374 ns
+     - +0.601 ns
      - +0.219 ns
    * - ``irq``
      - 8.0 ns from its register, a level
@@ -518,7 +520,7 @@ before shifting starts.
    * - Chain length
      - 4,871 shift cycles each. Chain 0 holds 4,872 scan flops, one of them
        on the falling edge, and 6 lockup latches. Chain 1 holds 4,871 scan
-       flops. (Run r28, routed netlist.)
+       flops. (Run r30, routed netlist.)
    * - Tester budget
      - 10 ns on every input and output against ``core_clk`` at its pin
 
@@ -527,15 +529,16 @@ next, and the SRAMs and the PHY are not on them. All 9,743 flops of the chip
 are scan flops on one of the two chains. The scan shift simulation
 (``tests/scan/run.sh``) traces both chains in the routed netlist and shifts
 4,971 bits through each, 100 more than its length, at 20 MHz with every PHY
-channel unlocked. On run r28's netlist it passes with no mismatch or
-unknown. In run r28 the shift mode meets setup, hold and recovery at every
-corner, with the recovery from ``rst_n`` at the slow corner the closest
-(+0.036 ns).
+channel unlocked. On run r30's netlist it passes with no mismatch or
+unknown. In run r30 the shift mode meets setup, hold and recovery at every
+corner. Its smallest slack is the hold at the fast corner (+0.140 ns), and
+on the setup side the recovery from ``rst_n`` at the slow corner is the
+closest (+0.384 ns).
 
 Power and IR drop
 =================
 
-The sign-off command measures power on the routed netlist of run r28 with
+The sign-off command measures power on the routed netlist of run r30 with
 its extracted parasitics, in the functional mode at the typical corner. The
 activity comes from the testbench's sustained workload run
 (``+test=workload``, 182.3 us simulated), which drives one four-link
@@ -544,7 +547,7 @@ and the PHY's power is the data sheet's 96 mW (80 mA at 1.2 V), which the
 project's PHY timing views carry as the PHY's leakage on ``VDDA``. The
 figures are therefore estimates.
 
-.. list-table:: Power on the workload run (run r28)
+.. list-table:: Power on the workload run (run r30)
    :header-rows: 1
    :widths: 50 50
 
@@ -563,7 +566,7 @@ figures are therefore estimates.
    * - Combinational logic
      - 10.5 mW
 
-These figures are the sign-off command's summary of run r28, and the split
+These figures are the sign-off command's summary of run r30, and the split
 of the macro and pad figures is summed from its power of each instance in
 the same run. The total counts the PHY once. Of the macro figure, 96.1 mW
 is the PHY and 1.2 mW the twelve SRAMs. Of the pad figure, 72.9 mW is in the
@@ -572,7 +575,7 @@ is the PHY and 1.2 mW the twelve SRAMs. Of the pad figure, 72.9 mW is in the
 activity gives the coax nets no toggles, and that figure, the same as in
 run r20, is not explained yet.
 
-.. list-table:: Static IR drop at that power (run r28)
+.. list-table:: Static IR drop at that power (run r30)
    :header-rows: 1
    :widths: 22 30 22 26
 
@@ -643,7 +646,7 @@ how to use the timing models, in section "Timing models".
 
 When you time the models, create ``out_fwd_clk`` again on the model's pin
 and apply the 5% derates of the port constraints, as the port constraints
-file does. The files of run r28 were built from its final database and its
+file does. The files of run r30 were built from its final database and its
 sign-off parasitics, without the manifest, and all five read-back checks of
 ``make handoff`` pass on them. The slack of every port path through the
 models lies within 0.5 ns of the flat timing at each corner. The largest
@@ -655,52 +658,40 @@ interface*, section "Source of the figures").
 Known limits and open items
 ===========================
 
-The sign-off command's verdict on run r28 is SIGNOFF FAIL, with 27 groups
-passing. Each item below is a check of the command or a project check that
-misses on run r28. Where the last column says nothing else, the item stands
-in the open items of the sign-off configuration.
+The sign-off command's verdict on run r30 is SIGNOFF OPEN, with 29 groups
+passing and the routing and parasitics groups open. A group is open when
+everything in it that fails is listed in the open items of the sign-off
+configuration. Each item below is a check of the command or a project
+check that misses on run r30, or that stands in the open items although it
+passes. Where the last column says nothing else, the item stands in the
+open items of the sign-off configuration.
 
-.. list-table:: Open items (run r28)
+.. list-table:: Open items (run r30)
    :header-rows: 1
    :widths: 20 42 38
 
    * - Item
      - Figure
      - Cause and next step
-   * - Setup, ``core_clk``
-     - -0.0085 ns on 1 of 20,826 endpoints (functional mode, slow corner),
-       from ``u_core.u_out_drain.head_select_q[6]`` to
-       ``u_core.fifo_write_beat[19]``. The typical and fast corners meet
-       setup (+2.538 ns and +2.651 ns)
-     - The ECO stage took out the six wire buffers along a detour that held
-       run r26 at -1.431 ns. Its second round met its 0.05 ns margin on the
-       estimate (+0.084 ns) and read -0.008 ns on the extraction of its
-       routes, the same as the command. A third round lost 0.381 ns, because
-       its electrical repair buffered nets that are over the fanout limit
-       only with their antenna diodes counted. The stage kept the second
-       round. Its setup repair now works to a margin of 0.15 ns, and
-       no full run has been made with it yet. Until the miss is closed, the functional
-       mode is not shown to run at 115 MHz at the slow corner.
    * - RTL against the final netlist
-     - 494 of 9,816 registers' next states differ from the RTL in the full
-       sign-off run (3,615 s), the same registers as in run r26. The same
-       check on the same final database passes when it runs alone (7 of 7
-       items, 819 s)
-     - No input differed between the two runs of the check, and twice the
-       time allowed changed nothing. The cause is not known. Gate-level
-       simulation of the routed netlist passes (22 of 22), as do the scan
-       shift and four-state reset simulations, and the final netlist is
-       proved equal to the synthesized one. The check now stands in the
-       open items as a fault of the command. It was not there in run r28's
-       sign-off run, so that run's verdict is FAIL.
+     - Passes in the full sign-off run (7 of 7 items, 9,462 s). The next
+       states of 9,894 of 9,910 registers are proved equal to the RTL, and
+       the other 16 show no difference in 64 random runs of 20,000 cycles
+     - In runs r26 and r28 the same check failed in the full sign-off run
+       on 494 registers and passed when it ran alone on the same final
+       database. The cause is not known, so the check still stands in the
+       open items as a fault of the command, and the command notes that
+       nothing fails under it in run r30. The final netlist is proved equal
+       to the synthesized one, and gate-level simulation of the routed
+       netlist passes (22 of 22).
    * - Top-layer check
      - The command counts the bond pads' TopMetal2 ports of 75 nets as
        signal routing
      - A fault of the command. ``tests/signoff/signal_layers.py`` stands in
-       and finds 0 of 1,268,956 routed segments above Metal5.
+       and finds 0 of 1,268,964 routed segments above Metal5.
    * - Parasitics
      - The four coax nets ``cxp_in[0]`` to ``cxp_in[3]`` have no
-       parasitics at each corner. The other 77,571 loaded nets are
+       parasitics at each corner. The other 77,563 loaded nets are
        extracted
      - The command's extraction reads only regular wiring, and the flow
        draws the coax routes as special wires. ``tests/signoff/coax_routes.py``
@@ -709,10 +700,10 @@ in the open items of the sign-off configuration.
    * - Core clock detours
      - 5 of 1,798 core clock nets are routed over 1.5 times their pins'
        spanning tree on the global routes
-     - The run let up to 6 through (``CLOCK_DETOURS_ALLOWED=6``). Run r28's
-       global routes are the same as run r26's. The command's clocks group
-       passes 13 of 13 with them. A project check, not in the open items of
-       the configuration.
+     - The run let up to 6 through (``CLOCK_DETOURS_ALLOWED=6``). Run r30's
+       global routes are run r29's, which are byte for byte those of runs
+       r26 and r28. The command's clocks group passes 13 of 13 with them. A
+       project check, not in the open items of the configuration.
    * - Package
      - Package figures are assumed
      - No package drawing yet. Not in the open items of the configuration.
@@ -721,15 +712,21 @@ in the open items of the sign-off configuration.
      - The supply sequence and the PHY's reset timing are for the PHY's
        data sheet. Not in the open items of the configuration.
 
-Every other group of the command that applies passes on run r28. Among
-them are hold in both modes at every corner (+0.137 ns at worst, fast
-corner), clocks (clock slew at most 68.5 ps against 150 ps, and every port
-skew within its limit), electrical, antenna, the supply grid, LVS (28 of 28
-items) and DRC (3 of 3 items). DRC does not count the 1,384 markers of the
-kit's pad rules (Pad.fR) where a bond pad meets its I/O cell, because they
-lie inside the kit's cells. The project's checks after the command passed
-in run r28's ``make signoff``, and the PHY keep-out check finds no foreign
-cell, shape or net in the keep-out.
+Every other group of the command that applies passes on run r30. Among
+them is slack, with setup and hold met in both modes at every corner. The
+worst setup slack is +0.0056 ns, in the functional mode at the slow corner
+at ``u_core.u_bank_xbar.return_data_q[0][25]``, and the worst hold slack is
++0.140 ns, at the fast corner. Clocks (clock slew at most 69.2 ps against
+150 ps, and every port skew within its limit), electrical, antenna, the
+supply grid, LVS (28 of 28 items) and DRC (3 of 3 items) pass as well. DRC
+does not count the 1,384 markers of the kit's pad rules (Pad.fR) where a
+bond pad meets its I/O cell, because they lie inside the kit's cells.
+
+In run r30 the command was run on its own rather than through ``make
+signoff``, and the project's checks that follow it were run separately on
+the same final database and sign-off output. The scan shift and four-state
+reset simulations pass, as do the seven scripts of the sign-off checks, and
+the PHY keep-out check finds no foreign cell, shape or net in the keep-out.
 
 The design also has known limits and weaknesses. The rules that bind the
 cameras and the host are given with their reasons in the *Gwadar-CXP
@@ -751,4 +748,4 @@ interface specification*, section "Stream rules", and the open races in the
   kit's deck on their own.
 * Coverage misses that a bench run could reach remain in the link receiver,
   the SPI target and the unpack lanes (99.1% of lines and 98.7% of branches
-  covered, sign-off run of r28).
+  covered, sign-off run of r30).
