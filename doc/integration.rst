@@ -15,17 +15,18 @@ specification*, and the design behind it in the *Gwadar-CXP specification*.
 
 The chip is not signed off. Every figure below names the run that made it.
 Run r30 ran the ECO stage of commit 4b6f6b7, then filler and GDS, on a copy
-of run r29's build folder. Run r29 was a clean run, and the stages before
-the ECO have not changed since, so run r30 is what a clean run of commit
-4b6f6b7 gives. Its global and detailed routes are byte for byte those of
-runs r26 and r28. The ECO stage repaired antennas and then timing and
-electrical limits on the extracted routes in three rounds, and the third
-round was kept. Nets that are over the fanout limit only with their antenna
-diodes counted were kept out of its electrical repair. The sign-off run was
-made at commit 81805b8, which changes only the open items and documents, and
-ended SIGNOFF OPEN. The pads and the pad map have not changed since run r20,
-and the bond list was last written from run r25's DEF. The open items of run
-r30 are listed in `Known limits and open items`_ and in its run record.
+of run r29's build folder. The ECO stage repaired antennas and then timing
+and electrical limits on the extracted routes in three rounds, and the
+third round was kept. Nets that are over the fanout limit only with their
+antenna diodes counted were kept out of its electrical repair. Its
+sign-off run, made at commit 81805b8, ended SIGNOFF OPEN. Run r31 is one
+``make signoff`` of commit c0b70ab, which has the same flow, from an empty
+build folder. Its final database and netlist are byte for byte those of
+run r30, and its sign-off run also ended SIGNOFF OPEN with the same
+figures, so the figures of run r30 below hold for run r31. The pads and
+the pad map have not changed since run r20, and the bond list was last
+written from run r25's DEF. The open items are listed in `Known limits
+and open items`_ and in the run records.
 
 Pins
 ====
@@ -658,32 +659,21 @@ interface*, section "Source of the figures").
 Known limits and open items
 ===========================
 
-The sign-off command's verdict on run r30 is SIGNOFF OPEN, with 29 groups
-passing and the routing and parasitics groups open. A group is open when
-everything in it that fails is listed in the open items of the sign-off
-configuration. Each item below is a check of the command or a project
-check that misses on run r30, or that stands in the open items although it
-passes. Where the last column says nothing else, the item stands in the
-open items of the sign-off configuration.
+The sign-off command's verdict on runs r30 and r31 is SIGNOFF OPEN. In run
+r31, 28 groups pass and the routing and parasitics groups are open. A
+group is open when everything in it that fails is listed in the open
+items of the sign-off configuration. Each item below is a check of the
+command or a project check that misses on run r31. Where the last column
+says nothing else, the item stands in the open items of the sign-off
+configuration.
 
-.. list-table:: Open items (run r30)
+.. list-table:: Open items (run r31)
    :header-rows: 1
    :widths: 20 42 38
 
    * - Item
      - Figure
      - Cause and next step
-   * - RTL against the final netlist
-     - Passes in the full sign-off run (7 of 7 items, 9,462 s). The next
-       states of 9,894 of 9,910 registers are proved equal to the RTL, and
-       the other 16 show no difference in 64 random runs of 20,000 cycles
-     - In runs r26 and r28 the same check failed in the full sign-off run
-       on 494 registers and passed when it ran alone on the same final
-       database. The cause is not known, so the check still stands in the
-       open items as a fault of the command, and the command notes that
-       nothing fails under it in run r30. The final netlist is proved equal
-       to the synthesized one, and gate-level simulation of the routed
-       netlist passes (22 of 22).
    * - Top-layer check
      - The command counts the bond pads' TopMetal2 ports of 75 nets as
        signal routing
@@ -722,11 +712,16 @@ supply grid, LVS (28 of 28 items) and DRC (3 of 3 items) pass as well. DRC
 does not count the 1,384 markers of the kit's pad rules (Pad.fR) where a
 bond pad meets its I/O cell, because they lie inside the kit's cells.
 
-In run r30 the command was run on its own rather than through ``make
-signoff``, and the project's checks that follow it were run separately on
-the same final database and sign-off output. The scan shift and four-state
-reset simulations pass, as do the seven scripts of the sign-off checks, and
-the PHY keep-out check finds no foreign cell, shape or net in the keep-out.
+The rtl check, which compares the final netlist with the RTL register by
+register, passed inside the full sign-off runs of r30 and r31 (7 of 7
+items, with 16 of 32,932 compare points resting on random cycles). It had
+failed inside those of runs r26 and r28 on 494 registers and passed alone
+on the same databases. That cause is not known.
+
+The project's checks after the command passed in run r31's ``make
+signoff``: the scan shift and four-state reset simulations and the seven
+scripts of the sign-off checks. The PHY keep-out check, run on run r30's
+final database, finds no foreign cell, shape or net in the keep-out.
 
 The design also has known limits and weaknesses. The rules that bind the
 cameras and the host are given with their reasons in the *Gwadar-CXP

@@ -79,7 +79,7 @@ changed read as long wires: ``net27001`` (``place27002``, a
 whose buffer round 2 sized up and which gained two loads where setup
 repair removed one buffer. Keeping setup repair from removing buffers
 (``repair_timing -skip_buffer_removal``) was tried on round 1's database
-by hand: the functional session read the same +0.185 ns on its estimate
+in a probe session outside the flow: the functional session read the same +0.185 ns on its estimate
 with 5 cells sized up and none removed. Its routing was stopped to give
 the machine to the sign-off run, so the change was not routed and is not
 in the flow.
@@ -92,11 +92,19 @@ row removed), in the same clone::
 
    make signoff NUM_THREADS=12 DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=6 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8
 
-It was started once the GDS was written and had not finished when this
-record was written; its verdict is not known here, and
-``runs/signoff.csv`` is still r28's. The timing reports that the command
-had written by then (its own extraction, 5% derates, one mode and corner a
-session) give the worst slack in each::
+That run was stopped with its working session before its verdict. It was
+run again in the same clone at commit 81805b8, this time outside make and
+at three cores, beside run r31::
+
+   signoff run signoff/gwadar.toml -j 3 --record
+
+and ended **SIGNOFF OPEN**: 29 groups pass (lock among them), routing and
+parasitics are open on their ``tool:`` rows alone, and frozen, levels and
+record are not applicable. The rtl check passed inside this full run (7
+of 7 items, 9,462 s), and the command noted that nothing failed under its
+pending row. The slack group passes 39 of 39, with the worst slack of each
+mode and corner on its own extraction (5% derates, one mode and corner a
+session)::
 
    func  slow  setup +0.0056 ns  hold +0.2211 ns   (u_core.u_bank_xbar.read_held_q[7] to return_data_q[0][25])
    func  typ   setup +1.3424 ns  hold +0.2153 ns
@@ -105,14 +113,14 @@ session) give the worst slack in each::
    shift typ   setup +3.4755 ns  hold +0.2153 ns
    shift fast  setup +3.7690 ns  hold +0.1397 ns
 
-These are read from the reports, not the slack group's verdict, which
-also judges port budgets and skew.
+The project's checks after the command were not run by make here. They
+were run separately, outside make, on the same final database and sign-off
+output for the integration notes, and all passed; run r31's ``make
+signoff`` runs them in order on the same final database.
 
 Not done
 --------
 
-The sign-off verdict on r30; a clean run of commit 4b6f6b7 from an empty
-build folder (r30 takes r29's stages up to detailed routing, the same
-bytes that such a run gives); the PHY interface document and the integration
-notes are not regenerated from r30. The README's picture is r30's
-(``flow/image.tcl`` on its ``final.odb``).
+A clean run of commit 4b6f6b7's flow from an empty build folder is run
+r31, whose final database is r30's byte for byte. The README's picture is
+r30's (``flow/image.tcl`` on its ``final.odb``).

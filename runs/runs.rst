@@ -48,6 +48,8 @@ r27    ECO (extracted)  4         -0.651 ns      -8.001 ns     +0.14 ns  0      
 r28    sign-off         4         -0.009 ns      -0.009 ns     +0.14 ns  0         0      -
 r29    ECO (extracted)  4         -0.647 ns      -8.007 ns     +0.14 ns  0         0      -
 r30    ECO (extracted)  4         +0.006 ns      0             +0.14 ns  0         0      -
+r30    sign-off         4         +0.006 ns      0             +0.14 ns  0         0      -
+r31    sign-off         4         +0.006 ns      0             +0.14 ns  0         0      1.305 mm2
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -100,5 +102,11 @@ stage's extraction of the kept second round, timed one mode and corner a
 session; no sign-off run.
 r30 is r29's build folder through the ECO stage of commit 4b6f6b7 (diode-only
 fanout nets kept from the electrical repair), filler and GDS; its row is the
-ECO stage's extraction of the kept third round; its sign-off run had not
-finished when the row was written.
+ECO stage's extraction of the kept third round. Its second row is its
+sign-off run, begun at commit 81805b8 and run again at three cores outside
+make after the first try was stopped with its session (SIGNOFF OPEN,
+setup +0.0056 ns, hold +0.140 ns).
+r31 is a clean ``make signoff`` of commit c0b70ab at 12 threads from an
+empty build folder, the flow of r30; its final database is r30's byte for
+byte, and its row is the sign-off command's figures (SIGNOFF OPEN, 28 groups passing, routing and parasitics open on their
+``tool:`` rows, rtl passing in the full run; setup +0.0056 ns, hold +0.140 ns).
