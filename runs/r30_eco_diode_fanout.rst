@@ -70,19 +70,19 @@ session), read the same::
 Round 2's miss
 --------------
 
-Round 2 read +0.185 ns on its estimate and -0.651 ns on its routes. On
-the path to ``u_core.u_bank_xbar.return_data_q[0][25]`` (OpenROAD on round
-2's database with the stage's slow extraction), three nets that round 2
+Round 2 read +0.185 ns on its estimate and -0.651 ns on its routes. On the
+path to ``u_core.u_bank_xbar.return_data_q[0][25]`` (OpenROAD on round 2's
+database with the stage's slow extraction), three nets that round 2
 changed read as long wires: ``net27001`` (``place27002``, a
 ``sg13g2_buf_1``, 0.17 pF, 1.07 ns), ``_068862_`` (``_145303_``, a
 ``sg13g2_a221oi_1``, 0.09 pF, 1.86 ns of slew, 1.22 ns) and ``net24219``,
 whose buffer round 2 sized up and which gained two loads where setup
 repair removed one buffer. Keeping setup repair from removing buffers
 (``repair_timing -skip_buffer_removal``) was tried on round 1's database
-in a probe session outside the flow: the functional session read the same +0.185 ns on its estimate
-with 5 cells sized up and none removed. Its routing was stopped to give
-the machine to the sign-off run, so the change was not routed and is not
-in the flow.
+in a probe session outside the flow: the functional session read the same
++0.185 ns on its estimate with 5 cells sized up and none removed. Its
+routing was stopped to give the machine to the sign-off run, so the change
+was not routed and is not in the flow.
 
 Sign-off run
 ------------
