@@ -110,3 +110,51 @@ nothing failed under the pending row ``gwadar:rtl:registers``::
 The project's checks were run on r30 separately, with the hand-off
 read-back, for the integration notes; ``make signoff`` of r31 runs them in
 order.
+
+Core clock detours on r31's global routes
+-----------------------------------------
+
+The five nets that ``CLOCK_DETOURS_ALLOWED=6`` lets through were read on
+r31's ``7_groute.odb`` (pins, guides and the macros in each net's pins'
+box, OpenROAD at one thread). Only one of them has a memory between its
+pins.
+
+.. list-table:: Core clock detours (run r31, um)
+   :header-rows: 1
+   :widths: 34 8 20 38
+
+   * - Net
+     - Times
+     - Pins
+     - Route
+   * - ``clknet_1_1__leaf_clock_tap_5_net``
+     - 1.7
+     - (712, 796) to (711, 1204)
+     - North through the link region between link buffers 0 and 1
+       (x 537 to 757), jogging east to x 756, in link buffer 1's halo
+   * - ``clknet_1_0__leaf_clock_tap_5_net``
+     - 1.9
+     - (641, 784) to (592, 1208)
+     - The same region, guides from x 547 to 756
+   * - ``clock_trunk_18_net``
+     - 1.8
+     - (1612, 1888) to (1708, 1578)
+     - Round the east end of bank 0 (x 931 to 1716, y 1633 to 1825) to
+       x 1800. The output clock mux stands south of the bank, 8 um inside
+       its span, and the trunk buffer north of it
+   * - ``clknet_4_3__leaf_clock_tap_15_net_regs``
+     - 1.6
+     - (1402, 1884) to (1740, 1900)
+     - Along the pin channel between banks 0 and 1 (y 1825 to 1975),
+       north to y 1966
+   * - ``clock_trunk_26_net``
+     - 1.5
+     - (1605, 1900) to (2094, 1911)
+     - The same channel, east to bank 4, guides from y 1858 to 1951
+
+Two detours come from congestion in the link region beside the PHY, two
+from congestion in the 150 um channel that banks 0 and 1 face with their
+pins, and one from a load placed south of bank 0 and driven from north of
+it. Only the last is a placement of the tree against a memory. The others
+need room in those two channels, or clock routes laid ahead of the
+signals there. No change was tried in this run.

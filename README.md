@@ -120,7 +120,10 @@ here and in the run records.
   described under *Status*. Each has its own check standing in.
 * **Core clock detours** (five, described under *Status*). The clock nets
   are routed with the signal nets in one global route, so their detours
-  move with each placement's congestion. The plan's next step, a bank
+  move with each placement's congestion. On r31's global routes two lie in
+  the link region beside the PHY, two in the pin channel between banks 0
+  and 1, and one goes round bank 0's east end to the output clock mux
+  (r31's record). The plan's next step, a bank
   arrangement with a wider central channel, needs a change of the plan
   and a review of it, and is not taken.
 * **Setup margin.** Setup is met by 5.6 ps at the slow corner. The ECO
