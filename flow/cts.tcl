@@ -60,6 +60,7 @@ proc hang_test_input {block mux_name} {
   set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   set_propagated_clock [get_clocks core_clk]
   estimate_parasitics -placement
+  set macros [macro_boxes $block]
   set feed ""
   foreach inst [$block getInsts] {
     if {![regexp {^clock_trunk_} [$inst getName]]} {
@@ -73,6 +74,24 @@ proc hang_test_input {block mux_name} {
     set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
     set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
     set within [expr {$distance <= [trunk_dbu $::env(TRUNK_SEGMENT_UM)]}]
+    # With TEST_CLOCK_FEED_CLEAR, a feed qualifies as within reach only if
+    # the box between it and the centre holds no macro. In run r31 the
+    # output clock mux stood 8 um inside bank 0's span south of the bank,
+    # and its feed, trunk buffer 18, north of it: the wire went round the
+    # bank's east end at 1.8 times its spanning tree.
+    if {$within && $::env(TEST_CLOCK_FEED_CLEAR)} {
+      set box_x1 [expr {min($x, $centre_x)}]
+      set box_x2 [expr {max($x, $centre_x)}]
+      set box_y1 [expr {min($y, $centre_y)}]
+      set box_y2 [expr {max($y, $centre_y)}]
+      foreach macro $macros {
+        lassign $macro macro_name macro_x1 macro_y1 macro_x2 macro_y2
+        if {$macro_x1 < $box_x2 && $box_x1 < $macro_x2 && $macro_y1 < $box_y2 && $box_y1 < $macro_y2} {
+          set within 0
+          break
+        }
+      }
+    }
     if {$feed eq "" || ($within && !$feed_within) || ($within == $feed_within
         && ($within ? $arrival < $feed_arrival : $distance < $feed_distance))} {
       lassign [list $inst $distance $arrival $within] feed feed_distance feed_arrival feed_within

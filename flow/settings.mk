@@ -118,6 +118,9 @@ CTS_BUF_LIST ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 SETUP_MARGIN_NS ?= 0.05
 HOLD_MARGIN_NS ?= 0.05
 PORT_SETUP_TIGHTEN_NS ?= 0.8
+# Test clock muxes' feeds: with 1, a trunk buffer counts as within reach
+# of a mux only if no macro stands between them (flow/cts.tcl)
+TEST_CLOCK_FEED_CLEAR ?= 0
 # Core clock trunk: taps are delayed to the latest in steps of about one
 # buffer's delay at the slow corner
 TRUNK_BUFFER_DELAY_NS ?= 0.12
