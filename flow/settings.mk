@@ -70,7 +70,11 @@ LINK_CHANNEL_UM ?= 220
 LINK_EDGE_UM ?= 60
 LINK_STAGGER_UM ?= 300
 LINK_REGION_REACH_UM ?= 200
-BANK_CHANNEL_UM ?= 150
+# The channel that each facing pair of banks shares. At 150 um its Metal5
+# was full along its length, and two core clock nets in the channel of banks
+# 0 and 1 were routed at 1.5 and 1.6 times their spanning tree (run r31);
+# at 200 um the global routes held no core clock detour (run r32a)
+BANK_CHANNEL_UM ?= 200
 BANK_COLUMN_GAP_UM ?= 240
 BANK_MARGIN_UM ?= 70
 TRACK_PITCH_X ?= 0.48
@@ -119,8 +123,9 @@ SETUP_MARGIN_NS ?= 0.05
 HOLD_MARGIN_NS ?= 0.05
 PORT_SETUP_TIGHTEN_NS ?= 0.8
 # Test clock muxes' feeds: with 1, a trunk buffer counts as within reach
-# of a mux only if no macro stands between them (flow/cts.tcl)
-TEST_CLOCK_FEED_CLEAR ?= 0
+# of a mux only if no macro stands between them (flow/cts.tcl); 0 is the
+# rule of run r31
+TEST_CLOCK_FEED_CLEAR ?= 1
 # Core clock trunk: taps are delayed to the latest in steps of about one
 # buffer's delay at the slow corner
 TRUNK_BUFFER_DELAY_NS ?= 0.12
