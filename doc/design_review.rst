@@ -10,7 +10,10 @@ budgets. Findings S1 to S6 come from a second review of the revised plan,
 which worked its cases through on paper, without simulation. Findings M1 to M5
 are the counterexamples of the Murphi models of reassembly, described in
 *Reassembly protocol models*. P1 was found at the first placement (run r02),
-and R12 at the first full pass (run r11), which routed the chip. The fixes
+and R12 at the first full pass (run r11), which routed the chip. Findings
+C1 to C5 come from a review of the floorplan change that widened the bank
+channels to 200 um (run r32), by one reader given only the requirements,
+the plan and the change. The fixes
 are part of the *Gwadar-CXP specification* and the *Gwadar-CXP interface
 specification*. Any later change to the architecture is reviewed the same
 way.
@@ -328,8 +331,75 @@ that is still open says why.
        the fast corner, and setup to -2.365 ns on 110 endpoints, now on data
        paths. Run r20: one, the trunk wire down the gap between the bank
        columns at 1.6 times (882 um for 566 um); hold -0.007 ns on one
-       endpoint, setup -2.188 ns on 107. Open: that detour, and the wider
-       central channel that the plan names as the next step is not taken.
+       endpoint, setup -2.188 ns on 107. Run r31: five, one of them round a
+       bank (the output clock mux's feed), two in the channel of banks 0
+       and 1 and two in the channel between link buffers 0 and 1, let
+       through with ``CLOCK_DETOURS_ALLOWED=6``. Run r32a, with 200 um bank
+       channels and the clear-path rule for the test muxes' feeds: none of
+       1,748. The wider central channel that the plan names was tried in
+       run r32b only as a narrower one (200 um, to widen the link channel),
+       which gave three detours.
+   * - C1
+     - With banks 0 and 4 at y = 1533 um, bank 4 stands level with the
+       ``out_clk`` and ``out_fwd_clk`` pads in the middle of the east edge
+       (y 1535 to 1708 um). East of bank 4 the core is 70 um deep, so a
+       test-mux feed rule that rejects a macro in the box between feed and
+       mux could leave only that strip for the output clock mux's feed.
+     - medium
+     - None needed in the layout that the flow builds. The tree builder
+       puts the output clock mux at its loads' centre, in the gap between
+       the columns at (1756, 1584) um in run r32a, and its feed is trunk
+       buffer 4, 202 um south-east of that centre with no macro between.
+       The pad's wire to the mux runs east-west on Metal5, which crosses
+       the banks, as it did over open core before.
+     - Run r32a's tree log and global routes. The output-port window and
+       the ``out_clk`` tree's skew in the sign-off run of the change's clean
+       run (``tests/signoff/port_window.sh``, clocks group).
+   * - C2
+     - Wider channels do not open their long sides. Each channel, the back
+       gaps and the strips north of the columns are still reached only
+       through their ends, so a tree builder that runs a straight wire from
+       south of a column to a register in the north strip crosses the whole
+       column, about 1.6 times the straight length round it.
+     - medium
+     - Covered by the flow's own trunk, which the plan does not describe:
+       every macro-free rectangle, the north strips included, has its own
+       tap reached through the rectangles, and the tree builder works only
+       below the taps. The *Gwadar-CXP specification*, section "Clock
+       trees", now states that structure.
+     - The detour check on the global routes of every run: none of 1,748
+       core clock nets in run r32a.
+   * - C3
+     - Channel 0/1 now spans y 1724 to 1924 um, and link buffer 1's top
+       (y 1783 um) and its halo (to y 1823 um) screen 59 um of the
+       channel's west mouth. The 37 um slit between link buffer 1 and bank
+       column 0, narrower than one halo, grows from 150 to 250 um of
+       length.
+     - low
+     - Kept. The slit holds no rows (both halos cover it), and the mouth
+       stays open over 101 um between halos. Moving link buffers 0 and 1
+       100 um south would reopen the mouth but shrink the room for the
+       capture flops above the PHY keep-out, and was not tried.
+     - Run r32a: 0 overflow after the routing stage's repairs, and no core
+       clock detour at the mouth.
+   * - C4
+     - The change's description gave each column's height as 1,165 um, and
+       1,065 um before; with the 40 um gap between the pairs' backs it is
+       1,205 um, and 1,105 um before.
+     - low
+     - The description only. The floorplan script derives the rows from
+       the bank's height, the channel and the halo, and its log gives the
+       banks' absolute places (banks 0 and 4 at y = 1533 um, banks 3 and 7
+       ending 70 um below the core's north edge).
+     - The floorplan stage's log of every run from r32 on.
+   * - C5
+     - Banks 0 and 4 now reach 42 um below the core's midline, so the
+       array no longer lies in the northeast half as the plan words it.
+     - low
+     - The *Gwadar-CXP specification*, section "Placement", places the
+       array in the north-east of the core and states the 200 um channels
+       and the banks' new places.
+     - Not a test; a wording fix.
 
 The first review also recomputed figures that it found sound. These are
 estimates from the kit's files, not runs. The bank read leaves about 1.2 ns for

@@ -1034,13 +1034,20 @@ The floorplan follows the data flow from the southwest to the northeast.
   the core pass east beneath it.
 * The reassembler, scheduler, context table and unpack lanes are placed in the
   middle of the core, next to the link buffers' read pins.
-* The eight banks form two columns of four in the northeast half. Each column
-  is two facing pairs, so every bank's pins face a channel that holds its write
-  and read pipeline registers. The columns stand 240 um apart, because the
+* The eight banks form two columns of four in the north-east of the core.
+  Each column is two facing pairs, so every bank's pins face a channel that
+  holds its write and read pipeline registers. The columns stand 240 um apart, because the
   crossbar's column registers join all four banks of a column and their wires
   run vertically between the columns (a 40 um gap overflowed by 15,709 gcells
   on Metal4 in run r08). The crossbar's root is placed south of the bank
   array.
+* Each pair's channel is 200 um wide, and each column's top stands 70 um
+  below the core's north edge. With 150 um channels, Metal5 in the channel
+  of banks 0 and 1 was full along its whole length, and two core clock nets
+  there were routed at 1.5 and 1.6 times their spanning tree (run r31). The
+  wider channels move banks 0 and 4 down by 100 um, to y = 1533 um, and the
+  band south of the array loses a strip of about 0.18 mm\ :sup:`2`. Each
+  column stands 1,205 um tall, with 40 um between the two pairs' backs.
 * The drain sits between the bank array and the east and north edges.
 
 Macros are placed by script from queries on the netlist, with halos of at least
@@ -1049,26 +1056,41 @@ Macros are placed by script from queries on the netlist, with halos of at least
 Clock trees
 -----------
 
-Each clock has its own tree, built by OpenROAD's tree builder with leaves of
-at most eight sinks (the kit's fanout limit) and buffers every 100 um. The
-forwarded clock's inverter hangs on a leaf of the ``out_clk`` tree, so that
-the data and the forwarded clock leave with the same insertion delay. After
-the tree, with parasitics estimated from placement, every clock meets setup
-and hold in both modes at both corners (runs r10 and r11).
+A wire cannot cross a bank northward, because the banks block Metal1 to
+Metal4 and Metal5 runs east-west. Each bank channel is therefore reached only
+through its ends. The tree builder takes every wire as a straight line, and
+with its own upper levels run r11 routed sixty core clock nets at two to four
+times their span, with 1.7 ns of skew at the fast corner. The top of the
+core clock's tree is therefore built by the flow.
 
-On the global routes the core clock's skew grows to about 1.7 ns at the fast
-corner (run r11). The tree builder lays out its upper levels geometrically
-and takes each wire as a straight line, but no wire crosses a bank northward:
-the banks block Metal1 to Metal4, and Metal5 runs east-west. Where a trunk
-buffer south of a bank drives one in the channel north of it, the router
-takes the wire round the column, three to four times its straight length.
-Two remedies were tried and rejected: tap buffers at the channels' mouths
-(runs r12 and r13) left the trunk's crossings in place, and a floorplan
-without cells in the closed channels (run r15) overflowed the global router
-by 22,411 gcells. The repair at global route absorbs most of the skew with
-hold buffers, at the cost of the setup misses that stand in the open items.
-The cure left is a trunk of the project's own that reaches each channel
-from its mouth.
+* The core is cut along every macro's halo into rectangles that hold no
+  macro. The registers of each rectangle hang on a tap buffer inside it.
+* A trunk from the ``core_clk`` pad reaches every tap through the
+  rectangles, with a repeater every 500 um and wherever the path turns back.
+  Taps are delayed to the latest in steps of about one buffer's delay at the
+  slow corner (0.12 ns).
+* The tree builder works only below the taps, with leaves of at most eight
+  sinks (the kit's fanout limit), clusters of at most 60 um and buffers
+  every 200 um. Leaf nets with more than eight loads, or with three or more
+  loads and one over 400 um away, are split.
+* In scan shift, ``core_clk`` reaches the ``out_clk`` and SPI registers
+  through the test clock muxes. Each mux takes its test input from the
+  trunk buffer with the earliest arrival within 500 um of its loads' centre,
+  among those whose straight box to that centre holds no macro.
+
+The other clocks have trees of their own from the tree builder. The
+forwarded clock's inverter hangs on a leaf of the ``out_clk`` tree, so that
+the data and the forwarded clock leave with the same insertion delay, and the
+leaf buffers of the output port's registers are balanced like the taps.
+
+Before detailed routing the flow measures every core clock net's global
+route against its pins' spanning tree. A net that is over 1.5 times as long
+and at least 100 um longer is a detour, and detailed routing starts only
+with none. Run r31 had five of 1,798. One went round a bank, because the
+output clock mux south of bank 0 was fed from north of it. Two were in the
+crowded channel of banks 0 and 1, and two in the channel between link
+buffers 0 and 1. With 200 um bank channels and the clear-path rule for the
+test muxes' feeds, run r32a had none of 1,748.
 
 Power
 -----
