@@ -583,6 +583,15 @@ proc mend_limits {block buffer_name} {
     if {[$master isPad]} {
       continue
     }
+    # Release a held net that this mend changes. The hold is only for nets
+    # clean of every limit, and in run r33 repair_design left a pin of one
+    # over its limit; resizing its driver then stopped on ODB-0372.
+    foreach touched [concat [list $net] [lmap other [$inst getITerms] {$other getNet}]] {
+      if {$touched ne "NULL" && [$touched isDoNotTouch]} {
+        $touched setDoNotTouch 0
+        puts "eco: [$touched getName] released from the hold, $pin_name over its $check limit"
+      }
+    }
     # A tie cell: a tie of the same kind beside the load over its limit
     if {[regexp {^sg13g2_tie(hi|lo)$} $master_name]} {
       if {[$iterm isOutputSignal] || [dict exists $done $pin_name]} {

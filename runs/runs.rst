@@ -50,6 +50,7 @@ r29    ECO (extracted)  4         -0.647 ns      -8.007 ns     +0.14 ns  0      
 r30    ECO (extracted)  4         +0.006 ns      0             +0.14 ns  0         0      -
 r30    sign-off         4         +0.006 ns      0             +0.14 ns  0         0      -
 r31    sign-off         4         +0.006 ns      0             +0.14 ns  0         0      1.305 mm2
+r32    probes (groute)  4         -0.010 ns      -0.010 ns     +0.05 ns  0         -      -
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -110,3 +111,9 @@ r31 is a clean ``make signoff`` of commit c0b70ab at 12 threads from an
 empty build folder, the flow of r30; its final database is r30's byte for
 byte, and its row is the sign-off command's figures (SIGNOFF OPEN, 28 groups passing, routing and parasitics open on their
 ``tool:`` rows, rtl passing in the full run; setup +0.0056 ns, hold +0.140 ns).
+r32 is four probes to global route at 4 threads, each a fresh clone of
+commit fb4d05b, of the bank channels, the link channel, the clock layers
+and the test clock muxes' feed rule; its row is probe r32a (200 um bank
+channels and the feed rule, which became the defaults), on the flow's
+reports after the routing stage (global-route parasitics, one mode and
+corner a session), with no core clock detour of 1,748 nets.
