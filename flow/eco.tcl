@@ -84,13 +84,14 @@ if {!$::env(ECO_TIMING)} {
 # return paths, whose small gates the next round can size on real wires.
 # After the rounds that the settings ask for, the result is extracted and
 # timed one mode and corner a session; up to ECO_EXTRA_ROUNDS more rounds
-# follow while a setup or hold miss is left (on run r20's database the second round left -0.219 ns
+# follow while a setup, hold or limit miss is left (on run r20's database the second round left -0.219 ns
 # of setup and -0.047 ns of hold at a memory input, both on nets that it had
 # changed).
 proc time_result {db spef} {
   session flow/eco_extract.tcl [list EXTRACT_INPUT=$db EXTRACT_OUTPUT=$spef]
   set missed 0
   set worst ""
+  set limits 0
   foreach mode {func shift} {
     foreach corner {slow fast} {
       set log [file rootname $spef]_${mode}_${corner}.log
@@ -101,9 +102,17 @@ proc time_result {db spef} {
       if {![regexp -line {^eco: result +\S+ +\S+ +setup +(\S+) ns, tns +\S+ ns, hold +(\S+) ns} $text -> setup hold]} {
         error "eco: no result line in $log"
       }
-      if {$setup < 0 || $hold < 0} {
+      # Pins over a capacitance or slew limit count as a miss too: run
+      # r33's second round met setup and hold but left three pins up to
+      # 0.02 pF over the 0.3 pF limit, and no further round ran
+      if {![regexp -line {^eco: result +\S+ +capacitance violations (\d+) \(and \d+ pad pins\), slew violations (\d+)} \
+          $text -> capacitance slew]} {
+        error "eco: no limit line in $log"
+      }
+      if {$setup < 0 || $hold < 0 || $capacitance > 0 || $slew > 0} {
         incr missed
       }
+      incr limits [expr {$capacitance + $slew}]
       foreach slack [list $setup $hold] {
         if {$worst eq "" || $slack < $worst} {
           set worst $slack
@@ -111,18 +120,30 @@ proc time_result {db spef} {
       }
     }
   }
-  dict set ::timed_rounds $db $worst
+  dict set ::timed_rounds $db [list $worst $limits]
   return $missed
 }
 
-# Keep the timed round with the best worst slack: in run r28 the third round
-# read -0.389 ns where the second had read -0.008 ns, its electrical repair
-# having put buffers on the nets of near-critical paths again
+# Keep the best timed round, by met timing, then no limit miss, then worst
+# slack: in run r28 the third round read -0.389 ns where the second had
+# read -0.008 ns, its electrical repair having put buffers on the nets of
+# near-critical paths again
 set ::timed_rounds [dict create]
+proc round_rank {db} {
+  lassign [dict get $::timed_rounds $db] worst limits
+  return [list [expr {$worst >= 0}] [expr {$limits == 0}] $worst]
+}
 proc best_round {} {
   set best ""
-  dict for {db worst} $::timed_rounds {
-    if {$best eq "" || $worst > [dict get $::timed_rounds $best]} {
+  dict for {db figures} $::timed_rounds {
+    if {$best eq ""} {
+      set best $db
+      continue
+    }
+    lassign [round_rank $db] met clean worst
+    lassign [round_rank $best] best_met best_clean best_worst
+    if {$met > $best_met || ($met == $best_met && ($clean > $best_clean
+        || ($clean == $best_clean && $worst > $best_worst)))} {
       set best $db
     }
   }
@@ -147,7 +168,7 @@ for {set round 1} {1} {incr round} {
       continue
     }
     set missed [time_result $routed $::env(BUILD_DIR)/eco/8_eco]
-    puts "eco: round $round leaves $missed of 4 modes and corners with a setup or hold miss"
+    puts "eco: round $round leaves $missed of 4 modes and corners with a setup, hold or limit miss"
     if {$missed == 0 || $round >= $rounds + $::env(ECO_EXTRA_ROUNDS)} {
       break
     }
@@ -184,14 +205,14 @@ for {set round 1} {1} {incr round} {
 
   # Time the result as sign-off does, one mode and corner a session
   set missed [time_result $routed $::env(BUILD_DIR)/eco/8_eco]
-  puts "eco: round $round leaves $missed of 4 modes and corners with a setup or hold miss"
+  puts "eco: round $round leaves $missed of 4 modes and corners with a setup, hold or limit miss"
   if {$missed == 0 || $round >= $rounds + $::env(ECO_EXTRA_ROUNDS)} {
     break
   }
 }
 set best [best_round]
 if {$best ne "" && $best ne $routed} {
-  puts "eco: $best has the best worst slack of the timed rounds ([dict get $::timed_rounds $best] ns against [dict get $::timed_rounds $routed] ns) and is kept"
+  puts "eco: $best ranks best of the timed rounds (worst slack and limit misses [dict get $::timed_rounds $best], against [dict get $::timed_rounds $routed]) and is kept"
   time_result $best $::env(BUILD_DIR)/eco/8_eco
   set routed $best
 }
