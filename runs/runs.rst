@@ -51,6 +51,7 @@ r30    ECO (extracted)  4         +0.006 ns      0             +0.14 ns  0      
 r30    sign-off         4         +0.006 ns      0             +0.14 ns  0         0      -
 r31    sign-off         4         +0.006 ns      0             +0.14 ns  0         0      1.305 mm2
 r32    probes (groute)  4         -0.010 ns      -0.010 ns     +0.05 ns  0         -      -
+r33    ECO (extracted)  4         +0.028 ns      0             +0.10 ns  0         0      -
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -117,3 +118,10 @@ and the test clock muxes' feed rule; its row is probe r32a (200 um bank
 channels and the feed rule, which became the defaults), on the flow's
 reports after the routing stage (global-route parasitics, one mode and
 corner a session), with no core clock detour of 1,748 nets.
+r33 is a clean ``make signoff`` of commit c48fba9 (200 um bank channels) at
+the default 4 threads with no detour allowance; its first try stopped in the
+ECO stage, and its second went on from the ECO stage at commit b28229e. Its
+row is the ECO stage's extraction of round 2, timed one mode and corner a
+session: setup and hold met, three pins over the 300 fF capacitance limit,
+on which the sign-off command's electrical group failed. Its third try, at
+commit f05b03d, takes ECO rounds 1 and 2 by name and runs a further round.

@@ -52,12 +52,12 @@ pass. The open items are:
   allows only the `top_layer` row open, so this row keeps the chip short
   of it.
 * Core clock detours: 5 of 1,798 core clock nets are routed over 1.5 times
-  their pins' spanning tree on the global routes. The flow's check stops
-  at any such net by default; the run lets up to 6 through
-  (`CLOCK_DETOURS_ALLOWED=6`), a departure from a clean run with default
-  settings. The bank arrangement change that would remove the routes
-  round the bank columns is not taken. The clocks group passes 13 of 13
-  with them (clock slew at most 69.2 ps against 150 ps).
+  their pins' spanning tree on r31's global routes, let through by
+  `CLOCK_DETOURS_ALLOWED=6`. The clocks group passes 13 of 13 with them
+  (clock slew at most 69.2 ps against 150 ps). The main line has since
+  widened the bank channels to 200 um and feeds the test clock muxes only
+  across open core (run r32, commit c48fba9), which leaves no detour on
+  the global routes and needs no allowance; see *Since run r31*.
 
 The rtl check passed inside the full runs of r30 and r31 (7 of 7 items).
 It had failed inside those of r26 and r28 on 494 registers while passing
@@ -67,6 +67,37 @@ check fails the verdict.
 
 The RTL is frozen at commit 26c43d3. Release 1.0 (commit 6429c0c, run
 r20) is SIGNOFF FAIL and is superseded by these runs for every figure.
+
+## Since run r31
+
+The main line differs from commit c0b70ab in four flow changes, none of
+them in r31's figures:
+
+* 200 um bank channels in place of 150 um (`BANK_CHANNEL_UM`). Banks 0
+  and 4 move down by 100 um. Run r32 (`runs/r32_bank_channels.rst`)
+  judged this and three other changes at global route; with it, no core
+  clock net of 1,748 is over the detour limit, against five in r31. The
+  change was reviewed against the requirements and the plan (findings C1
+  to C5 in the design review).
+* A test clock mux's feed from the trunk must reach it without a macro in
+  between (`TEST_CLOCK_FEED_CLEAR`), which removes r31's detour round
+  bank 0.
+* The ECO stage releases a net held from the electrical repair when its
+  limit mend changes that net (commit b28229e). Without it, the first try
+  of run r33 stopped in the ECO stage on ODB-0372.
+* The ECO stage counts a pin over a capacitance or slew limit as a miss
+  that calls for a further round, and keeps the round that meets timing,
+  then has no limit miss, then has the best worst slack (commit f05b03d).
+
+Run r33 (`runs/r33_clean_run.rst`) is the clean run of these changes.
+Its first try stopped in the ECO stage on ODB-0372 (fixed by commit
+b28229e). Its second try routed with no core clock detour and no
+allowance, met setup (+0.028 ns) and hold (+0.102 ns) in both modes on the
+ECO stage's extraction, and failed the command's electrical group on three
+pins up to 24 fF over the 300 fF limit. The ECO stage now runs a further
+round for such a miss (commit f05b03d). The third try, which takes the
+first two ECO rounds from the second, had not ended when this page was
+written, so the figures below stay r31's.
 
 ## Targets and results
 
@@ -118,14 +149,13 @@ here and in the run records.
 
 * **Coax parasitics and the top-layer check**, the command's faults
   described under *Status*. Each has its own check standing in.
-* **Core clock detours** (five, described under *Status*). The clock nets
-  are routed with the signal nets in one global route, so their detours
-  move with each placement's congestion. On r31's global routes two lie in
-  the link region beside the PHY, two in the pin channel between banks 0
-  and 1, and one goes round bank 0's east end to the output clock mux
-  (r31's record). The plan's next step, a bank
-  arrangement with a wider central channel, needs a change of the plan
-  and a review of it, and is not taken.
+* **Core clock detours.** The clock nets are routed with the signal nets
+  in one global route, so their detours move with each placement's
+  congestion. The 200 um bank channels relieve the bank channels, but the
+  channel between link buffers 0 and 1 is as crowded as before (Metal4
+  full from y 770 to 1526 um on r31's routes), and a probe of r31's
+  floorplan at 4 threads had one detour there (run r32d). The wider
+  central channel that the plan names as the next step is not taken.
 * **Setup margin.** Setup is met by 5.6 ps at the slow corner. The ECO
   stage's second round missed on its own routes (-0.651 ns) on nets that
   setup repair's buffer removal and resizing left long; keeping setup
@@ -150,6 +180,10 @@ here and in the run records.
 
 The runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 
+* **r33** is the clean run of the 200 um bank channels; see *Since run
+  r31*.
+* **r32** judged the bank channels, the link channel, the clock layers and
+  the test muxes' feed rule at global route (four probes at 4 threads).
 * **r31** is the clean `make signoff` of this page.
 * **r30** ran the ECO stage of commit 4b6f6b7, which keeps nets that are
   over the fanout limit only with their antenna diodes from the
