@@ -210,6 +210,20 @@ for {set round 1} {1} {incr round} {
     break
   }
 }
+# Mend the last limit misses alone where the last round met timing
+lassign [dict get $::timed_rounds $routed] worst limits
+if {$::env(ECO_LIMIT_MEND) && $worst >= 0 && $limits > 0} {
+  puts "eco: limits mended alone on $routed"
+  set mend_func $::env(BUILD_DIR)/8_eco_mend_func.odb
+  set mend_db $::env(BUILD_DIR)/8_eco_mend.odb
+  session flow/eco_timing.tcl [list MODE=func ECO_MEND_ONLY=1 ECO_INPUT=$routed \
+    ECO_SPEF=$::env(BUILD_DIR)/eco/8_eco ECO_OUTPUT=$mend_func]
+  routing_session flow/eco_route.tcl [list ECO_INPUT=$mend_func "ECO_NETS=[file rootname $mend_func]_nets.txt" \
+    ECO_OUTPUT=$mend_db] $::env(BUILD_DIR)/eco/8_eco_mend_route.log
+  set missed [time_result $mend_db $::env(BUILD_DIR)/eco/8_eco]
+  puts "eco: the limit mend leaves $missed of 4 modes and corners with a setup, hold or limit miss"
+  set routed $mend_db
+}
 set best [best_round]
 if {$best ne "" && $best ne $routed} {
   puts "eco: $best ranks best of the timed rounds (worst slack and limit misses [dict get $::timed_rounds $best], against [dict get $::timed_rounds $routed]) and is kept"

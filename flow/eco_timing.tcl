@@ -104,55 +104,63 @@ foreach net [$block getNets] {
 # kept from the electrical repair, since sign-off leaves diodes out of the
 # fanout: in runs r27 and r28 the buffers that it put on them cost up to
 # 0.9 ns on the paths to u_core.head_ready.
-if {$mode eq "func"} {
-  set held {}
-  if {$::env(ECO_HOLD_DIODE_FANOUT)} {
-    set held [diode_fanout_nets $block $::env(DIODE_CELL) $::env(ECO_MAX_FANOUT)]
-    foreach net $held {
-      puts "eco: [$net getName] kept from the electrical repair, over the fanout limit only with its antenna diodes"
-      $net setDoNotTouch 1
-    }
-  }
-  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT) -verbose
+# With ECO_MEND_ONLY, mend the pins over a limit and nothing else
+# A further full round clears such pins but adds buffers whose routes
+# make new ones (run r33: round 3 cleared three pins and left two others).
+if {[info exists ::env(ECO_MEND_ONLY)] && $::env(ECO_MEND_ONLY)} {
   mend_limits $block $::env(ECO_LIMIT_BUFFER)
-  unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT) -verbose
-  set_case_analysis 0 [get_ports test_mode]
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
   eco_figures mended
-}
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns $::env(ECO_SETUP_TNS_PCT) \
-  -max_passes $::env(ECO_SETUP_PASSES) -verbose
-# Where a setup miss is left, take out the buffer runs that stand along a
-# detour on the worst violating paths, so that their driver reaches the
-# load straight, then repair the limits and setup again. The names are
-# listed one by one: remove_buffers with no name strips every buffer.
-set detours [dict create]
-foreach corner $corners {
-  if {$::env(ECO_DETOUR_PATHS) > 0 && [sta::worst_slack -corner $corner -max] < 0} {
-    set detours [dict merge $detours [detour_buffers $block $::env(ECO_DETOUR_RATIO) \
-      $::env(ECO_DETOUR_EXCESS_UM) $::env(ECO_DETOUR_PATHS)]]
+} else {
+  if {$mode eq "func"} {
+    set held {}
+    if {$::env(ECO_HOLD_DIODE_FANOUT)} {
+      set held [diode_fanout_nets $block $::env(DIODE_CELL) $::env(ECO_MAX_FANOUT)]
+      foreach net $held {
+        puts "eco: [$net getName] kept from the electrical repair, over the fanout limit only with its antenna diodes"
+        $net setDoNotTouch 1
+      }
+    }
+    repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT) -verbose
+    mend_limits $block $::env(ECO_LIMIT_BUFFER)
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT) -verbose
+    set_case_analysis 0 [get_ports test_mode]
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+    eco_figures mended
   }
-}
-dict for {name reason} $detours {
-  puts "eco: detour buffer $name, $reason"
-}
-if {[dict size $detours]} {
-  remove_buffers {*}[dict keys $detours]
-  puts "eco: [dict size $detours] buffers along detours removed"
-  eco_figures unchained
-  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns $::env(ECO_SETUP_TNS_PCT) \
     -max_passes $::env(ECO_SETUP_PASSES) -verbose
+  # Where a setup miss is left, take out the buffer runs that stand along a
+  # detour on the worst violating paths, so that their driver reaches the
+  # load straight, then repair the limits and setup again. The names are
+  # listed one by one: remove_buffers with no name strips every buffer.
+  set detours [dict create]
+  foreach corner $corners {
+    if {$::env(ECO_DETOUR_PATHS) > 0 && [sta::worst_slack -corner $corner -max] < 0} {
+      set detours [dict merge $detours [detour_buffers $block $::env(ECO_DETOUR_RATIO) \
+        $::env(ECO_DETOUR_EXCESS_UM) $::env(ECO_DETOUR_PATHS)]]
+    }
+  }
+  dict for {name reason} $detours {
+    puts "eco: detour buffer $name, $reason"
+  }
+  if {[dict size $detours]} {
+    remove_buffers {*}[dict keys $detours]
+    puts "eco: [dict size $detours] buffers along detours removed"
+    eco_figures unchained
+    repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT) -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns $::env(ECO_SETUP_TNS_PCT) \
+      -max_passes $::env(ECO_SETUP_PASSES) -verbose
+  }
+  # Hold is repaired to three times the flow's margin here: on run r20's
+  # database a memory input that the second round had repaired to +0.054 ns on
+  # its estimate read -0.047 ns on the extraction of its routes.
+  repair_timing -hold -hold_margin [expr {3 * $::env(HOLD_MARGIN_NS)}] -setup_margin 0.0 \
+    -max_buffer_percent $::env(ECO_HOLD_BUFFER_PCT) -verbose
+  eco_figures repaired
 }
-# Hold is repaired to three times the flow's margin here: on run r20's
-# database a memory input that the second round had repaired to +0.054 ns on
-# its estimate read -0.047 ns on the extraction of its routes.
-repair_timing -hold -hold_margin [expr {3 * $::env(HOLD_MARGIN_NS)}] -setup_margin 0.0 \
-  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PCT) -verbose
-eco_figures repaired
 
 # Find the new and the resized cells
 set changed {}

@@ -215,6 +215,10 @@ ECO_DETOUR_RATIO ?= 2
 ECO_DETOUR_EXCESS_UM ?= 300
 ECO_DETOUR_PATHS ?= 50
 ECO_HOLD_BUFFER_PCT ?= 5
+# ECO: where the last round meets timing and leaves pins over a limit, one
+# more session mends those pins alone, and its result is kept if it ranks
+# better
+ECO_LIMIT_MEND ?= 1
 
 # GDS
 GDS_THREADS ?= 2
