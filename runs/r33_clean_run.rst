@@ -99,3 +99,44 @@ departure from a clean run::
 The antenna session and rounds 1 and 2 are the second try's, made by the
 same scripts apart from the change to the round decision, which comes
 after round 2.
+
+Round 2 was timed again and counted as a miss for its three pins, so
+round 3 ran on its extraction. Round 3 cleared those three pins, met
+setup (+0.069 ns, functional mode, slow corner) and hold (+0.069 ns, fast
+corner), and was kept, but two other pins were over the limit on its
+extraction, both on nets that round 3 had changed::
+
+   fanout32661/X                           0.30    0.32   -0.02 (VIOLATED)
+   _148045_/Y                              0.30    0.30   -0.00 (VIOLATED)
+
+With ``ECO_EXTRA_ROUNDS=1`` no further round ran. The command's run on
+this database was stopped after 470 s, because its electrical group would
+fail on these two pins: on the second try's database the ECO stage's
+extraction and the command's agreed on every pin over the limit. The groups
+that had reported by then passed (lock, rebuilt, design, size, bench,
+structure, placement, antenna, crossings, equiv, grid, coverage, macros).
+
+r33 therefore ends without a verdict of its own. Its ECO rounds are the
+starting point of run r34, which adds a session that mends the last pins
+over a limit alone.
+
+Figures
+-------
+
+==============================  ==================  ==================
+figure                          r31                 r33
+==============================  ==================  ==================
+core clock detours              5 of 1,798          0 of 1,748
+detour allowance                6                   none
+global route overflow           0                   0
+global wirelength               8.35 m              8.00 m
+setup before the ECO            -3.039 ns           -2.189 ns
+ECO rounds run                  3                   3
+setup, ECO result               +0.006 ns           +0.069 ns
+hold, ECO result                +0.140 ns           +0.069 ns
+pins over a limit, ECO result   0                   2 (up to 0.32 pF)
+==============================  ==================  ==================
+
+Not checked in r33: DRC, LVS, rtl, clocks, gatesim, mutants, IR and the
+project's checks after the command, which did not run on any of its
+databases.

@@ -52,6 +52,8 @@ r30    sign-off         4         +0.006 ns      0             +0.14 ns  0      
 r31    sign-off         4         +0.006 ns      0             +0.14 ns  0         0      1.305 mm2
 r32    probes (groute)  4         -0.010 ns      -0.010 ns     +0.05 ns  0         -      -
 r33    ECO (extracted)  4         +0.028 ns      0             +0.10 ns  0         0      -
+r33    ECO (extracted)  4         +0.069 ns      0             +0.07 ns  0         0      -
+r34    ECO (extracted)  4         +0.067 ns      0             +0.07 ns  0         0      -
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -123,5 +125,10 @@ the default 4 threads with no detour allowance; its first try stopped in the
 ECO stage, and its second went on from the ECO stage at commit b28229e. Its
 row is the ECO stage's extraction of round 2, timed one mode and corner a
 session: setup and hold met, three pins over the 300 fF capacitance limit,
-on which the sign-off command's electrical group failed. Its third try, at
-commit f05b03d, takes ECO rounds 1 and 2 by name and runs a further round.
+on which the sign-off command's electrical group failed. Its second row is
+the third try, at commit f05b03d, which took ECO rounds 1 and 2 by name and
+ran round 3: timing met, two other pins over the limit, its sign-off run
+stopped before a verdict.
+r34 is r33's build folder at commit 000f5cc with r33's three ECO rounds
+taken by name and the new limit mend after them; its row is the ECO
+stage's extraction of the mend, with no pin over a limit.

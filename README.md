@@ -70,7 +70,7 @@ r20) is SIGNOFF FAIL and is superseded by these runs for every figure.
 
 ## Since run r31
 
-The main line differs from commit c0b70ab in four flow changes, none of
+The main line differs from commit c0b70ab in five flow changes, none of
 them in r31's figures:
 
 * 200 um bank channels in place of 150 um (`BANK_CHANNEL_UM`). Banks 0
@@ -88,16 +88,24 @@ them in r31's figures:
 * The ECO stage counts a pin over a capacitance or slew limit as a miss
   that calls for a further round, and keeps the round that meets timing,
   then has no limit miss, then has the best worst slack (commit f05b03d).
+* Where the last round meets timing and leaves pins over a limit, one
+  more session mends those pins alone (commit 000f5cc).
 
-Run r33 (`runs/r33_clean_run.rst`) is the clean run of these changes.
-Its first try stopped in the ECO stage on ODB-0372 (fixed by commit
-b28229e). Its second try routed with no core clock detour and no
-allowance, met setup (+0.028 ns) and hold (+0.102 ns) in both modes on the
-ECO stage's extraction, and failed the command's electrical group on three
-pins up to 24 fF over the 300 fF limit. The ECO stage now runs a further
-round for such a miss (commit f05b03d). The third try, which takes the
-first two ECO rounds from the second, had not ended when this page was
-written, so the figures below stay r31's.
+Run r33 (`runs/r33_clean_run.rst`) is the clean run of the first three
+changes, at the default 4 threads with no detour allowance. Its global
+routes hold no core clock detour, and its first try stopped in the ECO
+stage on ODB-0372 (fixed by commit b28229e). Its second try met setup
+(+0.028 ns) and hold (+0.102 ns) on the ECO stage's extraction and failed
+the command's electrical group on three pins up to 24 fF over the 300 fF
+limit. Its third try ran a further round, which cleared those pins and
+left two others on nets that it had changed.
+
+The ECO stage now ends, where timing is met and pins over a limit are
+left, with a session that mends those pins alone (`ECO_LIMIT_MEND`,
+commit 000f5cc). Run r34 (`runs/r34_limit_mend.rst`) ran it on r33's
+three ECO rounds, taken by name: setup +0.067 ns, hold +0.069 ns and no
+pin over a limit on the ECO stage's extraction. Its sign-off run had not
+ended when this page was written, so the figures below stay r31's.
 
 ## Targets and results
 
@@ -180,8 +188,8 @@ here and in the run records.
 
 The runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 
-* **r33** is the clean run of the 200 um bank channels; see *Since run
-  r31*.
+* **r34** ran the ECO stage's limit mend on r33's rounds; **r33** is the
+  clean run of the 200 um bank channels. See *Since run r31*.
 * **r32** judged the bank channels, the link channel, the clock layers and
   the test muxes' feed rule at global route (four probes at 4 threads).
 * **r31** is the clean `make signoff` of this page.
