@@ -336,7 +336,8 @@ that is still open says why.
        and 1 and two in the channel between link buffers 0 and 1, let
        through with ``CLOCK_DETOURS_ALLOWED=6``. Run r32a, with 200 um bank
        channels and the clear-path rule for the test muxes' feeds: none of
-       1,748. The wider central channel that the plan names was tried in
+       1,748, and the same in run r33's clean build with no allowance.
+       The wider central channel that the plan names was tried in
        run r32b only as a narrower one (200 um, to widen the link channel),
        which gave three detours.
    * - C1
@@ -352,9 +353,10 @@ that is still open says why.
        buffer 4, 202 um south-east of that centre with no macro between.
        The pad's wire to the mux runs east-west on Metal5, which crosses
        the banks, as it did over open core before.
-     - Run r32a's tree log and global routes. The output-port window and
-       the ``out_clk`` tree's skew in the sign-off run of the change's clean
-       run (``tests/signoff/port_window.sh``, clocks group).
+     - Run r32a's tree log and global routes. In run r34's sign-off run,
+       on r33's build with the change, the clocks group passes 13 of 13
+       and ``tests/signoff/port_window.sh`` passes at all three corners
+       (slow corner -3.250 to -0.486 ns against -3.5 to +1.0 ns).
    * - C2
      - Wider channels do not open their long sides. Each channel, the back
        gaps and the strips north of the columns are still reached only

@@ -1090,7 +1090,8 @@ with none. Run r31 had five of 1,798. One went round a bank, because the
 output clock mux south of bank 0 was fed from north of it. Two were in the
 crowded channel of banks 0 and 1, and two in the channel between link
 buffers 0 and 1. With 200 um bank channels and the clear-path rule for the
-test muxes' feeds, run r32a had none of 1,748.
+test muxes' feeds, run r32a had none of 1,748, and so did the clean build
+of run r33, which ran with no allowance.
 
 Power
 -----

@@ -54,6 +54,7 @@ r32    probes (groute)  4         -0.010 ns      -0.010 ns     +0.05 ns  0      
 r33    ECO (extracted)  4         +0.028 ns      0             +0.10 ns  0         0      -
 r33    ECO (extracted)  4         +0.069 ns      0             +0.07 ns  0         0      -
 r34    ECO (extracted)  4         +0.067 ns      0             +0.07 ns  0         0      -
+r34    sign-off         4         +0.067 ns      0             +0.07 ns  0         0      1.303 mm2
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -132,3 +133,6 @@ stopped before a verdict.
 r34 is r33's build folder at commit 000f5cc with r33's three ECO rounds
 taken by name and the new limit mend after them; its row is the ECO
 stage's extraction of the mend, with no pin over a limit.
+Its second row is its sign-off run (SIGNOFF OPEN, 29 groups passing,
+routing and parasitics open on their ``tool:`` rows, the project's checks
+passing).

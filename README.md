@@ -11,38 +11,50 @@ and sends finished lines to the host FPGA over a 48-bit output port at
 ![Routed chip](doc/images/gwadar_routed.png)
 
 The picture shows the routed chip (`flow/image.tcl` on the final database
-of run r30, which is byte for byte run r31's, reduced to 1200 pixels): the
-PHY in the south-west corner with its own pad segment, the four link
-buffers beside it, the eight frame banks in two columns in the north-east,
-and the standard cells and wires between them.
+of run r34, reduced to 1200 pixels): the PHY in the south-west corner with
+its own pad segment, the four link buffers beside it, the eight frame banks
+in two columns in the north-east with 200 um channels, and the standard
+cells and wires between them.
 
 ## Status
 
-**Not signed off: SIGNOFF OPEN.** The figures of this page come from run
-r31 (`runs/r31_clean_run.rst`), one `make signoff` of commit c0b70ab from
-a fresh clone with an empty build folder, at 12 threads:
+**Not signed off: SIGNOFF OPEN.** The newest figures come from run r34
+(`runs/r34_limit_mend.rst`) at commit 000f5cc. Its stages up to detailed
+routing are run r33's clean build of commit c48fba9 (200 um bank
+channels, the default 4 threads, no detour allowance), and its ECO stage
+took r33's three timing rounds by name and added the new limit mend:
 
-    make signoff NUM_THREADS=12 DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=6 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8
+    make signoff DROUTE_THREADS=12 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8 ECO_REUSE_ANTENNA=1 ECO_REUSE_ROUNDS=3
 
-It took 3 hours 55 minutes and ended **SIGNOFF OPEN**: 28 groups pass,
-and routing and parasitics are open on their `tool:` rows alone (the
-lock group was not applicable in that clone, which had no locked files
-beside it; run there with them, it passes). The project's checks after
-the command all pass, and `make signoff` exits 0. Run r31's final
-database is byte for byte that of run r30, whose own sign-off run gave the
-same figures.
+So r34 is not one clean `make signoff`; a clean run of the main line has
+not been made. The command ended **SIGNOFF OPEN**: 29 groups pass, lock
+included, and routing and parasitics are open on their `tool:` rows alone
+(frozen, levels and record are not applicable). The project's checks after
+the command all pass, and `make signoff` exited 0. The command and the
+checks took 88 minutes.
 
-Setup and hold are met in both modes at the slow, typical and fast
-corners on the command's extraction: +0.0056 ns setup at worst (functional
-mode, slow corner, `u_core.u_bank_xbar.return_data_q[0][25]`) and
-+0.140 ns hold (fast corner). DRC (no waiver), LVS, the grid, IR drop,
-electrical limits, clocks, gate-level simulation, coverage and mutants
-pass. The open items are:
+| figure | run r34 | run r31 |
+|---|---|---|
+| core clock detours on the global routes | 0 of 1,748, no allowance | 5 of 1,798, allowance of 6 |
+| setup, worst (func, slow corner) | +0.0667 ns (`u_core.fifo_write_beat[2]`) | +0.0056 ns |
+| setup, func typical and fast; shift slow, typical, fast | +1.448, +1.439; +0.512, +3.509, +3.762 ns | +1.342, +1.318; +0.384, +3.475, +3.769 ns |
+| hold, worst (fast corner, both modes) | +0.0693 ns (`u_core.gen_bank[5].u_bank.men`) | +0.140 ns |
+| hold, slow and typical corners | +0.265 and +0.146 ns | +0.221 and +0.215 ns |
+| electrical (slew, capacitance, fanout) | 19 of 19 | 19 of 19 |
+| clocks, LVS, rtl, gatesim, grid, IR | 13/13, 28/28, 7/7, 22/22, 19/19, 4/4 | the same |
+| DRC (no waiver) | 3 of 3 | 3 of 3 |
+| PHY data capture at the PHY pins, channels 0 to 3 | setup slow 3.948 / 3.942 / 3.915 / 3.896 ns, fast 4.045 / 4.007 / 3.982 / 3.995 ns; hold slow +0.478 / +0.475 / +0.622 / +0.600 ns, fast +0.674 / +0.706 / +0.772 / +0.747 ns | r30: see the table below |
+| recovered-clock skew, slow and fast | 113, 60, 42, 45 ps; 79, 48, 24, 29 ps | 55, 30, 62, 46 ps; 35, 19, 35, 26 ps |
+| output-port window, data minus clock | slow -3.250 to -0.486, typical -2.614 to -0.645, fast -2.155 to -0.670 ns (window -3.5 to +1.0 ns) | slow -3.326 to -0.409 ns |
+| IR drop, worst core rail | 14.5 mV (VDD) | 14.5 mV |
+| power on the workload run | 306.4 mW | 308.0 mW |
+| project checks after the command | 0 of 7 failed; scan shift 4,971 bits through each chain, 0 mismatches; four-state reset passes | 0 of 7 failed |
+
+The open items of the command are two `tool:` rows, as in r31:
 
 * `routing:top_layer`, a fault of the command for a die with a pad ring:
   it counts the bond pads' TopMetal2 ports of 75 nets as signal routing.
-  `tests/signoff/signal_layers.py` stands in and finds 0 of 1,268,964
-  routed segments above Metal5.
+  `tests/signoff/signal_layers.py` stands in (0 nets above Metal5 in 1,253,253 routed segments).
 * `parasitics` on the four coax inputs `cxp_in[0]` to `cxp_in[3]`, a
   fault of the command: its extraction reads only regular wiring, and the
   flow draws the coax routes from the analog pads to the PHY as special
@@ -51,19 +63,10 @@ pass. The open items are:
   stands in with 1.143 ohm and 2.79 fF for each route. The closure target
   allows only the `top_layer` row open, so this row keeps the chip short
   of it.
-* Core clock detours: 5 of 1,798 core clock nets are routed over 1.5 times
-  their pins' spanning tree on r31's global routes, let through by
-  `CLOCK_DETOURS_ALLOWED=6`. The clocks group passes 13 of 13 with them
-  (clock slew at most 69.2 ps against 150 ps). The main line has since
-  widened the bank channels to 200 um and feeds the test clock muxes only
-  across open core (run r32, commit c48fba9), which leaves no detour on
-  the global routes and needs no allowance; see *Since run r31*.
 
-The rtl check passed inside the full runs of r30 and r31 (7 of 7 items).
-It had failed inside those of r26 and r28 on 494 registers while passing
-alone on the same databases, and that cause is not shown. Its `tool:` row
-was taken out of `signoff/pending` after r31, so a new failure of the
-check fails the verdict.
+The rtl check passed inside the full runs of r30, r31 and r34 (7 of 7
+items). It had failed inside those of r26 and r28 on 494 registers while
+passing alone on the same databases, and that cause is not shown.
 
 The RTL is frozen at commit 26c43d3. Release 1.0 (commit 6429c0c, run
 r20) is SIGNOFF FAIL and is superseded by these runs for every figure.
@@ -104,15 +107,17 @@ The ECO stage now ends, where timing is met and pins over a limit are
 left, with a session that mends those pins alone (`ECO_LIMIT_MEND`,
 commit 000f5cc). Run r34 (`runs/r34_limit_mend.rst`) ran it on r33's
 three ECO rounds, taken by name: setup +0.067 ns, hold +0.069 ns and no
-pin over a limit on the ECO stage's extraction. Its sign-off run had not
-ended when this page was written, so the figures below stay r31's.
+pin over a limit on the ECO stage's extraction, and its sign-off run is
+the one under *Status*.
 
 ## Targets and results
 
-Figures are run r31's unless the row names run r30. Run r30's final
+This table holds run r31's figures, unless a row names run r30; the
+figures that r34's sign-off run gives are in the table under *Status*, and
+the rows below were not all read again on r34's database. Run r30's final
 database and netlist are byte for byte run r31's (same MD5), so figures
-measured on r30 hold for r31; the PHY interface and the integration notes
-were generated from r30.
+measured on r30 hold for r31; the PHY rows of this table and the
+integration notes come from r30.
 
 | target | specification | result | source |
 |---|---|---|---|
@@ -164,11 +169,16 @@ here and in the run records.
   full from y 770 to 1526 um on r31's routes), and a probe of r31's
   floorplan at 4 threads had one detour there (run r32d). The wider
   central channel that the plan names as the next step is not taken.
-* **Setup margin.** Setup is met by 5.6 ps at the slow corner. The ECO
-  stage's second round missed on its own routes (-0.651 ns) on nets that
-  setup repair's buffer removal and resizing left long; keeping setup
-  repair from removing buffers (`repair_timing -skip_buffer_removal`) was
-  tried on one functional session and not routed, and is not in the flow.
+* **No clean run of the main line.** r34's ECO rounds were taken from
+  r33 by name, and the limit mend has not run inside a clean
+  `make signoff` (about 4 hours at these settings).
+* **Setup and hold margin.** r34 meets setup by 67 ps and hold by 69 ps
+  (r31: 5.6 ps and 140 ps). The ECO stage's limit repair works on
+  placement estimates for the nets it changes, so each full round can
+  leave new pins over a limit; the limit mend handles the last ones.
+  Keeping setup repair from removing buffers
+  (`repair_timing -skip_buffer_removal`) was tried on one functional
+  session of r30's database and not routed, and is not in the flow.
 * **Routing stage antenna repair.** Its repair stopped on DPL-0036 in r22
   when the decaps left no site for its diodes; in later runs it repaired
   to a few nets and did not stop. Clearing decaps ahead of the routing
@@ -176,7 +186,7 @@ here and in the run records.
 * **ECO reuse settings.** `ECO_REUSE_ANTENNA` and `ECO_REUSE_ROUNDS` take
   databases of an earlier try by their names, not by a check of their
   inputs' content. They are for restarting one run and are off by default;
-  run r31 does not use them.
+  run r31 does not use them, and runs r33 (third try) and r34 do.
 * **Global route database bytes.** r31's `7_groute.odb` differs in its
   bytes from r29's while every guide, wire length and instance is the same,
   and the GDS's fill cells list their shapes in another order. Both are
@@ -216,8 +226,9 @@ The runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 The specification, the interface specification, the integration notes,
 the PHY interface, the hand-off files, the pad map and bond list and the
 design review table are in `doc/`. The PHY interface document is
-generated from r30 (`make phy-doc PHY_RUN=r30`), and the integration
-notes hold r30's figures.
+generated from r34 (`make phy-doc PHY_RUN=r34`). The integration notes
+and the hand-off read-back still hold r30's figures; `make handoff` was
+not run on r34.
 
 ## Using the repository
 
