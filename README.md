@@ -30,8 +30,8 @@ So r34 is not one clean `make signoff`; a clean run of the main line has
 not been made. The command ended **SIGNOFF OPEN**: 29 groups pass, lock
 included, and routing and parasitics are open on their `tool:` rows alone
 (frozen, levels and record are not applicable). The project's checks after
-the command all pass, and `make signoff` exited 0. The command and the
-checks took 88 minutes.
+the command all pass, and `make signoff` exited 0 after 88 minutes (from
+filler through GDS, the command and the checks).
 
 | figure | run r34 | run r31 |
 |---|---|---|
