@@ -10,6 +10,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Coax routes as regular wiring, so that extraction reads them
+source flow/coax_wires.tcl
+
 write_db $::env(OUTPUT)
 write_def $::env(BUILD_DIR)/final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(BUILD_DIR)/final.v

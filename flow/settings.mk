@@ -10,6 +10,8 @@ CELL_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 LINK_BUFFER_MASTER ?= RM_IHPSG13_2P_256x32_c2_bm_bist
 BANK_MASTER ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 PHY_MASTER ?= cxp_rx_phy
+# Coax inputs drawn from their analog pads to the PHY
+COAX_ROUTES ?= 4
 MACRO_LEFS ?= $(SRAM_DIR)/lef/$(LINK_BUFFER_MASTER).lef \
   $(SRAM_DIR)/lef/$(BANK_MASTER).lef \
   $(PHY_LEF)

@@ -2,14 +2,15 @@
 """Resistance and capacitance of the drawn coax routes, from the DEF and the technology LEF.
 
 The grid stage draws each coax input from its analog pad to the PHY's pin as a
-special wire (flow/phy_routes.tcl). The sign-off command's extraction reads
-only regular wiring, and a regular wire on these nets stops it (ODB-0420: the
-net's port pin lies inside the bond pad's pin), so the command finds no
-parasitics on them. This script stands in for those four nets: it reads each
-route from the DEF's SPECIALNETS section and gives its resistance from the
-layer's sheet resistance and its capacitance to substrate from the layer's
-area and edge capacitance (no coupling). It fails if a net has no route, more
-than one, or a route or layer value that it cannot read.
+special wire (flow/phy_routes.tcl), and the final stage carries it as regular
+wiring under a non-default rule of the drawn width (flow/coax_wires.tcl), so
+that extraction reads it. This script reads each route back from the DEF, from
+the NETS section (with its rule's width) or, on a database from before that
+stage, from SPECIALNETS, and gives its resistance from the layer's sheet
+resistance and its capacitance to substrate from the layer's area and edge
+capacitance (no coupling). It fails if a net has no route, more than one, a
+regular route without a non-default rule, or a route or layer value that it
+cannot read.
 
 Usage: coax_routes.py FINAL.def TECH.lef [NET_PREFIX COUNT]
 """
@@ -70,6 +71,62 @@ def special_routes(def_text, prefix):
     return routes
 
 
+def regular_routes(def_text, prefix):
+    """Routes of the NETS section, with the width of each net's non-default rule."""
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", def_text, re.M)
+    if not units:
+        raise CannotRun("the DEF states no distance units")
+    dbu = float(units.group(1))
+    rules = {}
+    section = re.search(r"^NONDEFAULTRULES \d+ ;(.*?)^END NONDEFAULTRULES", def_text, re.M | re.S)
+    if section:
+        for statement in section.group(1).split(";"):
+            head = re.match(r"\s*-\s+(\S+)", statement)
+            if head:
+                rules[head.group(1)] = {layer: int(width) for layer, width in
+                                        re.findall(r"\+\s+LAYER\s+(\S+)\s+WIDTH\s+(\d+)", statement)}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", def_text, re.M | re.S)
+    if not section:
+        raise CannotRun("the DEF has no NETS section")
+    routes = {}
+    for statement in section.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if not head or not head.group(1).startswith(prefix):
+            continue
+        name = head.group(1)
+        rule = re.search(r"\+\s+NONDEFAULTRULE\s+(\S+)", statement)
+        if not rule:
+            raise CannotRun(f"{name} is regular wiring without a non-default rule, so its width is not the drawn one")
+        if rule.group(1) not in rules:
+            raise CannotRun(f"{name}'s rule {rule.group(1)} is not in the DEF's NONDEFAULTRULES")
+        segments = []
+        for wiring in re.split(r"\+\s+(?:ROUTED|FIXED|COVER)\b|\bNEW\b", statement)[1:]:
+            match = re.match(r"\s*(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)\s*$",
+                             wiring.strip() + " ", re.S)
+            if not match:
+                raise CannotRun(f"{name}: route not read: {' '.join(wiring.split())[:120]}")
+            layer, x1, y1, x2, y2 = match.groups()
+            if layer not in rules[rule.group(1)]:
+                raise CannotRun(f"{name}'s rule {rule.group(1)} gives no width on {layer}")
+            width = rules[rule.group(1)][layer]
+            x1, y1 = int(x1), int(y1)
+            x2 = x1 if x2 == "*" else int(x2)
+            y2 = y1 if y2 == "*" else int(y2)
+            if x1 != x2 and y1 != y2:
+                raise CannotRun(f"{name}: a route segment that is not straight")
+            # The drawn centre line: each end of a regular segment extends by
+            # half its width
+            half = width // 2
+            if x1 == x2:
+                ends = (x1, min(y1, y2) - half, x1, max(y1, y2) + half)
+            else:
+                ends = (min(x1, x2) - half, y1, max(x1, x2) + half, y1)
+            length = (abs(ends[2] - ends[0]) + abs(ends[3] - ends[1])) / dbu
+            segments.append((layer, width / dbu, length, tuple(value / dbu for value in ends)))
+        routes[name] = segments
+    return routes
+
+
 def main(argv):
     if len(argv) not in (3, 5):
         print(__doc__.strip().splitlines()[-1])
@@ -82,10 +139,17 @@ def main(argv):
             if not path.is_file():
                 raise CannotRun(f"no file at {path}")
         lef_text = re.sub(r"#[^\n]*", "", lef_path.read_text())
-        routes = special_routes(def_path.read_text(), prefix)
+        def_text = def_path.read_text()
+        special = special_routes(def_text, prefix)
+        regular = regular_routes(def_text, prefix)
+        routes = dict(special)
+        routes.update(regular)
         failures = 0
+        for name in sorted(set(special) & set(regular)):
+            print(f"coax_routes: FAIL, {name} is in both NETS and SPECIALNETS")
+            failures += 1
         if len(routes) != expected:
-            print(f"coax_routes: FAIL, {len(routes)} special nets named {prefix}*, expected {expected}")
+            print(f"coax_routes: FAIL, {len(routes)} nets named {prefix}* with routes, expected {expected}")
             failures += 1
         for name in sorted(routes):
             segments = routes[name]
@@ -97,7 +161,8 @@ def main(argv):
             values = layer_values(lef_text, layer)
             resistance = values["rpersq"] * length / width
             capacitance = (values["cpersq"] * length * width + values["edge"] * 2 * length) * 1000.0
-            print(f"coax_routes: {name} on {layer}, {width:.2f} um wide, {length:.2f} um long "
+            kind = "special wiring" if name in special else "regular wiring"
+            print(f"coax_routes: {name} ({kind}) on {layer}, {width:.2f} um wide, {length:.2f} um long "
                   f"from ({points[0]:.2f}, {points[1]:.2f}) to ({points[2]:.2f}, {points[3]:.2f}): "
                   f"{resistance:.3f} ohm, {capacitance:.2f} fF to substrate")
     except CannotRun as error:
