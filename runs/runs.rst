@@ -55,6 +55,7 @@ r33    ECO (extracted)  4         +0.028 ns      0             +0.10 ns  0      
 r33    ECO (extracted)  4         +0.069 ns      0             +0.07 ns  0         0      -
 r34    ECO (extracted)  4         +0.067 ns      0             +0.07 ns  0         0      -
 r34    sign-off         4         +0.067 ns      0             +0.07 ns  0         0      1.303 mm2
+r35    sign-off (part)  4         +0.067 ns      0             +0.07 ns  0         0      1.303 mm2
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -136,3 +137,9 @@ stage's extraction of the mend, with no pin over a limit.
 Its second row is its sign-off run (SIGNOFF OPEN, 29 groups passing,
 routing and parasitics open on their ``tool:`` rows, the project's checks
 passing).
+r35 is run r34's build folder with the final stage of commit 951feaa, which
+carries the four coax routes as regular wiring; its row is the command's
+layout and timing groups on that database (17 groups run, 15 passing,
+routing and parasitics open on their ``tool:`` rows, the parasitics row
+with a new cause). A clean run of commit 1d24844 was started and stopped in
+the clock-tree stage for it.
