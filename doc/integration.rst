@@ -14,19 +14,23 @@ board. What the pins do cycle by cycle is in the *Gwadar-CXP interface
 specification*, and the design behind it in the *Gwadar-CXP specification*.
 
 The chip is not signed off. Every figure below names the run that made it.
-Run r30 ran the ECO stage of commit 4b6f6b7, then filler and GDS, on a copy
-of run r29's build folder. The ECO stage repaired antennas and then timing
-and electrical limits on the extracted routes in three rounds, and the
-third round was kept. Nets that are over the fanout limit only with their
-antenna diodes counted were kept out of its electrical repair. Its
-sign-off run, made at commit 81805b8, ended SIGNOFF OPEN. Run r31 is one
-``make signoff`` of commit c0b70ab, which has the same flow, from an empty
-build folder. Its final database and netlist are byte for byte those of
-run r30, and its sign-off run also ended SIGNOFF OPEN with the same
-figures, so the figures of run r30 below hold for run r31. The pads and
-the pad map have not changed since run r20, and the bond list was last
-written from run r25's DEF. The open items are listed in `Known limits
-and open items`_ and in the run records.
+Run r36 is one clean ``make signoff DROUTE_THREADS=12 SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=8`` of commit 951feaa from an empty build folder. Its ECO stage
+repaired antennas and then timing and electrical limits on the extracted
+routes in three rounds, and one more session mended the pins that the last
+round left over a limit, with no setup, hold or limit miss left on the ECO
+stage's extraction. Nets that are over the fanout limit only with their
+antenna diodes counted were kept out of its electrical repair. The final
+stage carries the four coax routes from the analog pads to the PHY as
+regular wiring. The sign-off command ended with this verdict::
+
+   SIGNOFF OPEN gwadar (not signed off): 29 passed; open: routing, parasitics; not applicable: frozen, levels, record
+
+The project's checks after the command passed, and ``make signoff`` reported
+status 0. The pads and the pad map have not changed since run r20, and the
+bond list written from run r25's DEF still holds for run r36 (see `Pad map
+and bonding`_). The open items are listed in `Known limits and open items`_
+and in the run records.
 
 Pins
 ====
@@ -40,9 +44,9 @@ their own on the south edge, described below.
 Leads are numbered counter-clockwise seen from the top, lead 1 at the north
 end of the west side, as the package is assumed in `Pad map and bonding`_.
 EP is the exposed pad. The leads below are those of the bond list, and the
-pad cells were read from run r30's final DEF.
+pad cells were read from run r36's final DEF.
 
-.. list-table:: Signal pins by lead (bond list of r25, pad cells of r30)
+.. list-table:: Signal pins by lead (bond list of r25, pad cells of r36)
    :header-rows: 1
    :widths: 10 22 7 21 14 26
 
@@ -196,7 +200,7 @@ The chip is built with four contexts, so ``out_sid[3:2]`` are tied low. Tie
 them from a test header that holds them low in use. Every output is timed
 into a 10 pF board load.
 
-.. list-table:: Supplies (bond list of r25, nets checked on r30)
+.. list-table:: Supplies (bond list of r25, nets checked on r36)
    :header-rows: 1
    :widths: 14 20 18 48
 
@@ -241,7 +245,7 @@ into a 10 pF board load.
 The PHY segment has an unfilled gap at each end, so its ring rails are cut
 off from the rest of the ring. In that segment the core-side rails carry
 ``VDDA`` and ``VSSA``, and the segment's own I/O pair feeds its I/O rails as
-the supply nets ``IOVDD_PHY`` and ``IOVSS_PHY``. In run r30 the sign-off
+the supply nets ``IOVDD_PHY`` and ``IOVSS_PHY``. In run r36 the sign-off
 grid check finds each of the eight supply nets fed from its pads, with no
 pin or shape cut off, and LVS passes with no open or short. The bond list
 gives leads 35 and 36 on ``IOVDD_PHY`` and ``IOVSS_PHY`` (see `Pad map and
@@ -257,7 +261,7 @@ Pad map and bonding
 *Pad map and bond list* gives the lead of every pad, its bond pad centre and
 the length and angle of its wire. The list was written from run r25's DEF
 (``make bond-list``), and the pads have not moved since. Written again from
-run r30's final DEF, the list is the same row for row. The package figures
+run r36's final DEF, the list is the same row for row. The package figures
 there are assumptions for an ordinary 12 x 12 mm QFN with 25 leads a side,
 because no package drawing has been chosen yet. When the assembly house's
 drawing arrives, the list is regenerated from it.
@@ -278,7 +282,7 @@ drawing arrives, the list is regenerated from it.
   5.48 mm long in plan view, so confirm them against the assembly house's
   limit for the wire chosen.
 
-On run r30's final DEF the bond check ``tests/signoff/bond_wires.py``
+On run r36's final DEF the bond check ``tests/signoff/bond_wires.py``
 (``make bond-check``) passes with 0 faults. The place, side and net of every
 pad in the list equal those in the DEF, and 0 pairs of the 95 wires cross.
 The list puts leads 35 and 36 (``u_pad_iovdd_phy`` and ``u_pad_iovss_phy``)
@@ -367,7 +371,7 @@ specification*, section "Registers".
 Timing at the pins
 ==================
 
-The figures below are from run r30, timed on its final database with the
+The figures below are from run r36, timed on its final database with the
 sign-off command's extracted parasitics and 5% on-chip variation at the slow
 (1.08 V, 125 C), typical and fast corners. The budgets are those of the
 *Gwadar-CXP interface specification*, section "Port timing".
@@ -384,7 +388,7 @@ clock. The window script ``tests/signoff/port_window.sh`` in
 same timing session and equals the sign-off command's own output setup and
 hold slack for these ports.
 
-.. list-table:: Output port at the pins (run r30)
+.. list-table:: Output port at the pins (run r36)
    :header-rows: 1
    :widths: 13 25 16 16 15 15
 
@@ -395,31 +399,31 @@ hold slack for these ports.
      - Setup slack
      - Hold slack
    * - Slow
-     - -3.326 to -0.409 ns
-     - 5.409 ns
-     - 1.674 ns
-     - +1.255 ns
-     - +0.221 ns
+     - -3.250 to -0.486 ns
+     - 5.486 ns
+     - 1.750 ns
+     - +1.287 ns
+     - +0.280 ns
    * - Typical
-     - -2.645 to -0.516 ns
-     - 5.516 ns
-     - 2.355 ns
-     - +1.342 ns
-     - +0.864 ns
+     - -2.614 to -0.645 ns
+     - 5.645 ns
+     - 2.386 ns
+     - +1.448 ns
+     - +0.886 ns
    * - Fast
-     - -2.161 to -0.531 ns
-     - 5.531 ns
-     - 2.839 ns
-     - +1.318 ns
-     - +1.328 ns
+     - -2.155 to -0.670 ns
+     - 5.670 ns
+     - 2.845 ns
+     - +1.439 ns
+     - +1.327 ns
 
 "Setup offered" is the time by which data lead the capturing edge of
 ``out_fwd_clk`` at the pins, and "hold offered" the time by which they trail
-the edge before. At the slow corner ``out_fwd_clk`` rises 9.198 to 10.189 ns
+the edge before. At the slow corner ``out_fwd_clk`` rises 8.946 to 9.908 ns
 after the ``out_clk`` edge that launches the data, and the data pins change
-6.863 to 8.789 ns after it. All six margins hold, and the window script
-passes on run r30. The smallest margin is the hold at the slow corner, where
-``out_data[16]`` trails the previous edge by 1.674 ns against the 1.5 ns
+6.658 to 8.460 ns after it. All six margins hold, and the window script
+passes on run r36. The smallest margin is the hold at the slow corner, where
+``out_data[15]`` trails the previous edge by 1.750 ns against the 1.5 ns
 asked. ``out_sid[3:2]`` are tied low and are not timed.
 
 Each beat with ``out_valid`` high at a rising edge of ``out_fwd_clk`` is a
@@ -431,7 +435,7 @@ SPI and the other ports
 -----------------------
 
 These slacks come from the flat timing session of the hand-off check
-(``tests/handoff/port_timing.tcl``), run on run r30's routed netlist with
+(``tests/handoff/port_timing.tcl``), run on run r36's routed netlist with
 the sign-off command's parasitics and the functional constraints as signed
 off, every clock propagated. Its output-port slacks equal those in the
 table above. The worst setup-side path from ``spi_cs_n`` is the recovery of
@@ -439,7 +443,7 @@ the SPI bit counter's reset, and the worst hold-side path the removal at the
 ``spi_miso`` output register. The command reports both with the same
 figures.
 
-.. list-table:: Slack at the other ports (run r30)
+.. list-table:: Slack at the other ports (run r36)
    :header-rows: 1
    :widths: 16 32 13 13 13 13
 
@@ -452,45 +456,45 @@ figures.
    * - ``spi_mosi``
      - Input delay up to 20 ns after ``spi_sclk`` falls
      - setup
-     - +2.406 ns
-     - +2.538 ns
-     - +2.651 ns
+     - +2.398 ns
+     - +2.533 ns
+     - +2.648 ns
    * - ``spi_cs_n``
      - Input delay up to 20 ns after ``spi_sclk`` falls
      - setup
-     - +1.430 ns
-     - +1.948 ns
-     - +2.269 ns
+     - +1.320 ns
+     - +1.886 ns
+     - +2.233 ns
    * - ``spi_cs_n``
      -
      - hold
-     - +0.797 ns
-     - +0.420 ns
-     - +0.226 ns
+     - +0.893 ns
+     - +0.476 ns
+     - +0.261 ns
    * - ``spi_miso``
      - Output delay 10 ns before ``spi_sclk`` rises, 10 pF
      - setup
-     - +5.039 ns
-     - +8.013 ns
-     - +9.578 ns
+     - +5.086 ns
+     - +8.040 ns
+     - +9.595 ns
    * - ``out_ready``
      - Input delay up to 4.5 ns after ``out_clk`` rises
      - setup
-     - +1.636 ns
-     - +2.940 ns
-     - +3.616 ns
+     - +1.979 ns
+     - +3.044 ns
+     - +3.633 ns
    * - ``out_ready``
      -
      - hold
-     - +1.374 ns
-     - +0.601 ns
-     - +0.219 ns
+     - +1.178 ns
+     - +0.591 ns
+     - +0.273 ns
    * - ``irq``
      - 8.0 ns from its register, a level
      - setup
-     - +2.392 ns
-     - +4.589 ns
-     - +5.654 ns
+     - +2.469 ns
+     - +4.636 ns
+     - +5.682 ns
 
 Hold at ``spi_mosi`` and ``spi_miso`` has more than 24 ns of slack at every
 corner. ``spi_cs_n`` must stay high for at least 100 ns between frames.
@@ -521,7 +525,7 @@ before shifting starts.
    * - Chain length
      - 4,871 shift cycles each. Chain 0 holds 4,872 scan flops, one of them
        on the falling edge, and 6 lockup latches. Chain 1 holds 4,871 scan
-       flops. (Run r30, routed netlist.)
+       flops. (Run r36, routed netlist.)
    * - Tester budget
      - 10 ns on every input and output against ``core_clk`` at its pin
 
@@ -530,16 +534,16 @@ next, and the SRAMs and the PHY are not on them. All 9,743 flops of the chip
 are scan flops on one of the two chains. The scan shift simulation
 (``tests/scan/run.sh``) traces both chains in the routed netlist and shifts
 4,971 bits through each, 100 more than its length, at 20 MHz with every PHY
-channel unlocked. On run r30's netlist it passes with no mismatch or
-unknown. In run r30 the shift mode meets setup, hold and recovery at every
-corner. Its smallest slack is the hold at the fast corner (+0.140 ns), and
+channel unlocked. On run r36's netlist it passes with no mismatch or
+unknown. In run r36 the shift mode meets setup, hold and recovery at every
+corner. Its smallest slack is the hold at the fast corner (+0.069 ns), and
 on the setup side the recovery from ``rst_n`` at the slow corner is the
-closest (+0.384 ns).
+closest (+0.512 ns).
 
 Power and IR drop
 =================
 
-The sign-off command measures power on the routed netlist of run r30 with
+The sign-off command measures power on the routed netlist of run r36 with
 its extracted parasitics, in the functional mode at the typical corner. The
 activity comes from the testbench's sustained workload run
 (``+test=workload``, 182.3 us simulated), which drives one four-link
@@ -548,35 +552,35 @@ and the PHY's power is the data sheet's 96 mW (80 mA at 1.2 V), which the
 project's PHY timing views carry as the PHY's leakage on ``VDDA``. The
 figures are therefore estimates.
 
-.. list-table:: Power on the workload run (run r30)
+.. list-table:: Power on the workload run (run r36)
    :header-rows: 1
    :widths: 50 50
 
    * - Group
      - Power
    * - Total
-     - 308.0 mW
+     - 306.4 mW
    * - Macros (PHY and SRAMs)
      - 97.3 mW
    * - Pads
-     - 105.7 mW
+     - 105.6 mW
    * - Clock network
-     - 48.5 mW
+     - 47.2 mW
    * - Registers
      - 46.1 mW
    * - Combinational logic
-     - 10.5 mW
+     - 10.2 mW
 
-These figures are the sign-off command's summary of run r30, and the split
+These figures are the sign-off command's summary of run r36, and the split
 of the macro and pad figures is summed from its power of each instance in
-the same run. The total counts the PHY once. Of the macro figure, 96.1 mW
-is the PHY and 1.2 mW the twelve SRAMs. Of the pad figure, 72.9 mW is in the
-56 output-port pads driving their 10 pF loads, 15.8 mW of it in
+the same run. The total counts the PHY once. Of the macro figure, 96.1 mW is
+the PHY and 1.2 mW the twelve SRAMs. Of the pad figure, 72.9 mW is in the 56
+output-port pads driving their 10 pF loads, 15.8 mW of it in
 ``out_fwd_clk``, and 32.7 mW is put on the four coax pads. The workload's
 activity gives the coax nets no toggles, and that figure, the same as in
 run r20, is not explained yet.
 
-.. list-table:: Static IR drop at that power (run r30)
+.. list-table:: Static IR drop at that power (run r36)
    :header-rows: 1
    :widths: 22 30 22 26
 
@@ -585,11 +589,11 @@ run r20, is not explained yet.
      - Limit
      - Check
    * - ``VDD``
-     - 14.4 mV (1.20%)
+     - 14.5 mV (1.21%)
      - 36 mV (3%)
      - sign-off ir group
    * - ``VSS``
-     - 14.5 mV (1.21%)
+     - 14.3 mV (1.19%)
      - 36 mV (3%)
      - sign-off ir group
    * - ``VDDA``
@@ -647,11 +651,11 @@ how to use the timing models, in section "Timing models".
 
 When you time the models, create ``out_fwd_clk`` again on the model's pin
 and apply the 5% derates of the port constraints, as the port constraints
-file does. The files of run r30 were built from its final database and its
-sign-off parasitics, without the manifest, and all five read-back checks of
-``make handoff`` pass on them. The slack of every port path through the
+file does. The files of run r36 were built by ``make handoff`` from its
+final database and its sign-off parasitics, with the manifest, and all five
+read-back checks pass on them. The slack of every port path through the
 models lies within 0.5 ns of the flat timing at each corner. The largest
-difference is 0.449 ns, at the slow corner, over 68 compared ports.
+difference is 0.384 ns, at the slow corner, over 68 compared ports.
 The PHY views are the project's own, so the figures that rest on them change
 when the analog team's views replace them (see the *Gwadar-CXP receive PHY
 interface*, section "Source of the figures").
@@ -659,15 +663,16 @@ interface*, section "Source of the figures").
 Known limits and open items
 ===========================
 
-The sign-off command's verdict on runs r30 and r31 is SIGNOFF OPEN. In run
-r31, 28 groups pass and the routing and parasitics groups are open. A
-group is open when everything in it that fails is listed in the open
-items of the sign-off configuration. Each item below is a check of the
-command or a project check that misses on run r31. Where the last column
-says nothing else, the item stands in the open items of the sign-off
-configuration.
+The sign-off command's verdict on run r36 is SIGNOFF OPEN. In run r36, 29
+groups pass, the lock group among them, and the routing and parasitics
+groups are open. The frozen, levels and record groups do not apply. A group
+is open when everything in it that fails is listed in the open items of the
+sign-off configuration. Each item below is a check of the command that
+misses on run r36, the project's check of core clock detours, or a matter
+that no run settles. Where the last column says nothing else, the item
+stands in the open items of the sign-off configuration.
 
-.. list-table:: Open items (run r31)
+.. list-table:: Open items (run r36)
    :header-rows: 1
    :widths: 20 42 38
 
@@ -677,22 +682,23 @@ configuration.
    * - Top-layer check
      - The command counts the bond pads' TopMetal2 ports of 75 nets as
        signal routing
-     - A fault of the command. ``tests/signoff/signal_layers.py`` stands in
-       and finds 0 of 1,268,964 routed segments above Metal5.
+     - A fault of the command. ``tests/signoff/signal_layers.py`` stands in.
+       It reads 1,253,257 routed segments and finds none above Metal5.
    * - Parasitics
-     - The four coax nets ``cxp_in[0]`` to ``cxp_in[3]`` have no
-       parasitics at each corner. The other 77,563 loaded nets are
-       extracted
-     - The command's extraction reads only regular wiring, and the flow
-       draws the coax routes as special wires. ``tests/signoff/coax_routes.py``
-       stands in for them and gives each route 1.143 ohm and 2.79 fF on
-       22.2 um of Metal2.
+     - The four coax nets ``cxp_in[0]`` to ``cxp_in[3]`` have only partial
+       parasitics at each corner. The other 77,378 loaded nets are extracted
+     - The final stage carries the coax routes as regular wiring, and the
+       command's extraction reaches the PHY's pin and the pad cell's pin of
+       each net. The port and the bond pad's pin join the net only through
+       pin shapes, so the extraction leaves them out.
+       ``tests/signoff/coax_routes.py`` stands in for the routes and gives
+       each 1.143 ohm and 2.79 fF on 22.2 um of 2 um Metal2.
    * - Core clock detours
-     - 5 of 1,798 core clock nets are routed over 1.5 times their pins'
+     - 0 of 1,748 core clock nets are routed over 1.5 times their pins'
        spanning tree on the global routes
-     - The run let up to 6 through (``CLOCK_DETOURS_ALLOWED=6``). Run r30's
-       global routes are run r29's, which are byte for byte those of runs
-       r26 and r28. The command's clocks group passes 13 of 13 with them. A
+     - Met with no allowance (``CLOCK_DETOURS_ALLOWED=0``). The clock nets
+       share one global route with the signal nets, so a change of placement
+       can bring detours back. The command's clocks group passes 13 of 13. A
        project check, not in the open items of the configuration.
    * - Package
      - Package figures are assumed
@@ -702,26 +708,26 @@ configuration.
      - The supply sequence and the PHY's reset timing are for the PHY's
        data sheet. Not in the open items of the configuration.
 
-Every other group of the command that applies passes on run r30. Among
-them is slack, with setup and hold met in both modes at every corner. The
-worst setup slack is +0.0056 ns, in the functional mode at the slow corner
-at ``u_core.u_bank_xbar.return_data_q[0][25]``, and the worst hold slack is
-+0.140 ns, at the fast corner. Clocks (clock slew at most 69.2 ps against
+Every other group of the command that applies passes on run r36. Among them
+is slack, with setup and hold met in both modes at every corner. The worst
+setup slack is +0.0667 ns, in the functional mode at the slow corner at
+``u_core.fifo_write_beat[2]``, and the worst hold slack is +0.069 ns, at the
+fast corner in both modes. Clocks (clock slew at most 127.4 ps against
 150 ps, and every port skew within its limit), electrical, antenna, the
 supply grid, LVS (28 of 28 items) and DRC (3 of 3 items) pass as well. DRC
 does not count the 1,384 markers of the kit's pad rules (Pad.fR) where a
 bond pad meets its I/O cell, because they lie inside the kit's cells.
 
 The rtl check, which compares the final netlist with the RTL register by
-register, passed inside the full sign-off runs of r30 and r31 (7 of 7
-items, with 16 of 32,932 compare points resting on random cycles). It had
-failed inside those of runs r26 and r28 on 494 registers and passed alone
-on the same databases. That cause is not known.
+register, passed inside the full sign-off run of r36 (7 of 7 items, with 16
+of 32,932 compare points resting on random cycles). It had failed inside
+those of runs r26 and r28 on 494 registers and passed alone on the same
+databases. That cause is not known.
 
-The project's checks after the command passed in run r31's ``make
-signoff``: the scan shift and four-state reset simulations and the seven
-scripts of the sign-off checks. The PHY keep-out check, run on run r30's
-final database, finds no foreign cell, shape or net in the keep-out.
+The project's checks after the command passed in run r36's ``make signoff``:
+the scan shift and four-state reset simulations and the seven scripts of the
+sign-off checks. The PHY keep-out check, run by ``make phy-doc`` on run
+r36's final database, finds no foreign cell, shape or net in the keep-out.
 
 The design also has known limits and weaknesses. The rules that bind the
 cameras and the host are given with their reasons in the *Gwadar-CXP
@@ -743,4 +749,4 @@ interface specification*, section "Stream rules", and the open races in the
   kit's deck on their own.
 * Coverage misses that a bench run could reach remain in the link receiver,
   the SPI target and the unpack lanes (99.1% of lines and 98.7% of branches
-  covered, sign-off run of r30).
+  covered, sign-off run of r36).

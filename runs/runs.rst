@@ -56,6 +56,7 @@ r33    ECO (extracted)  4         +0.069 ns      0             +0.07 ns  0      
 r34    ECO (extracted)  4         +0.067 ns      0             +0.07 ns  0         0      -
 r34    sign-off         4         +0.067 ns      0             +0.07 ns  0         0      1.303 mm2
 r35    sign-off (part)  4         +0.067 ns      0             +0.07 ns  0         0      1.303 mm2
+r36    sign-off         4         +0.067 ns      0             +0.07 ns  0         0      1.303 mm2
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -143,3 +144,7 @@ layout and timing groups on that database (17 groups run, 15 passing,
 routing and parasitics open on their ``tool:`` rows, the parasitics row
 with a new cause). A clean run of commit 1d24844 was started and stopped in
 the clock-tree stage for it.
+r36 is a clean ``make signoff`` of commit 951feaa from an empty build folder
+(SIGNOFF OPEN, 29 groups passing, routing and parasitics open on their
+``tool:`` rows, the project's checks passing); its databases equal r33's
+and r34's up to the ECO stage's result and r35's after it.

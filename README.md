@@ -11,60 +11,63 @@ and sends finished lines to the host FPGA over a 48-bit output port at
 ![Routed chip](doc/images/gwadar_routed.png)
 
 The picture shows the routed chip (`flow/image.tcl` on the final database
-of run r34, reduced to 1200 pixels): the PHY in the south-west corner with
+of run r36, reduced to 1200 pixels): the PHY in the south-west corner with
 its own pad segment, the four link buffers beside it, the eight frame banks
 in two columns in the north-east with 200 um channels, and the standard
 cells and wires between them.
 
 ## Status
 
-**Not signed off: SIGNOFF OPEN.** The newest figures come from run r34
-(`runs/r34_limit_mend.rst`) at commit 000f5cc. Its stages up to detailed
-routing are run r33's clean build of commit c48fba9 (200 um bank
-channels, the default 4 threads, no detour allowance), and its ECO stage
-took r33's three timing rounds by name and added the new limit mend:
+**Not signed off: SIGNOFF OPEN.** The figures on this page come from run
+r36 (`runs/r36_clean_run.rst`), one `make signoff` of commit 951feaa from a
+clean checkout with an empty build folder, unless a row names another run:
 
-    make signoff DROUTE_THREADS=12 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8 ECO_REUSE_ANTENNA=1 ECO_REUSE_ROUNDS=3
+    make signoff DROUTE_THREADS=12 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8
 
-So r34 is not one clean `make signoff`; a clean run of the main line has
-not been made. The command ended **SIGNOFF OPEN**: 29 groups pass, lock
-included, and routing and parasitics are open on their `tool:` rows alone
-(frozen, levels and record are not applicable). The project's checks after
-the command all pass, and `make signoff` exited 0 after 88 minutes (from
-filler through GDS, the command and the checks).
+The command ended **SIGNOFF OPEN**: 29 groups pass, lock included, and
+routing and parasitics are open on their `tool:` rows alone (frozen, levels
+and record are not applicable). The project's checks after the command all
+pass, and `make signoff` exited 0 after 3 hours 51 minutes.
 
-| figure | run r34 | run r31 |
+| figure | run r36 | run r34 |
 |---|---|---|
-| core clock detours on the global routes | 0 of 1,748, no allowance | 5 of 1,798, allowance of 6 |
-| setup, worst (func, slow corner) | +0.0667 ns (`u_core.fifo_write_beat[2]`) | +0.0056 ns |
-| setup, func typical and fast; shift slow, typical, fast | +1.448, +1.439; +0.512, +3.509, +3.762 ns | +1.342, +1.318; +0.384, +3.475, +3.769 ns |
-| hold, worst (fast corner, both modes) | +0.0693 ns (`u_core.gen_bank[5].u_bank.men`) | +0.140 ns |
-| hold, slow and typical corners | +0.265 and +0.146 ns | +0.221 and +0.215 ns |
+| core clock detours on the global routes | 0 of 1,748, no allowance | the same (r33's global routes) |
+| setup, worst (func, slow corner) | +0.0667 ns (`u_core.fifo_write_beat[2]`) | +0.0667 ns |
+| setup, func typical and fast; shift slow, typical, fast | +1.448, +1.439; +0.512, +3.509, +3.762 ns | the same |
+| hold, worst (fast corner, both modes) | +0.0693 ns (`u_core.gen_bank[5].u_bank.men`) | +0.0693 ns |
+| hold, slow and typical corners | +0.265 and +0.146 ns | the same |
 | electrical (slew, capacitance, fanout) | 19 of 19 | 19 of 19 |
 | clocks, LVS, rtl, gatesim, grid, IR | 13/13, 28/28, 7/7, 22/22, 19/19, 4/4 | the same |
 | DRC (no waiver) | 3 of 3 | 3 of 3 |
-| PHY data capture at the PHY pins, channels 0 to 3 | setup slow 3.948 / 3.942 / 3.915 / 3.896 ns, fast 4.045 / 4.007 / 3.982 / 3.995 ns; hold slow +0.478 / +0.475 / +0.622 / +0.600 ns, fast +0.674 / +0.706 / +0.772 / +0.747 ns | r30: see the table below |
-| recovered-clock skew, slow and fast | 113, 60, 42, 45 ps; 79, 48, 24, 29 ps | 55, 30, 62, 46 ps; 35, 19, 35, 26 ps |
-| output-port window, data minus clock | slow -3.250 to -0.486, typical -2.614 to -0.645, fast -2.155 to -0.670 ns (window -3.5 to +1.0 ns) | slow -3.326 to -0.409 ns |
+| PHY data capture at the PHY pins, channels 0 to 3 | setup slow 3.948 / 3.942 / 3.915 / 3.896 ns, fast 4.045 / 4.007 / 3.982 / 3.995 ns; hold slow +0.478 / +0.475 / +0.622 / +0.600 ns, fast +0.674 / +0.706 / +0.772 / +0.747 ns | the same |
+| recovered-clock skew, slow and fast | 113, 60, 42, 45 ps; 79, 48, 24, 29 ps | the same |
+| output-port window, data minus clock | slow -3.250 to -0.486, typical -2.614 to -0.645, fast -2.155 to -0.670 ns (window -3.5 to +1.0 ns) | the same |
 | IR drop, worst core rail | 14.5 mV (VDD) | 14.5 mV |
-| power on the workload run | 306.4 mW | 308.0 mW |
-| project checks after the command | 0 of 7 failed; scan shift 4,971 bits through each chain, 0 mismatches; four-state reset passes | 0 of 7 failed |
+| power on the workload run | 306.4 mW | 306.4 mW |
+| project checks after the command | 0 of 7 failed; scan shift 4,971 bits through each chain, 0 mismatches; four-state reset passes | the same |
 
-The open items of the command are two `tool:` rows, as in r31:
+r36 repeats r34's databases up to the ECO stage's result, MD5 for MD5, so
+r34's figures return. The two runs differ only in the final stage, which
+now carries the coax routes as regular wiring (see below).
+
+The open items of the command are two `tool:` rows:
 
 * `routing:top_layer`, a fault of the command for a die with a pad ring:
   it counts the bond pads' TopMetal2 ports of 75 nets as signal routing.
-  `tests/signoff/signal_layers.py` stands in (0 nets above Metal5 in 1,253,253 routed segments).
-* `parasitics` on the four coax inputs `cxp_in[0]` to `cxp_in[3]`, a
-  fault of the command: its extraction reads only regular wiring, and the
-  flow draws the coax routes from the analog pads to the PHY as special
-  wires inside the PHY's keep-out. Given regular wiring, the same
-  extraction stops on these nets (ODB-0420). `tests/signoff/coax_routes.py`
-  stands in with 1.143 ohm and 2.79 fF for each route. The closure target
-  allows only the `top_layer` row open, so this row keeps the chip short
-  of it.
+  `tests/signoff/signal_layers.py` stands in (0 nets above Metal5 in
+  1,253,253 routed segments).
+* `parasitics` on the four coax inputs `cxp_in[0]` to `cxp_in[3]`. The
+  command's extraction builds each net's network from its wires and the
+  pins that they touch, and each coax net reaches its port only through
+  pin shapes, because the pad ring puts the port's pin wholly on the bond
+  pad's pin and the analog pad cell's pin. The extraction now annotates
+  the route between the pad cell and the PHY, and leaves the port and the
+  bond pad's pin out. A wire drawn inside the bond pad to join them stops
+  the extraction (ODB-0392). `tests/signoff/coax_routes.py` stands in with
+  1.143 ohm and 2.79 fF for each route. The closure target allows only the
+  `top_layer` row open, so this row keeps the chip short of it.
 
-The rtl check passed inside the full runs of r30, r31 and r34 (7 of 7
+The rtl check passed inside the full runs of r30, r31, r34 and r36 (7 of 7
 items). It had failed inside those of r26 and r28 on 494 registers while
 passing alone on the same databases, and that cause is not shown.
 
@@ -73,8 +76,8 @@ r20) is SIGNOFF FAIL and is superseded by these runs for every figure.
 
 ## Since run r31
 
-The main line differs from commit c0b70ab in five flow changes, none of
-them in r31's figures:
+The main line differs from commit c0b70ab (run r31) in six flow changes,
+all of them in r36's figures:
 
 * 200 um bank channels in place of 150 um (`BANK_CHANNEL_UM`). Banks 0
   and 4 move down by 100 um. Run r32 (`runs/r32_bank_channels.rst`)
@@ -92,67 +95,58 @@ them in r31's figures:
   that calls for a further round, and keeps the round that meets timing,
   then has no limit miss, then has the best worst slack (commit f05b03d).
 * Where the last round meets timing and leaves pins over a limit, one
-  more session mends those pins alone (commit 000f5cc).
+  more session mends those pins alone (`ECO_LIMIT_MEND`, commit 000f5cc).
+  Run r33 (`runs/r33_clean_run.rst`) missed the capacitance limit on three
+  pins in its second try and two in its third; run r34
+  (`runs/r34_limit_mend.rst`) ran the mend on r33's rounds, taken by name.
+* The final stage carries the four coax routes as regular wiring, 2 um of
+  Metal2 under a non-default rule, with each port's pin widened over the
+  pad cell's pin strip beside its bond pad (`flow/coax_wires.tcl`, commit
+  951feaa). Run r35 (`runs/r35_coax_wiring.rst`) judged it on r34's
+  database: extraction no longer stops on ODB-0420, and every group that
+  ran (LVS, DRC, routing, timing) gives r34's verdict.
 
-Run r33 (`runs/r33_clean_run.rst`) is the clean run of the first three
-changes, at the default 4 threads with no detour allowance. Its global
-routes hold no core clock detour, and its first try stopped in the ECO
-stage on ODB-0372 (fixed by commit b28229e). Its second try met setup
-(+0.028 ns) and hold (+0.102 ns) on the ECO stage's extraction and failed
-the command's electrical group on three pins up to 24 fF over the 300 fF
-limit. Its third try ran a further round, which cleared those pins and
-left two others on nets that it had changed.
-
-The ECO stage now ends, where timing is met and pins over a limit are
-left, with a session that mends those pins alone (`ECO_LIMIT_MEND`,
-commit 000f5cc). Run r34 (`runs/r34_limit_mend.rst`) ran it on r33's
-three ECO rounds, taken by name: setup +0.067 ns, hold +0.069 ns and no
-pin over a limit on the ECO stage's extraction, and its sign-off run is
-the one under *Status*.
+Run r36 is the clean run of all six.
 
 ## Targets and results
 
-This table holds run r31's figures, unless a row names run r30; the
-figures that r34's sign-off run gives are in the table under *Status*, and
-the rows below were not all read again on r34's database. Run r30's final
-database and netlist are byte for byte run r31's (same MD5), so figures
-measured on r30 hold for r31; the PHY rows of this table and the
-integration notes come from r30.
+Every figure in this table comes from run r36, unless a row names another
+run.
 
 | target | specification | result | source |
 |---|---|---|---|
-| setup, every clock, extracted, sign-off's corners | no negative slack | +0.0056 ns (func, slow, `u_core.u_bank_xbar.return_data_q[0][25]`); func typical +1.342, fast +1.318; shift slow +0.384, typical +3.475, fast +3.769 ns. r28 missed by 0.0085 ns, r26 by 1.431 ns | slack group |
-| hold, both modes, every corner | no negative slack | +0.140 ns (fast corner, both modes); func slow +0.221, shift slow +0.337 ns | slack group |
-| recovery, shift mode | no negative slack | met; +0.384 ns at the slow corner is shift mode's worst setup-side slack | slack group |
-| PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | r30: setup slow 3.889 / 4.048 / 3.919 / 3.786 ns, fast 4.012 / 4.043 / 3.991 / 3.954 ns; hold slow +0.537 / +0.471 / +0.621 / +0.634 ns, fast +0.707 / +0.706 / +0.764 / +0.762 ns (channels 0 to 3) | `make phy-doc` on the command's parasitics |
-| recovered-clock trees | reported | r30: insertion slow 1.143-1.198, 1.217-1.246, 1.025-1.087, 1.038-1.084 ns (skew 55, 30, 62, 46 ps); fast 0.509-0.544, 0.519-0.538, 0.440-0.476, 0.460-0.486 ns (skew 35, 19, 35, 26 ps) | as above |
-| core clock detours on the global routes | no net over 1.5 times its pins' spanning tree | 5 of 1,798 nets (the leaves of tap 5, 1.7 and 1.9 times; trunk 18, 1.8; tap 15, 1.6; trunk 26, 1.5), let through by `CLOCK_DETOURS_ALLOWED=6`; unchanged since r26 | `flow/route_global.tcl` |
-| clock slew at the typical corner | 150 ps | 69.2 ps at worst; clocks group 13 of 13 | clocks group |
-| clock arrival at port registers | within each port's skew limit | every port skew within its limit (clocks group) | clocks group |
-| output-port window, data minus forwarded clock at the pins | -3.5 ns to +1.0 ns at every corner | r30: slow -3.326 to -0.409 ns, typical -2.645 to -0.516 ns, fast -2.161 to -0.531 ns | `tests/signoff/port_window.sh` |
-| capacitance, slew and fanout | within the kit's and the specification's limits | electrical group 19 of 19; the ECO stage's extraction reads 0 capacitance and 0 slew misses on cell pins | electrical group |
+| setup, every clock, extracted, sign-off's corners | no negative slack | +0.0667 ns (func, slow, `u_core.fifo_write_beat[2]`); func typical +1.448, fast +1.439; shift slow +0.512, typical +3.509, fast +3.762 ns | slack group |
+| hold, both modes, every corner | no negative slack | +0.0693 ns (fast corner, both modes, `u_core.gen_bank[5].u_bank.men`); func slow +0.265, typical +0.146 ns | slack group |
+| recovery, shift mode | no negative slack | met; +0.512 ns at the slow corner is shift mode's worst setup-side slack | slack group |
+| PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | setup slow 3.948 / 3.942 / 3.915 / 3.896 ns, fast 4.045 / 4.007 / 3.982 / 3.995 ns; hold slow +0.478 / +0.475 / +0.622 / +0.600 ns, fast +0.674 / +0.706 / +0.772 / +0.747 ns (channels 0 to 3) | `make phy-doc` on the command's parasitics |
+| recovered-clock trees | reported | insertion slow 1.129-1.242, 1.226-1.286, 1.034-1.076, 1.059-1.104 ns (skew 113, 60, 42, 45 ps); fast 0.505-0.585, 0.521-0.569, 0.445-0.469, 0.462-0.490 ns (skew 79, 48, 24, 29 ps) | as above |
+| core clock detours on the global routes | no net over 1.5 times its pins' spanning tree | 0 of 1,748 nets, with no allowance (`CLOCK_DETOURS_ALLOWED=0`) | `flow/route_global.tcl` |
+| clock slew at the typical corner | 150 ps | 127.4 ps at worst (`u_core.u_spi_slave.shift_q[8]`); clocks group 13 of 13 | clocks group |
+| clock arrival at port registers | within each port's skew limit | every port skew within its limit; `out_clk` 0.271 ns against 0.5 ns at the slow corner | clocks group |
+| output-port window, data minus forwarded clock at the pins | -3.5 ns to +1.0 ns at every corner | slow -3.250 to -0.486 ns, typical -2.614 to -0.645 ns, fast -2.155 to -0.670 ns | `tests/signoff/port_window.sh` |
+| capacitance, slew and fanout | within the kit's and the specification's limits | electrical group 19 of 19; the ECO stage's extraction reads 0 capacitance and 0 slew misses on cell pins in both modes | electrical group |
 | detailed routing | no violation | 0 after the routing stage and after each ECO routing session | router, routing group |
 | antennas | none over the rules | ECO antenna session leaves 0 nets; antenna group 1 of 1 | antenna group |
-| routing opens | none | routing group 5 of 6, `top_layer` its only miss (a `tool:` row) | routing group |
+| routing opens | none | 0 of 77,453 signal nets open; routing group 5 of 6, `top_layer` its only miss (a `tool:` row) | routing group |
 | global routing | no overflow | 0 after repair | `flow/route_global.tcl` |
-| signal layers | Metal1 to Metal5 | 0 of 1,268,964 routed segments above Metal5 | `tests/signoff/signal_layers.py` |
+| signal layers | Metal1 to Metal5 | 0 of 1,253,257 routed segments above Metal5 | `tests/signoff/signal_layers.py` |
 | sustained output rate, workload run | at least 280 Msample/s | 290 Msample/s; bench group 16 of 16 | bench group |
 | gate-level simulation of the routed netlist | every bench run passes | 22 of 22 items | gatesim group |
 | mutants caught | 26 of 30, 14 of 20 in control | 93.3% of all and 95% in control; mutants group 2 of 2 | mutants group |
 | line and branch coverage | 90% | 99.1% of lines and 98.7% of branches | coverage group |
 | scan shift and four-state reset of the routed netlist | pass | scan shift 4,971 of 4,971 bits through each chain, no mismatch or unknown; four-state reset passes | `tests/scan/run.sh`, `tests/xprop/run.sh` on `final.v` |
-| power on the workload run | reported | 308.0 mW: macros 97.3 mW (the PHY's 96 mW from its Liberty view), pads 105.7, clock 48.5, registers 46.1, logic 10.5 mW | power group |
-| static IR drop per core rail | 3% | VDD and VSS 14.5 mV at worst (1.21%); ir group 4 of 4 (static, pads' own current left out) | ir group |
-| PHY supply loop drop at 80 mA | 12 mV, 6 mV a rail | r30: 2.11 mV (VDDA 1.25 mV, VSSA 0.87 mV) | `tests/signoff/vdda_loop.py` |
-| PHY keep-out | no core cell, strap, fill or foreign route | r30: 0 foreign cells, shapes or nets | `tests/signoff/phy_keepout.py` |
-| pad map and bond list | every pad bonded, no crossing wire | 91 wires to leads, 4 down-bonds, 9 unused leads, largest angle 41.09 degrees, 0 crossings; r30's DEF gives the list row for row | `tests/signoff/bond_wires.py` |
+| power on the workload run | reported | 306.4 mW: macros 97.3 mW (the PHY's 96 mW from its Liberty view), pads 105.6, clock 47.2, registers 46.1, logic 10.2 mW | power group |
+| static IR drop per core rail | 3% | VDD 14.5 mV (1.21%) and VSS 14.3 mV at worst; ir group 4 of 4 (static, pads' own current left out) | ir group |
+| PHY supply loop drop at 80 mA | 12 mV, 6 mV a rail | 2.11 mV (VDDA 1.25 mV, VSSA 0.87 mV) | `tests/signoff/vdda_loop.py` |
+| PHY keep-out | no core cell, strap, fill or foreign route | 0 foreign cells, shapes or nets | `tests/signoff/phy_keepout.py` (`make phy-doc`) |
+| pad map and bond list | every pad bonded, no crossing wire | 91 wires to leads, 4 down-bonds, 9 unused leads, largest angle 41.09 degrees, 0 crossings | `tests/signoff/bond_wires.py` |
 | power grid | every supply pin joined | 19 of 19 items, with `IOVDD_PHY` and `IOVSS_PHY` apart from `IOVDD` and `IOVSS` | grid group |
 | LVS | clean | 28 of 28 items | lvs group |
-| the final netlist against the RTL | proved equal, register by register | 7 of 7 items in the full run; 16 of 32,932 compare points rest on 20,000 random cycles (the unpacker lanes' `group_sample_q` bits). r26 and r28 failed it inside the full run (494 registers) | rtl group |
+| the final netlist against the RTL | proved equal, register by register | 7 of 7 items in the full run; 16 of 32,932 compare points rest on 20,000 random cycles (the unpacker lanes' `group_sample_q` bits), compared with `scan_en` and `test_mode` low. r26 and r28 failed it inside the full run (494 registers) | rtl group |
 | DRC | clean | 3 of 3 items, 0 markers counted; the deck's 1,384 recommended Pad.fR markers where a bond pad meets its I/O cell lie inside the kit's cells and are not counted | drc group |
-| coax route parasitics | extracted | the command's extraction cannot read them (a `tool:` row); `tests/signoff/coax_routes.py` gives 1.143 ohm and 2.79 fF for each route (22.2 um of 2 um Metal2) | parasitics group |
-| hand-off views with read-back checks | all pass | r30: 5 of 5, Liberty models within 0.449 ns of flat timing over 68 ports | `make handoff` checks |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 28 groups pass; routing (`top_layer`) and parasitics (coax inputs) open on `tool:` rows; lock, frozen, levels and record not applicable; project checks pass. `runs/signoff.csv` is r31's record. r30: OPEN, 29 groups with lock. r28 and r26: FAIL | `make signoff` |
+| coax route parasitics | extracted | the command's extraction leaves the port and the bond pad's pin out of each coax net (a `tool:` row); `tests/signoff/coax_routes.py` gives 1.143 ohm and 2.79 fF for each route (22.2 um of 2 um Metal2) | parasitics group |
+| hand-off views with read-back checks | all pass | 5 of 5; the Liberty models within 0.384 ns of flat timing over 68 ports at each corner | `make handoff` checks |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 29 groups pass, lock included; routing (`top_layer`) and parasitics (coax inputs) open on `tool:` rows; frozen, levels and record not applicable; project checks pass. `runs/signoff.csv` is r36's record | `make signoff` |
 
 ## What is open
 
@@ -161,24 +155,29 @@ its figure and cause. The clock detours are a project check and stand
 here and in the run records.
 
 * **Coax parasitics and the top-layer check**, the command's faults
-  described under *Status*. Each has its own check standing in.
-* **Core clock detours.** The clock nets are routed with the signal nets
-  in one global route, so their detours move with each placement's
-  congestion. The 200 um bank channels relieve the bank channels, but the
-  channel between link buffers 0 and 1 is as crowded as before (Metal4
-  full from y 770 to 1526 um on r31's routes), and a probe of r31's
-  floorplan at 4 threads had one detour there (run r32d). The wider
-  central channel that the plan names as the next step is not taken.
-* **No clean run of the main line.** r34's ECO rounds were taken from
-  r33 by name, and the limit mend has not run inside a clean
-  `make signoff` (about 4 hours at these settings).
-* **Setup and hold margin.** r34 meets setup by 67 ps and hold by 69 ps
+  described under *Status*. Each has its own check standing in. The
+  command's extraction also gives the 2 um coax route the resistance of a
+  minimum-width wire (9.77 ohm against 1.14 ohm from the technology LEF,
+  run r35); no timing path uses these nets.
+* **Link channel.** r36's global routes hold no core clock detour, but
+  the clock nets share one global route with the signal nets, so their
+  detours move with each placement's congestion. The channel between link
+  buffers 0 and 1 is as crowded as before (Metal4 full from y 770 to
+  1526 um on r31's routes), and a probe of r31's floorplan at 4 threads
+  had one detour there (run r32d). The wider central channel that the
+  plan names as the next step is not taken.
+* **Setup and hold margin.** r36 meets setup by 67 ps and hold by 69 ps
   (r31: 5.6 ps and 140 ps). The ECO stage's limit repair works on
   placement estimates for the nets it changes, so each full round can
   leave new pins over a limit; the limit mend handles the last ones.
   Keeping setup repair from removing buffers
   (`repair_timing -skip_buffer_removal`) was tried on one functional
   session of r30's database and not routed, and is not in the flow.
+* **Recovered clock rx0.** Its tree's skew is 113 ps at the slow corner,
+  against 42 to 60 ps on the other channels. The upper buffers of the
+  tree stand near the middle of the tall link 0 region and the leaves at
+  its south end get about 300 um of extra wire (r36's record). No limit
+  applies, the capture slack holds, and the tree is not changed.
 * **Routing stage antenna repair.** Its repair stopped on DPL-0036 in r22
   when the decaps left no site for its diodes; in later runs it repaired
   to a few nets and did not stop. Clearing decaps ahead of the routing
@@ -186,11 +185,11 @@ here and in the run records.
 * **ECO reuse settings.** `ECO_REUSE_ANTENNA` and `ECO_REUSE_ROUNDS` take
   databases of an earlier try by their names, not by a check of their
   inputs' content. They are for restarting one run and are off by default;
-  run r31 does not use them, and runs r33 (third try) and r34 do.
-* **Global route database bytes.** r31's `7_groute.odb` differs in its
-  bytes from r29's while every guide, wire length and instance is the same,
-  and the GDS's fill cells list their shapes in another order. Both are
-  recorded in r31's record; neither changed a later stage.
+  runs r31 and r36 do not use them, and runs r33 (third try) and r34 do.
+* **Global route database bytes.** r36's `7_groute.odb` differs in its
+  bytes from r33's while every guide and the detour report are the same,
+  as r31's did from r29's, and the GDS's fill cells list their shapes in
+  another order. Neither changed a later stage.
 * **Design weaknesses** listed in the specification and the design review
   are unchanged.
 
@@ -198,11 +197,15 @@ here and in the run records.
 
 The runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 
+* **r36** is the clean `make signoff` of this page.
+* **r35** judged the coax routes as regular wiring on r34's database,
+  with the command's layout and timing groups.
 * **r34** ran the ECO stage's limit mend on r33's rounds; **r33** is the
   clean run of the 200 um bank channels. See *Since run r31*.
 * **r32** judged the bank channels, the link channel, the clock layers and
   the test muxes' feed rule at global route (four probes at 4 threads).
-* **r31** is the clean `make signoff` of this page.
+* **r31** was the clean `make signoff` of commit c0b70ab, SIGNOFF OPEN
+  with the same two `tool:` rows, setup +0.0056 ns and hold +0.140 ns.
 * **r30** ran the ECO stage of commit 4b6f6b7, which keeps nets that are
   over the fanout limit only with their antenna diodes from the
   electrical repair, on a copy of r29's build folder. Its sign-off run at
@@ -226,9 +229,8 @@ The runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 The specification, the interface specification, the integration notes,
 the PHY interface, the hand-off files, the pad map and bond list and the
 design review table are in `doc/`. The PHY interface document is
-generated from r34 (`make phy-doc PHY_RUN=r34`). The integration notes
-and the hand-off read-back still hold r30's figures; `make handoff` was
-not run on r34.
+generated from r36 (`make phy-doc PHY_RUN=r36`), and the integration notes
+and the hand-off read-back give r36's figures (`make handoff` on r36).
 
 ## Using the repository
 
@@ -251,7 +253,7 @@ Other targets:
 | `make groute` | SRAM pin diodes, global routing with repair on its estimate; the core clock's detour check, which stops the flow above `CLOCK_DETOURS_ALLOWED` (default 0), and a report of the SPI and output clocks' detours |
 | `make droute` | decap cells, detailed routing, antenna repair on the detailed routes |
 | `make eco` | the ECO stage on the routed database: the routing stage's unrouted diodes removed from the nets that still break an antenna rule, decaps cleared round those nets' gates, antenna repair and detailed routing again; then the timing and electrical repair on the extracted routes in `ECO_TIMING_ROUNDS` rounds (default 2), a net over its capacitance limit whose route is longer than `ECO_SPLIT_UM` gets buffers on that route; where setup repair leaves a miss, buffer runs along detours on the worst paths taken out and the limits and setup repaired again (`ECO_DETOUR_*`); each round's changed nets routed with a full global route, and the session stops on any signal net left without wires; the result extracted and timed one mode and corner a session, one more round (`ECO_EXTRA_ROUNDS`, default 1) while a miss is left, and the timed round with the best worst slack kept (`ECO_TIMING=0` stops after the antenna repair) |
-| `make finish` | filler, the final database, DEF and netlist, with extracted timing reports |
+| `make finish` | filler, the coax routes as regular wiring, the final database, DEF and netlist, with extracted timing reports |
 | `make gds` | the GDS with the kit's cells, seal ring and fill |
 | `make signoff` | all of the above from a clean checkout, then `signoff run signoff/gwadar.toml` and the project's checks: scan shift and four-state reset simulations of the routed netlist, output-port window, clock-tree skew and insertion, utilization, and the `VDDA`/`VSSA` loop drop |
 | `make handoff` | the hand-off views of the final database into `build/gwadar/handoff`, with their read-back checks; run `make signoff` first, whose parasitics it takes |
