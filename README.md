@@ -55,7 +55,7 @@ The open items of the command are two `tool:` rows:
 * `routing:top_layer`, a fault of the command for a die with a pad ring:
   it counts the bond pads' TopMetal2 ports of 75 nets as signal routing.
   `tests/signoff/signal_layers.py` stands in (0 nets above Metal5 in
-  1,253,253 routed segments).
+  1,253,257 routed segments).
 * `parasitics` on the four coax inputs `cxp_in[0]` to `cxp_in[3]`. The
   command's extraction builds each net's network from its wires and the
   pins that they touch, and each coax net reaches its port only through
