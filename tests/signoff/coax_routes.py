@@ -8,9 +8,11 @@ that extraction reads it. This script reads each route back from the DEF, from
 the NETS section (with its rule's width) or, on a database from before that
 stage, from SPECIALNETS, and gives its resistance from the layer's sheet
 resistance and its capacitance to substrate from the layer's area and edge
-capacitance (no coupling). It fails if a net has no route, more than one, a
-regular route without a non-default rule, or a route or layer value that it
-cannot read.
+capacitance (no coupling). As regular wiring, each net also holds a short
+join of the same rule across the edge where its bond pad abuts the pad cell's
+pin, which is reported on its own. It fails if a net has no route, a
+different number of paths, a regular route without a non-default rule, a
+path that is not straight, or a route or layer value that it cannot read.
 
 Usage: coax_routes.py FINAL.def TECH.lef [NET_PREFIX COUNT]
 """
@@ -101,26 +103,35 @@ def regular_routes(def_text, prefix):
             raise CannotRun(f"{name}'s rule {rule.group(1)} is not in the DEF's NONDEFAULTRULES")
         segments = []
         for wiring in re.split(r"\+\s+(?:ROUTED|FIXED|COVER)\b|\bNEW\b", statement)[1:]:
-            match = re.match(r"\s*(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)\s*$",
-                             wiring.strip() + " ", re.S)
+            match = re.match(r"\s*(\S+)\s+((?:\(\s*\S+\s+\S+\s*\)\s*){2,})$", wiring.strip() + " ", re.S)
             if not match:
                 raise CannotRun(f"{name}: route not read: {' '.join(wiring.split())[:120]}")
-            layer, x1, y1, x2, y2 = match.groups()
+            layer = match.group(1)
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2)):
+                if not points and "*" in (x, y):
+                    raise CannotRun(f"{name}: a route that starts with '*'")
+                try:
+                    x = points[-1][0] if x == "*" else int(x)
+                    y = points[-1][1] if y == "*" else int(y)
+                except ValueError:
+                    raise CannotRun(f"{name}: route point not read: ({x} {y})")
+                points.append((x, y))
             if layer not in rules[rule.group(1)]:
                 raise CannotRun(f"{name}'s rule {rule.group(1)} gives no width on {layer}")
             width = rules[rule.group(1)][layer]
-            x1, y1 = int(x1), int(y1)
-            x2 = x1 if x2 == "*" else int(x2)
-            y2 = y1 if y2 == "*" else int(y2)
-            if x1 != x2 and y1 != y2:
-                raise CannotRun(f"{name}: a route segment that is not straight")
-            # The drawn centre line: each end of a regular segment extends by
+            # One straight path, through any number of points
+            x1, y1 = points[0]
+            x2, y2 = points[-1]
+            if not (all(x == x1 for x, _ in points) or all(y == y1 for _, y in points)):
+                raise CannotRun(f"{name}: a route path that is not straight")
+            # The drawn centre line: each end of a regular path extends by
             # half its width
             half = width // 2
             if x1 == x2:
-                ends = (x1, min(y1, y2) - half, x1, max(y1, y2) + half)
+                ends = (x1, min(y for _, y in points) - half, x1, max(y for _, y in points) + half)
             else:
-                ends = (min(x1, x2) - half, y1, max(x1, x2) + half, y1)
+                ends = (min(x for x, _ in points) - half, y1, max(x for x, _ in points) + half, y1)
             length = (abs(ends[2] - ends[0]) + abs(ends[3] - ends[1])) / dbu
             segments.append((layer, width / dbu, length, tuple(value / dbu for value in ends)))
         routes[name] = segments
@@ -153,18 +164,23 @@ def main(argv):
             failures += 1
         for name in sorted(routes):
             segments = routes[name]
-            if len(segments) != 1:
-                print(f"coax_routes: FAIL, {name} has {len(segments)} drawn routes, expected one")
+            # Special wiring holds the route alone; regular wiring holds the
+            # route and the short join across the bond pad's edge
+            # (flow/coax_wires.tcl)
+            kind = "special wiring" if name in special else "regular wiring"
+            expected_paths = 1 if name in special else 2
+            if len(segments) != expected_paths:
+                print(f"coax_routes: FAIL, {name} ({kind}) has {len(segments)} drawn paths, expected {expected_paths}")
                 failures += 1
                 continue
-            layer, width, length, points = segments[0]
-            values = layer_values(lef_text, layer)
-            resistance = values["rpersq"] * length / width
-            capacitance = (values["cpersq"] * length * width + values["edge"] * 2 * length) * 1000.0
-            kind = "special wiring" if name in special else "regular wiring"
-            print(f"coax_routes: {name} ({kind}) on {layer}, {width:.2f} um wide, {length:.2f} um long "
-                  f"from ({points[0]:.2f}, {points[1]:.2f}) to ({points[2]:.2f}, {points[3]:.2f}): "
-                  f"{resistance:.3f} ohm, {capacitance:.2f} fF to substrate")
+            segments = sorted(segments, key=lambda segment: -segment[2])
+            for role, (layer, width, length, points) in zip(("route", "join"), segments):
+                values = layer_values(lef_text, layer)
+                resistance = values["rpersq"] * length / width
+                capacitance = (values["cpersq"] * length * width + values["edge"] * 2 * length) * 1000.0
+                print(f"coax_routes: {name} ({kind}) {role} on {layer}, {width:.2f} um wide, {length:.2f} um long "
+                      f"from ({points[0]:.2f}, {points[1]:.2f}) to ({points[2]:.2f}, {points[3]:.2f}): "
+                      f"{resistance:.3f} ohm, {capacitance:.2f} fF to substrate")
     except CannotRun as error:
         print(f"coax_routes: FAIL, cannot run: {error}")
         return 1
