@@ -16,7 +16,10 @@ Run the sign-off command on the final database first, because the hand-off
 takes its parasitics from that run. Then run the hand-off target::
 
     make signoff
-    make handoff NUM_THREADS=2
+    make handoff NUM_THREADS=2 HANDOFF_RUN=r38
+
+``HANDOFF_RUN`` names the run in the manifest, as its record in ``runs/``
+does; without it the manifest's run column reads "not named".
 
 The SPEF step compares the database that the sign-off run read with
 ``$(BUILD_DIR)/final.odb`` and stops when they differ. To hand off a run

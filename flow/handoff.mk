@@ -4,6 +4,8 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := slow typ fast
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_CONFIG ?= signoff/gwadar.toml
+# The run's name for the manifest, as its record in runs/ gives it
+HANDOFF_RUN ?=
 
 # Typical corner, as the flow lists the other two
 PHY_LIB_TYP ?= views/cxp_rx_phy_typ.lib
@@ -94,4 +96,4 @@ $(HANDOFF_DIR)/cxp_rx_phy%: views/cxp_rx_phy% | $(HANDOFF_DIR)
 
 # Manifest of every file with the run and commit that made it
 $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_FILES) flow/handoff_manifest.py
-	SIGNOFF_OUT=$(SIGNOFF_OUT) python3 flow/handoff_manifest.py $(BUILD_DIR) $(HANDOFF_DIR) $@
+	SIGNOFF_OUT=$(SIGNOFF_OUT) HANDOFF_RUN="$(HANDOFF_RUN)" python3 flow/handoff_manifest.py $(BUILD_DIR) $(HANDOFF_DIR) $@

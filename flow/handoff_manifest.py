@@ -25,8 +25,9 @@ def git(*arguments):
     return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout.strip()
 
 
-# Name the run by the folder that holds the final database, through links
-run = os.path.basename(os.path.dirname(os.path.realpath(os.path.join(build_dir, "final.odb"))))
+# Name the run as make's HANDOFF_RUN gives it (the runs/ record's name); the
+# build folder has its own column
+run = os.environ.get("HANDOFF_RUN", "").strip() or "not named (make handoff HANDOFF_RUN=NAME)"
 
 # Name the commit, marked when the files that make the views differ from it
 commit = git("rev-parse", "--short=12", "HEAD")
