@@ -52,10 +52,17 @@ foreach iterm [$phy getITerms] {
 close $out
 puts "report_phy_layout: [llength [$phy getITerms]] pins, $shapes shapes in phy_pins.tsv"
 
-# Sum a routed net's length by layer, with its vias
-proc route_lengths {wire} {
+# Sum a routed net's length by layer, with its vias. A path whose points all
+# lie inside the given outlines (the pad cell and its bond pad) is left out:
+# on the coax inputs that is the short join inside the pad's own metal that
+# the final stage draws for extraction (flow/coax_wires.tcl).
+proc route_lengths {wire outlines} {
   set lengths [dict create]
   set vias 0
+  set skipped 0
+  set path_lengths [dict create]
+  set path_vias 0
+  set inside 1
   set previous ""
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -64,6 +71,19 @@ proc route_lengths {wire} {
 
     # Opcodes of dbWireDecoder: 0 to 2 start a path, 4 and 5 are points,
     # 6 and 7 vias, 12 the end
+    if {$opcode in {0 1 2 12} && $previous ne ""} {
+      if {$inside} {
+        incr skipped
+      } else {
+        dict for {layer step} $path_lengths {
+          dict incr lengths $layer $step
+        }
+        incr vias $path_vias
+      }
+      set path_lengths [dict create]
+      set path_vias 0
+      set inside 1
+    }
     if {$opcode == 12} {
       break
     }
@@ -71,16 +91,26 @@ proc route_lengths {wire} {
       set previous ""
     } elseif {$opcode in {4 5}} {
       set point [$decoder getPoint]
+      lassign $point x y
+      set in_outline 0
+      foreach box $outlines {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set in_outline 1
+        }
+      }
+      if {!$in_outline} {
+        set inside 0
+      }
       if {$previous ne ""} {
         set step [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
-        dict incr lengths [[$decoder getLayer] getName] $step
+        dict incr path_lengths [[$decoder getLayer] getName] $step
       }
       set previous $point
     } elseif {$opcode in {6 7}} {
-      incr vias
+      incr path_vias
     }
   }
-  return [list $lengths $vias]
+  return [list $lengths $vias $skipped]
 }
 
 # Write each analog pin's pad and route
@@ -115,7 +145,17 @@ foreach pin_name {cxp_in[0] cxp_in[1] cxp_in[2] cxp_in[3] refclk} {
   if {$wire eq "NULL"} {
     set row [list no 0 - 0]
   } else {
-    lassign [route_lengths $wire] lengths vias
+    set outlines {}
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_IOPad* [[[$other getInst] getMaster] getName]]
+          || [string match bondpad* [[[$other getInst] getMaster] getName]]} {
+        lappend outlines [[$other getInst] getBBox]
+      }
+    }
+    lassign [route_lengths $wire $outlines] lengths vias skipped
+    if {$skipped} {
+      puts "report_phy_layout: $pin_name: $skipped path(s) inside the pad's outline left out of the route's length"
+    }
     set total 0
     set layers {}
     foreach layer_name [lsort [dict keys $lengths]] {
