@@ -47,6 +47,11 @@ Files
        bond pads as pins on TopMetal2, and one obstruction over the chip on
        each layer from Metal1 to TopMetal2. The pins lie inside the
        TopMetal2 obstruction, since the pads are reached by bond wires.
+       Each coax input ``cxp_in[0]`` to ``cxp_in[3]`` has a second pin
+       shape, a 2 um square on its Metal2 route to the PHY beside the
+       analog pad cell, which the final stage adds so that extraction
+       reaches the port (``flow/coax_wires.tcl``); bond only to the
+       TopMetal2 shape.
    * - ``gwadar_chip.v``
      - Final netlist as the flow wrote it, without filler cells.
    * - ``gwadar_chip.pg.v``

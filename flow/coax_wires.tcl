@@ -19,9 +19,9 @@
 #  - the port's pin over the bond pad is widened over the strip of the pad
 #    cell's own pin that abuts the bond pad on that layer, so that no cell
 #    pin contains it (metal of the same net, drawn by the pad cell);
-#  - the port gains a second pin on the route's layer: a square of the
-#    route's width on the route, next to the pad cell's pin, where a route
-#    point touches it and no other pin;
+#  - the port's pin gains a second shape on the route's layer: a square of
+#    the route's width on the route, next to the pad cell's pin, where a
+#    route point touches it and no other pin;
 #  - a join of the route's layer and width crosses the edge where the bond
 #    pad's metal abuts the pad cell's strip, from a point inside the bond pad
 #    to the strip's centre line.
@@ -294,11 +294,12 @@ proc coax_wires {} {
     set y_lo [expr {min([$strip_rect yMin], [$pin_rect yMin])}]
     set x_hi [expr {max([$strip_rect xMax], [$pin_rect xMax])}]
     set y_hi [expr {max([$strip_rect yMax], [$pin_rect yMax])}]
+    # Both shapes belong to the port's one pin: the detailed router and its
+    # checker refuse a port with more than one pin (DRT-0302)
+    set bpin [lindex $bpins 0]
     odb::dbBox_destroy $pin_box
-    odb::dbBox_create [lindex $bpins 0] $pin_layer $x_lo $y_lo $x_hi $y_hi
-    set route_pin [odb::dbBPin_create $bterm]
-    $route_pin setPlacementStatus FIRM
-    odb::dbBox_create $route_pin $layer [$square xMin] [$square yMin] [$square xMax] [$square yMax]
+    odb::dbBox_create $bpin $pin_layer $x_lo $y_lo $x_hi $y_hi
+    odb::dbBox_create $bpin $layer [$square xMin] [$square yMin] [$square xMax] [$square yMax]
 
     puts [format "coax_wires: %s port pin on %s widened over %s/%s to %s" $name [$pin_layer getName] \
       [[$pad getInst] getName] [[$pad getMTerm] getName] \
