@@ -14,17 +14,22 @@ board. What the pins do cycle by cycle is in the *Gwadar-CXP interface
 specification*, and the design behind it in the *Gwadar-CXP specification*.
 
 The chip is not signed off. Every figure below names the run that made it.
-Run r36 is one clean ``make signoff DROUTE_THREADS=12 SIGNOFF_ARGS=--record
-SIGNOFF_JOBS=8`` of commit 951feaa from an empty build folder. Its ECO stage
+Run r39 is one clean ``make signoff DROUTE_THREADS=12 SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=8`` of commit 71b5e24 from an empty build folder. Its
+databases equal those of run r36 (commit 951feaa) up to the ECO stage's
+result, so the figures of r36 that this document gives hold for r39 too.
+Its ECO stage
 repaired antennas and then timing and electrical limits on the extracted
 routes in three rounds, and one more session mended the pins that the last
 round left over a limit, with no setup, hold or limit miss left on the ECO
 stage's extraction. Nets that are over the fanout limit only with their
 antenna diodes counted were kept out of its electrical repair. The final
 stage carries the four coax routes from the analog pads to the PHY as
-regular wiring. The sign-off command ended with this verdict::
+regular wiring, with each coax port's pin reaching onto its route and a
+join across the bond pad's edge, so that extraction reaches every pin of
+these nets. The sign-off command ended with this verdict on run r39::
 
-   SIGNOFF OPEN gwadar (not signed off): 29 passed; open: routing, parasitics; not applicable: frozen, levels, record
+   SIGNOFF OPEN gwadar (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
 
 The project's checks after the command passed, and ``make signoff`` reported
 status 0. The pads and the pad map have not changed since run r20, and the
@@ -651,9 +656,12 @@ how to use the timing models, in section "Timing models".
 
 When you time the models, create ``out_fwd_clk`` again on the model's pin
 and apply the 5% derates of the port constraints, as the port constraints
-file does. The files of run r36 were built by ``make handoff`` from its
-final database and its sign-off parasitics, with the manifest, and all five
-read-back checks pass on them. The slack of every port path through the
+file does. The files of run r39 were built by ``make handoff
+HANDOFF_RUN=r39`` from its final database and its sign-off parasitics, with
+the manifest, and all five read-back checks pass on them. The abstract's
+coax ports ``cxp_in[0]`` to ``cxp_in[3]`` each carry a second pin shape, a
+2 um square on the Metal2 route beside the analog pad cell, which the final
+stage adds for extraction; bond only to the TopMetal2 shape. The slack of every port path through the
 models lies within 0.5 ns of the flat timing at each corner. The largest
 difference is 0.384 ns, at the slow corner, over 68 compared ports.
 The PHY views are the project's own, so the figures that rest on them change
@@ -663,16 +671,16 @@ interface*, section "Source of the figures").
 Known limits and open items
 ===========================
 
-The sign-off command's verdict on run r36 is SIGNOFF OPEN. In run r36, 29
-groups pass, the lock group among them, and the routing and parasitics
-groups are open. The frozen, levels and record groups do not apply. A group
+The sign-off command's verdict on run r39 is SIGNOFF OPEN. In run r39, 30
+groups pass, the lock and parasitics groups among them, and the routing
+group is open on one item. The frozen, levels and record groups do not apply. A group
 is open when everything in it that fails is listed in the open items of the
 sign-off configuration. Each item below is a check of the command that
-misses on run r36, the project's check of core clock detours, or a matter
+misses on run r39, the project's check of core clock detours, or a matter
 that no run settles. Where the last column says nothing else, the item
 stands in the open items of the sign-off configuration.
 
-.. list-table:: Open items (run r36)
+.. list-table:: Open items (run r39)
    :header-rows: 1
    :widths: 20 42 38
 
@@ -683,16 +691,15 @@ stands in the open items of the sign-off configuration.
      - The command counts the bond pads' TopMetal2 ports of 75 nets as
        signal routing
      - A fault of the command. ``tests/signoff/signal_layers.py`` stands in.
-       It reads 1,253,257 routed segments and finds none above Metal5.
-   * - Parasitics
-     - The four coax nets ``cxp_in[0]`` to ``cxp_in[3]`` have only partial
-       parasitics at each corner. The other 77,378 loaded nets are extracted
-     - The final stage carries the coax routes as regular wiring, and the
-       command's extraction reaches the PHY's pin and the pad cell's pin of
-       each net. The port and the bond pad's pin join the net only through
-       pin shapes, so the extraction leaves them out.
-       ``tests/signoff/coax_routes.py`` stands in for the routes and gives
-       each 1.143 ohm and 2.79 fF on 22.2 um of 2 um Metal2.
+       It reads 1,253,261 routed segments on run r39 and finds none above
+       Metal5.
+   * - Coax route resistance
+     - The command's extraction gives each 2 um coax route about 10.7 ohm,
+       the resistance of a minimum-width wire
+     - Every loaded net is extracted (parasitics group 3 of 3 in run r39).
+       ``tests/signoff/coax_routes.py`` gives each route 1.143 ohm and
+       2.79 fF on 22.2 um of 2 um Metal2. No timing path uses these nets.
+       Not in the open items of the configuration.
    * - Core clock detours
      - 0 of 1,748 core clock nets are routed over 1.5 times their pins'
        spanning tree on the global routes
@@ -708,7 +715,8 @@ stands in the open items of the sign-off configuration.
      - The supply sequence and the PHY's reset timing are for the PHY's
        data sheet. Not in the open items of the configuration.
 
-Every other group of the command that applies passes on run r36. Among them
+Every other group of the command that applies passes on run r39, as on run
+r36. Among them
 is slack, with setup and hold met in both modes at every corner. The worst
 setup slack is +0.0667 ns, in the functional mode at the slow corner at
 ``u_core.fifo_write_beat[2]``, and the worst hold slack is +0.069 ns, at the
@@ -719,10 +727,13 @@ does not count the 1,384 markers of the kit's pad rules (Pad.fR) where a
 bond pad meets its I/O cell, because they lie inside the kit's cells.
 
 The rtl check, which compares the final netlist with the RTL register by
-register, passed inside the full sign-off run of r36 (7 of 7 items, with 16
-of 32,932 compare points resting on random cycles). It had failed inside
-those of runs r26 and r28 on 494 registers and passed alone on the same
-databases. That cause is not known.
+register, passed inside the full sign-off runs of r36 and r39 (7 of 7
+items, with 16 of 32,932 compare points resting on random cycles). It
+failed inside those of runs r26, r28 and r37 on 494 registers, each time
+through a second, optimised read of the RTL. In run r37 that read followed
+a first read that ran 51 minutes while another run used the machine; in
+runs r36 and r39 the first read took 41 and 46 minutes and no second read
+was made. What starts the second read is not shown.
 
 The project's checks after the command passed in run r36's ``make signoff``:
 the scan shift and four-state reset simulations and the seven scripts of the

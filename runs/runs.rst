@@ -57,6 +57,9 @@ r34    ECO (extracted)  4         +0.067 ns      0             +0.07 ns  0      
 r34    sign-off         4         +0.067 ns      0             +0.07 ns  0         0      1.303 mm2
 r35    sign-off (part)  4         +0.067 ns      0             +0.07 ns  0         0      1.303 mm2
 r36    sign-off         4         +0.067 ns      0             +0.07 ns  0         0      1.303 mm2
+r37    sign-off         4         +0.067 ns      0             +0.07 ns  0         0      1.303 mm2
+r38    ECO (stopped)    4         -              -             -         0         0      -
+r39    sign-off         4         +0.067 ns      0             +0.07 ns  0         0      1.303 mm2
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -148,3 +151,15 @@ r36 is a clean ``make signoff`` of commit 951feaa from an empty build folder
 (SIGNOFF OPEN, 29 groups passing, routing and parasitics open on their
 ``tool:`` rows, the project's checks passing); its databases equal r33's
 and r34's up to the ECO stage's result and r35's after it.
+r37 is run r36's build folder with the final stage of commit 0884c23,
+which brings every pin of the coax nets into the extracted network, and
+the full ``make signoff`` on it (SIGNOFF FAIL: parasitics passing, the
+routing group stopped on DRT-0302 at the port's second pin, the rtl check
+failing on 494 registers through its second read of the RTL).
+r38 is a clean run of commit 0884c23, stopped in the ECO stage when r37
+showed DRT-0302; its detailed route equals r36's.
+r39 is a clean ``make signoff`` of commit 71b5e24 from an empty build
+folder (SIGNOFF OPEN, 30 groups passing, parasitics among them, routing open on
+its ``top_layer`` ``tool:`` row alone, the project's checks passing); its
+databases equal r36's up to the ECO stage's result and r37's check after
+it).

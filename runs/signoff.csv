@@ -14,4 +14,4 @@ gwadar,power_mw,306.379
 gwadar,setup_slack_ns,0.066732
 gwadar,synth_cells,119997
 gwadar,timed_endpoints,42483
-gwadar,wire_length_um,6.3293e+06
+gwadar,wire_length_um,6.32932e+06

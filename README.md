@@ -11,7 +11,7 @@ and sends finished lines to the host FPGA over a 48-bit output port at
 ![Routed chip](doc/images/gwadar_routed.png)
 
 The picture shows the routed chip (`flow/image.tcl` on the final database
-of run r36, reduced to 1200 pixels): the PHY in the south-west corner with
+of run r39, reduced to 1200 pixels): the PHY in the south-west corner with
 its own pad segment, the four link buffers beside it, the eight frame banks
 in two columns in the north-east with 200 um channels, and the standard
 cells and wires between them.
@@ -19,25 +19,26 @@ cells and wires between them.
 ## Status
 
 **Not signed off: SIGNOFF OPEN.** The figures on this page come from run
-r36 (`runs/r36_clean_run.rst`), one `make signoff` of commit 951feaa from a
+r39 (`runs/r39_clean_run.rst`), one `make signoff` of commit 71b5e24 from a
 clean checkout with an empty build folder, unless a row names another run:
 
     make signoff DROUTE_THREADS=12 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8
 
-The command ended **SIGNOFF OPEN**: 29 groups pass, lock included, and
-routing and parasitics are open on their `tool:` rows alone (frozen, levels
-and record are not applicable). The project's checks after the command all
-pass, and `make signoff` exited 0 after 3 hours 51 minutes.
+The command ended **SIGNOFF OPEN**: 30 groups pass, lock and parasitics
+included, and routing is open on its `top_layer` `tool:` row alone (frozen,
+levels and record are not applicable). The project's checks after the
+command all pass, and `make signoff` exited 0 after 3 hours 37 minutes.
 
-| figure | run r36 | run r34 |
+| figure | run r39 | run r36 |
 |---|---|---|
-| core clock detours on the global routes | 0 of 1,748, no allowance | the same (r33's global routes) |
+| core clock detours on the global routes | 0 of 1,748, no allowance | the same |
 | setup, worst (func, slow corner) | +0.0667 ns (`u_core.fifo_write_beat[2]`) | +0.0667 ns |
 | setup, func typical and fast; shift slow, typical, fast | +1.448, +1.439; +0.512, +3.509, +3.762 ns | the same |
 | hold, worst (fast corner, both modes) | +0.0693 ns (`u_core.gen_bank[5].u_bank.men`) | +0.0693 ns |
 | hold, slow and typical corners | +0.265 and +0.146 ns | the same |
 | electrical (slew, capacitance, fanout) | 19 of 19 | 19 of 19 |
 | clocks, LVS, rtl, gatesim, grid, IR | 13/13, 28/28, 7/7, 22/22, 19/19, 4/4 | the same |
+| parasitics | 3 of 3: 0 of 77,382 loaded nets with no or partial parasitics | 4 coax nets partial (a `tool:` row) |
 | DRC (no waiver) | 3 of 3 | 3 of 3 |
 | PHY data capture at the PHY pins, channels 0 to 3 | setup slow 3.948 / 3.942 / 3.915 / 3.896 ns, fast 4.045 / 4.007 / 3.982 / 3.995 ns; hold slow +0.478 / +0.475 / +0.622 / +0.600 ns, fast +0.674 / +0.706 / +0.772 / +0.747 ns | the same |
 | recovered-clock skew, slow and fast | 113, 60, 42, 45 ps; 79, 48, 24, 29 ps | the same |
@@ -46,38 +47,46 @@ pass, and `make signoff` exited 0 after 3 hours 51 minutes.
 | power on the workload run | 306.4 mW | 306.4 mW |
 | project checks after the command | 0 of 7 failed; scan shift 4,971 bits through each chain, 0 mismatches; four-state reset passes | the same |
 
-r36 repeats r34's databases up to the ECO stage's result, MD5 for MD5, so
-r34's figures return. The two runs differ only in the final stage, which
-now carries the coax routes as regular wiring (see below).
+r39 repeats r36's databases up to the ECO stage's result, MD5 for MD5, so
+r36's timing figures return. The two runs differ only in the final stage,
+which now brings every pin of the four coax nets into the extracted
+network (see below).
 
-The open items of the command are two `tool:` rows:
+The one open item of the command is the `routing:top_layer` `tool:` row,
+a fault of the command for a die with a pad ring: it counts the bond
+pads' TopMetal2 ports of 75 nets as signal routing.
+`tests/signoff/signal_layers.py` stands in (0 nets above Metal5 in
+1,253,261 routed segments). This is the closure target short of SIGNOFF
+PASS: the command's open rows are that one `tool:` row and its stand-in
+passes.
 
-* `routing:top_layer`, a fault of the command for a die with a pad ring:
-  it counts the bond pads' TopMetal2 ports of 75 nets as signal routing.
-  `tests/signoff/signal_layers.py` stands in (0 nets above Metal5 in
-  1,253,257 routed segments).
-* `parasitics` on the four coax inputs `cxp_in[0]` to `cxp_in[3]`. The
-  command's extraction builds each net's network from its wires and the
-  pins that they touch, and each coax net reaches its port only through
-  pin shapes, because the pad ring puts the port's pin wholly on the bond
-  pad's pin and the analog pad cell's pin. The extraction now annotates
-  the route between the pad cell and the PHY, and leaves the port and the
-  bond pad's pin out. A wire drawn inside the bond pad to join them stops
-  the extraction (ODB-0392). `tests/signoff/coax_routes.py` stands in with
-  1.143 ohm and 2.79 fF for each route. The closure target allows only the
-  `top_layer` row open, so this row keeps the chip short of it.
+The coax inputs `cxp_in[0]` to `cxp_in[3]` had been open in the
+parasitics group since run r20, as a `tool:` row. The command's
+extraction puts a pin into a net's network only where a wire point lies on
+it, and each coax port's pin lay wholly on the bond pad's pin and the pad
+cell's strip, with no wire touching either. The final stage now gives
+each port's pin a second shape, a 2 um square on its Metal2 route, and
+draws a Metal2 join across the edge where the bond pad abuts the pad
+cell's strip, both inside metal of the same net (`flow/coax_wires.tcl`,
+runs r37 and r39). The row is dropped. The extraction still gives the
+2 um route the resistance of a minimum-width wire (about 10.7 ohm against
+1.14 ohm), and `tests/signoff/coax_routes.py` gives the drawn figures.
 
-The rtl check passed inside the full runs of r30, r31, r34 and r36 (7 of 7
-items). It had failed inside those of r26 and r28 on 494 registers while
-passing alone on the same databases, and that cause is not shown.
+The rtl check passed inside the full runs of r30, r31, r34, r36 and r39
+(7 of 7 items). It failed inside those of r26, r28 and r37 on 494
+registers, each time through a second, optimised read of the RTL; in r37
+that second read followed a first read that ran 51 minutes beside another
+run's stages. In r36 and r39, run alone, the first read took 41 and 46
+minutes and no second read was made. What starts the second read is not
+shown.
 
 The RTL is frozen at commit 26c43d3. Release 1.0 (commit 6429c0c, run
 r20) is SIGNOFF FAIL and is superseded by these runs for every figure.
 
 ## Since run r31
 
-The main line differs from commit c0b70ab (run r31) in six flow changes,
-all of them in r36's figures:
+The main line differs from commit c0b70ab (run r31) in seven flow changes,
+all of them in r39's figures:
 
 * 200 um bank channels in place of 150 um (`BANK_CHANNEL_UM`). Banks 0
   and 4 move down by 100 um. Run r32 (`runs/r32_bank_channels.rst`)
@@ -105,12 +114,20 @@ all of them in r36's figures:
   951feaa). Run r35 (`runs/r35_coax_wiring.rst`) judged it on r34's
   database: extraction no longer stops on ODB-0420, and every group that
   ran (LVS, DRC, routing, timing) gives r34's verdict.
+* The final stage also gives each coax port's pin a second shape on its
+  route and draws a join across the bond pad's edge, so that extraction
+  reaches all four pins of each coax net (commits 0884c23 and 71b5e24).
+  Run r37 (`runs/r37_coax_pins.rst`) judged it on r36's database: the
+  parasitics group passed, and the router's checker refused the port's
+  second pin (DRT-0302), which commit 71b5e24 makes a second shape of the
+  one pin.
 
-Run r36 is the clean run of all six.
+Run r39 is the clean run of all seven; r36 was the clean run of the first
+six.
 
 ## Targets and results
 
-Every figure in this table comes from run r36, unless a row names another
+Every figure in this table comes from run r39, unless a row names another
 run.
 
 | target | specification | result | source |
@@ -129,7 +146,7 @@ run.
 | antennas | none over the rules | ECO antenna session leaves 0 nets; antenna group 1 of 1 | antenna group |
 | routing opens | none | 0 of 77,453 signal nets open; routing group 5 of 6, `top_layer` its only miss (a `tool:` row) | routing group |
 | global routing | no overflow | 0 after repair | `flow/route_global.tcl` |
-| signal layers | Metal1 to Metal5 | 0 of 1,253,257 routed segments above Metal5 | `tests/signoff/signal_layers.py` |
+| signal layers | Metal1 to Metal5 | 0 of 1,253,261 routed segments above Metal5 | `tests/signoff/signal_layers.py` |
 | sustained output rate, workload run | at least 280 Msample/s | 290 Msample/s; bench group 16 of 16 | bench group |
 | gate-level simulation of the routed netlist | every bench run passes | 22 of 22 items | gatesim group |
 | mutants caught | 26 of 30, 14 of 20 in control | 93.3% of all and 95% in control; mutants group 2 of 2 | mutants group |
@@ -142,11 +159,11 @@ run.
 | pad map and bond list | every pad bonded, no crossing wire | 91 wires to leads, 4 down-bonds, 9 unused leads, largest angle 41.09 degrees, 0 crossings | `tests/signoff/bond_wires.py` |
 | power grid | every supply pin joined | 19 of 19 items, with `IOVDD_PHY` and `IOVSS_PHY` apart from `IOVDD` and `IOVSS` | grid group |
 | LVS | clean | 28 of 28 items | lvs group |
-| the final netlist against the RTL | proved equal, register by register | 7 of 7 items in the full run; 16 of 32,932 compare points rest on 20,000 random cycles (the unpacker lanes' `group_sample_q` bits), compared with `scan_en` and `test_mode` low. r26 and r28 failed it inside the full run (494 registers) | rtl group |
+| the final netlist against the RTL | proved equal, register by register | 7 of 7 items in the full run; 16 of 32,932 compare points rest on 20,000 random cycles (the unpacker lanes' `group_sample_q` bits), compared with `scan_en` and `test_mode` low. r26, r28 and r37 failed it inside the full run (494 registers, see *Status*) | rtl group |
 | DRC | clean | 3 of 3 items, 0 markers counted; the deck's 1,384 recommended Pad.fR markers where a bond pad meets its I/O cell lie inside the kit's cells and are not counted | drc group |
-| coax route parasitics | extracted | the command's extraction leaves the port and the bond pad's pin out of each coax net (a `tool:` row); `tests/signoff/coax_routes.py` gives 1.143 ohm and 2.79 fF for each route (22.2 um of 2 um Metal2) | parasitics group |
+| parasitics | every loaded net extracted | parasitics group 3 of 3: 0 of 77,382 loaded nets with no or partial parasitics at each corner, the four coax nets included; `tests/signoff/coax_routes.py` gives 1.143 ohm and 2.79 fF for each coax route at its drawn width (22.2 um of 2 um Metal2), where the extraction takes Metal2's minimum width | parasitics group |
 | hand-off views with read-back checks | all pass | 5 of 5; the Liberty models within 0.384 ns of flat timing over 68 ports at each corner | `make handoff` checks |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 29 groups pass, lock included; routing (`top_layer`) and parasitics (coax inputs) open on `tool:` rows; frozen, levels and record not applicable; project checks pass. `runs/signoff.csv` is r36's record | `make signoff` |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 30 groups pass, lock and parasitics included; routing open on its `top_layer` `tool:` row alone; frozen, levels and record not applicable; project checks pass. `runs/signoff.csv` is r39's record | `make signoff` |
 
 ## What is open
 
@@ -154,19 +171,27 @@ Every open item of the sign-off command stands in `signoff/pending` with
 its figure and cause. The clock detours are a project check and stand
 here and in the run records.
 
-* **Coax parasitics and the top-layer check**, the command's faults
-  described under *Status*. Each has its own check standing in. The
-  command's extraction also gives the 2 um coax route the resistance of a
-  minimum-width wire (9.77 ohm against 1.14 ohm from the technology LEF,
-  run r35); no timing path uses these nets.
-* **Link channel.** r36's global routes hold no core clock detour, but
+* **The top-layer check**, the command's fault described under *Status*,
+  with `tests/signoff/signal_layers.py` standing in. It keeps the chip at
+  SIGNOFF OPEN.
+* **Coax route resistance.** The command's extraction gives the 2 um coax
+  routes the resistance of a minimum-width wire (about 10.7 ohm against
+  1.14 ohm from the technology LEF, run r37), and models the join across
+  the bond pad's edge at 2.42 ohm where the metal is 70 um wide. No timing
+  path uses these nets. The coax ports carry a second pin shape on their
+  routes, which the hand-off abstract lists too.
+* **The rtl check's second read.** It failed inside r26, r28 and r37
+  through a second, optimised read of the RTL and passed inside every
+  other full run. r37 shared the machine with another run; r39's sign-off
+  ran alone. What starts the second read is not shown.
+* **Link channel.** r39's global routes hold no core clock detour, but
   the clock nets share one global route with the signal nets, so their
   detours move with each placement's congestion. The channel between link
   buffers 0 and 1 is as crowded as before (Metal4 full from y 770 to
   1526 um on r31's routes), and a probe of r31's floorplan at 4 threads
   had one detour there (run r32d). The wider central channel that the
   plan names as the next step is not taken.
-* **Setup and hold margin.** r36 meets setup by 67 ps and hold by 69 ps
+* **Setup and hold margin.** r39 meets setup by 67 ps and hold by 69 ps
   (r31: 5.6 ps and 140 ps). The ECO stage's limit repair works on
   placement estimates for the nets it changes, so each full round can
   leave new pins over a limit; the limit mend handles the last ones.
@@ -176,7 +201,7 @@ here and in the run records.
 * **Recovered clock rx0.** Its tree's skew is 113 ps at the slow corner,
   against 42 to 60 ps on the other channels. The upper buffers of the
   tree stand near the middle of the tall link 0 region and the leaves at
-  its south end get about 300 um of extra wire (r36's record). No limit
+  its south end get about 300 um of extra wire (run r36's record). No limit
   applies, the capture slack holds, and the tree is not changed.
 * **Routing stage antenna repair.** Its repair stopped on DPL-0036 in r22
   when the decaps left no site for its diodes; in later runs it repaired
@@ -185,7 +210,7 @@ here and in the run records.
 * **ECO reuse settings.** `ECO_REUSE_ANTENNA` and `ECO_REUSE_ROUNDS` take
   databases of an earlier try by their names, not by a check of their
   inputs' content. They are for restarting one run and are off by default;
-  runs r31 and r36 do not use them, and runs r33 (third try) and r34 do.
+  runs r31, r36 and r39 do not use them, and runs r33 (third try) and r34 do.
 * **Global route database bytes.** r36's `7_groute.odb` differs in its
   bytes from r33's while every guide and the detour report are the same,
   as r31's did from r29's, and the GDS's fill cells list their shapes in
@@ -197,7 +222,14 @@ here and in the run records.
 
 The runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 
-* **r36** is the clean `make signoff` of this page.
+* **r39** is the clean `make signoff` of this page.
+* **r38** was the clean run of commit 0884c23, stopped in the ECO stage
+  once r37 showed DRT-0302.
+* **r37** judged the coax pins and joins on r36's database with the full
+  `make signoff`: parasitics passed, the routing group stopped on
+  DRT-0302 and the rtl check failed on 494 registers (SIGNOFF FAIL).
+* **r36** was the clean `make signoff` of commit 951feaa, SIGNOFF OPEN with
+  routing and parasitics open on their `tool:` rows.
 * **r35** judged the coax routes as regular wiring on r34's database,
   with the command's layout and timing groups.
 * **r34** ran the ECO stage's limit mend on r33's rounds; **r33** is the
@@ -229,8 +261,9 @@ The runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 The specification, the interface specification, the integration notes,
 the PHY interface, the hand-off files, the pad map and bond list and the
 design review table are in `doc/`. The PHY interface document is
-generated from r36 (`make phy-doc PHY_RUN=r36`), and the integration notes
-and the hand-off read-back give r36's figures (`make handoff` on r36).
+generated from r39 (`make phy-doc PHY_RUN=r39`), and the integration notes
+and the hand-off read-back give r39's figures (`make handoff
+HANDOFF_RUN=r39` on r39).
 
 ## Using the repository
 
@@ -253,7 +286,7 @@ Other targets:
 | `make groute` | SRAM pin diodes, global routing with repair on its estimate; the core clock's detour check, which stops the flow above `CLOCK_DETOURS_ALLOWED` (default 0), and a report of the SPI and output clocks' detours |
 | `make droute` | decap cells, detailed routing, antenna repair on the detailed routes |
 | `make eco` | the ECO stage on the routed database: the routing stage's unrouted diodes removed from the nets that still break an antenna rule, decaps cleared round those nets' gates, antenna repair and detailed routing again; then the timing and electrical repair on the extracted routes in `ECO_TIMING_ROUNDS` rounds (default 2), a net over its capacitance limit whose route is longer than `ECO_SPLIT_UM` gets buffers on that route; where setup repair leaves a miss, buffer runs along detours on the worst paths taken out and the limits and setup repaired again (`ECO_DETOUR_*`); each round's changed nets routed with a full global route, and the session stops on any signal net left without wires; the result extracted and timed one mode and corner a session, one more round (`ECO_EXTRA_ROUNDS`, default 1) while a miss is left, and the timed round with the best worst slack kept (`ECO_TIMING=0` stops after the antenna repair) |
-| `make finish` | filler, the coax routes as regular wiring, the final database, DEF and netlist, with extracted timing reports |
+| `make finish` | filler, the coax routes as regular wiring with their ports' route shapes and bond pad joins, the final database, DEF and netlist, with extracted timing reports |
 | `make gds` | the GDS with the kit's cells, seal ring and fill |
 | `make signoff` | all of the above from a clean checkout, then `signoff run signoff/gwadar.toml` and the project's checks: scan shift and four-state reset simulations of the routed netlist, output-port window, clock-tree skew and insertion, utilization, and the `VDDA`/`VSSA` loop drop |
 | `make handoff` | the hand-off views of the final database into `build/gwadar/handoff`, with their read-back checks; run `make signoff` first, whose parasitics it takes |
