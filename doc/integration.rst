@@ -729,7 +729,7 @@ bond pad meets its I/O cell, because they lie inside the kit's cells.
 The rtl check, which compares the final netlist with the RTL register by
 register, passed inside the full sign-off runs of r36 and r39 (7 of 7
 items, with 16 of 32,932 compare points resting on random cycles). It
-failed inside those of runs r26, r28 and r37 on 494 registers, each time
+failed inside those of runs r26, r28 and r37 on 494 registers; in run r37
 through a second, optimised read of the RTL. In run r37 that read followed
 a first read that ran 51 minutes while another run used the machine; in
 runs r36 and r39 the first read took 41 and 46 minutes and no second read

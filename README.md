@@ -56,9 +56,8 @@ The one open item of the command is the `routing:top_layer` `tool:` row,
 a fault of the command for a die with a pad ring: it counts the bond
 pads' TopMetal2 ports of 75 nets as signal routing.
 `tests/signoff/signal_layers.py` stands in (0 nets above Metal5 in
-1,253,261 routed segments). This is the closure target short of SIGNOFF
-PASS: the command's open rows are that one `tool:` row and its stand-in
-passes.
+1,253,261 routed segments). That is the closure target short of SIGNOFF
+PASS: the one open row is that `tool:` row, and its stand-in passes.
 
 The coax inputs `cxp_in[0]` to `cxp_in[3]` had been open in the
 parasitics group since run r20, as a `tool:` row. The command's
@@ -74,11 +73,11 @@ runs r37 and r39). The row is dropped. The extraction still gives the
 
 The rtl check passed inside the full runs of r30, r31, r34, r36 and r39
 (7 of 7 items). It failed inside those of r26, r28 and r37 on 494
-registers, each time through a second, optimised read of the RTL; in r37
-that second read followed a first read that ran 51 minutes beside another
-run's stages. In r36 and r39, run alone, the first read took 41 and 46
-minutes and no second read was made. What starts the second read is not
-shown.
+registers. In r37 the check made a second, optimised read of the RTL after
+a first read of 51 minutes beside another run's stages, and the 494
+registers failed under that read; the check folders of r26 and r28 are not
+kept. In r36 and r39, run alone, the first read took 41 and 46 minutes and
+no second read was made. What starts the second read is not shown.
 
 The RTL is frozen at commit 26c43d3. Release 1.0 (commit 6429c0c, run
 r20) is SIGNOFF FAIL and is superseded by these runs for every figure.
@@ -180,9 +179,9 @@ here and in the run records.
   the bond pad's edge at 2.42 ohm where the metal is 70 um wide. No timing
   path uses these nets. The coax ports carry a second pin shape on their
   routes, which the hand-off abstract lists too.
-* **The rtl check's second read.** It failed inside r26, r28 and r37
-  through a second, optimised read of the RTL and passed inside every
-  other full run. r37 shared the machine with another run; r39's sign-off
+* **The rtl check's second read.** It failed inside r26, r28 and r37 on
+  494 registers (in r37 through a second, optimised read of the RTL) and
+  passed inside every other full run. r37 shared the machine with another run; r39's sign-off
   ran alone. What starts the second read is not shown.
 * **Link channel.** r39's global routes hold no core clock detour, but
   the clock nets share one global route with the signal nets, so their
