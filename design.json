@@ -81,7 +81,13 @@
       "+test=resets",
       "+test=errors",
       "+test=lock_commit",
-      "+test=relock"
+      "+test=relock",
+      "+test=link_stop",
+      "+test=phy_reset",
+      "+test=core_start",
+      "+test=start_rst",
+      "+test=start_mode",
+      "+test=start_enable"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,16 +13,18 @@ are the counterexamples of the Murphi models of reassembly, described in
 and R12 at the first full pass (run r11), which routed the chip. Findings
 C1 to C5 come from a review of the floorplan change that widened the bank
 channels to 200 um (run r32), by one reader given only the requirements,
-the plan and the change. The fixes
+the plan and the change. Findings L1 and L2 were found by simulating the
+chip from its pins, with each link's bytes and lock level given at the
+PHY's byte interface. The fixes
 are part of the *Gwadar-CXP specification* and the *Gwadar-CXP interface
 specification*. Any later change to the architecture is reviewed the same
 way.
 
 Bench runs are named by their plusarg (for example ``+test=errors``). In the
-full sign-off run of run r11 all 11 bench runs pass on the RTL (bench group),
-and each of them passes on the synthesized and on the routed netlist from
-three random starting states and from all ones (gatesim group). Where a row
-gives a bench run as passing, it refers to that result. The models are run with
+full sign-off run that the README names, every bench run passes on the RTL
+(bench group), and each of them passes on the synthesized and on the routed
+netlist from three random starting states and from all ones (gatesim group).
+Where a row gives a bench run as passing, it refers to that result. The models are run with
 ``make model``, and their variants with ``make -C model model-variants``, in
 which each variant must fail with its counterexample. Their results are
 recorded in *Reassembly protocol models*, section "Running the models". A row
@@ -228,12 +230,12 @@ that is still open says why.
        link 1 count as lost and link 1 overflows.
      - high
      - A group starts at its oldest head once every live link holds a head,
-       or after 255 core cycles. In the RTL. The 255-cycle start is not
-       modelled, and a first packet that stays on its link longer than
-       2.2 us can still be passed over.
+       or once a head has waited 255 core cycles and no link without a head
+       has a record to fetch or receives an older packet or one whose header
+       is not in yet (L2). In the RTL and in the message model.
      - ``+test=groups``, step "first head" (tag 1 commits about 1 us before
-       tag 0), passes. Message model variant ``messages_first_head`` fails
-       with its counterexample.
+       tag 0), passes. Message model variants ``messages_first_head`` and
+       ``messages_wait_start`` fail with their counterexamples.
    * - M2
      - Link 0 commits tag 10 and its lock falls one rx cycle later. The core
        sees the lock fall before tag 10's committed pointer, skips tag 10 as
@@ -402,6 +404,35 @@ that is still open says why.
        array in the north-east of the core and states the 200 um channels
        and the banks' new places.
      - Not a test; a wording fix.
+   * - L1
+     - Link 1 is disabled while a packet arrives. The PHY stops ``rx1_clk``
+       at once and drops its lock, as its figures allow. When the link is
+       enabled again, ``link_rx`` resumes inside the packet, sees the lock
+       low and counts a CRC error, and the core then sees the lock fall
+       with ``link_en[1]`` set and counts a lock loss. After ``phy_rst_n``
+       falls, the core keeps every link locked and live, and
+       ``LINK_STATUS`` reads 0xFF.
+     - high
+     - The run level also clears a flag at once that reaches ``link_rx``
+       through its own synchronizer, so the receiver clears itself when the
+       clock returns. The core takes a lock pin that stays low for 65 core
+       cycles as lost without the pointer handshake. In the RTL.
+     - ``+test=link_stop`` and ``+test=phy_reset``, with the PHY model's
+       ``stop_clocks`` set, pass.
+   * - L2
+     - Four links in one group. After ``core_reset`` link 0 still receives
+       tag T (128 words), and link 1's four-word tag T+1 commits 0.5 us
+       after the release. Its head waits 255 core cycles, the group starts
+       at T+1, and T later blocks link 0, which overflows. The next frame is
+       lost.
+     - high
+     - The start after the wait waits for links without a head that still
+       receive an older packet or one whose header is not in yet (M1). Links
+       that receive newer packets do not hold it back, so a four-link
+       camera's staggered first packets do not overflow the first link.
+     - ``+test=core_start``, ``+test=start_rst``, ``+test=start_mode`` and
+       ``+test=start_enable`` pass. Message model variant
+       ``messages_wait_start`` fails with its counterexample.
 
 The first review also recomputed figures that it found sound. These are
 estimates from the kit's files, not runs. The bank read leaves about 1.2 ns for

@@ -349,19 +349,26 @@ Reset and power-up
 
 The specification sets no order between the supplies. ``rst_n`` resets every
 domain asynchronously, so you can hold it low while the supplies come up.
+It must stay low for at least 10 ns, which is longer than the 8.0 ns within
+which the constraints bring it to the reset pins. No clock needs to run
+while it is low.
 Then bring the chip up in this order.
 
 #. Hold ``spi_cs_n`` high, and start ``core_clk`` and ``out_clk``.
 #. Release ``rst_n``. Each clocked domain leaves reset through its own
    synchronizer and acts on its inputs from the third rising edge of its own
    clock after the release, so a domain whose clock starts later leaves reset
-   later. ``spi_cs_n`` must be high when ``rst_n`` rises.
-#. Start the first SPI frame 100 ns or more after ``rst_n`` rises. That frame
-   is served in full, so a write in it takes effect and reads back.
+   later. ``core_clk`` and ``out_clk`` may also start after ``rst_n`` rises.
+   ``spi_cs_n`` must be high when ``rst_n`` rises.
+#. Start the first SPI frame 100 ns or more after ``rst_n`` has risen and
+   ``core_clk`` has started. That frame is served in full, so a write in it
+   takes effect and reads back.
 #. Release ``phy_rst_n``. It goes straight to the PHY's reset, independently
    of the core, and the specification ties it to no other step. The
    recovered clock of channel N runs whenever ``rxN_en`` and the PHY's reset
-   are high, locked or not.
+   are high, locked or not, and may stop while either is low. Asserting
+   ``phy_rst_n`` again later acts on the core as a lock loss on every
+   enabled link.
 #. Write ``CONTROL.group_mode`` and the ``CTX_BIND_c`` registers, then set
    ``CONTROL.link_en`` for the links in use. Every link is disabled after
    ``rst_n``, and ``link_en`` drives the PHY's ``rxN_en``. Leave ``link_en``
@@ -754,8 +761,6 @@ interface specification*, section "Stream rules", and the open races in the
   unseen and uncounted.
 * A link reset shorter than a lane's read of one packet leaves the flush
   undone, because the second half of the flush rule is not in the RTL.
-* A group that starts in mid-traffic after its 255-cycle wait can start at a
-  short packet while an earlier long one is still arriving.
 * The analog straps are drawn by script and are not checked against the
   kit's deck on their own.
 * Coverage misses that a bench run could reach remain in the link receiver,

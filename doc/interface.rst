@@ -107,7 +107,8 @@ supply pads on the ``VDDA`` and ``VSSA`` nets in the PHY segment). The order of
 pads along each side is set by the floorplan script.
 
 When ``test_mode`` is high, ``out_data[0]`` and ``out_data[1]`` carry the
-outputs of scan chains 0 and 1.
+outputs of scan chains 0 and 1. The other outputs carry no meaning while
+``test_mode`` is high.
 
 Stream packets
 ==============
@@ -280,7 +281,8 @@ Link groups and tag order
 
 The links form groups according to ``CONTROL.group_mode``. A camera that uses
 several links sends its packets across the links of one group with
-consecutive tags. A group is named by its lowest link, its leader.
+consecutive tags, and starts each packet no earlier than the packet with the
+tag before it. A group is named by its lowest link, its leader.
 
 .. list-table:: Link groups
    :header-rows: 1
@@ -312,8 +314,12 @@ from which every other head of the group lies 0 to 127 tags ahead, modulo 256.
 
 After ``rst_n`` or ``core_reset``, and after every change of ``group_mode``,
 no group has an expected tag. A group starts at its oldest head once every live
-link of the group holds a head, or once a head has waited 255 core cycles (2.2
-us). The start counts no loss.
+link of the group holds a head. Once a head has waited 255 core cycles (2.2
+us), the group also starts without the links that hold no head, as soon as
+none of them holds a committed packet that is not yet fetched or is receiving
+a packet older than that head or one whose header has not arrived yet. A live
+link without traffic therefore holds no group back, and a group never starts
+ahead of an older packet that is still arriving. The start counts no loss.
 
 A head whose tag is the expected one is taken even when its link is not live.
 When the packet with the expected tag is missing, at least one link of the
@@ -497,8 +503,10 @@ Port timing
 SPI
 ===
 
-The SPI target works in mode 0 (CPOL 0, CPHA 0), most significant bit first,
-at up to 20 MHz. It samples ``spi_mosi`` on rising edges of ``spi_sclk`` and
+The SPI target works in mode 0 (CPOL 0, CPHA 0), most significant bit first.
+``spi_sclk`` may run at any rate up to 20 MHz, with unequal periods, and may
+stop low within a frame, but each high and low phase must last at least
+25 ns. The target samples ``spi_mosi`` on rising edges of ``spi_sclk`` and
 changes ``spi_miso`` after falling edges. ``spi_cs_n`` must stay high for at
 least 100 ns between frames. Every frame starts with a command byte. Bit 7 is
 1 for a write and 0 for a read, bits 6:0 are the register address.
@@ -526,7 +534,8 @@ least 100 ns between frames. Every frame starts with a command byte. Bit 7 is
    * -
      - 17 to 48
      - Data on ``spi_miso``, bit 31 first. Bit 31 is driven after the falling
-       edge that follows edge 16, and the host samples it at edge 17.
+       edge that follows edge 16, and the host samples it at edge 17. Edges
+       after 48 are ignored.
 
 The read value is the register's content at one core cycle between rising
 edges 8 and 16. ``spi_miso`` is low outside the data bits and during writes.
@@ -638,10 +647,15 @@ eight or sixteen contexts it would read 0x08000008 or 0x04000010.
 
 The core sees each link's lock through the same handshake that carries the
 link's committed pointer, so a lock loss reaches the core together with the
-last packet committed before it. A lock loss counts each fall of the lock that
-the core sees while the link is enabled and not in link reset. A drop shorter
-than one handshake, about 60 ns, can pass unseen and uncounted. Clearing ``link_en`` drops the PHY's lock and
-counts nothing. The 16-bit fields and the 8-bit fields of
+last packet committed before it. A lock that stays low for 65 core cycles
+(0.57 us) is also taken as lost without the handshake, because the PHY may stop
+``rxN_clk`` while ``rxN_en`` or its reset is low, so ``LINK_STATUS`` reads the
+link unlocked within about 0.6 us of a PHY reset. A lock loss counts each fall
+of the lock that the core sees while the link is enabled and not in link
+reset. A drop shorter than one handshake, about 60 ns, can pass unseen and
+uncounted. Clearing ``link_en`` drops the PHY's lock and counts nothing, even
+when the PHY stops ``rxN_clk`` at once and the lock rises again long after the
+link is enabled again. The 16-bit fields and the 8-bit fields of
 ``CTX_STAT_c`` are counters that saturate at their maximum value.
 
 .. list-table:: ``IRQ_STATUS`` bits
@@ -736,14 +750,18 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Lock lost during a packet
      - The packet counts one CRC error and the link one lock loss. Packets
        already received are kept.
+   * - ``phy_rst_n`` low during traffic
+     - A lock loss on every enabled link, counted once the core sees the
+       lock fall. A packet in progress on a link counts one CRC error once
+       that link's ``rxN_clk`` runs again.
    * - Start code within 20 rx cycles after a relock, on a link that shares
        its group
      - The receiver ignores it until the core has seen the lock, so the packet
        is lost and its tag is skipped by the group. From the 20th rx edge
        (160 ns) on, packets are received.
    * - ``core_reset`` during traffic
-     - Every link is flushed while it is held. A line being passed to the
-       output is cut, and beats already queued are still sent.
+     - Every link is flushed without a count while it is held. A line being
+       passed to the output is cut, and beats already queued are still sent.
    * - ``out_reset`` during a line
      - The line is cut. Beats produced while it is held are discarded, and the
        port resumes at the next line start.

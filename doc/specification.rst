@@ -332,9 +332,11 @@ toggle handshake in ``ptr_handshake``. The source holds the value and toggles a
 request, the destination synchronizes the request, captures the value and
 toggles an acknowledge, and only then may the source present a new value.
 Gray code is not used here because the committed pointer moves by a whole
-record at once. Each held value carries one more bit. The committed pointer
-takes the link's lock, and the read pointer a flag that tells ``link_rx``
-whether its link shares a group with another link (see "Reassembly"). The
+record at once. The committed pointer takes the link's lock and the state of
+the packet in reception with it (a flag, and the packet's tag once its header
+is in), and the read pointer takes a flag that tells ``link_rx`` whether its
+link shares a group with another link (see "Reassembly"). A packet is in
+reception from its start code until it is committed or dropped. The
 writer sees 256 - (write pointer - synchronized read pointer) free words, the
 reader sees synchronized committed pointer - read pointer committed words.
 
@@ -364,12 +366,18 @@ rules still wait for it while it holds committed records that the core has
 not consumed, fetched or not, so a packet committed just before the lock fell
 is taken in order and not skipped.
 
-The core sees a link's lock only through the committed pointer handshake, so
-it sees the lock fall together with the last committed pointer or after it,
+The core sees a link's lock through the committed pointer handshake, so it
+sees the lock fall together with the last committed pointer or after it,
 never before. A commit needs the lock high two ``rxN_clk`` edges before it,
 and the lock bit is the synchronized lock delayed by one edge, so no held value
-with the lock low is followed by another commit. ``LINK_STATUS``, the lock
-loss count and the live state all use this lock.
+with the lock low is followed by another commit. The handshake needs
+``rxN_clk`` edges, and the PHY may stop ``rxN_clk`` while ``rxN_en`` or its
+reset is low. The core therefore also synchronizes each ``rxN_lock`` pin to
+``core_clk`` and takes the lock as low once the pin has stayed low for 63
+more core cycles, which is several handshakes, so a running ``rxN_clk``
+always brings the fall through the handshake first. The lock rises only
+through the handshake. ``LINK_STATUS``, the lock loss count and the live
+state all use this lock.
 
 A relock needs the reverse order. When a link that shares its group with
 another link regains its lock, ``link_rx`` takes no start of packet until the
@@ -390,7 +398,16 @@ arrive, because a head with an image header reaches its register later than a
 plain one (its frame size is multiplied first), so the first packet of a
 camera can arrive second. The start also goes ahead once a head has waited
 255 core cycles, so that a live link without traffic cannot hold its group
-back. A skip does not compare the heads with the expected tag within a
+back. It then still waits for a link without a head that holds a committed
+record not yet fetched, or that is receiving a packet older than the group's
+oldest head or one whose header is not in yet. The core sees the packet in
+reception with the committed pointer, so a packet's reception never ends for
+the core before its commit arrives. A camera starts its packets in tag order,
+so an older packet that is still arriving has started, and is seen, before the
+head has waited 255 cycles. Newer packets in reception do not hold the start
+back, because a four-link camera's first packets are staggered by up to a
+packet time and the first link's buffer holds less than two 512-byte
+packets. A skip does not compare the heads with the expected tag within a
 half-range window, so a loss of more than 128 tags resumes instead of hanging.
 Its size is unknown, which the per-context loss rule below covers. Every skip
 counts one loss for the group and marks every context bound to the group for
@@ -420,14 +437,14 @@ The 8-bit tag sets two limits that no rule based on tags alone can meet:
   packet for about 256 packets of its group while another link holds a
   packet, because two held packets then carry the same tag.
 
-Two races remain open in the RTL. In each of them a group can skip a tag
-whose packet is still held on a link, and that packet later blocks its link at
-the head or is taken out of order. The first needs a link reset shorter than a
-lane's read of one packet, the second a group start in mid-traffic. The races
-of a lock that falls just after a commit and of a relock are closed by the
-lock handshake and the relock wait in section "Reassembly".
+One race remains open in the RTL. In it a group can skip a tag whose packet
+is still held on a link, and that packet later blocks its link at the head or
+is taken out of order. It needs a link reset shorter than a lane's read of one
+packet. The races of a lock that falls just after a commit, of a relock and of
+a group start in mid-traffic are closed by the lock handshake, the relock wait
+and the start rule in section "Reassembly".
 
-.. list-table:: Open races in reassembly
+.. list-table:: Open race in reassembly
    :header-rows: 1
    :widths: 18 52 30
 
@@ -444,13 +461,6 @@ lock handshake and the relock wait in section "Reassembly".
      - Adopted, in part in the RTL. A flush leaves the record that a lane
        is reading, which the RTL does, and the link counts as in reset until
        the flush is complete, which it does not do yet.
-   * - Start after 255 cycles
-     - The 255-cycle start (2.2 us) is shorter than a 512-byte packet takes
-       on its link (4.3 us). When a group starts in mid-traffic (after a core
-       reset, a change of ``GROUP_MODE`` or the enable of its links), it can
-       start at a short packet while an earlier, long packet of the group is
-       still arriving on another link. The models do not contain this start.
-     - None chosen yet.
 
 Loss handling per context
 -------------------------
@@ -663,7 +673,11 @@ target ignores ``spi_sclk`` while ``rst_n`` is low.
        cycles after ``link_reset[N]`` is set or ``link_en[N]`` is cleared, so
        a packet that ends within those cycles is still committed. It idles and
        rewinds its uncommitted pointer, so a packet in progress is lost and
-       counts no CRC error. The group later skips its tag and counts one group
+       counts no CRC error. The stop is also held in a flag that the reset
+       clears asynchronously, so when the PHY stops ``rxN_clk`` before
+       ``link_rx`` has seen the reset, ``link_rx`` clears itself at the third
+       edge after the clock runs again, before it acts on the lock it samples
+       then. The group later skips its tag and counts one group
        loss. The committed pointer is kept (it lives under ``rst_n`` alone).
        While ``link_reset[N]`` is set the core flushes the link (its read
        pointer follows the synchronized committed pointer) and the link is not
@@ -673,11 +687,18 @@ target ignores ``spi_sclk`` while ``rst_n`` is low.
      - ``rxN_lock`` low (synchronized)
      - Not a reset of pointers. ``link_rx`` idles and rewinds, and a packet in
        progress counts one CRC error. The core sees the fall with the last
-       committed pointer, and it counts one lock loss when the link is enabled
-       and not in link reset. A lock that falls and returns within one
+       committed pointer, or 65 core cycles after the pin falls when
+       ``rxN_clk`` has stopped, and it counts one lock loss when the link is
+       enabled and not in link reset. A lock that falls and returns within one
        pointer handshake (about 60 ns) can go unseen by the core and is then
        not counted. Committed packets stay and are consumed normally, and the
        link is not live until the core sees its lock again.
+   * - PHY
+     - ``phy_rst_n``
+     - The PHY's own reset, which the core sees only as every channel's lock
+       falling, so it acts as a lost lock on each enabled link. The PHY may
+       stop every ``rxN_clk`` meanwhile. A packet in progress then counts its
+       CRC error once the clock runs again.
    * - Core
      - ``core_reset`` or ``rst_n``
      - Reassembler, scheduler, context table, lanes, crossbar and drain. Not the
@@ -710,8 +731,10 @@ target ignores ``spi_sclk`` while ``rst_n`` is low.
        at the third edge or later. A packet whose first start-code byte is
        sampled at the first or second edge is neither received nor counted,
        and one whose first start-code byte is sampled at the third edge or
-       later is received normally. After a link reset the core stops flushing
-       the link and treats it as live again once it is locked.
+       later is received normally. Where the PHY stopped ``rxN_clk`` before
+       ``link_rx`` saw the reset, the edges count from the clock's restart,
+       and the same holds. After a link reset the core stops flushing the
+       link and treats it as live again once it is locked.
    * - Lock regained
      - In a one-link group, a packet whose first start-code byte is sampled at
        the third rising ``rxN_clk`` edge after ``rxN_lock`` rises, or later, is
@@ -784,7 +807,7 @@ simulation model from them.
      - 720 x 360 um, in the southwest corner of the core, analog face south.
    * - Recovered clock
      - 125 MHz, 45% to 55% duty. ``rxN_clk`` runs whenever ``rxN_en`` and
-       ``rst_n`` are high, locked or not.
+       ``rst_n`` are high, locked or not, and may stop while either is low.
    * - Data, K flag and error
      - Valid from 1.0 ns (minimum) to 3.6 ns (maximum) after ``rxN_clk``
        rises, at the pins, at every corner.
@@ -850,6 +873,17 @@ are conditional, and the views are written with that in mind.
      - south
      - Analog supply on TopMetal1 and TopMetal2, facing the PHY segment's
        rails.
+
+The simulation model ignores ``cxp_in``. A testbench puts each channel's
+bytes, with their K and error flags, into ``channel_queue`` and its lock level
+into ``lock_level``, both in the package ``phy_stim_pkg``, and the model sends
+one byte on each rising edge of ``rxN_clk`` while ``rxN_en`` and ``rst_n``
+are high, or K28.5 when the queue is empty or either is low. Every recovered
+clock runs at 8.0 ns whatever ``rxN_en`` and ``rst_n`` do, unless the
+testbench sets ``stop_clocks`` in that package. Then ``rxN_clk`` stops low at
+its next falling edge once ``rxN_en`` or ``rst_n`` is low and runs again once
+both are high, and ``rxN_lock`` stays low until 250 rising edges of
+``rxN_clk`` after the restart and follows ``lock_level`` after that.
 
 Timing budgets
 ==============

@@ -12,6 +12,7 @@ const
   WAIT_FOR_DOWN_LINK : true;
   RELOCK_HANDSHAKE : true;
   FLUSH_AFTER_LANE : true;
+  START_WAITS_FOR_RECEPTION : true;
 
 type
   link_t : scalarset(2);
@@ -28,6 +29,7 @@ type
     in_reset : boolean;
     wire_busy : boolean;
     wire : seq_t;
+    header : boolean;
     records : array[slot_t] of seq_t;
     committed : depth_t;
     committed_seen : depth_t;
@@ -100,6 +102,40 @@ begin
   endforall;
 end;
 
+-- A packet is seen in reception until its committed pointer has crossed
+function receiving_seen(l : link_t) : boolean;
+begin
+  return links[l].wire_busy | links[l].committed_seen < links[l].committed;
+end;
+
+-- Order tags as the start does, from half a range behind its head
+function older(tag : tag_t; head : tag_t) : boolean;
+begin
+  return distance(head, tag) >= HALF_RANGE;
+end;
+
+-- Find a packet in reception that is older than the start head or has no tag yet.
+-- The core sees the first packet whose commit has not crossed, else the one on the wire.
+function holds_start(l : link_t; start : link_t) : boolean;
+begin
+  if links[l].committed_seen < links[l].committed then
+    return older(tag_of(links[l].records[links[l].committed_seen]), head_tag(start));
+  endif;
+  return links[l].wire_busy
+    & (!links[l].header | older(tag_of(links[l].wire), head_tag(start)));
+end;
+
+function idle(l : link_t; start : link_t) : boolean;
+begin
+  return links[l].committed_seen = 0
+    & (!START_WAITS_FOR_RECEPTION | !live(l) | !holds_start(l, start));
+end;
+
+function every_link_without_head_idle(start : link_t) : boolean;
+begin
+  return forall l : link_t do offered(l) | idle(l, start) endforall;
+end;
+
 function head_matches() : boolean;
 begin
   return exists l : link_t do
@@ -119,6 +155,11 @@ begin
   return forall m : link_t do
     !offered(m) | distance(head_tag(l), head_tag(m)) < HALF_RANGE
   endforall;
+end;
+
+function start_head(l : link_t) : boolean;
+begin
+  return offered(l) & (oldest(l) | !exists m : link_t do offered(m) & oldest(m) endexists);
 end;
 
 -- Find whether the reassembler or a lane has a step to take
@@ -205,6 +246,7 @@ procedure drop_wire(l : link_t);
 begin
   links[l].wire_busy := false;
   undefine links[l].wire;
+  undefine links[l].header;
 end;
 
 -- Move the read pointer past the oldest records
@@ -241,6 +283,7 @@ begin
     links[l].in_reset := false;
     links[l].wire_busy := false;
     undefine links[l].wire;
+    undefine links[l].header;
     undefine links[l].records;
     links[l].committed := 0;
     links[l].committed_seen := 0;
@@ -268,8 +311,10 @@ ruleset l : link_t do
   ==>
   begin
     if links[l].locked & !links[l].in_reset & (!RELOCK_HANDSHAKE | links[l].lock_seen) then
+      -- Nothing reads a header after the start, so later packets carry theirs at once
       links[l].wire_busy := true;
       links[l].wire := sent;
+      links[l].header := expected_set;
     endif;
     sent := sent + 1;
   end;
@@ -277,9 +322,19 @@ end;
 
 -- Link receiver
 
+ruleset l : link_t do
+  rule "link_rx takes a header"
+    links[l].wire_busy & !links[l].header
+  ==>
+  begin
+    links[l].header := true;
+  end;
+end;
+
 ruleset l : link_t; outcome : outcome_t do
   rule "link_rx ends a packet"
     links[l].wire_busy
+    & (outcome = CRC_ERROR | outcome = NO_ROOM | links[l].header)
     & (outcome = CRC_ERROR
        | (outcome = NO_ROOM) = (links[l].committed = DEPTH))
   ==>
@@ -399,6 +454,14 @@ ruleset l : link_t do
     start_group(l);
   end;
 
+  -- The 255-cycle wait of a held head may end at any time
+  rule "expected tag set after the wait"
+    START_AT_OLDEST & !expected_set & start_head(l) & every_link_without_head_idle(l)
+  ==>
+  begin
+    start_group(l);
+  end;
+
   rule "head taken"
     expected_set & offered(l) & head_tag(l) = expected
   ==>
@@ -460,6 +523,16 @@ invariant "no deadlock while packets wait on live links"
   -> (reassembler_can_act() | exists m : link_t do empty_live(m) endexists);
 
 cover "a loss longer than half the tag range resumes" long_skip_resumed;
+
+cover "the wait starts the group while a live link is empty"
+  START_AT_OLDEST & !expected_set
+  & exists l : link_t do start_head(l) & every_link_without_head_idle(l) endexists
+  & exists m : link_t do empty_live(m) & !receiving_seen(m) endexists;
+
+cover "the wait starts the group beside a newer packet in reception"
+  START_AT_OLDEST & !expected_set
+  & exists l : link_t do start_head(l) & every_link_without_head_idle(l) endexists
+  & exists m : link_t do !offered(m) & live(m) & receiving_seen(m) endexists;
 
 cover "the whole stream drains"
   sent = PACKETS

@@ -155,6 +155,10 @@ module gwadar_core
   // Link receivers and link buffers
   logic [NUM_LINKS-1:0]                 rx_fifo_rst_n;
   logic [NUM_LINKS-1:0]                 rx_run;
+  logic [NUM_LINKS-1:0]                 rx_stop_n;
+  logic [NUM_LINKS-1:0]                 rx_receiving;
+  logic [NUM_LINKS-1:0]                 rx_receiving_tag_valid;
+  logic [NUM_LINKS-1:0][7:0]            rx_receiving_tag;
   logic [NUM_LINKS-1:0]                 lb_wen;
   logic [NUM_LINKS-1:0][LB_ADDR_W-1:0]  lb_waddr;
   logic [NUM_LINKS-1:0][31:0]           lb_wdata;
@@ -171,6 +175,9 @@ module gwadar_core
   logic [NUM_LINKS-1:0][31:0]           lb_rd_data;
   logic [NUM_LINKS-1:0][LB_PTR_W-1:0]   lb_commit;
   logic [NUM_LINKS-1:0]                 lock_core;
+  logic [NUM_LINKS-1:0]                 receiving_core;
+  logic [NUM_LINKS-1:0]                 receiving_tag_valid_core;
+  logic [NUM_LINKS-1:0][7:0]            receiving_tag_core;
   logic [NUM_LINKS-1:0]                 link_grouped;
   logic [NUM_LINKS-1:0][LB_PTR_W-1:0]   lb_read_ptr;
 
@@ -186,9 +193,19 @@ module gwadar_core
     // The receiver runs while the link is enabled and out of its software reset
     assign rx_run[link] = rst_n & link_en[link] & ~link_reset[link];
 
+    // Take the run level raw for the receiver's stop flag, and rst_n in test mode,
+    // so that the chain's link_en and link_reset bits cannot clear it during shift
+    sg13g2_mux2_2 u_stop_mux (
+      .A0 (rx_run[link]),
+      .A1 (rst_n),
+      .S  (test_mode),
+      .X  (rx_stop_n[link])
+    );
+
     link_rx u_link_rx (
       .clk                   (rx_clk_int[link]),
       .rst_n                 (rx_run[link]),
+      .stop_n                (rx_stop_n[link]),
       .fifo_rst_n            (rx_fifo_rst_n[link]),
       .phy_data              (rx_data[link]),
       .phy_k                 (rx_k[link]),
@@ -199,6 +216,9 @@ module gwadar_core
       .wdata                 (lb_wdata[link]),
       .commit_ptr            (rx_commit_ptr[link]),
       .lock_state            (rx_lock_state[link]),
+      .receiving             (rx_receiving[link]),
+      .receiving_tag_valid   (rx_receiving_tag_valid[link]),
+      .receiving_tag         (rx_receiving_tag[link]),
       .lock_acked            (rx_lock_acked[link]),
       .read_ptr              (rx_read_ptr[link]),
       .grouped               (rx_grouped[link]),
@@ -208,25 +228,31 @@ module gwadar_core
     );
 
     link_buffer u_link_buffer (
-      .rx_clk          (rx_clk_int[link]),
-      .rx_rst_n        (rx_fifo_rst_n[link]),
-      .wen             (lb_wen[link]),
-      .waddr           (lb_waddr[link]),
-      .wdata           (lb_wdata[link]),
-      .commit_ptr      (rx_commit_ptr[link]),
-      .lock_state      (rx_lock_state[link]),
-      .lock_acked      (rx_lock_acked[link]),
-      .read_ptr        (rx_read_ptr[link]),
-      .grouped         (rx_grouped[link]),
-      .clk             (core_clk),
-      .rst_n           (core_rst_n),
-      .rd_en           (lb_rd_en[link]),
-      .rd_addr         (lb_rd_addr[link]),
-      .rd_data         (lb_rd_data[link]),
-      .commit_ptr_core (lb_commit[link]),
-      .lock_core       (lock_core[link]),
-      .read_ptr_core   (lb_read_ptr[link]),
-      .grouped_core    (link_grouped[link])
+      .rx_clk                   (rx_clk_int[link]),
+      .rx_rst_n                 (rx_fifo_rst_n[link]),
+      .wen                      (lb_wen[link]),
+      .waddr                    (lb_waddr[link]),
+      .wdata                    (lb_wdata[link]),
+      .commit_ptr               (rx_commit_ptr[link]),
+      .lock_state               (rx_lock_state[link]),
+      .receiving                (rx_receiving[link]),
+      .receiving_tag_valid      (rx_receiving_tag_valid[link]),
+      .receiving_tag            (rx_receiving_tag[link]),
+      .lock_acked               (rx_lock_acked[link]),
+      .read_ptr                 (rx_read_ptr[link]),
+      .grouped                  (rx_grouped[link]),
+      .clk                      (core_clk),
+      .rst_n                    (core_rst_n),
+      .rd_en                    (lb_rd_en[link]),
+      .rd_addr                  (lb_rd_addr[link]),
+      .rd_data                  (lb_rd_data[link]),
+      .commit_ptr_core          (lb_commit[link]),
+      .lock_core                (lock_core[link]),
+      .receiving_core           (receiving_core[link]),
+      .receiving_tag_valid_core (receiving_tag_valid_core[link]),
+      .receiving_tag_core       (receiving_tag_core[link]),
+      .read_ptr_core            (lb_read_ptr[link]),
+      .grouped_core             (link_grouped[link])
     );
   end
 
@@ -235,7 +261,10 @@ module gwadar_core
   logic [NUM_LINKS-1:0] link_overflow;
   logic [NUM_LINKS-1:0] link_oversize;
   logic [NUM_LINKS-1:0] link_lock_lost;
-  logic [NUM_LINKS-1:0] lock_core_q;
+  logic [NUM_LINKS-1:0] lock_pin;
+  logic [NUM_LINKS-1:0][5:0] lock_low_count;
+  logic [NUM_LINKS-1:0] lock_seen;
+  logic [NUM_LINKS-1:0] lock_seen_q;
   logic [NUM_LINKS-1:0] link_live;
   logic [NUM_LINKS-1:0] link_flush;
 
@@ -262,18 +291,44 @@ module gwadar_core
     );
   end
 
-  // The lock reaches the core inside the commit pointer crossing
+  // The lock reaches the core inside the commit pointer crossing, which needs
+  // rxN_clk edges. A lock pin that stays low for 63 more core cycles, several
+  // handshakes, is taken as lost directly, because the PHY may stop rxN_clk
+  // while the link is disabled or the PHY is in reset.
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : gen_lock_pin
+    sync_bit #(
+      .WIDTH (1)
+    ) u_lock_pin_sync (
+      .clk   (core_clk),
+      .rst_n (core_rst_n),
+      .d     (rx_lock[link]),
+      .q     (lock_pin[link])
+    );
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        lock_low_count[link] <= '0;
+      end else if (lock_pin[link]) begin
+        lock_low_count[link] <= '0;
+      end else if (!(&lock_low_count[link])) begin
+        lock_low_count[link] <= lock_low_count[link] + 6'd1;
+      end
+    end
+
+    assign lock_seen[link] = lock_core[link] & ~(&lock_low_count[link]);
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      lock_core_q <= '0;
+      lock_seen_q <= '0;
     end else begin
-      lock_core_q <= lock_core;
+      lock_seen_q <= lock_seen;
     end
   end
 
   // A lock lost because software disabled or reset the link is not counted
-  assign link_lock_lost = lock_core_q & ~lock_core & link_en & ~link_reset;
-  assign link_live = lock_core & link_en & ~link_reset;
+  assign link_lock_lost = lock_seen_q & ~lock_seen & link_en & ~link_reset;
+  assign link_live = lock_seen & link_en & ~link_reset;
   assign link_flush = link_reset | {NUM_LINKS{core_reset}};
 
   // Reassembler
@@ -293,33 +348,36 @@ module gwadar_core
   reassembler #(
     .NUM_CONTEXTS (NUM_CONTEXTS)
   ) u_reassembler (
-    .clk          (core_clk),
-    .rst_n        (core_datapath_rst_n),
-    .fifo_rst_n   (core_rst_n),
-    .group_mode   (group_mode),
-    .link_live    (link_live),
-    .ctx_enable   (ctx_enable),
-    .ctx_leader   (ctx_leader),
-    .ctx_sid      (ctx_sid),
-    .lb_rd_en     (lb_rd_en),
-    .lb_rd_addr   (lb_rd_addr),
-    .lb_rd_data   (lb_rd_data),
-    .lb_commit    (lb_commit),
-    .lb_read_ptr  (lb_read_ptr),
-    .link_grouped (link_grouped),
-    .link_flush   (link_flush),
-    .lane_rd_en   (lane_rd_en),
-    .lane_rd_link (lane_rd_link),
-    .lane_rd_addr (lane_rd_addr),
-    .lane_rd_data (lane_rd_data),
-    .lane_rd_done (lane_rd_done),
-    .head_ready   (head_ready),
-    .head         (head),
-    .head_take    (head_take),
-    .head_drop    (head_drop),
-    .loss_set     (loss_set),
-    .group_loss   (group_loss),
-    .unmatched    (unmatched)
+    .clk                      (core_clk),
+    .rst_n                    (core_datapath_rst_n),
+    .fifo_rst_n               (core_rst_n),
+    .group_mode               (group_mode),
+    .link_live                (link_live),
+    .link_receiving           (receiving_core),
+    .link_receiving_tag_valid (receiving_tag_valid_core),
+    .link_receiving_tag       (receiving_tag_core),
+    .ctx_enable               (ctx_enable),
+    .ctx_leader               (ctx_leader),
+    .ctx_sid                  (ctx_sid),
+    .lb_rd_en                 (lb_rd_en),
+    .lb_rd_addr               (lb_rd_addr),
+    .lb_rd_data               (lb_rd_data),
+    .lb_commit                (lb_commit),
+    .lb_read_ptr              (lb_read_ptr),
+    .link_grouped             (link_grouped),
+    .link_flush               (link_flush),
+    .lane_rd_en               (lane_rd_en),
+    .lane_rd_link             (lane_rd_link),
+    .lane_rd_addr             (lane_rd_addr),
+    .lane_rd_data             (lane_rd_data),
+    .lane_rd_done             (lane_rd_done),
+    .head_ready               (head_ready),
+    .head                     (head),
+    .head_take                (head_take),
+    .head_drop                (head_drop),
+    .loss_set                 (loss_set),
+    .group_loss               (group_loss),
+    .unmatched                (unmatched)
   );
 
   // Scheduler and context table
@@ -597,7 +655,7 @@ module gwadar_core
     .frame_done     (frame_done),
     .short_frame    (short_frame),
     .flagged        (flagged),
-    .lock           (lock_core),
+    .lock           (lock_seen),
     .live           (link_live)
   );
 

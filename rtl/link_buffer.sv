@@ -8,6 +8,9 @@ module link_buffer (
   input  logic [31:0] wdata,
   input  logic [8:0]  commit_ptr,
   input  logic        lock_state,
+  input  logic        receiving,
+  input  logic        receiving_tag_valid,
+  input  logic [7:0]  receiving_tag,
   output logic        lock_acked,
   output logic [8:0]  read_ptr,
   output logic        grouped,
@@ -18,6 +21,9 @@ module link_buffer (
   output logic [31:0] rd_data,
   output logic [8:0]  commit_ptr_core,
   output logic        lock_core,
+  output logic        receiving_core,
+  output logic        receiving_tag_valid_core,
+  output logic [7:0]  receiving_tag_core,
   input  logic [8:0]  read_ptr_core,
   input  logic        grouped_core
 );
@@ -26,8 +32,8 @@ module link_buffer (
   logic        rd_en_q;
   logic [31:0] rd_data_q;
   logic        commit_idle;
-  logic [9:0]  commit_held;
-  logic [9:0]  commit_core;
+  logic [19:0] commit_held;
+  logic [19:0] commit_core;
   logic [9:0]  read_rx;
 
   sram_2p_256x32 u_ram (
@@ -56,14 +62,15 @@ module link_buffer (
 
   assign rd_data = rd_data_q;
 
-  // Cross the commit pointer to the core with the lock beside it. One held
-  // value keeps the core from seeing the lock fall before the last commit.
+  // Cross the commit pointer to the core with the lock and the packet in
+  // reception beside it. One held value keeps the core from seeing the lock
+  // fall, or a packet's reception end, before that packet's commit.
   ptr_handshake #(
-    .WIDTH (10)
+    .WIDTH (20)
   ) u_commit_crossing (
     .src_clk   (rx_clk),
     .src_rst_n (rx_rst_n),
-    .src_value ({lock_state, commit_ptr}),
+    .src_value ({receiving_tag, receiving_tag_valid, receiving, lock_state, commit_ptr}),
     .src_idle  (commit_idle),
     .src_held  (commit_held),
     .dst_clk   (clk),
@@ -73,6 +80,9 @@ module link_buffer (
 
   assign commit_ptr_core = commit_core[8:0];
   assign lock_core = commit_core[9];
+  assign receiving_core = commit_core[10];
+  assign receiving_tag_valid_core = commit_core[11];
+  assign receiving_tag_core = commit_core[19:12];
 
   // Report a lock the core has acknowledged
   assign lock_acked = commit_idle && commit_held[9];

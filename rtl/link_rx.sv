@@ -5,6 +5,7 @@ module link_rx
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        stop_n,
   input  logic        fifo_rst_n,
   input  logic [7:0]  phy_data,
   input  logic        phy_k,
@@ -15,6 +16,9 @@ module link_rx
   output logic [31:0] wdata,
   output logic [8:0]  commit_ptr,
   output logic        lock_state,
+  output logic        receiving,
+  output logic        receiving_tag_valid,
+  output logic [7:0]  receiving_tag,
   input  logic        lock_acked,
   input  logic [8:0]  read_ptr,
   input  logic        grouped,
@@ -62,6 +66,8 @@ module link_rx
 
   logic        run;
   logic        run_q;
+  logic        stop_release_q;
+  logic        stop_released;
   logic        running;
   logic        lock_sync;
   logic        lock_q;
@@ -107,6 +113,8 @@ module link_rx
   logic        ev_crc_ok_q;
   logic        ev_k_q;
   logic [31:0] ev_data_q;
+  logic        rx_tag_valid_q;
+  logic [7:0]  rx_tag_q;
 
   logic [8:0]  wr_commit_q;
   logic [8:0]  wr_ptr_q;
@@ -143,6 +151,28 @@ module link_rx
     .q     (run)
   );
 
+  // Keep a stop that the run synchronizer may miss. The PHY can stop rxN_clk
+  // as soon as the link is disabled, and the run level can be high again by
+  // the time the clock returns. The flag clears at once and sets again at the
+  // next edge, and it reaches the receiver only through its own synchronizer,
+  // which clears the receiver for at least one edge.
+  always_ff @(posedge clk or negedge stop_n) begin
+    if (!stop_n) begin
+      stop_release_q <= 1'b0;
+    end else begin
+      stop_release_q <= 1'b1;
+    end
+  end
+
+  sync_bit #(
+    .WIDTH (1)
+  ) u_stop_sync (
+    .clk   (clk),
+    .rst_n (fifo_rst_n),
+    .d     (stop_release_q),
+    .q     (stop_released)
+  );
+
   // Hold off one more cycle, so that the byte sampled at the second edge
   // after release is not taken as the start of a packet
   always_ff @(posedge clk or negedge fifo_rst_n) begin
@@ -153,7 +183,7 @@ module link_rx
     end
   end
 
-  assign running = run & run_q;
+  assign running = run & run_q & stop_released;
 
   sync_bit #(
     .WIDTH (1)
@@ -342,10 +372,13 @@ module link_rx
       ev_crc_ok_q <= 1'b0;
       ev_k_q <= 1'b0;
       ev_data_q <= 32'd0;
+      rx_tag_valid_q <= 1'b0;
+      rx_tag_q <= 8'd0;
     end else if (!running) begin
       byte_state_q <= BYTE_IDLE;
       byte_index_q <= 2'd0;
       sop_run_q <= 2'd0;
+      rx_tag_valid_q <= 1'b0;
       ev_start_q <= 1'b0;
       ev_header_q <= 1'b0;
       ev_oversize_q <= 1'b0;
@@ -374,6 +407,14 @@ module link_rx
 
       if (byte_state_q == BYTE_TYPE && byte_index_q == 2'd0) begin
         type_q <= phy_data_q;
+      end
+
+      // Keep the tag of the packet in reception for the group start
+      if (byte_state_q == BYTE_IDLE) begin
+        rx_tag_valid_q <= 1'b0;
+      end else if (header_done) begin
+        rx_tag_valid_q <= 1'b1;
+        rx_tag_q <= shift_q[15:8];
       end
 
       ev_start_q <= start;
@@ -554,6 +595,9 @@ module link_rx
   assign wdata = wdata_q;
   assign commit_ptr = wr_commit_q;
   assign lock_state = lock_q;
+  assign receiving = (byte_state_q != BYTE_IDLE) || active_q;
+  assign receiving_tag_valid = rx_tag_valid_q;
+  assign receiving_tag = rx_tag_q;
   assign crc_event_toggle = crc_toggle_q;
   assign overflow_event_toggle = overflow_toggle_q;
   assign oversize_event_toggle = oversize_toggle_q;

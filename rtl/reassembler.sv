@@ -10,6 +10,9 @@ module reassembler
   input  logic                                  fifo_rst_n,
   input  logic [1:0]                            group_mode,
   input  logic [NUM_LINKS-1:0]                  link_live,
+  input  logic [NUM_LINKS-1:0]                  link_receiving,
+  input  logic [NUM_LINKS-1:0]                  link_receiving_tag_valid,
+  input  logic [NUM_LINKS-1:0][7:0]             link_receiving_tag,
   input  logic [NUM_CONTEXTS-1:0]               ctx_enable,
   input  logic [NUM_CONTEXTS-1:0][1:0]          ctx_leader,
   input  logic [NUM_CONTEXTS-1:0][7:0]          ctx_sid,
@@ -38,6 +41,10 @@ module reassembler
   logic [NUM_LINKS-1:0][LB_PTR_W-1:0] read_ptr_q;
   logic [NUM_LINKS-1:0][LB_PTR_W-1:0] commit_q;
   logic [NUM_LINKS-1:0]               live_q;
+  logic [NUM_LINKS-1:0]               receiving_q;
+  logic [NUM_LINKS-1:0]               receiving_tag_valid_q;
+  logic [NUM_LINKS-1:0][7:0]          receiving_tag_q;
+  logic [NUM_LINKS-1:0]               rest_idle_q;
 
   // Port ownership
   logic [NUM_LINKS-1:0]               owned_q;
@@ -94,6 +101,8 @@ module reassembler
   logic [NUM_LINKS-1:0]               any_match;
   logic [NUM_LINKS-1:0]               any_live;
   logic [NUM_LINKS-1:0]               all_hold;
+  logic [NUM_LINKS-1:0]               rest_idle;
+  logic [NUM_LINKS-1:0]               older_arriving;
   logic [NUM_LINKS-1:0]               record_left;
   logic [NUM_LINKS-1:0]               order_condition;
   logic [NUM_LINKS-1:0]               order_apply;
@@ -268,7 +277,8 @@ module reassembler
       if (expected_set_q[g]) begin
         order_condition[g] = !any_match[g] && any_live[g] && all_hold[g] && !mode_change;
       end else begin
-        order_condition[g] = (member_mask[g] != '0) && (all_hold[g] || (&start_wait_q[g])) && !mode_change;
+        order_condition[g] = (member_mask[g] != '0) && (all_hold[g] || ((&start_wait_q[g]) && rest_idle_q[g]))
+                             && !mode_change;
       end
     end
   end
@@ -301,6 +311,24 @@ module reassembler
         end
         if (nearest_first[g][i]) begin
           nearest_tag[g] = nearest_tag[g] | head_reg[i].tag;
+        end
+      end
+    end
+  end
+
+  // Find links without a head that still fetch a record, or receive a packet older than the
+  // group's first head or with its header still to come. The start after the wait waits for them.
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      older_arriving[l] = live_q[l] && receiving_q[l]
+                          && (!receiving_tag_valid_q[l]
+                              || ((receiving_tag_q[l] - expected_q[leader[l]]) < (nearest_q[leader[l]] - expected_q[leader[l]])));
+    end
+    for (int g = 0; g < NUM_LINKS; g++) begin
+      rest_idle[g] = 1'b1;
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        if (member_q[g][l] && !present[l] && (record_left[l] || older_arriving[l])) begin
+          rest_idle[g] = 1'b0;
         end
       end
     end
@@ -353,6 +381,7 @@ module reassembler
       skip_mask_q <= '0;
       nearest_q <= '0;
       start_wait_q <= '0;
+      rest_idle_q <= '0;
       ready_q <= '0;
       loss_set_q <= '0;
       group_loss_q <= '0;
@@ -379,9 +408,10 @@ module reassembler
       end
 
       // Expected tags. An unset group starts once every live link holds a head, at the earliest
-      // of them, because an image header head reaches the register later than a plain one. Its
-      // reference is kept half a range behind its first head so that the nearest head ahead of
-      // it is the earliest.
+      // of them, because an image header head reaches the register later than a plain one. After
+      // a head has waited 255 cycles it starts without the links that hold no head, once none of
+      // them is fetching a record or receiving an older packet. Its reference is kept half a range
+      // behind its first head so that the nearest head ahead of it is the earliest.
       group_mode_q <= group_mode;
       leader_q <= leader_next;
       for (int g = 0; g < NUM_LINKS; g++) begin
@@ -416,6 +446,7 @@ module reassembler
         end
         skip_mask_q[g] <= member_mask[g];
         nearest_q[g] <= nearest_tag[g];
+        rest_idle_q[g] <= rest_idle[g];
       end
       ready_q <= ready_next;
 
@@ -436,10 +467,16 @@ module reassembler
       read_ptr_q <= '0;
       commit_q <= '0;
       live_q <= '0;
+      receiving_q <= '0;
+      receiving_tag_valid_q <= '0;
+      receiving_tag_q <= '0;
     end else begin
-      // Take the lock with the commit pointer it crossed with
+      // Take the lock and the packet in reception with the commit pointer they crossed with
       commit_q <= lb_commit;
       live_q <= link_live;
+      receiving_q <= link_receiving;
+      receiving_tag_valid_q <= link_receiving_tag_valid;
+      receiving_tag_q <= link_receiving_tag;
       for (int l = 0; l < NUM_LINKS; l++) begin
         if (lane_release[l]) begin
           read_ptr_q[l] <= taken_end_q[l];

@@ -121,6 +121,13 @@ gated_by = ["u_core.u_reg_file.reset_q"]
 reason = "link_en starts the receiver as a level, which link_reset clears"
 
 [[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "u_core.u_reg_file.control_q", "u_core.u_reg_file.reset_q"]
+to = ["u_core.gen_link[*].u_link_rx.stop_release_q"]
+reason = "the run level clears each receiver's stop flag at once, and the flag reaches the receiver through its own two-flop synchronizer, so that a stop is kept while the PHY holds rxN_clk still"
+
+[[crossing]]
 scheme = "other"
 from = ["u_core.u_reg_file.reset_q"]
 to = ["u_core.gen_link[*].u_link_rx.u_run_sync.stage1_q"]

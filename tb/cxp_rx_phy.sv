@@ -56,41 +56,66 @@ module cxp_rx_phy (
     phy_byte_t launched;
     logic      lock_q;
     logic      lock;
+    logic      running;
+    int        relock_edges;
+
+    assign running = enable[channel] && rst_n;
 
     // Run the recovered clock at 8.0 ns
     initial begin
       clock = 1'b0;
       launched = IDLE_BYTE;
       lock_q = 1'b0;
+      relock_edges = 0;
       #(phase_ps(channel) * 1ps);
       forever begin
         clock = 1'b1;
         #4.0ns;
         clock = 1'b0;
-        #4.0ns;
+
+        // Stop only at a falling edge, so a channel stopped in its low phase still
+        // gives the rising edge due. The restart waits one low phase plus the last
+        // digit of the channel's start phase in picoseconds, which keeps its edges
+        // off the core clock's.
+        if (stop_clocks && !running) begin
+          wait (running);
+          #(4.0ns + (phase_ps(channel) % 10) * 1ps);
+        end else begin
+          #4.0ns;
+        end
+      end
+    end
+
+    // Hold the lock low for 250 rising edges after a stop
+    always @(negedge running) begin
+      if (stop_clocks) begin
+        relock_edges = 250;
       end
     end
 
     // Take the next queue entry on each rising edge, launch it 2.0 ns later
     always @(posedge clock) begin
       phy_byte_t next_byte;
-      logic      active;
       logic      next_lock;
 
       edge_count[channel]++;
-      active = enable[channel] && rst_n;
       next_byte = IDLE_BYTE;
-      if (active && channel_queue[channel].size() > 0) begin
+      if (running && channel_queue[channel].size() > 0) begin
         next_byte = channel_queue[channel].pop_front();
       end
       next_lock = lock_level[channel];
+      if (running && relock_edges > 0) begin
+        relock_edges--;
+        next_lock = 1'b0;
+      end
       #2.0ns;
       launched = next_byte;
       lock_q = next_lock;
     end
 
-    // Follow enable and reset at once, as the lock pin is an asynchronous level
-    assign lock = lock_q && enable[channel] && rst_n;
+    // Follow enable and reset at once, as the lock pin is an asynchronous level.
+    // The relock count also covers a lock launched just before the stop.
+    assign lock = lock_q && running && relock_edges == 0;
 
   end
 

@@ -960,6 +960,12 @@ package gwadar_ref_pkg;
       return camera;
     endfunction
 
+    // Take the round to another set of links, from its first
+    function void use_links(int links[$]);
+      this.links = links;
+      next_link = 0;
+    endfunction
+
     function void send_all(Packet packets[$]);
       foreach (packets[index]) begin
         send(packets[index]);

@@ -75,6 +75,30 @@ module gwadar_tb;
     .out_clk        (out_clk)
   );
 
+  // PHY pins inside the chip
+  wire [3:0] phy_enable = {dut.u_phy.rx3_en, dut.u_phy.rx2_en, dut.u_phy.rx1_en, dut.u_phy.rx0_en};
+  wire [3:0] phy_clock = {dut.u_phy.rx3_clk, dut.u_phy.rx2_clk, dut.u_phy.rx1_clk, dut.u_phy.rx0_clk};
+  wire [3:0] phy_lock = {dut.u_phy.rx3_lock, dut.u_phy.rx2_lock, dut.u_phy.rx1_lock, dut.u_phy.rx0_lock};
+
+  // Keep each recovered clock's level and the time when its enable last fell,
+  // and its rising edge count and the time when the enable last rose
+  bit clock_at_disable [4];
+  realtime disable_time [4];
+  longint edges_at_enable [4];
+  realtime enable_time [4];
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_enable
+    always @(negedge phy_enable[channel]) begin
+      clock_at_disable[channel] = phy_clock[channel];
+      disable_time[channel] = $realtime;
+    end
+
+    always @(posedge phy_enable[channel]) begin
+      edges_at_enable[channel] = longint'(edge_count[channel]);
+      enable_time[channel] = $realtime;
+    end
+  end
+
   // Run state
   string test_name = "";
   string bench_case = "";
@@ -680,6 +704,31 @@ module gwadar_tb;
     Model::deliver(packet, camera.leader);
     camera.history.push_back(packet);
   endfunction
+
+  // Queue only the end of a camera's next packet, as a link sees it when it comes
+  // up in the middle of that packet. Its tag is used up and the core never gets it.
+  function automatic void queue_tail(Camera camera, Packet packet, int link, int count);
+    phy_byte_t bytes[$];
+
+    packet.tag = camera.next_tag;
+    camera.next_tag = camera.next_tag + 1;
+    packet.link = link;
+    packet.fate = FATE_IGNORED;
+    Model::packet_bytes(packet, bytes);
+    for (int index = bytes.size() - count; index < bytes.size(); index++) begin
+      channel_queue[link].push_back(bytes[index]);
+    end
+  endfunction
+
+  // Wait until the lock pins of some links are high, then some rx cycles more
+  task automatic wait_relock(input logic [3:0] links, input int slots);
+    wait ((phy_lock & links) == links);
+    for (int link = 0; link < 4; link++) begin
+      if (links[link]) begin
+        wait_slot(link, longint'(edge_count[link]) + slots);
+      end
+    end
+  endtask
 
   // Overflow a one-link camera's buffer while out_ready is low. The ring takes
   // TS/256 one-line packets, the link buffer three more, and the next `drops`
@@ -1558,9 +1607,9 @@ module gwadar_tb;
     wait_idle(20_000.0, "after the resets");
     check_counters("after the resets", 4'hF, 16'h000F);
 
-    // Pulse rst_n in test mode, shorter than a core period, while finished lines
-    // wait in the ring. The reset wrappers pass it straight to every domain, so
-    // nothing may leave the port afterwards.
+    // Pulse rst_n in test mode for its shortest allowed width, less than two core
+    // periods, while finished lines wait in the ring. The reset wrappers pass it
+    // straight to every domain, so nothing may leave the port afterwards.
     start_traffic(cameras, 4'b0010, 4);
     @(posedge out_fwd_clk);
     out_ready = 1'b0;
@@ -1573,13 +1622,13 @@ module gwadar_tb;
     @(posedge core_clk);
     #1.0;
     rst_n = 1'b0;
-    #1.0;
+    #10.0;
     rst_n = 1'b1;
     clear_queues();
     Model::model_reset();
     in_line = 0;
     expect_silent = 1;
-    note("rst_n pulsed for 1 ns in test mode");
+    note("rst_n pulsed for 10 ns in test mode");
     out_ready = 1'b1;
     #5000.0;
     expect_silent = 0;
@@ -1929,6 +1978,512 @@ module gwadar_tb;
     check_counters("after the errors", 4'hF, 16'h000F);
   endtask
 
+  // Run link_stop
+
+  int stops_in_high = 0;
+  int stops_in_low = 0;
+  int enable_latency = -1;
+
+  // First rising core clock edge after a time
+  function automatic realtime next_core_edge(realtime after);
+    return 5.0 + $ceil((after - 5.0) / core_period_ns) * core_period_ns;
+  endfunction
+
+  // Pick how many rx cycles after the present rising edge of a link to start a
+  // CONTROL write, so that its enable falls while the recovered clock is at a
+  // wanted level. The write's last SCLK edge lies 1975.013 ns after the start,
+  // and the enable falls enable_latency core cycles after the next core edge.
+  function automatic int steer_disable(bit want_high);
+    realtime edge_time;
+    realtime fall;
+    real phase;
+
+    if (enable_latency < 0) begin
+      return 0;
+    end
+    edge_time = $realtime;
+    for (int delay = 0; delay < 16; delay++) begin
+      fall = next_core_edge(edge_time + 8.0 * delay + 0.013 + SPI_HALF_NS + 39 * 2.0 * SPI_HALF_NS) +
+             enable_latency * core_period_ns;
+      phase = (fall - edge_time) - 8.0 * $floor((fall - edge_time) / 8.0);
+      if (want_high ? (phase > 0.5 && phase < 3.5) : (phase > 4.5 && phase < 7.5)) begin
+        return delay;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Clear link_en of one link of a camera about a third into one of its packets
+  // and set it again about 2 us later. The PHY stops the link's clock and drops
+  // its lock. The packet is lost without a CRC error or a lock loss, and the group
+  // skips its tag once. The camera's other links carry the frame on meanwhile.
+  task automatic stop_link(input Camera camera, input int link, input logic [1:0] group_mode, input int sid,
+                           input int ctx, input string label);
+    Packet packets[$];
+    Packet cut;
+    int all_links[$];
+    int others[$];
+    int index;
+    longint stop_slot;
+    realtime fall_time;
+    string level;
+    bit want_high;
+    bit steered;
+    size_list_t sizes;
+    longint start;
+
+    all_links = camera.links;
+    foreach (all_links[position]) begin
+      if (all_links[position] != link) begin
+        others.push_back(all_links[position]);
+      end
+    end
+
+    // Queue the frame up to the packet that is cut, which starts after every
+    // earlier one. In a group each other link gets a short packet beside it, so
+    // every live link holds a later head once the link is disabled, and the
+    // group skips the lost tag at once. A live link that stays empty would
+    // hold the skip back until the link is live again.
+    repeat (all_links.size() + 1) begin
+      sizes.push_back(120);
+    end
+    repeat (others.size()) begin
+      sizes.push_back(24);
+    end
+    repeat (10) begin
+      sizes.push_back(120);
+    end
+    Model::packetize(Frame::make(sid, MONO8, 480, (others.size() > 0) ? 10 : 6), sizes, 1, packets);
+    camera.begin_burst(0.0, 0);
+    for (index = 0; index < all_links.size(); index++) begin
+      camera.send(packets[index]);
+    end
+    start = 0;
+    foreach (all_links[position]) begin
+      if (camera.link_tail(all_links[position]) > start) begin
+        start = camera.link_tail(all_links[position]);
+      end
+    end
+    cut = packets[index];
+    cut.fate = FATE_LOST;
+    place_packet(camera, cut, link, start + 2);
+    index++;
+    foreach (others[position]) begin
+      place_packet(camera, packets[index], others[position], start + 12);
+      index++;
+    end
+
+    // Clear the link's enable while the packet arrives, at the clock level that
+    // has been met less often
+    want_high = stops_in_high <= stops_in_low;
+    steered = enable_latency >= 0;
+    wait_slot(link, cut.start_slot + cut.length / 3 - 250);
+    wait_slot(link, longint'(edge_count[link]) + 1);
+    wait_slot(link, longint'(edge_count[link]) + steer_disable(want_high));
+    spi_write(REG_CONTROL, {26'd0, group_mode, 4'hF & ~(4'b0001 << link)});
+    #200.0;
+    if (phy_enable[link] !== 1'b0) begin
+      fail($sformatf("%s: rx%0d_en still high 200 ns after the write that clears link_en[%0d]", label, link, link));
+    end
+    fall_time = disable_time[link];
+    enable_latency = int'((fall_time - next_core_edge(spi_last_edge)) / core_period_ns + 0.5);
+    stop_slot = longint'(edge_count[link]);
+    if (clock_at_disable[link]) begin
+      stops_in_high++;
+    end else begin
+      stops_in_low++;
+    end
+    level = clock_at_disable[link] ? "high" : "low";
+    if (steered && clock_at_disable[link] != want_high) begin
+      note($sformatf("%s: the clock level at the disable was steered wrongly", label));
+    end
+    note($sformatf("%s: link_en[%0d] cleared at rx cycle %0d of tag %0d (%0d words, %0d cycles), rx%0d_clk %s then",
+                   label, link, stop_slot - cut.start_slot, cut.tag, cut.words.size(), cut.length, link, level));
+    if (stop_slot < cut.start_slot + 20 || stop_slot > cut.end_slot - 20) begin
+      fail($sformatf("%s: the stop at rx cycle %0d misses the packet", label, stop_slot - cut.start_slot));
+    end
+    if (phy_clock[link] !== 1'b0 || phy_lock[link] !== 1'b0) begin
+      fail($sformatf("%s: rx%0d_clk or rx%0d_lock not low after the disable", label, link, link));
+    end
+
+    // The rest of the packet is lost while the PHY is stopped
+    channel_queue[link].delete();
+
+    // Let the other links carry the rest of the frame while the link is down
+    if (others.size() > 0) begin
+      camera.use_links(others);
+      camera.begin_burst(0.0, 0);
+      for (; index < packets.size(); index++) begin
+        camera.send(packets[index]);
+      end
+    end
+
+    // Set the enable again; the lock comes 250 rx cycles after the clock runs
+    spi_write(REG_CONTROL, {26'd0, group_mode, 4'hF});
+    wait (phy_enable[link] === 1'b1);
+    note($sformatf("%s: link_en[%0d] set again %0.0f ns after it was cleared", label, link,
+                   enable_time[link] - fall_time));
+    if (edges_at_enable[link] != stop_slot) begin
+      fail($sformatf("%s: rx%0d_clk gave %0d edges while the link was disabled", label, link,
+                     edges_at_enable[link] - stop_slot));
+    end
+    wait_relock(4'b0001 << link, 40);
+
+    // Go on with the stream over every link
+    camera.use_links(all_links);
+    camera.begin_burst(0.0, 0);
+    for (; index < packets.size(); index++) begin
+      camera.send(packets[index]);
+    end
+    camera.send_frame(Frame::make(sid, MONO8, 400, 4), sizes_of(110), 1);
+    wait_idle(20_000.0, label);
+    expect_register(REG_LINK_STATUS, 32'h0000_00FF, $sformatf("LINK_STATUS after %s", label));
+    check_counters(label, (4'b0001 << link) | (4'b0001 << camera.leader), 16'd1 << ctx);
+  endtask
+
+  // Require both levels of the clock at the disables of one group_mode
+  function automatic void check_stop_phases(string label);
+    note($sformatf("%s: %0d disables with the clock high, %0d with it low", label, stops_in_high, stops_in_low));
+    if (stops_in_high == 0 || stops_in_low == 0) begin
+      fail($sformatf("%s: the disables did not meet both clock levels (%0d high, %0d low)", label, stops_in_high,
+                     stops_in_low));
+    end
+    stops_in_high = 0;
+    stops_in_low = 0;
+  endfunction
+
+  task automatic run_link_stop();
+    Camera cameras [4];
+    Camera camera;
+
+    power_on();
+    configure(4'hF, 2'd0);
+    for (int link = 0; link < 4; link++) begin
+      bind_stream(link, link, 8'h60 + link);
+      cameras[link] = Camera::make(link, link, 1, 50 * link + 7);
+    end
+    stop_clocks = 1;
+    note("recovered clocks stop while their link is disabled");
+
+    // Run a clean frame on every link
+    for (int link = 0; link < 4; link++) begin
+      cameras[link].begin_burst(0.0, 1);
+      cameras[link].send_frame(Frame::make(8'h60 + link, MONO8, 200, 3), sizes_of(110), 1);
+    end
+    wait_idle(20_000.0, "clean frames in one-link groups");
+    check_counters("clean frames in one-link groups", 4'hF, 16'h000F);
+
+    // Stop each link once in one-link groups
+    for (int link = 0; link < 4; link++) begin
+      stop_link(cameras[link], link, 2'd0, 8'h60 + link, link, $sformatf("group_mode 0, link %0d stop", link));
+    end
+    check_stop_phases("group_mode 0");
+
+    // Stop each link once in the four-link group, the leader last
+    configure(4'hF, 2'd2);
+    bind_stream(0, 0, 8'h70);
+    camera = Camera::make(0, 0, 4, 120);
+    camera.begin_burst(0.0, 1);
+    camera.send_frame(Frame::make(8'h70, MONO8, 300, 4), sizes_of(110), 1);
+    wait_idle(20_000.0, "clean frame in the four-link group");
+    check_counters("clean frame in the four-link group", 4'hF, 16'h000F);
+    for (int step = 0; step < 4; step++) begin
+      stop_link(camera, (step + 1) % 4, 2'd2, 8'h70, 0, $sformatf("group_mode 2, link %0d stop", (step + 1) % 4));
+    end
+    check_stop_phases("group_mode 2");
+
+    // Each step checked only its own link and context
+    check_counters("every link and context after the stops", 4'hF, 16'h000F);
+  endtask
+
+  // Run phy_reset
+
+  // Pull phy_rst_n low while links 0 and 1 are inside a packet and links 2 and 3
+  // have been idle for about 2 us. Every link counts one lock loss, links 0 and 1
+  // one CRC error each once their clocks run again, and their groups skip the
+  // lost tags.
+  task automatic run_phy_reset();
+    Camera cameras [4];
+    Packet packets [4][$];
+    int sent [4];
+    longint stop_slot;
+
+    power_on();
+    configure(4'hF, 2'd0);
+    for (int link = 0; link < 4; link++) begin
+      bind_stream(link, link, 8'h40 + link);
+      cameras[link] = Camera::make(link, link, 1, 30 * link + 5);
+    end
+    stop_clocks = 1;
+    note("recovered clocks stop while the PHY is in reset");
+
+    // Run a clean frame on every link
+    for (int link = 0; link < 4; link++) begin
+      cameras[link].begin_burst(0.0, 1);
+      cameras[link].send_frame(Frame::make(8'h40 + link, MONO8, 120, 6), sizes_of(64), 1);
+    end
+    wait_idle(20_000.0, "clean frames");
+    check_counters("clean frames", 4'hF, 16'h000F);
+
+    // Queue three packets on links 0 and 1 and two on links 2 and 3, from one slot
+    for (int link = 0; link < 4; link++) begin
+      Model::packetize(Frame::make(8'h40 + link, MONO8, 480, 3), sizes_of(120), 1, packets[link]);
+      cameras[link].begin_burst(0.0, 0);
+    end
+    for (int link = 0; link < 4; link++) begin
+      sent[link] = (link < 2) ? 3 : 2;
+      if (link < 2) begin
+        Model::set_fault(packets[link][2], FAULT_LOCK);
+      end
+      for (int index = 0; index < sent[link]; index++) begin
+        cameras[link].send(packets[link][index]);
+      end
+    end
+
+    // Reset the PHY half way through the third packets
+    wait_slot(0, packets[0][2].start_slot + packets[0][2].length / 2);
+    phy_rst_n = 1'b0;
+    for (int link = 0; link < 4; link++) begin
+      lock_losses[link]++;
+    end
+    irq_events[IRQ_LOCK_LOST] = 1;
+    #20.0;
+    for (int link = 0; link < 4; link++) begin
+      stop_slot = longint'(edge_count[link]);
+      if (link < 2) begin
+        if (stop_slot < packets[link][2].start_slot + 20 || stop_slot > packets[link][2].end_slot - 20) begin
+          fail($sformatf("PHY reset: link %0d stops at rx cycle %0d, outside its packet", link,
+                         stop_slot - packets[link][2].start_slot));
+        end
+      end else if (channel_queue[link].size() > 0 || stop_slot < packets[link][1].end_slot + 200) begin
+        fail($sformatf("PHY reset: link %0d not idle for 200 rx cycles", link));
+      end
+      channel_queue[link].delete();
+    end
+    note($sformatf("phy_rst_n low; links 0 and 1 at rx cycles %0d and %0d of tags %0d and %0d, links 2 and 3 idle",
+                   longint'(edge_count[0]) - packets[0][2].start_slot,
+                   longint'(edge_count[1]) - packets[1][2].start_slot, packets[0][2].tag, packets[1][2].tag));
+
+    // The core sees every lock fall, and counts it, with the clocks stopped
+    #3000.0;
+    expect_register(REG_LINK_STATUS, 32'h0000_0000, "LINK_STATUS 3 us into the PHY reset");
+    for (int link = 0; link < 4; link++) begin
+      expect_register(REG_LINK_EVT + 7'(2 * link), 32'h0001_0000, $sformatf("LINK_EVT_%0d during the PHY reset", link));
+    end
+    note("LINK_STATUS and lock losses read during the PHY reset");
+    phy_rst_n = 1'b1;
+    note("phy_rst_n released");
+    wait_relock(4'hF, 40);
+    note("every lock back");
+    expect_register(REG_LINK_STATUS, 32'h0000_00FF, "LINK_STATUS after the PHY reset");
+
+    // Go on with the streams
+    for (int link = 0; link < 4; link++) begin
+      cameras[link].begin_burst(0.0, 0);
+      for (int index = sent[link]; index < packets[link].size(); index++) begin
+        cameras[link].send(packets[link][index]);
+      end
+      cameras[link].send_frame(Frame::make(8'h40 + link, MONO8, 120, 4), sizes_of(64), 1);
+    end
+    wait_idle(20_000.0, "after the PHY reset");
+    check_counters("after the PHY reset", 4'hF, 16'h000F);
+  endtask
+
+  // Run core_start
+
+  // Release core_reset in four-link traffic. Tag T (128 words) starts on link 0
+  // about 1 us before the release takes effect, T+1 (4 words) on link 1 about
+  // 0.25 us after it, T+2 and T+3 (128 words) on links 2 and 3 about 2 us after
+  // it. The group must start at T, not at T+1 after its 255-cycle wait.
+  task automatic run_core_start();
+    Camera camera;
+    Packet packets[$];
+    size_list_t sizes;
+    longint base [4];
+    realtime write_start;
+    realtime release_time;
+
+    power_on();
+    configure(4'hF, 2'd2);
+    bind_stream(0, 0, 8'h0C);
+    camera = Camera::make(0, 0, 4, 17);
+    camera.begin_burst(0.0, 1);
+    camera.send_frame(Frame::make(8'h0C, MONO8, 200, 6), sizes_of(100), 1);
+    wait_idle(20_000.0, "frame before the core reset");
+    check_counters("frame before the core reset", 4'hF, 16'h0001);
+
+    // Queue four packets that commit while core_reset is held, so they are flushed
+    sizes = '{100, 100, 100, 100, 128, 4, 128, 128};
+    Model::packetize(Frame::make(8'h0C, MONO8, 348, 9), sizes, 0, packets);
+    if (packets.size() != 8) begin
+      fail($sformatf("core_start: %0d packets, expected 8", packets.size()));
+    end
+    for (int index = 0; index < 4; index++) begin
+      packets[index].fate = FATE_IGNORED;
+    end
+    camera.begin_burst(0.0, 0);
+    for (int index = 0; index < 4; index++) begin
+      camera.send(packets[index]);
+    end
+    spi_write(REG_RESET, 32'h0000_0010);
+    Model::ctx_state_reset(0);
+    note("core reset set");
+    while (Model::queued_bytes() > 0) begin
+      #200.0;
+    end
+    #1000.0;
+
+    // Place T to T+3 around the release, which takes effect about 2015 ns after
+    // the write starts (its last SCLK edge plus the register's crossing)
+    for (int link = 0; link < 4; link++) begin
+      base[link] = longint'(edge_count[link]);
+    end
+    place_packet(camera, packets[4], 0, base[0] + (2015 - 1000) / 8);
+    place_packet(camera, packets[5], 1, base[1] + (2015 + 250) / 8);
+    place_packet(camera, packets[6], 2, base[2] + (2015 + 2000) / 8);
+    place_packet(camera, packets[7], 3, base[3] + (2015 + 2000) / 8);
+    camera.begin_burst(0.0, 0);
+    camera.send_frame(Frame::make(8'h0C, MONO8, 200, 4), sizes_of(60), 1);
+    camera.send_frame(Frame::make(8'h0C, MONO16, 100, 4), sizes_of(60), 1);
+    write_start = $realtime;
+    spi_write(REG_RESET, 32'h0000_0000);
+    release_time = spi_last_edge + 40.0;
+    note($sformatf("core reset released about %0.0f ns after the write started; T starts %0.0f ns before, T+1 %0.0f ns after, T+2 and T+3 %0.0f ns after",
+                   release_time - write_start, release_time - (write_start + 8.0 * real'(packets[4].start_slot - base[0])),
+                   write_start + 8.0 * real'(packets[5].start_slot - base[1]) - release_time,
+                   write_start + 8.0 * real'(packets[6].start_slot - base[2]) - release_time));
+    wait_idle(30_000.0, "start after the core reset");
+    check_counters("start after the core reset", 4'hF, 16'h0001);
+  endtask
+
+  // Runs start_rst, start_mode, start_enable
+
+  // Enable all four links with one write after rst_n, while the camera's bytes
+  // wait in the PHY: the ends of two earlier packets on links 2 and 3, a long
+  // packet T on link 0 and a short T+1 on link 1 that commits and waits 255
+  // cycles while T still arrives
+  task automatic run_start_rst();
+    Camera camera;
+    Packet packets[$];
+    size_list_t sizes;
+
+    power_on();
+    bind_stream(0, 0, 8'h0A);
+    camera = Camera::make(0, 0, 4, 90);
+    sizes = '{100, 100, 128, 4};
+    Model::packetize(Frame::make(8'h0A, MONO8, 218, 6), sizes, 0, packets);
+    queue_tail(camera, packets[0], 2, 120);
+    queue_tail(camera, packets[1], 3, 60);
+    place_packet(camera, packets[2], 0, camera.link_tail(0) + 20);
+    place_packet(camera, packets[3], 1, camera.link_tail(1) + 60);
+    camera.begin_burst(0.0, 0);
+    camera.send_frame(Frame::make(8'h0A, MONO8, 200, 4), sizes_of(60), 1);
+    camera.send_frame(Frame::make(8'h0A, MONO16, 100, 4), sizes_of(60), 1);
+    note($sformatf("tag %0d (128 words) waits for link 0 behind 20 idles, tag %0d (4 words) for link 1 behind 60",
+                   packets[2].tag, packets[3].tag));
+    configure(4'hF, 2'd2);
+    note("links enabled in group_mode 2");
+    wait_idle(30_000.0, "start after rst_n");
+    check_counters("start after rst_n", 4'hF, 16'h0001);
+  endtask
+
+  // Change group_mode from 0 to 2 while the last packet T of a frame arrives on
+  // link 0. The camera goes on over four links, with a short header packet T+1
+  // on link 1 that commits and waits 255 cycles while T still arrives.
+  task automatic run_start_mode();
+    Camera camera;
+    Packet first[$];
+    Packet second[$];
+    size_list_t sizes;
+    int four[$];
+    longint base [4];
+    realtime write_start;
+    realtime change;
+
+    power_on();
+    configure(4'hF, 2'd0);
+    bind_stream(0, 0, 8'h0B);
+    camera = Camera::make(0, 0, 1, 200);
+    camera.begin_burst(0.0, 1);
+    camera.send_frame(Frame::make(8'h0B, MONO8, 128, 4), sizes_of(64), 1);
+    wait_idle(20_000.0, "frame on link 0 alone");
+    check_counters("frame on link 0 alone", 4'hF, 16'h0001);
+
+    // Queue a frame on link 0 whose last packet has 128 words
+    sizes = '{69, 128};
+    Model::packetize(Frame::make(8'h0B, MONO8, 192, 4), sizes, 0, first);
+    camera.begin_burst(0.0, 0);
+    camera.send_all(first);
+
+    // Change group_mode about 0.5 us into that packet
+    wait_slot(0, first[1].start_slot + 60 - 2015 / 8);
+    for (int link = 0; link < 4; link++) begin
+      base[link] = longint'(edge_count[link]);
+    end
+    four = '{0, 1, 2, 3};
+    camera.use_links(four);
+    sizes = '{6, 60, 60, 60, 60};
+    Model::packetize(Frame::make(8'h0B, MONO8, 200, 4), sizes, 0, second);
+    place_packet(camera, second[0], 1, base[1] + (2015 + 250) / 8);
+    camera.next_link = 2;
+    camera.begin_burst(0.0, 0);
+    for (int index = 1; index < second.size(); index++) begin
+      camera.send(second[index]);
+    end
+    camera.send_frame(Frame::make(8'h0B, MONO16, 100, 4), sizes_of(60), 1);
+    write_start = $realtime;
+    spi_write(REG_CONTROL, {26'd0, 2'd2, 4'hF});
+    change = spi_last_edge + 40.0;
+    note($sformatf("group_mode 2 from about %0.0f ns; tag %0d started %0.0f ns before on link 0, tag %0d starts %0.0f ns after on link 1",
+                   change, first[1].tag, change - (write_start - 8.0 * real'(base[0] - first[1].start_slot)),
+                   second[0].tag, write_start + 8.0 * real'(second[0].start_slot - base[1]) - change));
+    wait_idle(30_000.0, "start after a group_mode change");
+    check_counters("start after a group_mode change", 4'hF, 16'h0001);
+  endtask
+
+  // Reset the core while links 2 and 3 are disabled, then enable them while
+  // links 0 and 1 carry a frame. Their camera's bytes wait in the PHY: the end
+  // of an earlier packet on link 3, a long packet T on link 2 and a short T+1 on
+  // link 3 that commits and waits 255 cycles while T still arrives.
+  task automatic run_start_enable();
+    Camera camera_pair;
+    Camera camera_late;
+    Packet packets[$];
+    size_list_t sizes;
+
+    power_on();
+    configure(4'h3, 2'd1);
+    bind_stream(0, 0, 8'h0D);
+    bind_stream(1, 2, 8'h0E);
+    camera_pair = Camera::make(0, 0, 2, 10);
+    camera_late = Camera::make(2, 2, 2, 140);
+    spi_write(REG_RESET, 32'h0000_0010);
+    #1000.0;
+    spi_write(REG_RESET, 32'h0000_0000);
+    #1000.0;
+    note("core reset with links 2 and 3 disabled");
+
+    // Stream on links 0 and 1 across the enable
+    camera_pair.begin_burst(60.0, 1);
+    camera_pair.send_frame(Frame::make(8'h0D, MONO8, 200, 12), sizes_of(60), 1);
+
+    // Queue on the disabled links
+    sizes = '{100, 128, 4};
+    Model::packetize(Frame::make(8'h0E, MONO8, 227, 4), sizes, 0, packets);
+    queue_tail(camera_late, packets[0], 3, 80);
+    place_packet(camera_late, packets[1], 2, camera_late.link_tail(2) + 20);
+    place_packet(camera_late, packets[2], 3, camera_late.link_tail(3) + 60);
+    camera_late.begin_burst(0.0, 0);
+    camera_late.send_frame(Frame::make(8'h0E, MONO8, 200, 4), sizes_of(60), 1);
+    camera_late.send_frame(Frame::make(8'h0E, MONO16, 100, 4), sizes_of(60), 1);
+    #3000.0;
+    spi_write(REG_CONTROL, {26'd0, 2'd1, 4'hF});
+    note($sformatf("links 2 and 3 enabled in traffic, tag %0d long on link 2, tag %0d short on link 3", packets[1].tag,
+                   packets[2].tag));
+    wait_idle(30_000.0, "start at a link enable");
+    check_counters("start at a link enable", 4'hF, 16'h0003);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "formats";
@@ -1985,6 +2540,30 @@ module gwadar_tb;
       "errors": begin
         watchdog_ns = 900_000.0;
         run_errors();
+      end
+      "link_stop": begin
+        watchdog_ns = 1_200_000.0;
+        run_link_stop();
+      end
+      "phy_reset": begin
+        watchdog_ns = 400_000.0;
+        run_phy_reset();
+      end
+      "core_start": begin
+        watchdog_ns = 400_000.0;
+        run_core_start();
+      end
+      "start_rst": begin
+        watchdog_ns = 400_000.0;
+        run_start_rst();
+      end
+      "start_mode": begin
+        watchdog_ns = 400_000.0;
+        run_start_mode();
+      end
+      "start_enable": begin
+        watchdog_ns = 400_000.0;
+        run_start_enable();
       end
       default: begin
         fail($sformatf("unknown run '%s'", test_name));

@@ -19,6 +19,9 @@ package phy_stim_pkg;
   phy_byte_t channel_queue [NUM_CHANNELS][$];
   bit lock_level [NUM_CHANNELS];
 
+  // Stop a channel's clock while its enable or the PHY reset is low
+  bit stop_clocks = 0;
+
   // Rising edges seen by the PHY model; a queue entry taken at edge n is slot n
   longint unsigned edge_count [NUM_CHANNELS];
 
