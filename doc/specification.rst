@@ -22,14 +22,18 @@ the first routed run.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 26c43d3, the last commit that changed ``rtl/``.
+The RTL is frozen at commit 9581b6b, the last commit that changed ``rtl/``.
 The changes that led up to it each answered a report, a model result or a
 failing test: the two reassembly races that the message model found (bench
 runs ``lock_commit`` and ``relock``), one delay cell less on the forwarded
-clock once its inverter joined the ``out_clk`` tree (run r08), and a packed
+clock once its inverter joined the ``out_clk`` tree (run r08), a packed
 declaration for the crossbar's read registers, which synthesis had renamed so
-that the sign-off comparison of netlist and RTL paired them wrongly. A later
-change to the RTL needs such a reason, stated in its commit.
+that the sign-off comparison of netlist and RTL paired them wrongly, and the
+link stop without recovered-clock edges and the group start in mid-traffic
+(findings L1 and L2 of the design review, bench runs ``link_stop``,
+``phy_reset``, ``core_start``, ``start_rst``, ``start_mode`` and
+``start_enable``). A later change to the RTL needs such a reason, stated in
+its commit.
 
 Levels and names
 ================
