@@ -316,10 +316,11 @@ After ``rst_n`` or ``core_reset``, and after every change of ``group_mode``,
 no group has an expected tag. A group starts at its oldest head once every live
 link of the group holds a head. Once a head has waited 255 core cycles (2.2
 us), the group also starts without the links that hold no head, as soon as
-none of them holds a committed packet that is not yet fetched or is receiving
-a packet older than that head or one whose header has not arrived yet. A live
-link without traffic therefore holds no group back, and a group never starts
-ahead of an older packet that is still arriving. The start counts no loss.
+none of them holds a committed packet that is not yet fetched and none of the
+live ones is receiving a packet older than the group's oldest head or one
+whose header has not arrived yet. A live link without traffic therefore holds
+no group back, and a group never starts ahead of an older packet that is
+still arriving on a live link. The start counts no loss.
 
 A head whose tag is the expected one is taken even when its link is not live.
 When the packet with the expected tag is missing, at least one link of the
@@ -647,10 +648,13 @@ eight or sixteen contexts it would read 0x08000008 or 0x04000010.
 
 The core sees each link's lock through the same handshake that carries the
 link's committed pointer, so a lock loss reaches the core together with the
-last packet committed before it. A lock that stays low for 65 core cycles
-(0.57 us) is also taken as lost without the handshake, because the PHY may stop
-``rxN_clk`` while ``rxN_en`` or its reset is low, so ``LINK_STATUS`` reads the
-link unlocked within about 0.6 us of a PHY reset. A lock loss counts each fall
+last packet committed before it. For ``LINK_STATUS`` and the lock loss count,
+a lock pin that stays low for about 0.58 us is also taken as lost without the
+handshake, because the PHY may stop ``rxN_clk`` while ``rxN_en`` or its reset
+is low, so ``LINK_STATUS`` reads the link unlocked and not live within about
+0.6 us of a PHY reset. The start and skip rules keep the handshake's lock, so
+they wait for such a link until its last committed packet has reached the
+core. A lock loss counts each fall
 of the lock that the core sees while the link is enabled and not in link
 reset. A drop shorter than one handshake, about 60 ns, can pass unseen and
 uncounted. Clearing ``link_en`` drops the PHY's lock and counts nothing, even

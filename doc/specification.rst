@@ -22,7 +22,8 @@ the first routed run.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9581b6b, the last commit that changed ``rtl/``.
+The RTL is frozen at the commit that follows 9581b6b and keeps the start and
+skip rules on the handshake's lock, the last commit that changed ``rtl/``.
 The changes that led up to it each answered a report, a model result or a
 failing test: the two reassembly races that the message model found (bench
 runs ``lock_commit`` and ``relock``), one delay cell less on the forwarded
@@ -374,14 +375,16 @@ The core sees a link's lock through the committed pointer handshake, so it
 sees the lock fall together with the last committed pointer or after it,
 never before. A commit needs the lock high two ``rxN_clk`` edges before it,
 and the lock bit is the synchronized lock delayed by one edge, so no held value
-with the lock low is followed by another commit. The handshake needs
-``rxN_clk`` edges, and the PHY may stop ``rxN_clk`` while ``rxN_en`` or its
-reset is low. The core therefore also synchronizes each ``rxN_lock`` pin to
-``core_clk`` and takes the lock as low once the pin has stayed low for 63
-more core cycles, which is several handshakes, so a running ``rxN_clk``
-always brings the fall through the handshake first. The lock rises only
-through the handshake. ``LINK_STATUS``, the lock loss count and the live
-state all use this lock.
+with the lock low is followed by another commit. The start and skip
+rules, and the live state they use, take the lock from the handshake alone.
+The handshake needs ``rxN_clk`` edges, and the PHY may stop ``rxN_clk`` while
+``rxN_en`` or its reset is low, so these rules go on waiting for a link whose
+clock has stopped until its last commit has crossed. ``LINK_STATUS`` and the
+lock loss count also synchronize each ``rxN_lock`` pin to ``core_clk``. A pin
+that has held low for 63 core cycles, about 0.58 us after it falls and several
+handshakes, counts as a lost lock until the handshake brings the lock low or
+the pin has held high as long, so a running ``rxN_clk`` always brings the fall
+through the handshake first.
 
 A relock needs the reverse order. When a link that shares its group with
 another link regains its lock, ``link_rx`` takes no start of packet until the
@@ -627,15 +630,18 @@ extracted parasitics and 5% OCV.
      - Structure
    * - Link buffer pointers (rx to core and back)
      - Held binary value with a toggle handshake (``ptr_handshake``). The
-       committed pointer carries the link's lock, the read pointer the group
-       flag.
+       committed pointer carries the link's lock and the packet in
+       reception, the read pointer the group flag.
    * - Output FIFO pointers (core to out and back)
      - Gray pointers that move by one per clock.
    * - SPI to register file
      - Held address and data with a toggle request, acknowledged by a toggle.
-   * - Levels (``rxN_lock`` into its own link domain, software resets,
-       ``out_reset``)
+   * - Levels (``rxN_lock`` into its own link domain and into the core,
+       software resets, ``out_reset``)
      - Two-flop synchronizer (``sync_bit``).
+   * - Link run level (core to each link)
+     - Two-flop synchronizer, and a stop flag that the level clears
+       asynchronously, followed by a two-flop synchronizer of its own.
 
 Every crossing path is held to 8.0 ns, the shortest period among the clocks
 that a crossing joins.
@@ -679,9 +685,9 @@ target ignores ``spi_sclk`` while ``rst_n`` is low.
        rewinds its uncommitted pointer, so a packet in progress is lost and
        counts no CRC error. The stop is also held in a flag that the reset
        clears asynchronously, so when the PHY stops ``rxN_clk`` before
-       ``link_rx`` has seen the reset, ``link_rx`` clears itself at the third
-       edge after the clock runs again, before it acts on the lock it samples
-       then. The group later skips its tag and counts one group
+       ``link_rx`` has seen the reset, ``link_rx`` clears itself at the second
+       or third edge after the clock runs again, before it acts on the lock it
+       samples then. The group later skips its tag and counts one group
        loss. The committed pointer is kept (it lives under ``rst_n`` alone).
        While ``link_reset[N]`` is set the core flushes the link (its read
        pointer follows the synchronized committed pointer) and the link is not
@@ -691,9 +697,10 @@ target ignores ``spi_sclk`` while ``rst_n`` is low.
      - ``rxN_lock`` low (synchronized)
      - Not a reset of pointers. ``link_rx`` idles and rewinds, and a packet in
        progress counts one CRC error. The core sees the fall with the last
-       committed pointer, or 65 core cycles after the pin falls when
-       ``rxN_clk`` has stopped, and it counts one lock loss when the link is
-       enabled and not in link reset. A lock that falls and returns within one
+       committed pointer, and ``LINK_STATUS`` and the lock loss count also
+       about 0.58 us after the pin falls when ``rxN_clk`` has stopped. One
+       lock loss is counted when the link is enabled and not in link
+       reset. A lock that falls and returns within one
        pointer handshake (about 60 ns) can go unseen by the core and is then
        not counted. Committed packets stay and are consumed normally, and the
        link is not live until the core sees its lock again.
@@ -737,7 +744,9 @@ target ignores ``spi_sclk`` while ``rst_n`` is low.
        and one whose first start-code byte is sampled at the third edge or
        later is received normally. Where the PHY stopped ``rxN_clk`` before
        ``link_rx`` saw the reset, the edges count from the clock's restart,
-       and the same holds. After a link reset the core stops flushing the
+       and the same holds. Where ``rxN_clk`` has not run since ``rst_n``
+       rose, its first two edges release the link's buffer reset, and
+       ``link_rx`` acts on a byte sampled at the fifth edge or later. After a link reset the core stops flushing the
        link and treats it as live again once it is locked.
    * - Lock regained
      - In a one-link group, a packet whose first start-code byte is sampled at
@@ -781,7 +790,8 @@ The chip has two timed modes.
        from ``scan_in[1:0]`` to ``out_data[1:0]``.
 
 While ``test_mode`` is high every asynchronous reset comes straight from
-``rst_n`` through the mux in ``reset_sync``. Lost lock, the software resets and
+``rst_n`` through a kit mux, the one in ``reset_sync`` or the one in
+front of each link receiver's stop flag. Lost lock, the software resets and
 flops on the chains therefore cannot reset a domain during shift, which
 matters on a tester where no link carries a signal and every channel stays
 unlocked. Clock gates carry a test enable. The chains are stitched by the flow
@@ -812,6 +822,8 @@ simulation model from them.
    * - Recovered clock
      - 125 MHz, 45% to 55% duty. ``rxN_clk`` runs whenever ``rxN_en`` and
        ``rst_n`` are high, locked or not, and may stop while either is low.
+       The design takes the duty figure to hold for every pulse, the last
+       before a stop and the first after a restart included.
    * - Data, K flag and error
      - Valid from 1.0 ns (minimum) to 3.6 ns (maximum) after ``rxN_clk``
        rises, at the pins, at every corner.

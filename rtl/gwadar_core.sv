@@ -262,9 +262,12 @@ module gwadar_core
   logic [NUM_LINKS-1:0] link_oversize;
   logic [NUM_LINKS-1:0] link_lock_lost;
   logic [NUM_LINKS-1:0] lock_pin;
-  logic [NUM_LINKS-1:0][5:0] lock_low_count;
+  logic [NUM_LINKS-1:0] lock_pin_q;
+  logic [NUM_LINKS-1:0][5:0] lock_hold_count;
+  logic [NUM_LINKS-1:0] lock_lost_q;
   logic [NUM_LINKS-1:0] lock_seen;
   logic [NUM_LINKS-1:0] lock_seen_q;
+  logic [NUM_LINKS-1:0] link_status_live;
   logic [NUM_LINKS-1:0] link_live;
   logic [NUM_LINKS-1:0] link_flush;
 
@@ -292,9 +295,12 @@ module gwadar_core
   end
 
   // The lock reaches the core inside the commit pointer crossing, which needs
-  // rxN_clk edges. A lock pin that stays low for 63 more core cycles, several
-  // handshakes, is taken as lost directly, because the PHY may stop rxN_clk
-  // while the link is disabled or the PHY is in reset.
+  // rxN_clk edges, and the PHY may stop rxN_clk while the link is disabled or
+  // the PHY is in reset. For the status and the lock loss count, take a lock
+  // pin that has held low for 63 core cycles, several handshakes, as lost until
+  // the crossing brings the lock low, or until the pin has held high as long.
+  // The start and skip rules keep the crossing's lock, which never falls
+  // before the link's last commit.
   for (genvar link = 0; link < NUM_LINKS; link++) begin : gen_lock_pin
     sync_bit #(
       .WIDTH (1)
@@ -307,15 +313,26 @@ module gwadar_core
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        lock_low_count[link] <= '0;
-      end else if (lock_pin[link]) begin
-        lock_low_count[link] <= '0;
-      end else if (!(&lock_low_count[link])) begin
-        lock_low_count[link] <= lock_low_count[link] + 6'd1;
+        lock_pin_q[link] <= 1'b0;
+        lock_hold_count[link] <= '0;
+        lock_lost_q[link] <= 1'b0;
+      end else begin
+        lock_pin_q[link] <= lock_pin[link];
+        if (lock_pin[link] != lock_pin_q[link]) begin
+          lock_hold_count[link] <= '0;
+        end else if (!(&lock_hold_count[link])) begin
+          lock_hold_count[link] <= lock_hold_count[link] + 6'd1;
+        end
+
+        if (!lock_core[link]) begin
+          lock_lost_q[link] <= 1'b0;
+        end else if (&lock_hold_count[link]) begin
+          lock_lost_q[link] <= !lock_pin[link];
+        end
       end
     end
 
-    assign lock_seen[link] = lock_core[link] & ~(&lock_low_count[link]);
+    assign lock_seen[link] = lock_core[link] & ~lock_lost_q[link];
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -328,7 +345,8 @@ module gwadar_core
 
   // A lock lost because software disabled or reset the link is not counted
   assign link_lock_lost = lock_seen_q & ~lock_seen & link_en & ~link_reset;
-  assign link_live = lock_seen & link_en & ~link_reset;
+  assign link_status_live = lock_seen & link_en & ~link_reset;
+  assign link_live = lock_core & link_en & ~link_reset;
   assign link_flush = link_reset | {NUM_LINKS{core_reset}};
 
   // Reassembler
@@ -656,7 +674,7 @@ module gwadar_core
     .short_frame    (short_frame),
     .flagged        (flagged),
     .lock           (lock_seen),
-    .live           (link_live)
+    .live           (link_status_live)
   );
 
 endmodule
