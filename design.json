@@ -82,12 +82,7 @@
       "+test=errors",
       "+test=lock_commit",
       "+test=relock",
-      "+test=link_stop",
-      "+test=phy_reset",
-      "+test=core_start",
-      "+test=start_rst",
-      "+test=start_mode",
-      "+test=start_enable"
+      "+test=restarts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,7 +15,9 @@ C1 to C5 come from a review of the floorplan change that widened the bank
 channels to 200 um (run r32), by one reader given only the requirements,
 the plan and the change. Findings L1 and L2 were found by simulating the
 chip from its pins, with each link's bytes and lock level given at the
-PHY's byte interface. The fixes
+PHY's byte interface. Findings D1 to D9 come from a review of their fix
+(commit 9581b6b), by one reader given only the requirements, the plan and
+the change. The fixes
 are part of the *Gwadar-CXP specification* and the *Gwadar-CXP interface
 specification*. Any later change to the architecture is reviewed the same
 way.
@@ -415,10 +417,11 @@ that is still open says why.
      - high
      - The run level also clears a flag at once that reaches ``link_rx``
        through its own synchronizer, so the receiver clears itself when the
-       clock returns. The core takes a lock pin that stays low for 65 core
-       cycles as lost without the pointer handshake. In the RTL.
-     - ``+test=link_stop`` and ``+test=phy_reset``, with the PHY model's
-       ``stop_clocks`` set, pass.
+       clock returns. For ``LINK_STATUS`` and the lock loss count, the core
+       takes a lock pin that stays low for 63 core cycles as lost without
+       the pointer handshake (D1, D6). In the RTL.
+     - ``+test=restarts``, steps ``link_stop`` and ``phy_reset``, with the
+       PHY model's ``stop_clocks`` set, passes.
    * - L2
      - Four links in one group. After ``core_reset`` link 0 still receives
        tag T (128 words), and link 1's four-word tag T+1 commits 0.5 us
@@ -430,9 +433,87 @@ that is still open says why.
        receive an older packet or one whose header is not in yet (M1). Links
        that receive newer packets do not hold it back, so a four-link
        camera's staggered first packets do not overflow the first link.
-     - ``+test=core_start``, ``+test=start_rst``, ``+test=start_mode`` and
-       ``+test=start_enable`` pass. Message model variant
+     - ``+test=restarts``, steps ``core_start``, ``start_rst``,
+       ``start_mode`` and ``start_enable``, passes. Message model variant
        ``messages_wait_start`` fails with its counterexample.
+   * - D1
+     - ``phy_rst_n`` falls one rx cycle after link 2 ends tag 42, so
+       ``rx2_clk`` stops before the commit crosses. With the lock pin's
+       time-out in the live state, link 2 leaves the skip rule while link 3
+       holds tag 43, the group skips 42, and 42 later blocks link 2.
+     - high
+     - The start and skip rules take the live state from the handshake's
+       lock alone, so they wait for link 2 until its commit has crossed. The
+       pin path serves ``LINK_STATUS`` and the lock loss count only. In the
+       RTL (commit 030db29).
+     - ``+test=restarts``, step ``phy_reset_commit`` (``phy_rst_n`` one to
+       three rx cycles after the end of the expected tag), passes, and fails
+       on the RTL of commit 9581b6b.
+   * - D2
+     - ``link_en[2]`` is cleared while link 2 commits the expected tag. The
+       link leaves the start and skip rules at once, and the commit crosses
+       about 100 ns later, or only when the link is enabled again if the PHY
+       stops ``rx2_clk`` at once. The group can skip or start past the tag.
+     - medium
+     - Not mended. Listed in the integration notes' known limits.
+     - Open.
+   * - D3
+     - After ``rst_n`` every link is disabled, so a PHY may keep ``rxN_clk``
+       stopped. At the enable its first two edges release the link's buffer
+       reset, and ``link_rx`` acts on bytes from the fifth edge, not the
+       third.
+     - medium
+     - The specification's first-access table gives the fifth edge for a
+       clock that has not run since ``rst_n``.
+     - Not a test; a wording fix.
+   * - D4
+     - The PHY figures allow a stopped ``rxN_clk`` but say nothing of the
+       pulses around a stop, and a short pulse can leave a pointer or the
+       held value undefined.
+     - medium
+     - The specification takes the duty figure to hold for every pulse, the
+       last before a stop and the first after a restart included.
+     - Not a test; an assumption stated.
+   * - D5
+     - The models were not shown to carry the new start rule or the lock
+       pin path.
+     - medium
+     - The message model carries the start after the wait
+       (``START_WAITS_FOR_RECEPTION``). The lock pin path feeds only the
+       status and the lock loss count, which the models leave out.
+     - Message model variant ``messages_wait_start`` fails with its
+       counterexample.
+   * - D6
+     - The lock pin rises within a handshake of the clock's restart while the
+       held value still carries the lock high from before the stop. The
+       status shows the link locked, then the handshake brings the lock low
+       and a second lock loss is counted.
+     - low
+     - The pin path keeps a loss until the handshake brings the lock low or
+       the pin has held high for 63 core cycles. In the RTL (commit 030db29).
+     - No bench run. The PHY model relocks 250 edges after a restart.
+   * - D7
+     - The stop flag's mux is a kit cell outside ``reset_sync``, against the
+       specification's wording, and the crossings table lacks the lock pins
+       into the core and the stop flag.
+     - low
+     - The specification names both kit muxes and both crossings. The
+       sign-off crossing check lists the stop flag with its reason.
+     - Crossings group.
+   * - D8
+     - The interface specification compared a packet in reception with the
+       waiting head, not the group's oldest head, and the restart edge and the
+       disable's last commit were worded too firmly.
+     - low
+     - Worded as the RTL does it.
+     - Not a test; a wording fix.
+   * - D9
+     - In a one-link group, ``link_rx`` takes a start code while its lock is
+       low and then drops it as a CRC error, so bytes during a relock count.
+       This was so before the change.
+     - low
+     - Not mended. Listed in the integration notes' known limits.
+     - Open.
 
 The first review also recomputed figures that it found sound. These are
 estimates from the kit's files, not runs. The bank read leaves about 1.2 ns for

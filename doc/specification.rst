@@ -22,8 +22,7 @@ the first routed run.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that follows 9581b6b and keeps the start and
-skip rules on the handshake's lock, the last commit that changed ``rtl/``.
+The RTL is frozen at commit 030db29, the last commit that changed ``rtl/``.
 The changes that led up to it each answered a report, a model result or a
 failing test: the two reassembly races that the message model found (bench
 runs ``lock_commit`` and ``relock``), one delay cell less on the forwarded
@@ -31,9 +30,8 @@ clock once its inverter joined the ``out_clk`` tree (run r08), a packed
 declaration for the crossbar's read registers, which synthesis had renamed so
 that the sign-off comparison of netlist and RTL paired them wrongly, and the
 link stop without recovered-clock edges and the group start in mid-traffic
-(findings L1 and L2 of the design review, bench runs ``link_stop``,
-``phy_reset``, ``core_start``, ``start_rst``, ``start_mode`` and
-``start_enable``). A later change to the RTL needs such a reason, stated in
+(findings L1, L2 and D1 of the design review, bench run ``restarts``). A
+later change to the RTL needs such a reason, stated in
 its commit.
 
 Levels and names
@@ -899,7 +897,10 @@ clock runs at 8.0 ns whatever ``rxN_en`` and ``rst_n`` do, unless the
 testbench sets ``stop_clocks`` in that package. Then ``rxN_clk`` stops low at
 its next falling edge once ``rxN_en`` or ``rst_n`` is low and runs again once
 both are high, and ``rxN_lock`` stays low until 250 rising edges of
-``rxN_clk`` after the restart and follows ``lock_level`` after that.
+``rxN_clk`` after the restart and follows ``lock_level`` after that. The model
+also copies its ``rxN_en``, ``rxN_clk`` and ``rxN_lock`` pins into
+``phy_enable``, ``phy_clock`` and ``phy_lock`` in the same package, so that a
+testbench can watch them without reaching into the chip.
 
 Timing budgets
 ==============
@@ -1176,7 +1177,7 @@ below are at four contexts.
      - Result
    * - Bench runs
      - all pass
-     - 11 of 11
+     - 12 of 12
    * - ``+test=workload``, 2,048-sample lines
      - 280 Msample/s, no lost packet
      - 290.0 Msample/s, no lost packet

@@ -144,4 +144,9 @@ module cxp_rx_phy (
   assign rx3_err = g_channel[3].launched.err;
   assign rx3_lock = g_channel[3].lock;
 
+  // Publish the pins for the testbench
+  assign phy_enable = enable;
+  assign phy_clock = {rx3_clk, rx2_clk, rx1_clk, rx0_clk};
+  assign phy_lock = {rx3_lock, rx2_lock, rx1_lock, rx0_lock};
+
 endmodule

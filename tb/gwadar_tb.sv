@@ -75,11 +75,6 @@ module gwadar_tb;
     .out_clk        (out_clk)
   );
 
-  // PHY pins inside the chip
-  wire [3:0] phy_enable = {dut.u_phy.rx3_en, dut.u_phy.rx2_en, dut.u_phy.rx1_en, dut.u_phy.rx0_en};
-  wire [3:0] phy_clock = {dut.u_phy.rx3_clk, dut.u_phy.rx2_clk, dut.u_phy.rx1_clk, dut.u_phy.rx0_clk};
-  wire [3:0] phy_lock = {dut.u_phy.rx3_lock, dut.u_phy.rx2_lock, dut.u_phy.rx1_lock, dut.u_phy.rx0_lock};
-
   // Keep each recovered clock's level and the time when its enable last fell,
   // and its rising edge count and the time when the enable last rose
   bit clock_at_disable [4];
@@ -1978,7 +1973,7 @@ module gwadar_tb;
     check_counters("after the errors", 4'hF, 16'h000F);
   endtask
 
-  // Run link_stop
+  // Run restarts, step link_stop
 
   int stops_in_high = 0;
   int stops_in_low = 0;
@@ -2152,7 +2147,7 @@ module gwadar_tb;
     stops_in_low = 0;
   endfunction
 
-  task automatic run_link_stop();
+  task automatic step_link_stop();
     Camera cameras [4];
     Camera camera;
 
@@ -2196,13 +2191,13 @@ module gwadar_tb;
     check_counters("every link and context after the stops", 4'hF, 16'h000F);
   endtask
 
-  // Run phy_reset
+  // Step phy_reset
 
   // Pull phy_rst_n low while links 0 and 1 are inside a packet and links 2 and 3
   // have been idle for about 2 us. Every link counts one lock loss, links 0 and 1
   // one CRC error each once their clocks run again, and their groups skip the
   // lost tags.
-  task automatic run_phy_reset();
+  task automatic step_phy_reset();
     Camera cameras [4];
     Packet packets [4][$];
     int sent [4];
@@ -2289,13 +2284,160 @@ module gwadar_tb;
     check_counters("after the PHY reset", 4'hF, 16'h000F);
   endtask
 
-  // Run core_start
+  // Step phy_reset_commit
+
+  // Reset the PHY one to three rx cycles after the last EOP byte of tag X on
+  // link A, while link B already holds X+1 (and link C, in a four-link group,
+  // X+2). The clocks stop within a cycle of the reset, often before the commit
+  // of X has crossed, and the core then sees A's lock fall only on its pin. The
+  // group must go on waiting for A, take X in order once the clocks run again
+  // and count no loss. Every other link is idle at the reset, so no CRC error
+  // is counted.
+  task automatic reset_after_eop(input Camera camera, input int link_a, input int link_b, input int link_c,
+                                 input int distance, input bit in_high, input int sid, input string label);
+    Packet packets[$];
+    Packet expected_tag;
+    size_list_t sizes;
+    int index;
+    longint start;
+    longint eop_slot;
+    longint stop_edges;
+    bit level;
+    string level_name;
+    realtime reset_time;
+    logic [31:0] value;
+
+    // Queue X-1 on B, then X on A, then the short later tags
+    sizes = '{40, 120, 6, 6, 60};
+    Model::packetize(Frame::make(sid, MONO8, 256, 4), sizes, 1, packets);
+    start = 0;
+    foreach (camera.links[position]) begin
+      if (camera.link_tail(camera.links[position]) > start) begin
+        start = camera.link_tail(camera.links[position]);
+      end
+    end
+    start += 4;
+    place_packet(camera, packets[0], link_b, start);
+    expected_tag = packets[1];
+    place_packet(camera, expected_tag, link_a, start + 10);
+    place_packet(camera, packets[2], link_b, packets[0].end_slot + 2);
+    index = 3;
+    if (link_c >= 0) begin
+      place_packet(camera, packets[3], link_c, packets[2].start_slot + 2);
+      index = 4;
+    end
+    eop_slot = expected_tag.end_slot - 1;
+
+    // Pull phy_rst_n low in a chosen phase of rxA_clk
+    wait_slot(link_a, eop_slot + distance);
+    #(in_high ? 1.0 : 5.0);
+    level = phy_clock[link_a];
+    phy_rst_n = 1'b0;
+    reset_time = $realtime;
+    for (int link = 0; link < 4; link++) begin
+      lock_losses[link]++;
+    end
+    irq_events[IRQ_LOCK_LOST] = 1;
+    #20.0;
+
+    // Check where the stop fell, and that every other link was idle
+    stop_edges = longint'(edge_count[link_a]) - eop_slot;
+    level_name = level ? "high" : "low";
+    note($sformatf("%s: phy_rst_n falls in rx cycle %0d after the last EOP byte of tag %0d on link %0d with rx%0d_clk %s, and the clock stops %0d rising edges after that byte",
+                   label, distance, expected_tag.tag, link_a, link_a, level_name, stop_edges));
+    if (level != in_high || stop_edges != distance + (in_high ? 0 : 1)) begin
+      fail($sformatf("%s: the reset missed its place (rx%0d_clk %s, %0d edges)", label, link_a, level_name, stop_edges));
+    end
+    for (int link = 0; link < 4; link++) begin
+      if (channel_queue[link].size() > 0) begin
+        fail($sformatf("%s: link %0d still has bytes queued at the reset", label, link));
+      end
+    end
+    foreach (camera.history[position]) begin
+      Packet packet;
+      packet = camera.history[position];
+      if (packet != expected_tag && packet.end_slot + 100 > longint'(edge_count[packet.link])) begin
+        fail($sformatf("%s: tag %0d on link %0d ended less than 100 rx cycles before the reset", label, packet.tag,
+                       packet.link));
+      end
+    end
+
+    // Read LINK_STATUS with every clock stopped, then release the PHY
+    #800.0;
+    expect_register(REG_LINK_STATUS, 32'h0000_0000, $sformatf("LINK_STATUS in the PHY reset, %s", label));
+    phy_rst_n = 1'b1;
+    note($sformatf("%s: phy_rst_n released after %0.0f ns", label, $realtime - reset_time));
+    wait_relock(4'hF, 40);
+    expect_register(REG_LINK_STATUS, 32'h0000_00FF, $sformatf("LINK_STATUS after the relock, %s", label));
+
+    // Go on with the frame and one more
+    camera.begin_burst(0.0, 0);
+    for (; index < packets.size(); index++) begin
+      camera.send(packets[index]);
+    end
+    camera.send_frame(Frame::make(sid, MONO8, 200, 3), sizes_of(50), 1);
+    wait_idle(20_000.0, label);
+
+    // Clear a wrong skip count, so that each reset is judged alone
+    spi_read(REG_GROUP_LOSS, value);
+    if (value != 0) begin
+      fail($sformatf("%s: GROUP_LOSS_0 reads %0d, expected 0", label, value[15:0]));
+      spi_write(REG_GROUP_LOSS, 32'h0);
+    end
+  endtask
+
+  task automatic step_phy_reset_commit();
+    Camera camera;
+    int link_a;
+    string phase;
+
+    power_on();
+    configure(4'hF, 2'd1);
+    bind_stream(0, 0, 8'h50);
+    stop_clocks = 1;
+    note("recovered clocks stop while the PHY is in reset");
+
+    // Run a clean frame in group {0,1}
+    camera = Camera::make(0, 0, 2, 60);
+    camera.begin_burst(0.0, 1);
+    camera.send_frame(Frame::make(8'h50, MONO8, 200, 3), sizes_of(50), 1);
+    wait_idle(20_000.0, "clean frame in group {0,1}");
+
+    // Reset at each distance and clock level, A and B taking turns
+    for (int distance = 1; distance <= 3; distance++) begin
+      for (int high = 1; high >= 0; high--) begin
+        link_a = (distance + high) % 2;
+        phase = high ? "high" : "low";
+        reset_after_eop(camera, link_a, 1 - link_a, -1, distance, high[0], 8'h50,
+                        $sformatf("group_mode 1, distance %0d, %s", distance, phase));
+      end
+    end
+    check_counters("six PHY resets in group {0,1}", 4'hF, 16'h0001);
+
+    // Repeat in the four-link group, with X+1 and X+2 held on two links
+    configure(4'hF, 2'd2);
+    camera = Camera::make(0, 0, 4, 180);
+    camera.begin_burst(0.0, 1);
+    camera.send_frame(Frame::make(8'h50, MONO8, 200, 3), sizes_of(50), 1);
+    wait_idle(20_000.0, "clean frame in group {0,1,2,3}");
+    for (int distance = 1; distance <= 3; distance++) begin
+      for (int high = 1; high >= 0; high--) begin
+        link_a = (2 * distance + high) % 4;
+        phase = high ? "high" : "low";
+        reset_after_eop(camera, link_a, (link_a + 1) % 4, (link_a + 2) % 4, distance, high[0], 8'h50,
+                        $sformatf("group_mode 2, distance %0d, %s", distance, phase));
+      end
+    end
+    check_counters("six PHY resets in group {0,1,2,3}", 4'hF, 16'h0001);
+  endtask
+
+  // Step core_start
 
   // Release core_reset in four-link traffic. Tag T (128 words) starts on link 0
   // about 1 us before the release takes effect, T+1 (4 words) on link 1 about
   // 0.25 us after it, T+2 and T+3 (128 words) on links 2 and 3 about 2 us after
   // it. The group must start at T, not at T+1 after its 255-cycle wait.
-  task automatic run_core_start();
+  task automatic step_core_start();
     Camera camera;
     Packet packets[$];
     size_list_t sizes;
@@ -2356,13 +2498,13 @@ module gwadar_tb;
     check_counters("start after the core reset", 4'hF, 16'h0001);
   endtask
 
-  // Runs start_rst, start_mode, start_enable
+  // Steps start_rst, start_mode, start_enable
 
   // Enable all four links with one write after rst_n, while the camera's bytes
   // wait in the PHY: the ends of two earlier packets on links 2 and 3, a long
   // packet T on link 0 and a short T+1 on link 1 that commits and waits 255
   // cycles while T still arrives
-  task automatic run_start_rst();
+  task automatic step_start_rst();
     Camera camera;
     Packet packets[$];
     size_list_t sizes;
@@ -2390,7 +2532,7 @@ module gwadar_tb;
   // Change group_mode from 0 to 2 while the last packet T of a frame arrives on
   // link 0. The camera goes on over four links, with a short header packet T+1
   // on link 1 that commits and waits 255 cycles while T still arrives.
-  task automatic run_start_mode();
+  task automatic step_start_mode();
     Camera camera;
     Packet first[$];
     Packet second[$];
@@ -2445,7 +2587,7 @@ module gwadar_tb;
   // links 0 and 1 carry a frame. Their camera's bytes wait in the PHY: the end
   // of an earlier packet on link 3, a long packet T on link 2 and a short T+1 on
   // link 3 that commits and waits 255 cycles while T still arrives.
-  task automatic run_start_enable();
+  task automatic step_start_enable();
     Camera camera_pair;
     Camera camera_late;
     Packet packets[$];
@@ -2482,6 +2624,49 @@ module gwadar_tb;
                    packets[2].tag));
     wait_idle(30_000.0, "start at a link enable");
     check_counters("start at a link enable", 4'hF, 16'h0003);
+  endtask
+
+  // Run the steps in turn, each from power-on with its own watchdog budget
+
+  task automatic run_restarts();
+    string steps [7] = '{"link_stop", "phy_reset", "phy_reset_commit", "core_start", "start_rst", "start_mode",
+                         "start_enable"};
+    realtime budgets [7] = '{1_200_000.0, 400_000.0, 900_000.0, 400_000.0, 400_000.0, 400_000.0, 400_000.0};
+    int errors_before;
+
+    foreach (steps[step]) begin
+      // Clear what a fresh run starts without. stop_clocks must be low at the
+      // power-on reset, or every recovered clock stops and relocks there.
+      stop_clocks = 0;
+      Frame::serial = 0;
+      beats_seen = 0;
+      beat_errors = 0;
+      watchdog_ns = $realtime + budgets[step];
+      errors_before = errors;
+      note($sformatf("step %0d of %0d, %s: start", step + 1, $size(steps), steps[step]));
+
+      case (steps[step])
+        "link_stop": step_link_stop();
+        "phy_reset": step_phy_reset();
+        "phy_reset_commit": step_phy_reset_commit();
+        "core_start": step_core_start();
+        "start_rst": step_start_rst();
+        "start_mode": step_start_mode();
+        "start_enable": step_start_enable();
+        default: fail($sformatf("unknown step '%s'", steps[step]));
+      endcase
+
+      // Name the step in the run's first error
+      if (errors == errors_before) begin
+        note($sformatf("step %0d of %0d, %s: pass", step + 1, $size(steps), steps[step]));
+      end else begin
+        note($sformatf("step %0d of %0d, %s: FAIL, %0d errors", step + 1, $size(steps), steps[step],
+                       errors - errors_before));
+        if (errors_before == 0) begin
+          first_error = {"step ", steps[step], ": ", first_error};
+        end
+      end
+    end
   endtask
 
   initial begin
@@ -2541,29 +2726,8 @@ module gwadar_tb;
         watchdog_ns = 900_000.0;
         run_errors();
       end
-      "link_stop": begin
-        watchdog_ns = 1_200_000.0;
-        run_link_stop();
-      end
-      "phy_reset": begin
-        watchdog_ns = 400_000.0;
-        run_phy_reset();
-      end
-      "core_start": begin
-        watchdog_ns = 400_000.0;
-        run_core_start();
-      end
-      "start_rst": begin
-        watchdog_ns = 400_000.0;
-        run_start_rst();
-      end
-      "start_mode": begin
-        watchdog_ns = 400_000.0;
-        run_start_mode();
-      end
-      "start_enable": begin
-        watchdog_ns = 400_000.0;
-        run_start_enable();
+      "restarts": begin
+        run_restarts();
       end
       default: begin
         fail($sformatf("unknown run '%s'", test_name));

@@ -25,6 +25,11 @@ package phy_stim_pkg;
   // Rising edges seen by the PHY model; a queue entry taken at edge n is slot n
   longint unsigned edge_count [NUM_CHANNELS];
 
+  // Pin levels of the PHY model (rxN_en, rxN_clk, rxN_lock), bit N for channel N
+  logic [NUM_CHANNELS-1:0] phy_enable;
+  logic [NUM_CHANNELS-1:0] phy_clock;
+  logic [NUM_CHANNELS-1:0] phy_lock;
+
   // Clear every queue
   function automatic void clear_queues();
     for (int channel = 0; channel < NUM_CHANNELS; channel++) begin

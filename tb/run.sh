@@ -43,10 +43,10 @@ for run in $runs; do
   last=$(grep -v '^- \|^FIGURE ' "$log" | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
     passed=$((passed + 1))
-    printf 'tb: %-12s pass  %6.1f s\n' "$run" "$seconds"
+    printf 'tb: %-16s pass  %6.1f s\n' "$run" "$seconds"
   else
     failed=$((failed + 1))
-    printf 'tb: %-12s FAIL  %6.1f s  %s\n' "$run" "$seconds" "$(grep -m 1 'BENCH FAIL\|%Error' "$log")"
+    printf 'tb: %-16s FAIL  %6.1f s  %s\n' "$run" "$seconds" "$(grep -m 1 'BENCH FAIL\|%Error' "$log")"
   fi
   grep '^FIGURE' "$log" | sed 's/^/tb:   /'
 done

@@ -79,9 +79,9 @@ registers failed under that read; the check folders of r26 and r28 are not
 kept. In r36 and r39, run alone, the first read took 41 and 46 minutes and
 no second read was made. What starts the second read is not shown.
 
-The RTL is frozen at commit 9581b6b, which mends a link stop without
-recovered-clock edges and a group start in mid-traffic (findings L1 and L2 of
-the design review). Run r39 and every figure above are of the previous RTL,
+The RTL is frozen at commit 030db29, which mends a link stop without
+recovered-clock edges and a group start in mid-traffic (findings L1, L2 and
+D1 of the design review). Run r39 and every figure above are of the previous RTL,
 frozen at commit 26c43d3; run r40 is the clean `make signoff` of the new RTL.
 Release 1.0 (commit 6429c0c, run r20) is SIGNOFF FAIL and is superseded by
 these runs for every figure.
