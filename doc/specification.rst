@@ -1196,7 +1196,16 @@ below are at four contexts.
 
 The figures come from the sign-off command's function group (design, bench,
 coverage and mutants) on the frozen RTL, in a clean-clone run of the landing
-checks at commit dc803f2.
+checks at commit 1b43ff8, with the mutants check run again on the bench of
+the next commit, whose ``resets`` run pulses ``rst_n`` in test mode with
+``core_clk`` stopped. Three mutants survive, and no bench run can tell them
+from the design at the pins. The SPI bit counter that stops at 62 instead of
+63 changes nothing, because every decode of the counter lies below 62. A
+stuck test clock input of link 2's clock mux shows only in test mode, where
+the outputs carry no meaning and the RTL has no scan chains. The scheduler's
+commit flag without a reset differs only in the first cycle after a reset
+with the clock stopped, when every other commit register is at its reset
+value, so that commit writes nothing.
 Coverage holds no exclusion. The one unreachable line is the ``default``
 arm of the link receiver's byte-state case, and the misses that a bench could
 reach are in the link receiver (oversize or end after a killed start), the SPI

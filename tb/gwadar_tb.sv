@@ -129,7 +129,10 @@ module gwadar_tb;
     $display("[%0.3f ns] %s: %s", $realtime, test_name, message);
   endfunction
 
-  // Core clock, rising edges at 5 ns plus whole periods
+  // Core clock, rising edges at 5 ns plus whole periods. A stop skips whole
+  // high phases, so that the edges after it keep their times.
+  bit core_clk_stopped = 0;
+
   initial begin
     real high_ns;
     real low_ns;
@@ -143,7 +146,7 @@ module gwadar_tb;
     core_clk = 1'b0;
     #5.0;
     forever begin
-      core_clk = 1'b1;
+      core_clk = !core_clk_stopped;
       #(high_ns);
       core_clk = 1'b0;
       #(low_ns);
@@ -1602,9 +1605,11 @@ module gwadar_tb;
     wait_idle(20_000.0, "after the resets");
     check_counters("after the resets", 4'hF, 16'h000F);
 
-    // Pulse rst_n in test mode for its shortest allowed width, less than two core
-    // periods, while finished lines wait in the ring. The reset wrappers pass it
-    // straight to every domain, so nothing may leave the port afterwards.
+    // Pulse rst_n in test mode for its shortest allowed width while finished lines
+    // wait in the ring, and stop core_clk around the pulse. The reset wrappers pass
+    // rst_n straight to every domain and no clock needs to run while it is low, so
+    // every flop must clear from the pulse alone. Nothing may leave the port after
+    // it, and the check goes on once test_mode is low again.
     start_traffic(cameras, 4'b0010, 4);
     @(posedge out_fwd_clk);
     out_ready = 1'b0;
@@ -1616,6 +1621,8 @@ module gwadar_tb;
     #100.0;
     @(posedge core_clk);
     #1.0;
+    core_clk_stopped = 1;
+    #10.0;
     rst_n = 1'b0;
     #10.0;
     rst_n = 1'b1;
@@ -1623,11 +1630,14 @@ module gwadar_tb;
     Model::model_reset();
     in_line = 0;
     expect_silent = 1;
-    note("rst_n pulsed for 10 ns in test mode");
+    #10.0;
+    core_clk_stopped = 0;
+    note("rst_n pulsed for 10 ns in test mode with core_clk stopped");
     out_ready = 1'b1;
+    #200.0;
+    test_mode = 1'b0;
     #5000.0;
     expect_silent = 0;
-    test_mode = 1'b0;
   endtask
 
   // Relock link 1 with the expected tag's SOP on the third rx edge after the
