@@ -14,11 +14,25 @@ board. What the pins do cycle by cycle is in the *Gwadar-CXP interface
 specification*, and the design behind it in the *Gwadar-CXP specification*.
 
 The chip is not signed off. Every figure below names the run that made it.
-Run r39 is one clean ``make signoff DROUTE_THREADS=12 SIGNOFF_ARGS=--record
-SIGNOFF_JOBS=8`` of commit 71b5e24 from an empty build folder. Its
-databases equal those of run r36 (commit 951feaa) up to the ECO stage's
-result, so the figures of r36 that this document gives hold for r39 too.
-Its ECO stage
+Run r40 is the layout of the RTL of commit 030db29, which mends a link stop
+without recovered-clock edges and a group start in mid-traffic. It is a
+clean ``make signoff DROUTE_THREADS=12 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8``
+from an empty build folder that stopped at global route on two core clock
+detours and went on from that stage with ``CLOCK_DETOURS_ALLOWED=2``. The
+sign-off command ended with this verdict on run r40::
+
+   SIGNOFF FAIL gwadar (not signed off): 29 passed; failed: clocks; open: routing; not applicable: frozen, levels, record
+
+The clocks group fails on the port skew of shift mode at the slow corner
+(1.695 ns against 1.5 ns at ``spi_miso_c2p``), which affects the tester's
+scan shift budget and not the functional ports. The project's checks after
+the command passed. The figures of runs r36 and r39 that this document gives
+are of the previous RTL and were not measured again on r40, except where a
+figure names run r40. Run r39 is one clean ``make signoff DROUTE_THREADS=12
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` of commit 71b5e24 from an empty build
+folder. Its databases equal those of run r36 (commit 951feaa) up to the ECO
+stage's result, so the figures of r36 that this document gives hold for r39
+too. Its ECO stage
 repaired antennas and then timing and electrical limits on the extracted
 routes in three rounds, and one more session mended the pins that the last
 round left over a limit, with no setup, hold or limit miss left on the ECO
@@ -678,16 +692,17 @@ interface*, section "Source of the figures").
 Known limits and open items
 ===========================
 
-The sign-off command's verdict on run r39 is SIGNOFF OPEN. In run r39, 30
-groups pass, the lock and parasitics groups among them, and the routing
-group is open on one item. The frozen, levels and record groups do not apply. A group
-is open when everything in it that fails is listed in the open items of the
-sign-off configuration. Each item below is a check of the command that
-misses on run r39, the project's check of core clock detours, or a matter
-that no run settles. Where the last column says nothing else, the item
-stands in the open items of the sign-off configuration.
+The sign-off command's verdict on run r40 is SIGNOFF FAIL. In run r40, 29
+groups pass, the lock and parasitics groups among them, the clocks group
+fails on one item and the routing group is open on one item. The frozen,
+levels and record groups do not apply. A group is open when everything in
+it that fails is listed in the open items of the sign-off configuration.
+Each item below is a check of the command that misses on run r40, the
+project's check of core clock detours, or a matter that no run settles.
+Where the last column says nothing else, the item stands in the open items
+of the sign-off configuration.
 
-.. list-table:: Open items (run r39)
+.. list-table:: Open items (run r40)
    :header-rows: 1
    :widths: 20 42 38
 
@@ -698,22 +713,31 @@ stands in the open items of the sign-off configuration.
      - The command counts the bond pads' TopMetal2 ports of 75 nets as
        signal routing
      - A fault of the command. ``tests/signoff/signal_layers.py`` stands in.
-       It reads 1,253,261 routed segments on run r39 and finds none above
+       It reads 1,274,687 routed segments on run r40 and finds none above
        Metal5.
+   * - Port skew in shift mode
+     - 1.695 ns against 1.5 ns at ``spi_miso_c2p``, slow corner (run r40)
+     - In shift mode ``core_clk`` reaches the SPI output register through
+       the SPI clock tree, whose upper nets detour four to seven times their
+       pins' spanning tree on r40's global routes. The next step is to hold
+       the SPI tree to the flow's detour check or to reroute it by an ECO
+       stage. In functional mode the register is 1.471 ns from the SPI port
+       mean, inside the limit.
    * - Coax route resistance
      - The command's extraction gives each 2 um coax route about 10.7 ohm,
        the resistance of a minimum-width wire
-     - Every loaded net is extracted (parasitics group 3 of 3 in run r39).
+     - Every loaded net is extracted (parasitics group 3 of 3 in run r40).
        ``tests/signoff/coax_routes.py`` gives each route 1.143 ohm and
        2.79 fF on 22.2 um of 2 um Metal2. No timing path uses these nets.
        Not in the open items of the configuration.
    * - Core clock detours
-     - 0 of 1,748 core clock nets are routed over 1.5 times their pins'
-       spanning tree on the global routes
-     - Met with no allowance (``CLOCK_DETOURS_ALLOWED=0``). The clock nets
-       share one global route with the signal nets, so a change of placement
-       can bring detours back. The command's clocks group passes 13 of 13. A
-       project check, not in the open items of the configuration.
+     - 2 of 1,765 core clock nets are routed over 1.5 times their pins'
+       spanning tree on the global routes of run r40 (2.1 and 2.3 times)
+     - Unmet; r40 went on with ``CLOCK_DETOURS_ALLOWED=2`` (run r39: 0 of
+       1,748). Both nets lie in the channel between link buffers 0 and 1.
+       The clock nets share one global route with the signal nets, so a
+       change of placement brings detours back. A project check, not in the
+       open items of the configuration.
    * - Package
      - Package figures are assumed
      - No package drawing yet. Not in the open items of the configuration.

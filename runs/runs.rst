@@ -60,6 +60,8 @@ r36    sign-off         4         +0.067 ns      0             +0.07 ns  0      
 r37    sign-off         4         +0.067 ns      0             +0.07 ns  0         0      1.303 mm2
 r38    ECO (stopped)    4         -              -             -         0         0      -
 r39    sign-off         4         +0.067 ns      0             +0.07 ns  0         0      1.303 mm2
+r40    global route     4         -              -             -         0         -      -
+r40    sign-off         4         +0.020 ns      0             +0.15 ns  0         0      1.321 mm2
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -163,3 +165,9 @@ folder (SIGNOFF OPEN, 30 groups passing, parasitics among them, routing open on
 its ``top_layer`` ``tool:`` row alone, the project's checks passing); its
 databases equal r36's up to the ECO stage's result and r37's check after
 it).
+r40 is a clean ``make signoff`` of commit 030db29, the first with the
+mended RTL; its first row is the stop at global route on two core clock
+detours, its second the same build folder from global route on with two
+detours allowed, ending SIGNOFF FAIL on the shift-mode port skew at the SPI
+output register (29 groups passing, routing open on its ``tool:`` row, the
+project's checks passing).

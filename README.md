@@ -11,85 +11,120 @@ and sends finished lines to the host FPGA over a 48-bit output port at
 ![Routed chip](doc/images/gwadar_routed.png)
 
 The picture shows the routed chip (`flow/image.tcl` on the final database
-of run r39, reduced to 1200 pixels): the PHY in the south-west corner with
+of run r40, reduced to 1200 pixels): the PHY in the south-west corner with
 its own pad segment, the four link buffers beside it, the eight frame banks
 in two columns in the north-east with 200 um channels, and the standard
 cells and wires between them.
 
 ## Status
 
-**Not signed off: SIGNOFF OPEN.** The figures on this page come from run
-r39 (`runs/r39_clean_run.rst`), one `make signoff` of commit 71b5e24 from a
-clean checkout with an empty build folder, unless a row names another run:
+**Not signed off: SIGNOFF FAIL.** The figures on this page come from run
+r40 (`runs/r40_rtl_mends.rst`), the layout of commit 030db29, whose RTL mends
+the two link-path faults described below, unless a row names another run.
+It ran in a fresh clone with an empty build folder:
 
     make signoff DROUTE_THREADS=12 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8
 
-The command ended **SIGNOFF OPEN**: 30 groups pass, lock and parasitics
-included, and routing is open on its `top_layer` `tool:` row alone (frozen,
-levels and record are not applicable). The project's checks after the
-command all pass, and `make signoff` exited 0 after 3 hours 37 minutes.
+It stopped at global route on the project's clock detour check (two core
+clock nets over the limit), and went on in the same build folder from that
+stage with `CLOCK_DETOURS_ALLOWED=2`. Before its sign-off step the clone moved
+to commit f31b86d, which changes only the bench and the documents. No stage
+ran again for it.
 
-| figure | run r39 | run r36 |
+The command ended **SIGNOFF FAIL**: 29 groups pass, lock included, the
+clocks group fails on one item, and routing is open on its `top_layer`
+`tool:` row alone. The failing item is the port skew of shift mode at the
+slow corner: the SPI output register `spi_miso_c2p` gets `core_clk` at
+4.41 ns against a mean of 2.715 ns over the 56 port registers, 1.695 ns
+apart against the specification's 1.5 ns. In shift mode `core_clk` reaches
+that register through the SPI clock tree, whose upper nets detour four to
+seven times their pins' spanning tree on r40's global routes. r39's routes
+met the limit, and the flow's detour check does not cover the SPI tree. The
+item now stands in `signoff/pending`. The project's checks after the command
+all pass (0 of 7 failed).
+
+| figure | run r40 | run r39 (previous RTL) |
 |---|---|---|
-| core clock detours on the global routes | 0 of 1,748, no allowance | the same |
-| setup, worst (func, slow corner) | +0.0667 ns (`u_core.fifo_write_beat[2]`) | +0.0667 ns |
-| setup, func typical and fast; shift slow, typical, fast | +1.448, +1.439; +0.512, +3.509, +3.762 ns | the same |
-| hold, worst (fast corner, both modes) | +0.0693 ns (`u_core.gen_bank[5].u_bank.men`) | +0.0693 ns |
-| hold, slow and typical corners | +0.265 and +0.146 ns | the same |
-| electrical (slew, capacitance, fanout) | 19 of 19 | 19 of 19 |
-| clocks, LVS, rtl, gatesim, grid, IR | 13/13, 28/28, 7/7, 22/22, 19/19, 4/4 | the same |
-| parasitics | 3 of 3: 0 of 77,382 loaded nets with no or partial parasitics | 4 coax nets partial (a `tool:` row) |
-| DRC (no waiver) | 3 of 3 | 3 of 3 |
-| PHY data capture at the PHY pins, channels 0 to 3 | setup slow 3.948 / 3.942 / 3.915 / 3.896 ns, fast 4.045 / 4.007 / 3.982 / 3.995 ns; hold slow +0.478 / +0.475 / +0.622 / +0.600 ns, fast +0.674 / +0.706 / +0.772 / +0.747 ns | the same |
-| recovered-clock skew, slow and fast | 113, 60, 42, 45 ps; 79, 48, 24, 29 ps | the same |
-| output-port window, data minus clock | slow -3.250 to -0.486, typical -2.614 to -0.645, fast -2.155 to -0.670 ns (window -3.5 to +1.0 ns) | the same |
-| IR drop, worst core rail | 14.5 mV (VDD) | 14.5 mV |
-| power on the workload run | 306.4 mW | 306.4 mW |
-| project checks after the command | 0 of 7 failed; scan shift 4,971 bits through each chain, 0 mismatches; four-state reset passes | the same |
+| core clock detours on the global routes | 2 of 1,765 (2.1 and 2.3 times), allowed by `CLOCK_DETOURS_ALLOWED=2` | 0 of 1,748, no allowance |
+| setup, worst (func, slow corner) | +0.0199 ns (`u_core.u_spi_slave.bit_count_q[2]`, from `spi_cs_n`) | +0.0667 ns |
+| setup, func typical and fast; shift slow, typical, fast | +1.142, +1.265; +1.093, +3.405, +3.701 ns | +1.448, +1.439; +0.512, +3.509, +3.762 ns |
+| hold, worst (fast corner, both modes) | +0.148 ns | +0.0693 ns |
+| hold, slow and typical corners | +0.357 and +0.233 ns | +0.265 and +0.146 ns |
+| port skew, shift mode, slow corner | 1.695 ns at `spi_miso_c2p` (at most 1.5 ns), clocks group 12 of 13 | within the limit, 13 of 13 |
+| electrical, parasitics, LVS, DRC | 19/19, 3/3, 28/28, 3/3 | the same |
+| rtl, equiv, gatesim, crossings | 7/7, 6/6, 24/24, 19/19 | 7/7, 6/6, 22/22, 18/18 |
+| bench, coverage, mutants | 12 runs pass; 99.1% of lines, 98.7% of branches; 28 of 30 and 19 of 20 mutants | 11 runs; 99.1%, 98.7%; 28 of 30 and 19 of 20 |
+| IR drop, worst core rail | 14.1 mV (1.17%) | 14.5 mV |
+| power on the workload run | 307.5 mW | 306.4 mW |
+| project checks after the command | 0 of 7 failed; scan shift 5,076 bits through each chain, 0 mismatches; four-state reset passes | 0 of 7 failed |
 
-r39 repeats r36's databases up to the ECO stage's result, MD5 for MD5, so
-r36's timing figures return. The two runs differ only in the final stage,
-which now brings every pin of the four coax nets into the extracted
-network (see below).
+The one open item of the command besides the port skew is the
+`routing:top_layer` `tool:` row, a fault of the command for a die with a pad
+ring: it counts the bond pads' TopMetal2 ports of 75 nets as signal routing.
+`tests/signoff/signal_layers.py` stands in. The row was tried again with
+signoff 1.6d on r40's database and fails as before.
 
-The one open item of the command is the `routing:top_layer` `tool:` row,
-a fault of the command for a die with a pad ring: it counts the bond
-pads' TopMetal2 ports of 75 nets as signal routing.
-`tests/signoff/signal_layers.py` stands in (0 nets above Metal5 in
-1,253,261 routed segments). That is the closure target short of SIGNOFF
-PASS: the one open row is that `tool:` row, and its stand-in passes.
+The coax inputs `cxp_in[0]` to `cxp_in[3]` pass the parasitics group since
+run r39: the final stage gives each coax port's pin a second shape, a 2 um
+square on its Metal2 route, and draws a Metal2 join across the edge where
+the bond pad abuts the pad cell's strip, both inside metal of the same net
+(`flow/coax_wires.tcl`). The extraction still gives the 2 um route the
+resistance of a minimum-width wire (about 10.7 ohm against 1.14 ohm), and
+`tests/signoff/coax_routes.py` gives the drawn figures.
 
-The coax inputs `cxp_in[0]` to `cxp_in[3]` had been open in the
-parasitics group since run r20, as a `tool:` row. The command's
-extraction puts a pin into a net's network only where a wire point lies on
-it, and each coax port's pin lay wholly on the bond pad's pin and the pad
-cell's strip, with no wire touching either. The final stage now gives
-each port's pin a second shape, a 2 um square on its Metal2 route, and
-draws a Metal2 join across the edge where the bond pad abuts the pad
-cell's strip, both inside metal of the same net (`flow/coax_wires.tcl`,
-runs r37 and r39). The row is dropped. The extraction still gives the
-2 um route the resistance of a minimum-width wire (about 10.7 ohm against
-1.14 ohm), and `tests/signoff/coax_routes.py` gives the drawn figures.
-
-The rtl check passed inside the full runs of r30, r31, r34, r36 and r39
+The rtl check passed inside the full runs of r30, r31, r34, r36, r39 and r40
 (7 of 7 items). It failed inside those of r26, r28 and r37 on 494
 registers. In r37 the check made a second, optimised read of the RTL after
 a first read of 51 minutes beside another run's stages, and the 494
 registers failed under that read; the check folders of r26 and r28 are not
-kept. In r36 and r39, run alone, the first read took 41 and 46 minutes and
-no second read was made. What starts the second read is not shown.
+kept. In r36, r39 and r40 the sign-off step ran alone and no second read was
+made. What starts the second read is not shown.
 
-The RTL is frozen at commit 030db29, which mends a link stop without
-recovered-clock edges and a group start in mid-traffic (findings L1, L2 and
-D1 of the design review). Run r39 and every figure above are of the previous RTL,
-frozen at commit 26c43d3; run r40 is the clean `make signoff` of the new RTL.
-Release 1.0 (commit 6429c0c, run r20) is SIGNOFF FAIL and is superseded by
-these runs for every figure.
+The RTL is frozen at commit 030db29. Run r39 (commit 71b5e24, SIGNOFF OPEN
+with only the `top_layer` row open) is the last full run of the previous RTL,
+frozen at commit 26c43d3. Release 1.0 (commit 6429c0c, run r20) is SIGNOFF
+FAIL and is superseded by these runs for every figure.
 
-## Since run r31
+## Since run r39
+
+The RTL changed at commit 030db29, for the first time since commit 26c43d3.
+Two faults of the link path were found by simulating the chip from its
+pins, and a review of the first mend (commit 9581b6b) found a third:
+
+* **A link stop without recovered-clock edges** (L1). The PHY may stop
+  `rxN_clk` as soon as `rxN_en` or its reset falls. A link disabled in the
+  middle of a packet then resumed inside it when enabled again, counting a
+  CRC error, and the core counted a lock loss; during `phy_rst_n` the core
+  kept every link locked and live (`LINK_STATUS` 0xFF). The run level now
+  also clears a stop flag in `link_rx` at once, which reaches the receiver
+  through its own synchronizer, and `LINK_STATUS` and the lock loss count
+  take a lock pin that has held low for 63 core cycles as lost.
+* **A group start in mid-traffic** (L2). After its 255-cycle wait a group
+  could start at a short later packet while an older long one was still
+  arriving on another link, which then blocked that link. `link_rx` now
+  sends the packet in reception, with its tag once the header is in, in the
+  committed pointer's held value, and the start after the wait waits for
+  links without a head that still fetch a record or receive an older packet
+  or one whose header is not in yet. The specification's open race "Start
+  after 255 cycles" is closed, and the message model carries the rule
+  (`START_WAITS_FOR_RECEPTION`; variant `messages_wait_start` fails).
+* **The start and skip rules keep the handshake's lock** (D1). With the pin
+  time-out in the live state, a PHY reset within a handshake of a commit let
+  the group skip a packet that had not yet crossed.
+
+The PHY's simulation model can stop its clocks (`stop_clocks` in
+`phy_stim_pkg`), and the bench run `restarts` holds seven steps for these
+cases. Every step fails on the RTL of commit 6545526, and the step
+`phy_reset_commit` fails on that of commit 9581b6b. The bench keeps the
+twelve runs that the sign-off command allows.
+
+No ECO script or patch was written for the change. It went through a new
+layout run, r40.
+
+## Flow changes since run r31
 
 The main line differs from commit c0b70ab (run r31) in seven flow changes,
-all of them in r39's figures:
+all of them in the figures of runs r39 and r40:
 
 * 200 um bank channels in place of 150 um (`BANK_CHANNEL_UM`). Banks 0
   and 4 move down by 100 um. Run r32 (`runs/r32_bank_channels.rst`)
@@ -125,48 +160,47 @@ all of them in r39's figures:
   second pin (DRT-0302), which commit 71b5e24 makes a second shape of the
   one pin.
 
-Run r39 is the clean run of all seven; r36 was the clean run of the first
-six.
+Runs r39 and r40 have all seven; r36 was the clean run of the first six.
 
 ## Targets and results
 
-Every figure in this table comes from run r39, unless a row names another
+Every figure in this table comes from run r40, unless a row names another
 run.
 
 | target | specification | result | source |
 |---|---|---|---|
-| setup, every clock, extracted, sign-off's corners | no negative slack | +0.0667 ns (func, slow, `u_core.fifo_write_beat[2]`); func typical +1.448, fast +1.439; shift slow +0.512, typical +3.509, fast +3.762 ns | slack group |
-| hold, both modes, every corner | no negative slack | +0.0693 ns (fast corner, both modes, `u_core.gen_bank[5].u_bank.men`); func slow +0.265, typical +0.146 ns | slack group |
-| recovery, shift mode | no negative slack | met; +0.512 ns at the slow corner is shift mode's worst setup-side slack | slack group |
-| PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | setup slow 3.948 / 3.942 / 3.915 / 3.896 ns, fast 4.045 / 4.007 / 3.982 / 3.995 ns; hold slow +0.478 / +0.475 / +0.622 / +0.600 ns, fast +0.674 / +0.706 / +0.772 / +0.747 ns (channels 0 to 3) | `make phy-doc` on the command's parasitics |
-| recovered-clock trees | reported | insertion slow 1.129-1.242, 1.226-1.286, 1.034-1.076, 1.059-1.104 ns (skew 113, 60, 42, 45 ps); fast 0.505-0.585, 0.521-0.569, 0.445-0.469, 0.462-0.490 ns (skew 79, 48, 24, 29 ps) | as above |
-| core clock detours on the global routes | no net over 1.5 times its pins' spanning tree | 0 of 1,748 nets, with no allowance (`CLOCK_DETOURS_ALLOWED=0`) | `flow/route_global.tcl` |
-| clock slew at the typical corner | 150 ps | 127.4 ps at worst (`u_core.u_spi_slave.shift_q[8]`); clocks group 13 of 13 | clocks group |
-| clock arrival at port registers | within each port's skew limit | every port skew within its limit; `out_clk` 0.271 ns against 0.5 ns at the slow corner | clocks group |
-| output-port window, data minus forwarded clock at the pins | -3.5 ns to +1.0 ns at every corner | slow -3.250 to -0.486 ns, typical -2.614 to -0.645 ns, fast -2.155 to -0.670 ns | `tests/signoff/port_window.sh` |
+| setup, every clock, extracted, sign-off's corners | no negative slack | +0.0199 ns (func, slow, `u_core.u_spi_slave.bit_count_q[2]` from `spi_cs_n`); func typical +1.142, fast +1.265; shift slow +1.093, typical +3.405, fast +3.701 ns | slack group |
+| hold, both modes, every corner | no negative slack | +0.148 ns (fast corner, both modes); func slow +0.357, typical +0.233 ns | slack group |
+| recovery, shift mode | no negative slack | met; +1.093 ns at the slow corner is shift mode's worst setup-side slack | slack group |
+| PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | setup slow 3.607 / 4.069 / 3.905 / 3.814 ns, fast 3.898 / 4.053 / 3.981 / 3.958 ns; hold slow +0.569 / +0.460 / +0.629 / +0.593 ns, fast +0.739 / +0.700 / +0.768 / +0.752 ns (channels 0 to 3) | `make phy-doc` on the command's parasitics |
+| recovered-clock trees | reported | insertion slow 1.081-1.134, 1.205-1.252, 1.036-1.071, 1.087-1.114 ns (skew 53, 47, 35, 27 ps); fast 0.478-0.510, 0.512-0.542, 0.449-0.469, 0.473-0.494 ns (skew 32, 30, 20, 21 ps) | as above |
+| core clock detours on the global routes | no net over 1.5 times its pins' spanning tree | **unmet**: 2 of 1,765 nets (2.1 and 2.3 times), both in the channel between link buffers 0 and 1; r40 went on with `CLOCK_DETOURS_ALLOWED=2` (r39: 0 of 1,748) | `flow/route_global.tcl` |
+| clock slew at the typical corner | 150 ps | 60.4 ps at worst (`u_core.port_data[29]`) | clocks group |
+| clock arrival at port registers | within each port's skew limit | **unmet in shift mode**: 1.695 ns against 1.5 ns at the slow corner (`spi_miso_c2p`), clocks group 12 of 13; func `spi_clk` 1.471 ns against 1.5 ns, `out_clk` 0.240 ns against 0.5 ns at the slow corner | clocks group |
+| output-port window, data minus forwarded clock at the pins | -3.5 ns to +1.0 ns at every corner | slow -3.111 to -0.028 ns, typical -2.480 to -0.387 ns, fast -2.044 to -0.528 ns | `tests/signoff/port_window.sh` |
 | capacitance, slew and fanout | within the kit's and the specification's limits | electrical group 19 of 19; the ECO stage's extraction reads 0 capacitance and 0 slew misses on cell pins in both modes | electrical group |
 | detailed routing | no violation | 0 after the routing stage and after each ECO routing session | router, routing group |
 | antennas | none over the rules | ECO antenna session leaves 0 nets; antenna group 1 of 1 | antenna group |
-| routing opens | none | 0 of 77,453 signal nets open; routing group 5 of 6, `top_layer` its only miss (a `tool:` row) | routing group |
+| routing opens | none | 0 of 78,551 signal nets open; routing group 5 of 6, `top_layer` its only miss (a `tool:` row) | routing group |
 | global routing | no overflow | 0 after repair | `flow/route_global.tcl` |
-| signal layers | Metal1 to Metal5 | 0 of 1,253,261 routed segments above Metal5 | `tests/signoff/signal_layers.py` |
-| sustained output rate, workload run | at least 280 Msample/s | 290 Msample/s; bench group 16 of 16 | bench group |
-| gate-level simulation of the routed netlist | every bench run passes | 22 of 22 items | gatesim group |
-| mutants caught | 26 of 30, 14 of 20 in control | 93.3% of all and 95% in control; mutants group 2 of 2 | mutants group |
+| signal layers | Metal1 to Metal5 | 0 of 1,274,687 routed segments above Metal5 | `tests/signoff/signal_layers.py` |
+| sustained output rate, workload run | at least 280 Msample/s | 290 Msample/s; bench group 17 of 17 items (12 runs) | bench group |
+| gate-level simulation of the routed netlist | every bench run passes | 24 of 24 items | gatesim group |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%) and 19 of 20 in control (95%); mutants group 2 of 2 | mutants group |
 | line and branch coverage | 90% | 99.1% of lines and 98.7% of branches | coverage group |
-| scan shift and four-state reset of the routed netlist | pass | scan shift 4,971 of 4,971 bits through each chain, no mismatch or unknown; four-state reset passes | `tests/scan/run.sh`, `tests/xprop/run.sh` on `final.v` |
-| power on the workload run | reported | 306.4 mW: macros 97.3 mW (the PHY's 96 mW from its Liberty view), pads 105.6, clock 47.2, registers 46.1, logic 10.2 mW | power group |
-| static IR drop per core rail | 3% | VDD 14.5 mV (1.21%) and VSS 14.3 mV at worst; ir group 4 of 4 (static, pads' own current left out) | ir group |
+| scan shift and four-state reset of the routed netlist | pass | scan shift 5,076 of 5,076 bits through each chain, no mismatch or unknown; four-state reset passes | `tests/scan/run.sh`, `tests/xprop/run.sh` on `final.v` |
+| power on the workload run | reported | 307.5 mW: macros 97.3 mW (the PHY's 96 mW from its Liberty view), pads 105.6, clock 47.2, registers 47.0, logic 10.4 mW | power group |
+| static IR drop per core rail | 3% | VDD 14.1 mV (1.17%) and VSS 14.1 mV at worst; ir group 4 of 4 (static, pads' own current left out) | ir group |
 | PHY supply loop drop at 80 mA | 12 mV, 6 mV a rail | 2.11 mV (VDDA 1.25 mV, VSSA 0.87 mV) | `tests/signoff/vdda_loop.py` |
 | PHY keep-out | no core cell, strap, fill or foreign route | 0 foreign cells, shapes or nets | `tests/signoff/phy_keepout.py` (`make phy-doc`) |
 | pad map and bond list | every pad bonded, no crossing wire | 91 wires to leads, 4 down-bonds, 9 unused leads, largest angle 41.09 degrees, 0 crossings | `tests/signoff/bond_wires.py` |
 | power grid | every supply pin joined | 19 of 19 items, with `IOVDD_PHY` and `IOVSS_PHY` apart from `IOVDD` and `IOVSS` | grid group |
 | LVS | clean | 28 of 28 items | lvs group |
-| the final netlist against the RTL | proved equal, register by register | 7 of 7 items in the full run; 16 of 32,932 compare points rest on 20,000 random cycles (the unpacker lanes' `group_sample_q` bits), compared with `scan_en` and `test_mode` low. r26, r28 and r37 failed it inside the full run (494 registers, see *Status*) | rtl group |
+| the final netlist against the RTL | proved equal, register by register | 7 of 7 items in the full run; 16 of 33,562 compare points rest on 20,000 random cycles (the unpacker lanes' `group_sample_q` bits), compared with `scan_en` and `test_mode` low. r26, r28 and r37 failed it inside the full run (494 registers, see *Status*) | rtl group |
 | DRC | clean | 3 of 3 items, 0 markers counted; the deck's 1,384 recommended Pad.fR markers where a bond pad meets its I/O cell lie inside the kit's cells and are not counted | drc group |
-| parasitics | every loaded net extracted | parasitics group 3 of 3: 0 of 77,382 loaded nets with no or partial parasitics at each corner, the four coax nets included; `tests/signoff/coax_routes.py` gives 1.143 ohm and 2.79 fF for each coax route at its drawn width (22.2 um of 2 um Metal2), where the extraction takes Metal2's minimum width | parasitics group |
+| parasitics | every loaded net extracted | parasitics group 3 of 3: 0 of 78,480 loaded nets with no or partial parasitics at each corner, the four coax nets included; `tests/signoff/coax_routes.py` gives 1.143 ohm and 2.79 fF for each coax route at its drawn width (22.2 um of 2 um Metal2), where the extraction takes Metal2's minimum width | parasitics group |
 | hand-off views with read-back checks | all pass | 5 of 5; the Liberty models within 0.384 ns of flat timing over 68 ports at each corner | `make handoff` checks |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 30 groups pass, lock and parasitics included; routing open on its `top_layer` `tool:` row alone; frozen, levels and record not applicable; project checks pass. `runs/signoff.csv` is r39's record | `make signoff` |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 29 groups pass, lock and parasitics included; clocks fails on the shift-mode port skew (now a `signoff/pending` row); routing open on its `top_layer` `tool:` row alone; frozen, levels and record not applicable; project checks pass. `runs/signoff.csv` is r40's record | `make signoff` |
 
 ## What is open
 
@@ -174,9 +208,15 @@ Every open item of the sign-off command stands in `signoff/pending` with
 its figure and cause. The clock detours are a project check and stand
 here and in the run records.
 
+* **Port skew in shift mode** (clocks group, run r40): 1.695 ns against
+  1.5 ns at `spi_miso_c2p`, the SPI clock tree's detours described under
+  *Status*. This keeps r40 at SIGNOFF FAIL. It is meant to be mended by
+  holding the SPI tree's nets to the detour check, or by an ECO stage that
+  reroutes them on the routed database; neither is written yet. In
+  functional mode the same register is 1.471 ns from the SPI port mean,
+  29 ps inside the limit.
 * **The top-layer check**, the command's fault described under *Status*,
-  with `tests/signoff/signal_layers.py` standing in. It keeps the chip at
-  SIGNOFF OPEN.
+  with `tests/signoff/signal_layers.py` standing in.
 * **Coax route resistance.** The command's extraction gives the 2 um coax
   routes the resistance of a minimum-width wire (about 10.7 ohm against
   1.14 ohm from the technology LEF, run r37), and models the join across
@@ -185,27 +225,36 @@ here and in the run records.
   routes, which the hand-off abstract lists too.
 * **The rtl check's second read.** It failed inside r26, r28 and r37 on
   494 registers (in r37 through a second, optimised read of the RTL) and
-  passed inside every other full run. r37 shared the machine with another run; r39's sign-off
-  ran alone. What starts the second read is not shown.
-* **Link channel.** r39's global routes hold no core clock detour, but
-  the clock nets share one global route with the signal nets, so their
-  detours move with each placement's congestion. The channel between link
-  buffers 0 and 1 is as crowded as before (Metal4 full from y 770 to
-  1526 um on r31's routes), and a probe of r31's floorplan at 4 threads
-  had one detour there (run r32d). The wider central channel that the
-  plan names as the next step is not taken.
-* **Setup and hold margin.** r39 meets setup by 67 ps and hold by 69 ps
-  (r31: 5.6 ps and 140 ps). The ECO stage's limit repair works on
+  passed inside every other full run. r37 shared the machine with another
+  run; the sign-off steps of r39 and r40 ran alone. What starts the second
+  read is not shown.
+* **Core clock detours (project check unmet in r40).** Two core clock
+  nets of 1,765 take detours on r40's global routes, 2.1 and 2.3 times
+  their pins' spanning tree, and r40 went on with
+  `CLOCK_DETOURS_ALLOWED=2`. Both lie in the channel between link buffers
+  0 and 1 (the feed of the test clock inputs of links 0 and 1, and tap
+  10's net). The clock nets share one global route with the signal nets,
+  so their detours move with each placement's congestion: r39's routes had
+  none, and the new RTL moved the placement. The channel is as crowded as
+  before (Metal4 full from y 770 to 1526 um on r31's routes). The wider
+  central channel that the plan names as the next step is not taken.
+* **A disable during a commit** (finding D2 of the design review). A
+  disabled link leaves the start and skip rules at once, while a packet
+  that it committed within about one pointer handshake before is still
+  crossing, or waits for the clock when the PHY stops it. Its group can
+  skip the tag. Listed in the integration notes.
+* **Start codes during a relock in a one-link group** (D9): taken and then
+  dropped as CRC errors. Listed in the integration notes.
+* **Mutants.** Three drawn mutants survive and cannot be seen at the pins
+  (the specification's section "Verification" says why).
+* **Setup and hold margin.** r40 meets setup by 20 ps, on a path from
+  `spi_cs_n` into the SPI target whose clock arrives late through the
+  detoured SPI tree, and hold by 148 ps (r39: 67 ps and 69 ps). The ECO stage's limit repair works on
   placement estimates for the nets it changes, so each full round can
   leave new pins over a limit; the limit mend handles the last ones.
   Keeping setup repair from removing buffers
   (`repair_timing -skip_buffer_removal`) was tried on one functional
   session of r30's database and not routed, and is not in the flow.
-* **Recovered clock rx0.** Its tree's skew is 113 ps at the slow corner,
-  against 42 to 60 ps on the other channels. The upper buffers of the
-  tree stand near the middle of the tall link 0 region and the leaves at
-  its south end get about 300 um of extra wire (run r36's record). No limit
-  applies, the capture slack holds, and the tree is not changed.
 * **Routing stage antenna repair.** Its repair stopped on DPL-0036 in r22
   when the decaps left no site for its diodes; in later runs it repaired
   to a few nets and did not stop. Clearing decaps ahead of the routing
@@ -213,19 +262,25 @@ here and in the run records.
 * **ECO reuse settings.** `ECO_REUSE_ANTENNA` and `ECO_REUSE_ROUNDS` take
   databases of an earlier try by their names, not by a check of their
   inputs' content. They are for restarting one run and are off by default;
-  runs r31, r36 and r39 do not use them, and runs r33 (third try) and r34 do.
+  runs r31, r36, r39 and r40 do not use them, and runs r33 (third try) and
+  r34 do.
 * **Global route database bytes.** r36's `7_groute.odb` differs in its
   bytes from r33's while every guide and the detour report are the same,
   as r31's did from r29's, and the GDS's fill cells list their shapes in
   another order. Neither changed a later stage.
-* **Design weaknesses** listed in the specification and the design review
-  are unchanged.
+* **Design weaknesses** listed in the specification, the integration
+  notes and the design review, D2 and D9 among them.
 
 ## Run history
 
 The runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 
-* **r39** is the clean `make signoff` of this page.
+* **r40** is the layout of the mended RTL (commit 030db29) of this page:
+  a clean `make signoff` that stopped at global route on two clock
+  detours and went on from that stage with two allowed, SIGNOFF FAIL on
+  the shift-mode port skew.
+* **r39** was the clean `make signoff` of commit 71b5e24, the previous RTL,
+  SIGNOFF OPEN with only the `top_layer` `tool:` row open.
 * **r38** was the clean run of commit 0884c23, stopped in the ECO stage
   once r37 showed DRT-0302.
 * **r37** judged the coax pins and joins on r36's database with the full
