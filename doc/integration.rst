@@ -677,14 +677,18 @@ how to use the timing models, in section "Timing models".
 
 When you time the models, create ``out_fwd_clk`` again on the model's pin
 and apply the 5% derates of the port constraints, as the port constraints
-file does. The files of run r39 were built by ``make handoff
-HANDOFF_RUN=r39`` from its final database and its sign-off parasitics, with
-the manifest, and all five read-back checks pass on them. The abstract's
+file does. The files of run r40 were built by ``make handoff
+HANDOFF_RUN=r40`` from its final database and its sign-off parasitics, with
+the manifest, and four of the five read-back checks pass on them. The timing
+check fails at the slow corner, where the hold slack of ``spi_cs_n`` is
+1.642 ns flat and 2.17 ns through the model, 0.528 ns apart against the
+check's 0.5 ns. That port's paths start at the SPI clock tree that detours on
+r40's routes. The abstract's
 coax ports ``cxp_in[0]`` to ``cxp_in[3]`` each carry a second pin shape, a
 2 um square on the Metal2 route beside the analog pad cell, which the final
-stage adds for extraction; bond only to the TopMetal2 shape. The slack of every port path through the
-models lies within 0.5 ns of the flat timing at each corner. The largest
-difference is 0.384 ns, at the slow corner, over 68 compared ports.
+stage adds for extraction; bond only to the TopMetal2 shape. At the typical
+and fast corners the slack of every port path through the models lies within
+0.5 ns of the flat timing (at most 0.362 ns apart over 68 compared ports).
 The PHY views are the project's own, so the figures that rest on them change
 when the analog team's views replace them (see the *Gwadar-CXP receive PHY
 interface*, section "Source of the figures").
@@ -746,20 +750,20 @@ of the sign-off configuration.
      - The supply sequence and the PHY's reset timing are for the PHY's
        data sheet. Not in the open items of the configuration.
 
-Every other group of the command that applies passes on run r39, as on run
-r36. Among them
+Every other group of the command that applies passes on run r40. Among them
 is slack, with setup and hold met in both modes at every corner. The worst
-setup slack is +0.0667 ns, in the functional mode at the slow corner at
-``u_core.fifo_write_beat[2]``, and the worst hold slack is +0.069 ns, at the
-fast corner in both modes. Clocks (clock slew at most 127.4 ps against
-150 ps, and every port skew within its limit), electrical, antenna, the
-supply grid, LVS (28 of 28 items) and DRC (3 of 3 items) pass as well. DRC
+setup slack is +0.0199 ns, in the functional mode at the slow corner from
+``spi_cs_n`` into ``u_core.u_spi_slave.bit_count_q[2]``, and the worst hold
+slack is +0.148 ns, at the fast corner in both modes. Electrical, antenna,
+the supply grid, LVS (28 of 28 items) and DRC (3 of 3 items) pass as well.
+In the clocks group the clock slew is at most 60.4 ps against 150 ps, and
+every port skew but the one of shift mode above is within its limit. DRC
 does not count the 1,384 markers of the kit's pad rules (Pad.fR) where a
 bond pad meets its I/O cell, because they lie inside the kit's cells.
 
 The rtl check, which compares the final netlist with the RTL register by
-register, passed inside the full sign-off runs of r36 and r39 (7 of 7
-items, with 16 of 32,932 compare points resting on random cycles). It
+register, passed inside the full sign-off runs of r36, r39 and r40 (7 of 7
+items, with 16 of 33,562 compare points resting on random cycles in r40). It
 failed inside those of runs r26, r28 and r37 on 494 registers; in run r37
 through a second, optimised read of the RTL. In run r37 that read followed
 a first read that ran 51 minutes while another run used the machine; in

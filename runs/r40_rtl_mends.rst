@@ -143,7 +143,7 @@ PHY_RUN=r40`` rewrote the PHY interface (every channel meets capture setup
 and hold, the smallest hold slack +0.460 ns, recovered-clock skew 53, 47, 35
 and 27 ps at the slow corner, against 113, 60, 42 and 45 ps in r39),
 ``make handoff DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=2 HANDOFF_RUN=r40``
-rebuilt the hand-off views (HANDOFF_RESULT), and ``flow/image.tcl`` drew the
+rebuilt the hand-off views, of which four of five read-back checks pass: the timing check fails at the slow corner, where ``spi_cs_n``'s hold slack is 1.642 ns flat and 2.17 ns through the model (0.528 ns apart, at most 0.5 ns), at the same SPI clock tree, and ``flow/image.tcl`` drew the
 picture of the README from r40's final database.
 
 ===============================  ==================  ==================

@@ -199,7 +199,7 @@ run.
 | the final netlist against the RTL | proved equal, register by register | 7 of 7 items in the full run; 16 of 33,562 compare points rest on 20,000 random cycles (the unpacker lanes' `group_sample_q` bits), compared with `scan_en` and `test_mode` low. r26, r28 and r37 failed it inside the full run (494 registers, see *Status*) | rtl group |
 | DRC | clean | 3 of 3 items, 0 markers counted; the deck's 1,384 recommended Pad.fR markers where a bond pad meets its I/O cell lie inside the kit's cells and are not counted | drc group |
 | parasitics | every loaded net extracted | parasitics group 3 of 3: 0 of 78,480 loaded nets with no or partial parasitics at each corner, the four coax nets included; `tests/signoff/coax_routes.py` gives 1.143 ohm and 2.79 fF for each coax route at its drawn width (22.2 um of 2 um Metal2), where the extraction takes Metal2's minimum width | parasitics group |
-| hand-off views with read-back checks | all pass | 5 of 5; the Liberty models within 0.384 ns of flat timing over 68 ports at each corner | `make handoff` checks |
+| hand-off views with read-back checks | all pass | **4 of 5**: the timing check fails at the slow corner, where `spi_cs_n`'s hold slack through the model is 0.528 ns above the flat 1.642 ns (at most 0.5 ns); typical and fast within 0.362 ns over 68 ports | `make handoff` checks |
 | sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 29 groups pass, lock and parasitics included; clocks fails on the shift-mode port skew (now a `signoff/pending` row); routing open on its `top_layer` `tool:` row alone; frozen, levels and record not applicable; project checks pass. `runs/signoff.csv` is r40's record | `make signoff` |
 
 ## What is open
@@ -215,6 +215,9 @@ here and in the run records.
   reroutes them on the routed database; neither is written yet. In
   functional mode the same register is 1.471 ns from the SPI port mean,
   29 ps inside the limit.
+* **Hand-off timing read-back** (run r40): the Liberty model's hold slack
+  at `spi_cs_n` differs from the flat timing by 0.528 ns at the slow corner,
+  against the check's 0.5 ns, on the same detoured SPI tree.
 * **The top-layer check**, the command's fault described under *Status*,
   with `tests/signoff/signal_layers.py` standing in.
 * **Coax route resistance.** The command's extraction gives the 2 um coax
@@ -319,9 +322,9 @@ The runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 The specification, the interface specification, the integration notes,
 the PHY interface, the hand-off files, the pad map and bond list and the
 design review table are in `doc/`. The PHY interface document is
-generated from r39 (`make phy-doc PHY_RUN=r39`), and the integration notes
-and the hand-off read-back give r39's figures (`make handoff
-HANDOFF_RUN=r39` on r39).
+generated from r40 (`make phy-doc PHY_RUN=r40`), and the integration notes
+give the verdict, open items and hand-off read-back of r40 (`make handoff
+HANDOFF_RUN=r40` on r40), with their other figures from runs r36 and r39.
 
 ## Using the repository
 
