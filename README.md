@@ -21,7 +21,7 @@ cells and wires between them.
 **Not signed off: SIGNOFF FAIL.** The figures on this page come from run
 r40 (`runs/r40_rtl_mends.rst`), the layout of commit 030db29, whose RTL mends
 the two link-path faults described below, unless a row names another run.
-It ran in a fresh clone with an empty build folder:
+It ran in a fresh clone of that commit with an empty build folder:
 
     make signoff DROUTE_THREADS=12 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8
 
@@ -87,7 +87,8 @@ FAIL and is superseded by these runs for every figure.
 
 ## Since run r39
 
-The RTL changed at commit 030db29, for the first time since commit 26c43d3.
+The RTL changed at commits 9581b6b and 030db29, for the first time since
+commit 26c43d3.
 Two faults of the link path were found by simulating the chip from its
 pins, and a review of the first mend (commit 9581b6b) found a third:
 
