@@ -163,6 +163,7 @@ module gwadar_core
   logic [NUM_LINKS-1:0][LB_ADDR_W-1:0]  lb_waddr;
   logic [NUM_LINKS-1:0][31:0]           lb_wdata;
   logic [NUM_LINKS-1:0][LB_PTR_W-1:0]   rx_commit_ptr;
+  logic [NUM_LINKS-1:0][1:0]            rx_commit_seq;
   logic [NUM_LINKS-1:0]                 rx_lock_state;
   logic [NUM_LINKS-1:0]                 rx_lock_acked;
   logic [NUM_LINKS-1:0]                 rx_grouped;
@@ -175,6 +176,7 @@ module gwadar_core
   logic [NUM_LINKS-1:0][31:0]           lb_rd_data;
   logic [NUM_LINKS-1:0][LB_PTR_W-1:0]   lb_commit;
   logic [NUM_LINKS-1:0]                 lock_core;
+  logic [NUM_LINKS-1:0]                 commit_owed;
   logic [NUM_LINKS-1:0]                 receiving_core;
   logic [NUM_LINKS-1:0]                 receiving_tag_valid_core;
   logic [NUM_LINKS-1:0][7:0]            receiving_tag_core;
@@ -215,6 +217,7 @@ module gwadar_core
       .waddr                 (lb_waddr[link]),
       .wdata                 (lb_wdata[link]),
       .commit_ptr            (rx_commit_ptr[link]),
+      .commit_seq            (rx_commit_seq[link]),
       .lock_state            (rx_lock_state[link]),
       .receiving             (rx_receiving[link]),
       .receiving_tag_valid   (rx_receiving_tag_valid[link]),
@@ -234,6 +237,7 @@ module gwadar_core
       .waddr                    (lb_waddr[link]),
       .wdata                    (lb_wdata[link]),
       .commit_ptr               (rx_commit_ptr[link]),
+      .commit_seq               (rx_commit_seq[link]),
       .lock_state               (rx_lock_state[link]),
       .receiving                (rx_receiving[link]),
       .receiving_tag_valid      (rx_receiving_tag_valid[link]),
@@ -248,6 +252,7 @@ module gwadar_core
       .rd_data                  (lb_rd_data[link]),
       .commit_ptr_core          (lb_commit[link]),
       .lock_core                (lock_core[link]),
+      .commit_owed_core         (commit_owed[link]),
       .receiving_core           (receiving_core[link]),
       .receiving_tag_valid_core (receiving_tag_valid_core[link]),
       .receiving_tag_core       (receiving_tag_core[link]),
@@ -269,6 +274,8 @@ module gwadar_core
   logic [NUM_LINKS-1:0] lock_seen_q;
   logic [NUM_LINKS-1:0] link_status_live;
   logic [NUM_LINKS-1:0] link_live;
+  logic [NUM_LINKS-1:0][3:0] disable_wait_q;
+  logic [NUM_LINKS-1:0] link_waited;
   logic [NUM_LINKS-1:0] link_flush;
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : gen_link_event
@@ -326,7 +333,7 @@ module gwadar_core
 
         if (!lock_core[link]) begin
           lock_lost_q[link] <= 1'b0;
-        end else if (&lock_hold_count[link]) begin
+        end else if ((&lock_hold_count[link]) && (lock_pin[link] == lock_pin_q[link])) begin
           lock_lost_q[link] <= !lock_pin[link];
         end
       end
@@ -346,7 +353,25 @@ module gwadar_core
   // A lock lost because software disabled or reset the link is not counted
   assign link_lock_lost = lock_seen_q & ~lock_seen & link_en & ~link_reset;
   assign link_status_live = lock_seen & link_en & ~link_reset;
-  assign link_live = lock_core & link_en & ~link_reset;
+  // A disabled link stays in the start and skip rules while it may still
+  // commit a packet: for 15 core cycles, which cover the receiver's stop and
+  // the commit count's synchronizer, and then while the commit count shows a
+  // commit that the handshake has not brought yet, however long rxN_clk stops.
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : gen_disable_wait
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        disable_wait_q[link] <= '0;
+      end else if (link_en[link]) begin
+        disable_wait_q[link] <= '1;
+      end else if (disable_wait_q[link] != '0) begin
+        disable_wait_q[link] <= disable_wait_q[link] - 4'd1;
+      end
+    end
+
+    assign link_waited[link] = link_en[link] || (disable_wait_q[link] != '0) || commit_owed[link];
+  end
+
+  assign link_live = lock_core & link_waited & ~link_reset;
   assign link_flush = link_reset | {NUM_LINKS{core_reset}};
 
   // Reassembler

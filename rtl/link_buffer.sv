@@ -7,6 +7,7 @@ module link_buffer (
   input  logic [7:0]  waddr,
   input  logic [31:0] wdata,
   input  logic [8:0]  commit_ptr,
+  input  logic [1:0]  commit_seq,
   input  logic        lock_state,
   input  logic        receiving,
   input  logic        receiving_tag_valid,
@@ -21,6 +22,7 @@ module link_buffer (
   output logic [31:0] rd_data,
   output logic [8:0]  commit_ptr_core,
   output logic        lock_core,
+  output logic        commit_owed_core,
   output logic        receiving_core,
   output logic        receiving_tag_valid_core,
   output logic [7:0]  receiving_tag_core,
@@ -32,8 +34,9 @@ module link_buffer (
   logic        rd_en_q;
   logic [31:0] rd_data_q;
   logic        commit_idle;
-  logic [19:0] commit_held;
-  logic [19:0] commit_core;
+  logic [21:0] commit_held;
+  logic [21:0] commit_core;
+  logic [1:0]  commit_seq_core;
   logic [9:0]  read_rx;
 
   sram_2p_256x32 u_ram (
@@ -62,15 +65,16 @@ module link_buffer (
 
   assign rd_data = rd_data_q;
 
-  // Cross the commit pointer to the core with the lock and the packet in
-  // reception beside it. One held value keeps the core from seeing the lock
-  // fall, or a packet's reception end, before that packet's commit.
+  // Cross the commit pointer to the core with the lock, the packet in
+  // reception and the commit count beside it. One held value keeps the core
+  // from seeing the lock fall, or a packet's reception end, before that
+  // packet's commit.
   ptr_handshake #(
-    .WIDTH (20)
+    .WIDTH (22)
   ) u_commit_crossing (
     .src_clk   (rx_clk),
     .src_rst_n (rx_rst_n),
-    .src_value ({receiving_tag, receiving_tag_valid, receiving, lock_state, commit_ptr}),
+    .src_value ({commit_seq, receiving_tag, receiving_tag_valid, receiving, lock_state, commit_ptr}),
     .src_idle  (commit_idle),
     .src_held  (commit_held),
     .dst_clk   (clk),
@@ -83,6 +87,21 @@ module link_buffer (
   assign receiving_core = commit_core[10];
   assign receiving_tag_valid_core = commit_core[11];
   assign receiving_tag_core = commit_core[19:12];
+
+  // The Gray commit count also crosses on its own, without the handshake. It
+  // keeps its last value when rxN_clk stops, so a count ahead of the one that
+  // the handshake brought shows a commit that the handshake still owes, even
+  // while the PHY holds the clock still after a disable.
+  sync_bit #(
+    .WIDTH (2)
+  ) u_commit_seq_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (commit_seq),
+    .q     (commit_seq_core)
+  );
+
+  assign commit_owed_core = (commit_seq_core != commit_core[21:20]);
 
   // Report a lock the core has acknowledged
   assign lock_acked = commit_idle && commit_held[9];

@@ -15,6 +15,7 @@ module link_rx
   output logic [7:0]  waddr,
   output logic [31:0] wdata,
   output logic [8:0]  commit_ptr,
+  output logic [1:0]  commit_seq,
   output logic        lock_state,
   output logic        receiving,
   output logic        receiving_tag_valid,
@@ -117,6 +118,7 @@ module link_rx
   logic [7:0]  rx_tag_q;
 
   logic [8:0]  wr_commit_q;
+  logic [1:0]  commit_seq_q;
   logic [8:0]  wr_ptr_q;
   logic        full;
   logic        active_q;
@@ -258,7 +260,8 @@ module link_rx
 
     case (byte_state_q)
       BYTE_IDLE: begin
-        if (sop_found && !relock_wait_q) begin
+        // A packet that starts while the lock is low is lost without a count
+        if (sop_found && !relock_wait_q && lock_sync) begin
           byte_state_next = BYTE_TYPE;
         end
       end
@@ -448,6 +451,7 @@ module link_rx
   always_ff @(posedge clk or negedge fifo_rst_n) begin
     if (!fifo_rst_n) begin
       wr_commit_q <= 9'd0;
+      commit_seq_q <= 2'd0;
       wr_ptr_q <= 9'd0;
       active_q <= 1'b0;
       killed_q <= 1'b0;
@@ -569,6 +573,8 @@ module link_rx
             wen_q <= 1'b1;
             waddr_q <= wr_commit_q[7:0];
             wdata_q <= descriptor;
+            // Count commits in Gray code, at the same edge as the pointer
+            commit_seq_q <= {commit_seq_q[0], ~commit_seq_q[1]};
             if (overflow_q) begin
               overflow_toggle_q <= ~overflow_toggle_q;
               wr_commit_q <= wr_commit_q + 9'd1;
@@ -594,6 +600,7 @@ module link_rx
   assign waddr = waddr_q;
   assign wdata = wdata_q;
   assign commit_ptr = wr_commit_q;
+  assign commit_seq = commit_seq_q;
   assign lock_state = lock_q;
   assign receiving = (byte_state_q != BYTE_IDLE) || active_q;
   assign receiving_tag_valid = rx_tag_valid_q;
