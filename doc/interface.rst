@@ -281,8 +281,7 @@ Link groups and tag order
 
 The links form groups according to ``CONTROL.group_mode``. A camera that uses
 several links sends its packets across the links of one group with
-consecutive tags, and starts each packet no earlier than the packet with the
-tag before it. A group is named by its lowest link, its leader.
+consecutive tags. A group is named by its lowest link, its leader.
 
 .. list-table:: Link groups
    :header-rows: 1
@@ -320,7 +319,9 @@ none of them holds a committed packet that is not yet fetched and none of the
 live ones is receiving a packet older than the group's oldest head or one
 whose header has not arrived yet. A live link without traffic therefore holds
 no group back, and a group never starts ahead of an older packet that is
-still arriving on a live link. The start counts no loss.
+still arriving on a live link. Until a group has started, a camera must start
+each packet within 2 us of the end of any packet with a later tag, so that the
+older packet is seen arriving before the wait ends. The start counts no loss.
 
 A head whose tag is the expected one is taken even when its link is not live.
 When the packet with the expected tag is missing, at least one link of the

@@ -407,9 +407,14 @@ back. It then still waits for a link without a head that holds a committed
 record not yet fetched, or that is receiving a packet older than the group's
 oldest head or one whose header is not in yet. The core sees the packet in
 reception with the committed pointer, so a packet's reception never ends for
-the core before its commit arrives. A camera starts its packets in tag order,
-so an older packet that is still arriving has started, and is seen, before the
-head has waited 255 cycles. Newer packets in reception do not hold the start
+the core before its commit arrives. Until its group has started, a camera
+starts each packet within 2 us of the end of any packet with a later tag. The
+wait begins when the group's first head is fetched, at least 50 ns after its
+end code, and a start code reaches the core as a packet in reception within
+120 ns: two rx cycles to the receiver's state, at most 84 ns through the
+commit handshake when a request is still in flight, and two core cycles of
+registers. An older packet that is still arriving is therefore seen at least
+0.1 us before the 255 cycles (2.22 us) have passed. Newer packets in reception do not hold the start
 back, because a four-link camera's first packets are staggered by up to a
 packet time and the first link's buffer holds less than two 512-byte
 packets. A skip does not compare the heads with the expected tag within a
