@@ -455,8 +455,15 @@ that is still open says why.
        about 100 ns later, or only when the link is enabled again if the PHY
        stops ``rx2_clk`` at once. The group can skip or start past the tag.
      - medium
-     - Not mended. Listed in the integration notes' known limits.
-     - Open.
+     - ``link_rx`` counts its commits in a two-bit Gray code that reaches
+       the core through its own synchronizer and keeps its value while
+       ``rxN_clk`` is stopped. The core keeps a disabled link in the start
+       and skip rules for 15 core cycles and then while that count is ahead
+       of the handshake's. In the RTL (commit 496a1f0).
+     - ``+test=restarts``, steps ``disable_commit`` (clock running, disable
+       3.1 to 3.9 rx cycles after the end code) and ``disable_stop_commit``
+       (the PHY stops ``rx1_clk`` at the disable), pass, and fail on the
+       RTL of commit 030db29.
    * - D3
      - After ``rst_n`` every link is disabled, so a PHY may keep ``rxN_clk``
        stopped. At the enable its first two edges release the link's buffer
@@ -490,8 +497,15 @@ that is still open says why.
        and a second lock loss is counted.
      - low
      - The pin path keeps a loss until the handshake brings the lock low or
-       the pin has held high for 63 core cycles. In the RTL (commit 030db29).
-     - No bench run. The PHY model relocks 250 edges after a restart.
+       the pin has held high for 63 core cycles, and each level of the pin
+       acts only once it has held for 63 cycles. In the RTL of commit
+       030db29 a change after a long steady level acted one cycle later, so
+       a lock high at once after a restart cleared the loss before the
+       handshake brought the lock low, and a second loss was counted.
+       Mended in commit 496a1f0.
+     - ``+test=restarts``, step ``phy_reset_relock`` (the PHY model's
+       ``relock_edges`` at 0, so the lock is high with the restarted clock),
+       passes, and fails on the RTL of commit 030db29.
    * - D7
      - The stop flag's mux is a kit cell outside ``reset_sync``, against the
        specification's wording, and the crossings table lacks the lock pins
@@ -512,8 +526,13 @@ that is still open says why.
        low and then drops it as a CRC error, so bytes during a relock count.
        This was so before the change.
      - low
-     - Not mended. Listed in the integration notes' known limits.
-     - Open.
+     - ``link_rx`` takes a start code only with its synchronized lock
+       high, in every group, so a packet that starts while the lock is low
+       is lost without a count. In the RTL (commit 496a1f0).
+     - ``+test=restarts``, step ``lock_low_start`` (one-link groups, a
+       disable with the clock running and stopped, and a lock loss in a
+       packet followed by three packets), passes, and fails on the RTL of
+       commit 030db29.
 
 The first review also recomputed figures that it found sound. These are
 estimates from the kit's files, not runs. The bank read leaves about 1.2 ns for

@@ -789,15 +789,10 @@ interface specification*, section "Stream rules", and the open races in the
   unseen and uncounted.
 * A link reset shorter than a lane's read of one packet leaves the flush
   undone, because the second half of the flush rule is not in the RTL.
-* A disabled link leaves the start and skip rules at once, while a packet
-  that it committed within about one pointer handshake before ``link_en`` was
-  cleared is still crossing, or, if the PHY stops ``rxN_clk`` at once, waits
-  until the clock runs again. Its group can skip or start past the tag
-  meanwhile, and the packet then stands at its link's head behind the
-  expected tag.
-* In a one-link group, a start code that the link receives while its
-  synchronized lock is low is taken and then dropped as a CRC error, so bytes
-  that a PHY sends while it relocks can count CRC errors.
+* When the PHY stops ``rxN_clk`` at a disable before a packet that the link
+  committed has reached the core, the link's group waits for that packet
+  until the link is enabled again or reset, and the group's other links fill
+  meanwhile.
 * The analog straps are drawn by script and are not checked against the
   kit's deck on their own.
 * Coverage misses that a bench run could reach remain in the link receiver,

@@ -307,7 +307,10 @@ Within a group, packets are taken strictly in tag order. Each link offers the
 oldest packet in its buffer, its head. A link is live when it is locked,
 enabled (``link_en``) and not in link reset (``LINK_STATUS[7:4]``). A link
 that is not live and not in link reset, but still holds committed packets, is
-waited for by the start and skip rules below as if it were live. Tags are
+waited for by the start and skip rules below as if it were live. A packet that
+a link committed just before ``link_en`` was cleared counts as held too. If the
+PHY stops ``rxN_clk`` at the disable before that packet has reached the core,
+the group waits for it until the link is enabled again or reset. Tags are
 compared within half the tag range, and the oldest head of a group is the one
 from which every other head of the group lies 0 to 127 tags ahead, modulo 256.
 

@@ -22,7 +22,7 @@ the first routed run.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 030db29, the last commit that changed ``rtl/``.
+The RTL is frozen at commit 496a1f0, the last commit that changed ``rtl/``.
 The changes that led up to it each answered a report, a model result or a
 failing test: the two reassembly races that the message model found (bench
 runs ``lock_commit`` and ``relock``), one delay cell less on the forwarded
@@ -30,7 +30,9 @@ clock once its inverter joined the ``out_clk`` tree (run r08), a packed
 declaration for the crossbar's read registers, which synthesis had renamed so
 that the sign-off comparison of netlist and RTL paired them wrongly, and the
 link stop without recovered-clock edges and the group start in mid-traffic
-(findings L1, L2 and D1 of the design review, bench run ``restarts``). A
+(findings L1, L2 and D1 of the design review, bench run ``restarts``), and a
+commit made just before a disable, start codes while the lock is low and the
+lock pin path's hold time (findings D2, D9 and D6, the same run). A
 later change to the RTL needs such a reason, stated in
 its commit.
 
@@ -382,9 +384,24 @@ lock loss count also synchronize each ``rxN_lock`` pin to ``core_clk``. A pin
 that has held low for 63 core cycles, about 0.58 us after it falls and several
 handshakes, counts as a lost lock until the handshake brings the lock low or
 the pin has held high as long, so a running ``rxN_clk`` always brings the fall
-through the handshake first.
+through the handshake first. Each level of the pin acts only once it has held
+for those 63 cycles, so a pin that changes after a long steady level is not
+taken at once.
 
-A relock needs the reverse order. When a link that shares its group with
+A disabled link stays in the start and skip rules while it may still commit
+a packet. ``link_rx`` counts its commits in a two-bit Gray code at the same
+edge as the committed pointer. The count crosses inside the handshake's held
+value, and also on its own through a two-flop synchronizer, whose value stays
+put when ``rxN_clk`` stops. After ``link_en[N]`` falls the core keeps the link
+in the rules for 15 core cycles (130 ns), which cover the receiver's stop
+(three ``rxN_clk`` cycles) and the count's synchronizer, and after that for
+as long as the synchronized count differs from the one the handshake has
+brought. A packet committed just before the disable is therefore taken in tag
+order. If the PHY stops ``rxN_clk`` before the handshake has carried that
+commit, the group waits until the link runs again or is reset.
+
+A start code that arrives while the synchronized lock is low starts no
+packet and counts nothing, in every group. A relock needs the reverse order. When a link that shares its group with
 another link regains its lock, ``link_rx`` takes no start of packet until the
 core has acknowledged a held value with the lock high. A packet that starts
 earlier is ignored (no CRC error is counted), so its tag is a true loss and
@@ -633,8 +650,11 @@ extracted parasitics and 5% OCV.
      - Structure
    * - Link buffer pointers (rx to core and back)
      - Held binary value with a toggle handshake (``ptr_handshake``). The
-       committed pointer carries the link's lock and the packet in
-       reception, the read pointer the group flag.
+       committed pointer carries the link's lock, the packet in reception
+       and the commit count, the read pointer the group flag.
+   * - Link commit count (rx to core)
+     - Two-bit Gray count, one step per commit, through a two-flop
+       synchronizer (``sync_bit``).
    * - Output FIFO pointers (core to out and back)
      - Gray pointers that move by one per clock.
    * - SPI to register file
@@ -691,15 +711,20 @@ target ignores ``spi_sclk`` while ``rst_n`` is low.
        ``link_rx`` has seen the reset, ``link_rx`` clears itself at the second
        or third edge after the clock runs again, before it acts on the lock it
        samples then. The group later skips its tag and counts one group
-       loss. The committed pointer is kept (it lives under ``rst_n`` alone).
+       loss. A packet is committed at the second edge after its last
+       end-code byte is sampled, so one whose end code came less than that
+       before the stop is lost the same way. The committed pointer is kept (it lives under ``rst_n`` alone).
        While ``link_reset[N]`` is set the core flushes the link (its read
        pointer follows the synchronized committed pointer) and the link is not
        live. A link that is only disabled is not live, its committed packets
-       are still consumed, and the fall of its lock counts no lock loss.
+       are still consumed, the start and skip rules wait for a packet that
+       it committed before the disable (section "Reassembly"), and the fall
+       of its lock counts no lock loss.
    * - Lost lock
      - ``rxN_lock`` low (synchronized)
      - Not a reset of pointers. ``link_rx`` idles and rewinds, and a packet in
-       progress counts one CRC error. The core sees the fall with the last
+       progress counts one CRC error. A packet that starts while the lock is
+       low is lost without a count. The core sees the fall with the last
        committed pointer, and ``LINK_STATUS`` and the lock loss count also
        about 0.58 us after the pin falls when ``rxN_clk`` has stopped. One
        lock loss is counted when the link is enabled and not in link
@@ -901,8 +926,9 @@ are high, or K28.5 when the queue is empty or either is low. Every recovered
 clock runs at 8.0 ns whatever ``rxN_en`` and ``rst_n`` do, unless the
 testbench sets ``stop_clocks`` in that package. Then ``rxN_clk`` stops low at
 its next falling edge once ``rxN_en`` or ``rst_n`` is low and runs again once
-both are high, and ``rxN_lock`` stays low until 250 rising edges of
-``rxN_clk`` after the restart and follows ``lock_level`` after that. The model
+both are high, and ``rxN_lock`` stays low for ``relock_edges`` rising edges
+of ``rxN_clk`` after the restart (250 unless the testbench sets it) and
+follows ``lock_level`` after that. The model
 also copies its ``rxN_en``, ``rxN_clk`` and ``rxN_lock`` pins into
 ``phy_enable``, ``phy_clock`` and ``phy_lock`` in the same package, so that a
 testbench can watch them without reaching into the chip.

@@ -146,6 +146,11 @@ reason = "request and acknowledge toggles of the link buffer pointer handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.gen_link[*].u_link_buffer.commit_seq"]
+reason = "two-bit Gray count of each link's commits, one step per commit, which the core compares with the count that the commit handshake brought"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.gen_link[*].u_link_rx.crc_event_toggle", "u_core.gen_link[*].u_link_rx.overflow_event_toggle", "u_core.gen_link[*].u_link_rx.oversize_event_toggle"]
 reason = "packet event toggles, turned into core clock pulses after the synchronizer"
 

@@ -57,7 +57,7 @@ module cxp_rx_phy (
     logic      lock_q;
     logic      lock;
     logic      running;
-    int        relock_edges;
+    int        relock_left;
 
     assign running = enable[channel] && rst_n;
 
@@ -66,7 +66,7 @@ module cxp_rx_phy (
       clock = 1'b0;
       launched = IDLE_BYTE;
       lock_q = 1'b0;
-      relock_edges = 0;
+      relock_left = 0;
       #(phase_ps(channel) * 1ps);
       forever begin
         clock = 1'b1;
@@ -86,10 +86,10 @@ module cxp_rx_phy (
       end
     end
 
-    // Hold the lock low for 250 rising edges after a stop
+    // Hold the lock low for relock_edges rising edges after a stop
     always @(negedge running) begin
       if (stop_clocks) begin
-        relock_edges = 250;
+        relock_left = relock_edges;
       end
     end
 
@@ -104,8 +104,8 @@ module cxp_rx_phy (
         next_byte = channel_queue[channel].pop_front();
       end
       next_lock = lock_level[channel];
-      if (running && relock_edges > 0) begin
-        relock_edges--;
+      if (running && relock_left > 0) begin
+        relock_left--;
         next_lock = 1'b0;
       end
       #2.0ns;
@@ -115,7 +115,7 @@ module cxp_rx_phy (
 
     // Follow enable and reset at once, as the lock pin is an asynchronous level.
     // The relock count also covers a lock launched just before the stop.
-    assign lock = lock_q && running && relock_edges == 0;
+    assign lock = lock_q && running && relock_left == 0;
 
   end
 

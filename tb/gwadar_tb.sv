@@ -75,9 +75,11 @@ module gwadar_tb;
     .out_clk        (out_clk)
   );
 
-  // Keep each recovered clock's level and the time when its enable last fell,
-  // and its rising edge count and the time when the enable last rose
+  // Keep each recovered clock's level, rising edge count and time when its
+  // enable last fell, and its rising edge count and the time when the enable
+  // last rose
   bit clock_at_disable [4];
+  longint edges_at_disable [4];
   realtime disable_time [4];
   longint edges_at_enable [4];
   realtime enable_time [4];
@@ -85,6 +87,7 @@ module gwadar_tb;
   for (genvar channel = 0; channel < 4; channel++) begin : g_enable
     always @(negedge phy_enable[channel]) begin
       clock_at_disable[channel] = phy_clock[channel];
+      edges_at_disable[channel] = longint'(edge_count[channel]);
       disable_time[channel] = $realtime;
     end
 
@@ -2636,18 +2639,391 @@ module gwadar_tb;
     check_counters("start at a link enable", 4'hF, 16'h0003);
   endtask
 
+  // Steps disable_commit and disable_stop_commit
+
+  // Take the delay from a CONTROL write to the PHY enable from the write that
+  // has just enabled a link
+  function automatic void measure_enable_latency(int link);
+    enable_latency = int'($floor((enable_time[link] - next_core_edge(spi_last_edge)) / core_period_ns + 0.5));
+  endfunction
+
+  // Clear link_en of link A so that rxA_en falls in a chosen phase of the rx
+  // cycle that begins `distance` rising edges after the edge that samples the
+  // last EOP byte of tag T on A. The camera's other links hold T+1 onwards,
+  // each started one rx cycle after the one before. T commits before link_rx
+  // sees the disable and crosses after it, with stop_clocks only once the link
+  // is enabled again. The group must wait for T, take it in order and count no
+  // loss.
+  task automatic disable_after_eop(input Camera camera, input int link_a, input logic [1:0] group_mode,
+                                   input int distance, input bit in_high, input int sid, input int ctx,
+                                   input string label);
+    Packet packets[$];
+    Packet late;
+    int others[$];
+    size_list_t sizes;
+    int index;
+    string held;
+    string level;
+    logic [3:0] group_links;
+    longint now_slot;
+    longint fall_slot;
+    longint start;
+    realtime edge_time;
+    realtime fall;
+    logic [31:0] value;
+
+    group_links = 0;
+    foreach (camera.links[position]) begin
+      group_links[camera.links[position]] = 1'b1;
+      if (camera.links[position] != link_a) begin
+        others.push_back(camera.links[position]);
+      end
+    end
+
+    // Send one packet on every link of the group, then let the links drain
+    repeat (camera.links.size()) begin
+      sizes.push_back(12);
+    end
+    sizes.push_back(36);
+    repeat (16) begin
+      sizes.push_back(12);
+    end
+    Model::packetize(Frame::make(sid, MONO8, 96, 6), sizes, 1, packets);
+    camera.begin_burst(0.0, 0);
+    for (index = 0; index < camera.links.size(); index++) begin
+      camera.send(packets[index]);
+    end
+    while (Model::queued_bytes() > 0) begin
+      #200.0;
+    end
+    #1000.0;
+
+    // Start the write at an rx edge of A from which rxA_en falls in the chosen phase
+    wait_slot(link_a, longint'(edge_count[link_a]) + 1);
+    wait_slot(link_a, longint'(edge_count[link_a]) + steer_disable(in_high));
+    edge_time = $realtime;
+    now_slot = longint'(edge_count[link_a]);
+    fall = next_core_edge(edge_time + 0.013 + SPI_HALF_NS + 39 * 2.0 * SPI_HALF_NS) + enable_latency * core_period_ns;
+    fall_slot = now_slot + longint'($floor((fall - edge_time) / 8.0));
+
+    // Queue T to end `distance` rx cycles before that edge, and T+1 onwards after T's start
+    late = packets[index];
+    index++;
+    start = fall_slot - distance - 20 - 4 * late.words.size();
+    place_packet(camera, late, link_a, start);
+    held = "";
+    foreach (others[position]) begin
+      place_packet(camera, packets[index], others[position],
+                   longint'(edge_count[others[position]]) + start - now_slot + 1 + position);
+      if (position > 0) begin
+        held = {held, ", "};
+      end
+      held = {held, $sformatf("%0d on link %0d", packets[index].tag, others[position])};
+      index++;
+    end
+    spi_write(REG_CONTROL, {26'd0, group_mode, 4'hF & ~(4'b0001 << link_a)});
+    #200.0;
+    if (phy_enable[link_a] !== 1'b0) begin
+      fail($sformatf("%s: rx%0d_en still high 200 ns after the write that clears link_en[%0d]", label, link_a, link_a));
+    end
+    level = "low";
+    if (clock_at_disable[link_a]) begin
+      level = "high";
+    end
+    note($sformatf("%s: rx%0d_en falls %0d rx cycles after the last EOP byte of tag %0d (%0d words) is sampled, with rx%0d_clk %s; later tags wait (%s)",
+                   label, link_a, edges_at_disable[link_a] - late.end_slot, late.tag, late.words.size(), link_a, level,
+                   held));
+    if (edges_at_disable[link_a] != late.end_slot + distance || clock_at_disable[link_a] != in_high) begin
+      fail($sformatf("%s: the disable missed its place", label));
+    end
+
+    // Check that the group still waits for T while the link is disabled
+    #(stop_clocks ? 3000.0 : 1500.0);
+    spi_read(REG_GROUP_LOSS + 7'(camera.leader), value);
+    if (value != 0) begin
+      fail($sformatf("%s: GROUP_LOSS_%0d reads %0d while link %0d is disabled, expected 0", label, camera.leader,
+                     value[15:0], link_a));
+    end
+
+    // Enable the link again and go on over every link of the group
+    spi_write(REG_CONTROL, {26'd0, group_mode, 4'hF});
+    wait (phy_enable[link_a] === 1'b1);
+    note($sformatf("%s: link_en[%0d] set again %0.0f ns after it was cleared", label, link_a,
+                   enable_time[link_a] - disable_time[link_a]));
+    wait_relock(4'b0001 << link_a, 40);
+    camera.begin_burst(0.0, 0);
+    for (; index < packets.size(); index++) begin
+      camera.send(packets[index]);
+    end
+    camera.send_frame(Frame::make(sid, MONO8, 96, 4), sizes_of(12), 1);
+    wait_idle(20_000.0, label);
+    expect_register(REG_LINK_STATUS, 32'h0000_00FF, $sformatf("LINK_STATUS after %s", label));
+    check_counters(label, group_links, 16'd1 << ctx);
+  endtask
+
+  task automatic step_disable_commit();
+    Camera camera;
+
+    power_on();
+    configure(4'hF, 2'd1);
+    measure_enable_latency(3);
+    bind_stream(0, 2, 8'h32);
+    camera = Camera::make(2, 2, 2, 70);
+    note("recovered clocks run while their link is disabled");
+
+    // Run a clean frame in group {2,3}
+    camera.begin_burst(0.0, 1);
+    camera.send_frame(Frame::make(8'h32, MONO8, 96, 4), sizes_of(12), 1);
+    wait_idle(20_000.0, "clean frame in group {2,3}");
+    check_counters("clean frame in group {2,3}", 4'hC, 16'h0001);
+
+    // Disable link 3 about four rx cycles after the end of T, in each phase of rx3_clk
+    disable_after_eop(camera, 3, 2'd1, 3, 1'b1, 8'h32, 0, "group_mode 1, link 3 disabled with rx3_clk high");
+    disable_after_eop(camera, 3, 2'd1, 3, 1'b0, 8'h32, 0, "group_mode 1, link 3 disabled with rx3_clk low");
+  endtask
+
+  task automatic step_disable_stop_commit();
+    Camera camera;
+
+    power_on();
+    configure(4'hF, 2'd2);
+    measure_enable_latency(1);
+    bind_stream(0, 0, 8'h33);
+    camera = Camera::make(0, 0, 4, 140);
+    stop_clocks = 1;
+    note("recovered clocks stop while their link is disabled");
+
+    // Run a clean frame in group {0,1,2,3}
+    camera.begin_burst(0.0, 1);
+    camera.send_frame(Frame::make(8'h33, MONO8, 96, 4), sizes_of(12), 1);
+    wait_idle(20_000.0, "clean frame in group {0,1,2,3}");
+    check_counters("clean frame in group {0,1,2,3}", 4'hF, 16'h0001);
+
+    // Disable link 1 about three rx cycles after the end of T. In the high phase
+    // rx1_clk stops at once, in the low phase after one more rising edge.
+    disable_after_eop(camera, 1, 2'd2, 3, 1'b1, 8'h33, 0, "group_mode 2, link 1 disabled with rx1_clk high");
+    disable_after_eop(camera, 1, 2'd2, 2, 1'b0, 8'h33, 0, "group_mode 2, link 1 disabled with rx1_clk low");
+    stop_clocks = 0;
+  endtask
+
+  // Step lock_low_start
+
+  // Queue three 12-word packets of a new frame on a link, the first from a given
+  // slot. The link's lock is low while they arrive, so they are lost without a
+  // CRC error, and the group skips their tags once.
+  function automatic void queue_unlocked(Camera camera, int link, int sid, longint start, ref Packet packets[$]);
+    Model::packetize(Frame::make(sid, MONO8, 96, 2), sizes_of(12), 1, packets);
+    for (int index = 0; index < 3; index++) begin
+      packets[index].fate = FATE_LOST;
+      place_packet(camera, packets[index], link, start + 72 * index);
+    end
+  endfunction
+
+  // Clear link_en of an idle link in a one-link group and set it again about
+  // 3 us later. Its lock stays low for 250 rx cycles after the enable, from the
+  // PHY model's relock with stop_clocks or from lock_level without, and three
+  // packets start and end on the link meanwhile.
+  task automatic enable_unlocked(input Camera camera, input int link, input int sid, input int ctx,
+                                 input string label);
+    Packet packets[$];
+    longint enable_slot;
+    longint rise_slot;
+
+    spi_write(REG_CONTROL, {26'd0, 2'd0, 4'hF & ~(4'b0001 << link)});
+    if (!stop_clocks) begin
+      lock_level[link] = 0;
+    end
+    #1000.0;
+    spi_write(REG_CONTROL, {26'd0, 2'd0, 4'hF});
+    wait (phy_enable[link] === 1'b1);
+    #1.0;
+    enable_slot = edges_at_enable[link];
+    queue_unlocked(camera, link, sid, enable_slot + 10, packets);
+    if (!stop_clocks) begin
+      wait_slot(link, enable_slot + 250);
+      lock_level[link] = 1;
+    end
+
+    // Check that the packets lie inside the lock's low time
+    wait (phy_lock[link] === 1'b1);
+    rise_slot = longint'(edge_count[link]);
+    note($sformatf("%s: link_en[%0d] set again %0.0f ns after it was cleared, rx%0d_lock rises %0d rx cycles later; tags %0d to %0d arrive at cycles %0d to %0d",
+                   label, link, enable_time[link] - disable_time[link], link, rise_slot - enable_slot, packets[0].tag,
+                   packets[2].tag, packets[0].start_slot - enable_slot, packets[2].end_slot - enable_slot));
+    if (rise_slot - enable_slot < 240 || packets[2].end_slot + 10 > rise_slot) begin
+      fail($sformatf("%s: the packets do not lie inside the low time of rx%0d_lock", label, link));
+    end
+
+    // Go on with a new frame
+    wait_relock(4'b0001 << link, 40);
+    camera.begin_burst(0.0, 0);
+    camera.send_frame(Frame::make(sid, MONO8, 96, 3), sizes_of(12), 1);
+    wait_idle(20_000.0, label);
+    check_counters(label, 4'b0001 << link, 16'd1 << ctx);
+  endtask
+
+  // Drop the lock of a one-link group's link in the middle of a packet and keep
+  // it low while three more packets start and end. Only the cut packet counts a
+  // CRC error.
+  task automatic lose_lock_unlocked(input Camera camera, input int link, input int sid, input int ctx,
+                                    input string label);
+    Packet packets[$];
+    Packet unlocked[$];
+
+    Model::packetize(Frame::make(sid, MONO8, 96, 4), sizes_of(12), 1, packets);
+    Model::set_fault(packets[3], FAULT_LOCK);
+    camera.begin_burst(0.0, 0);
+    for (int index = 0; index < 4; index++) begin
+      camera.send(packets[index]);
+    end
+    queue_unlocked(camera, link, sid, camera.link_tail(link) + 4, unlocked);
+    note($sformatf("%s: lock drops half way through tag %0d, tags %0d to %0d follow while it is low", label,
+                   packets[3].tag, unlocked[0].tag, unlocked[2].tag));
+    lose_lock(link, packets[3], unlocked[2].end_slot + 10);
+
+    // Go on with a new frame
+    wait_relock(4'b0001 << link, 40);
+    camera.begin_burst(0.0, 0);
+    camera.send_frame(Frame::make(sid, MONO8, 96, 3), sizes_of(12), 1);
+    wait_idle(20_000.0, label);
+    check_counters(label, 4'b0001 << link, 16'd1 << ctx);
+  endtask
+
+  task automatic step_lock_low_start();
+    Camera cameras [4];
+
+    power_on();
+    configure(4'hF, 2'd0);
+    for (int link = 1; link < 4; link++) begin
+      bind_stream(link, link, 8'h34 + link);
+      cameras[link] = Camera::make(link, link, 1, 40 * link);
+    end
+
+    // Run a clean frame on links 1 to 3
+    for (int link = 1; link < 4; link++) begin
+      cameras[link].begin_burst(0.0, 1);
+      cameras[link].send_frame(Frame::make(8'h34 + link, MONO8, 96, 3), sizes_of(12), 1);
+    end
+    wait_idle(20_000.0, "clean frames in one-link groups");
+    check_counters("clean frames in one-link groups", 4'hE, 16'h000E);
+
+    enable_unlocked(cameras[1], 1, 8'h35, 1, "link 1 enabled with its clock running");
+    lose_lock_unlocked(cameras[3], 3, 8'h37, 3, "link 3 lock loss in a packet");
+    stop_clocks = 1;
+    note("recovered clocks stop while their link is disabled");
+    enable_unlocked(cameras[2], 2, 8'h36, 2, "link 2 enabled after a clock stop");
+    stop_clocks = 0;
+  endtask
+
+  // Step phy_reset_relock
+
+  // Pull phy_rst_n low in a packet on link 0, 1 ns after a falling edge of
+  // rx0_clk, so that rx0_clk rises once more after the lock has fallen and then
+  // stops. The PHY gives every lock back at once with the release. Every link
+  // must count exactly one lock loss.
+  task automatic step_phy_reset_relock();
+    Camera cameras [4];
+    Packet packets[$];
+    longint reset_slot [4];
+    int extra [4];
+
+    power_on();
+    configure(4'hF, 2'd0);
+    for (int link = 0; link < 4; link++) begin
+      bind_stream(link, link, 8'h38 + link);
+      cameras[link] = Camera::make(link, link, 1, 20 * link + 3);
+    end
+    stop_clocks = 1;
+    relock_edges = 0;
+    note("recovered clocks stop while the PHY is in reset, and their locks return with them");
+
+    // Run a clean frame on every link
+    for (int link = 0; link < 4; link++) begin
+      cameras[link].begin_burst(0.0, 1);
+      cameras[link].send_frame(Frame::make(8'h38 + link, MONO8, 96, 3), sizes_of(12), 1);
+    end
+    wait_idle(20_000.0, "clean frames");
+    check_counters("clean frames", 4'hF, 16'h000F);
+
+    // Queue a frame on link 0 whose third packet the reset cuts
+    Model::packetize(Frame::make(8'h38, MONO8, 96, 4), sizes_of(12), 1, packets);
+    Model::set_fault(packets[2], FAULT_LOCK);
+    cameras[0].begin_burst(0.0, 0);
+    for (int index = 0; index < 3; index++) begin
+      cameras[0].send(packets[index]);
+    end
+
+    // Reset the PHY half way through that packet, in the low phase of rx0_clk
+    wait_slot(0, packets[2].start_slot + packets[2].length / 2);
+    @(negedge phy_clock[0]);
+    #1.0;
+    for (int link = 0; link < 4; link++) begin
+      reset_slot[link] = longint'(edge_count[link]);
+    end
+    phy_rst_n = 1'b0;
+    for (int link = 0; link < 4; link++) begin
+      lock_losses[link]++;
+    end
+    irq_events[IRQ_LOCK_LOST] = 1;
+    #20.0;
+    for (int link = 0; link < 4; link++) begin
+      extra[link] = int'(longint'(edge_count[link]) - reset_slot[link]);
+    end
+    channel_queue[0].delete();
+    note($sformatf("phy_rst_n low at rx cycle %0d of tag %0d on link 0; rising edges after the lock fell: %0d %0d %0d %0d on links 0 to 3",
+                   reset_slot[0] - packets[2].start_slot, packets[2].tag, extra[0], extra[1], extra[2], extra[3]));
+    if (extra[0] != 1 || phy_clock !== 4'h0 || phy_lock !== 4'h0) begin
+      fail("PHY reset: rx0_clk gave no single edge after the lock fell, or a clock or lock is still high");
+    end
+
+    // Release the PHY about 5 us later; every lock is high at once
+    #5000.0;
+    phy_rst_n = 1'b1;
+    #1.0;
+    if (phy_lock !== 4'hF) begin
+      fail($sformatf("PHY reset: the locks read %4b just after the release, not 1111", phy_lock));
+    end
+    note("phy_rst_n released, every lock high at once");
+
+    // A link must not count a second loss once its clock runs again
+    #2000.0;
+    for (int link = 0; link < 4; link++) begin
+      expect_register(REG_LINK_EVT + 7'(2 * link), 32'h0001_0000,
+                      $sformatf("LINK_EVT_%0d 2 us after the PHY reset", link));
+    end
+    expect_register(REG_LINK_STATUS, 32'h0000_00FF, "LINK_STATUS after the PHY reset");
+    note("lock losses read after the PHY reset");
+
+    // Go on with the streams
+    cameras[0].begin_burst(0.0, 0);
+    for (int index = 3; index < packets.size(); index++) begin
+      cameras[0].send(packets[index]);
+    end
+    for (int link = 0; link < 4; link++) begin
+      cameras[link].begin_burst(0.0, 0);
+      cameras[link].send_frame(Frame::make(8'h38 + link, MONO8, 96, 3), sizes_of(12), 1);
+    end
+    wait_idle(20_000.0, "after the PHY reset");
+    check_counters("after the PHY reset", 4'hF, 16'h000F);
+    relock_edges = 250;
+    stop_clocks = 0;
+  endtask
+
   // Run the steps in turn, each from power-on with its own watchdog budget
 
   task automatic run_restarts();
-    string steps [7] = '{"link_stop", "phy_reset", "phy_reset_commit", "core_start", "start_rst", "start_mode",
-                         "start_enable"};
-    realtime budgets [7] = '{1_200_000.0, 400_000.0, 900_000.0, 400_000.0, 400_000.0, 400_000.0, 400_000.0};
+    string steps [11] = '{"link_stop", "phy_reset", "phy_reset_commit", "core_start", "start_rst", "start_mode",
+                          "start_enable", "disable_commit", "disable_stop_commit", "lock_low_start",
+                          "phy_reset_relock"};
+    realtime budgets [11] = '{1_200_000.0, 400_000.0, 900_000.0, 400_000.0, 400_000.0, 400_000.0, 400_000.0,
+                              400_000.0, 400_000.0, 600_000.0, 400_000.0};
     int errors_before;
 
     foreach (steps[step]) begin
       // Clear what a fresh run starts without. stop_clocks must be low at the
       // power-on reset, or every recovered clock stops and relocks there.
       stop_clocks = 0;
+      relock_edges = 250;
       Frame::serial = 0;
       beats_seen = 0;
       beat_errors = 0;
@@ -2663,6 +3039,10 @@ module gwadar_tb;
         "start_rst": step_start_rst();
         "start_mode": step_start_mode();
         "start_enable": step_start_enable();
+        "disable_commit": step_disable_commit();
+        "disable_stop_commit": step_disable_stop_commit();
+        "lock_low_start": step_lock_low_start();
+        "phy_reset_relock": step_phy_reset_relock();
         default: fail($sformatf("unknown step '%s'", steps[step]));
       endcase
 

@@ -22,6 +22,9 @@ package phy_stim_pkg;
   // Stop a channel's clock while its enable or the PHY reset is low
   bit stop_clocks = 0;
 
+  // Rising edges after such a stop during which the lock stays low
+  int relock_edges = 250;
+
   // Rising edges seen by the PHY model; a queue entry taken at edge n is slot n
   longint unsigned edge_count [NUM_CHANNELS];
 
