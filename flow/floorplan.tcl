@@ -642,4 +642,92 @@ for {set link 0} {$link < 4} {incr link} {
   puts [format "floorplan: region link%d, %d cells, %.0f um2 in %.0f um2" $link $count $area $box_area]
 }
 
+# Fence the SPI target beside its pads
+# Left to the placer, the SPI registers went to both sides of link buffer 1,
+# over which no clock wire passes, and the SPI tree's upper nets went round
+# the buffer at up to 7 times their length (run r40). The registers on the
+# SPI clock and the logic between them get a square at the west core edge,
+# level with the SPI pads. The global placer takes the keep-out's blockages
+# (46,093 um2) off every region's area, so a square sized for the cells
+# alone (136 um) read as overfull there (utilization -27.6%). SPI_REGION_UM
+# is well above that.
+set spi_sinks [clocked_by [$block findInst [pad_of_port spi_sclk]] p2c]
+set spi_members [dict get [domain_logic [dict create spi $spi_sinks]] spi]
+
+# Add the logic that feeds only SPI cells, such as the read data's load
+# gates, which the core's registers reach too, so that none of the SPI
+# registers' input logic stays behind in the core
+set spi_cells [dict create]
+foreach name [concat $spi_members [dict keys $spi_sinks]] {
+  dict set spi_cells $name 1
+}
+set added 1
+while {$added} {
+  set added 0
+  foreach name [dict keys $spi_cells] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set cell [$driver getInst]
+        if {![$driver isOutputSignal] || [dict exists $spi_cells [$cell getName]]
+            || [is_sequential $cell] || [[$cell getMaster] isPad]
+            || [$cell getGroup] ne "NULL"} {
+          continue
+        }
+        set inside 1
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            foreach load [[$output getNet] getITerms] {
+              if {[$load isInputSignal] && ![dict exists $spi_cells [[$load getInst] getName]]} {
+                set inside 0
+              }
+            }
+          }
+        }
+        if {$inside} {
+          dict set spi_cells [$cell getName] 1
+          lappend spi_members [$cell getName]
+          set added 1
+        }
+      }
+    }
+  }
+}
+set spi_area 0.0
+foreach name $spi_members {
+  set master [[$block findInst $name] getMaster]
+  set spi_area [expr {$spi_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set pad_ys {}
+foreach port {spi_sclk spi_cs_n spi_mosi spi_miso} {
+  set box [[$block findInst [pad_of_port $port]] getBBox]
+  lappend pad_ys [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+}
+set spi_side $::env(SPI_REGION_UM)
+set spi_centre [expr {([tcl::mathfunc::min {*}$pad_ys] + [tcl::mathfunc::max {*}$pad_ys]) / 2.0}]
+set spi_box [list $core_x [expr {$spi_centre - $spi_side / 2}] [expr {$core_x + $spi_side}] \
+  [expr {$spi_centre + $spi_side / 2}]]
+foreach inst $macros {
+  set box [$inst getBBox]
+  lassign $spi_box x1 y1 x2 y2
+  if {[um [$box xMin]] - $halo < $x2 && $x1 < [um [$box xMax]] + $halo
+      && [um [$box yMin]] - $halo < $y2 && $y1 < [um [$box yMax]] + $halo} {
+    error "floorplan: the SPI region meets [$inst getName]'s halo"
+  }
+}
+set region [odb::dbRegion_create $block spi]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region spi]
+lassign $spi_box x1 y1 x2 y2
+odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+  [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+foreach name $spi_members {
+  $group addInst [$block findInst $name]
+}
+puts [format "floorplan: region spi, %d cells on %d registers, %.0f um2 in (%.1f %.1f) - (%.1f %.1f)" \
+  [llength $spi_members] [dict size $spi_sinks] $spi_area $x1 $y1 $x2 $y2]
+
 write_db $::env(OUTPUT)

@@ -13,10 +13,29 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
 
+# Keep timing-driven buffering off the nets that reach the SPI region
+# That buffering stopped on two of the region's wide nets and then on the
+# rst_n pad's net, one after the other (RSZ-2008, wire step options empty).
+# The repair after placement buffers them.
+set spi_nets {}
+foreach inst [[$block findGroup spi] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend spi_nets $net
+    }
+  }
+}
+puts "place: [llength $spi_nets] nets of the SPI region held from buffering during global placement"
+
 # Place
 set timing_driven [expr {$::env(TIMING_DRIVEN) ? "-timing_driven" : ""}]
 puts "place: global placement at density $::env(PLACE_DENSITY) $timing_driven"
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 {*}$timing_driven
+foreach net $spi_nets {
+  $net setDoNotTouch 0
+}
 
 # Stitch the scan chains by location
 # Flops are grouped by the clock that reaches them in shift (the clock mux,

@@ -130,27 +130,35 @@ puts "route_global: overflow $overflow after repair, limit $::env(GRT_OVERFLOW_L
 # Hold detailed routing back while a core clock net takes a detour
 set core_clock_nets [clock_tree_nets [pad_clock_net $block core_clk]]
 set detours [report_clock_detours $core_clock_nets $::env(CLOCK_DETOUR_RATIO) $::env(CLOCK_DETOUR_EXCESS_UM)]
-# The other clocks' trees, reported and not held to the limit: in run r25
-# the SPI clock's tree took nets round the link buffers' memories (2,542 um
-# for six loads 380 um apart), which this check did not show, and sign-off
-# found its register clock pins at 606.8 ps of slew
-set other_clock_nets {}
-foreach root {u_core.spi_clk_int u_core.out_clk_int} {
+
+# Hold the SPI clock's tree to the same limit. It clocks the SPI output
+# register in shift mode too, and its detours round link buffer 1 in run r40
+# set that register 1.695 ns from the port registers' mean.
+proc tree_nets_below {block root known} {
   set root_net [$block findNet $root]
   if {$root_net eq "NULL"} {
     error "route_global: no clock net $root"
   }
+  set nets {}
   foreach net [clock_tree_nets $root_net] {
-    if {$net ni $core_clock_nets && $net ni $other_clock_nets} {
-      lappend other_clock_nets $net
+    if {$net ni $known && $net ni $nets} {
+      lappend nets $net
     }
   }
+  return $nets
 }
-puts "route_global: the SPI and output clocks' trees, reported only"
-report_clock_detours $other_clock_nets $::env(CLOCK_DETOUR_RATIO) $::env(CLOCK_DETOUR_EXCESS_UM)
+set spi_clock_nets [tree_nets_below $block u_core.spi_clk_int $core_clock_nets]
+puts "route_global: the SPI clock's tree"
+incr detours [report_clock_detours $spi_clock_nets $::env(CLOCK_DETOUR_RATIO) $::env(CLOCK_DETOUR_EXCESS_UM)]
+
+# The output clock's tree, reported and not held to the limit. Its port
+# registers stand beside their pads round three sides of the die.
+set out_clock_nets [tree_nets_below $block u_core.out_clk_int [concat $core_clock_nets $spi_clock_nets]]
+puts "route_global: the output clock's tree, reported only"
+report_clock_detours $out_clock_nets $::env(CLOCK_DETOUR_RATIO) $::env(CLOCK_DETOUR_EXCESS_UM)
 if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
   error "route_global: overflow $overflow exceeds $::env(GRT_OVERFLOW_LIMIT)"
 }
 if {$detours > $::env(CLOCK_DETOURS_ALLOWED)} {
-  error "route_global: $detours core clock nets take detours, $::env(CLOCK_DETOURS_ALLOWED) allowed"
+  error "route_global: $detours core and SPI clock nets take detours, $::env(CLOCK_DETOURS_ALLOWED) allowed"
 }

@@ -72,6 +72,8 @@ LINK_CHANNEL_UM ?= 220
 LINK_EDGE_UM ?= 60
 LINK_STAGGER_UM ?= 300
 LINK_REGION_REACH_UM ?= 200
+# Side of the SPI target's square region
+SPI_REGION_UM ?= 250
 # The channel that each facing pair of banks shares. At 150 um its Metal5
 # was full along its length, and two core clock nets in the channel of banks
 # 0 and 1 were routed at 1.5 and 1.6 times their spanning tree (run r31);
@@ -152,7 +154,7 @@ GRT_OVERFLOW_LIMIT ?= 0
 # 80 um long on the router's grid (run r16).
 CLOCK_DETOUR_RATIO ?= 1.5
 CLOCK_DETOUR_EXCESS_UM ?= 100
-# Detailed routing starts only with no more core clock detours than this
+# Detailed routing starts only with no more core and SPI clock detours than this
 CLOCK_DETOURS_ALLOWED ?= 0
 DROUTE_END_ITER ?= 64
 DROUTE_THREADS ?= 8
