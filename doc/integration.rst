@@ -14,21 +14,22 @@ board. What the pins do cycle by cycle is in the *Gwadar-CXP interface
 specification*, and the design behind it in the *Gwadar-CXP specification*.
 
 The chip is not signed off. Every figure below names the run that made it.
-Run r40 is the layout of the RTL of commit 030db29, which mends a link stop
-without recovered-clock edges and a group start in mid-traffic. It is a
-clean ``make signoff DROUTE_THREADS=12 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8``
-from an empty build folder that stopped at global route on two core clock
-detours and went on from that stage with ``CLOCK_DETOURS_ALLOWED=2``. The
-sign-off command ended with this verdict on run r40::
+Run r42 is the layout of commit dfdaca4, whose RTL (commit 496a1f0) mends a
+packet committed just before a disable, start codes while the lock is low
+and the lock pin path's hold time, and whose floorplan puts the SPI target
+in a region beside its pads. It is a clean run from an empty build folder,
+``make gds views finish`` and then ``make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=8``, both with ``DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=2``.
+The sign-off command's verdict on run r42 is SIGNOFF FAIL. When these
+notes were written its DRC group and the project's checks after it were
+still running; the run record gives their result.
 
-   SIGNOFF FAIL gwadar (not signed off): 29 passed; failed: clocks; open: routing; not applicable: frozen, levels, record
-
-The clocks group fails on the port skew of shift mode at the slow corner
-(1.695 ns against 1.5 ns at ``spi_miso_c2p``), which affects the tester's
-scan shift budget and not the functional ports. The project's checks after
-the command passed. The figures of runs r36 and r39 that this document gives
-are of the previous RTL and were not measured again on r40, except where a
-figure names run r40. Run r39 is one clean ``make signoff DROUTE_THREADS=12
+The electrical group fails on the capacitance at the PHY's ``rx1_clk``
+output pin, and the clocks group on the functional ``out_clk`` port skew
+at the slow and typical corners (see `Known limits and open items`_). The
+figures of runs r36 and r39 that this document gives are of the previous
+RTL and were not measured again on r40 or r42, except where a figure names
+one of them. Run r39 is one clean ``make signoff DROUTE_THREADS=12
 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` of commit 71b5e24 from an empty build
 folder. Its databases equal those of run r36 (commit 951feaa) up to the ECO
 stage's result, so the figures of r36 that this document gives hold for r39
@@ -677,18 +678,15 @@ how to use the timing models, in section "Timing models".
 
 When you time the models, create ``out_fwd_clk`` again on the model's pin
 and apply the 5% derates of the port constraints, as the port constraints
-file does. The files of run r40 were built by ``make handoff
-HANDOFF_RUN=r40`` from its final database and its sign-off parasitics, with
-the manifest, and four of the five read-back checks pass on them. The timing
-check fails at the slow corner, where the hold slack of ``spi_cs_n`` is
-1.642 ns flat and 2.17 ns through the model, 0.528 ns apart against the
-check's 0.5 ns. That port's paths start at the SPI clock tree that detours on
-r40's routes. The abstract's
+file does. The files of run r42 were built by ``make handoff
+HANDOFF_RUN=r42`` from its final database and its sign-off parasitics, with
+the manifest, and all five read-back checks pass on them. The abstract's
 coax ports ``cxp_in[0]`` to ``cxp_in[3]`` each carry a second pin shape, a
 2 um square on the Metal2 route beside the analog pad cell, which the final
-stage adds for extraction; bond only to the TopMetal2 shape. At the typical
-and fast corners the slack of every port path through the models lies within
-0.5 ns of the flat timing (at most 0.362 ns apart over 68 compared ports).
+stage adds for extraction; bond only to the TopMetal2 shape. At every corner the slack of every port path through the models lies within
+0.5 ns of the flat timing over 68 compared ports (model minus flat -0.245 to
++0.431 ns at the slow corner, -0.155 to +0.287 ns typical, -0.106 to
++0.206 ns fast, run r42).
 The PHY views are the project's own, so the figures that rest on them change
 when the analog team's views replace them (see the *Gwadar-CXP receive PHY
 interface*, section "Source of the figures").
@@ -696,17 +694,18 @@ interface*, section "Source of the figures").
 Known limits and open items
 ===========================
 
-The sign-off command's verdict on run r40 is SIGNOFF FAIL. In run r40, 29
-groups pass, the lock and parasitics groups among them, the clocks group
-fails on one item and the routing group is open on one item. The frozen,
+The sign-off command's verdict on run r42 is SIGNOFF FAIL. In run r42,
+24 of the groups that had finished when these notes were written pass,
+the lock and parasitics groups among them, the electrical, clocks and rtl
+groups fail and the routing group is open on one item. The frozen,
 levels and record groups do not apply. A group is open when everything in
 it that fails is listed in the open items of the sign-off configuration.
-Each item below is a check of the command that misses on run r40, the
+Each item below is a check of the command that misses on run r42, the
 project's check of core clock detours, or a matter that no run settles.
 Where the last column says nothing else, the item stands in the open items
 of the sign-off configuration.
 
-.. list-table:: Open items (run r40)
+.. list-table:: Open items (run r42)
    :header-rows: 1
    :widths: 20 42 38
 
@@ -717,27 +716,40 @@ of the sign-off configuration.
      - The command counts the bond pads' TopMetal2 ports of 75 nets as
        signal routing
      - A fault of the command. ``tests/signoff/signal_layers.py`` stands in.
-       It reads 1,274,687 routed segments on run r40 and finds none above
-       Metal5.
-   * - Port skew in shift mode
-     - 1.695 ns against 1.5 ns at ``spi_miso_c2p``, slow corner (run r40)
-     - In shift mode ``core_clk`` reaches the SPI output register through
-       the SPI clock tree, whose upper nets detour four to seven times their
-       pins' spanning tree on r40's global routes. The next step is to hold
-       the SPI tree to the flow's detour check or to reroute it by an ECO
-       stage. In functional mode the register is 1.471 ns from the SPI port
-       mean, inside the limit.
+       It read 1,274,687 routed segments on run r40 and found none above
+       Metal5; on run r42 it runs among the project's checks.
+   * - Capacitance at the PHY's ``rx1_clk`` pin
+     - 343.7 fF against the PHY view's 200 fF at the slow corner (307.4 fF
+       typical, 271 fF fast), and 306.3 fF against 300 fF at
+       ``place22978/X`` at the slow corner (run r42)
+     - The pin drives link 1's test clock mux at (708, 1251) um across the
+       crowded channel between link buffers 0 and 1, with no buffer at the
+       pin, and the ECO stage's limit mend does not buffer a clock root at
+       a macro pin. Run r40 met the limit. The next step is a buffer at
+       each recovered clock's PHY pin. Not in the open items of the
+       configuration: the electrical group fails.
+   * - ``out_clk`` port skew
+     - 0.763 ns at the slow corner and 0.577 ns at the typical corner
+       against 0.5 ns, at ``u_core.port_data[39]`` (clock at 3.402 ns, mean
+       2.638 ns, 2 of 54 port registers over, run r42)
+     - The output clock's tree zigzags between the banks to that
+       north-edge register. The flow reports that tree's detours on the
+       global routes (12 of 171 nets, up to 3.4 times) without a limit.
+       Run r40 had 0.240 ns. The next step is to hold that tree to the
+       detour check. Not in the open items of the configuration: the
+       clocks group fails.
    * - Coax route resistance
      - The command's extraction gives each 2 um coax route about 10.7 ohm,
        the resistance of a minimum-width wire
-     - Every loaded net is extracted (parasitics group 3 of 3 in run r40).
+     - Every loaded net is extracted (parasitics group 3 of 3 in run r42).
        ``tests/signoff/coax_routes.py`` gives each route 1.143 ohm and
        2.79 fF on 22.2 um of 2 um Metal2. No timing path uses these nets.
        Not in the open items of the configuration.
    * - Core clock detours
      - 2 of 1,765 core clock nets are routed over 1.5 times their pins'
-       spanning tree on the global routes of run r40 (2.1 and 2.3 times)
-     - Unmet; r40 went on with ``CLOCK_DETOURS_ALLOWED=2`` (run r39: 0 of
+       spanning tree on the global routes of run r42 (1.7 and 1.9 times;
+       r40: 2.1 and 2.3 times)
+     - Unmet; r42 ran with ``CLOCK_DETOURS_ALLOWED=2`` (run r39: 0 of
        1,748). Both nets lie in the channel between link buffers 0 and 1.
        The clock nets share one global route with the signal nets, so a
        change of placement brings detours back. A project check, not in the
@@ -750,22 +762,24 @@ of the sign-off configuration.
      - The supply sequence and the PHY's reset timing are for the PHY's
        data sheet. Not in the open items of the configuration.
 
-Every other group of the command that applies passes on run r40. Among them
-is slack, with setup and hold met in both modes at every corner. The worst
-setup slack is +0.0199 ns, in the functional mode at the slow corner from
-``spi_cs_n`` into ``u_core.u_spi_slave.bit_count_q[2]``, and the worst hold
-slack is +0.148 ns, at the fast corner in both modes. Electrical, antenna,
-the supply grid, LVS (28 of 28 items) and DRC (3 of 3 items) pass as well.
-In the clocks group the clock slew is at most 60.4 ps against 150 ps, and
-every port skew but the one of shift mode above is within its limit. DRC
+Every other group of the command that had finished on run r42 passes.
+Among them is slack, with setup and hold met in both modes at every corner
+(39 of 39 items). On the flow's final extraction the worst setup slack is
++0.148 ns, in the functional mode at the slow corner, and the worst hold
+slack +0.141 ns at the fast corner. Antenna, the supply grid and LVS (28 of
+28 items) pass as well. In the clocks group every port skew but the
+functional ``out_clk`` one above is within its limit, the shift-mode one at
+the SPI output register included. DRC passed 3 of 3 items on run r40. DRC
 does not count the 1,384 markers of the kit's pad rules (Pad.fR) where a
 bond pad meets its I/O cell, because they lie inside the kit's cells.
 
 The rtl check, which compares the final netlist with the RTL register by
 register, passed inside the full sign-off runs of r36, r39 and r40 (7 of 7
 items, with 16 of 33,562 compare points resting on random cycles in r40). It
-failed inside those of runs r26, r28 and r37 on 494 registers; in run r37
-through a second, optimised read of the RTL. In run r37 that read followed
+failed inside those of runs r26, r28 and r37 on 494 registers, and inside
+run r42 on 403 registers, in runs r37 and r42 through a second, optimised
+read of the RTL. None of r42's listed points is a register that the RTL
+change of commit 496a1f0 added or changed. In run r37 that read followed
 a first read that ran 51 minutes while another run used the machine; in
 runs r36 and r39 the first read took 41 and 46 minutes and no second read
 was made. What starts the second read is not shown.

@@ -62,6 +62,8 @@ r38    ECO (stopped)    4         -              -             -         0      
 r39    sign-off         4         +0.067 ns      0             +0.07 ns  0         0      1.303 mm2
 r40    global route     4         -              -             -         0         -      -
 r40    sign-off         4         +0.020 ns      0             +0.15 ns  0         0      1.321 mm2
+r41    groute (stop)    4         -              -             -         0         -      -
+r42    sign-off (part)  4         +0.148 ns      0             +0.14 ns  0         0      -
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -171,3 +173,10 @@ detours, its second the same build folder from global route on with two
 detours allowed, ending SIGNOFF FAIL on the shift-mode port skew at the SPI
 output register (29 groups passing, routing open on its ``tool:`` row, the
 project's checks passing).
+r41 is a clean ``make groute`` of commit 496a1f0 with r40's flow, stopped
+at global route on one core clock detour, its SPI tree detouring again.
+r42 is a clean run of commit dfdaca4 (RTL 496a1f0, the SPI region) with two
+core clock detours allowed; its setup and hold are the flow's final report,
+and its row stands for the sign-off groups that had finished when it was
+recorded (SIGNOFF FAIL on electrical, clocks and rtl, the shift port skew of
+r40 passing).

@@ -11,7 +11,7 @@ and sends finished lines to the host FPGA over a 48-bit output port at
 ![Routed chip](doc/images/gwadar_routed.png)
 
 The picture shows the routed chip (`flow/image.tcl` on the final database
-of run r40, reduced to 1200 pixels): the PHY in the south-west corner with
+of run r42, reduced to 1200 pixels): the PHY in the south-west corner with
 its own pad segment, the four link buffers beside it, the eight frame banks
 in two columns in the north-east with 200 um channels, and the standard
 cells and wires between them.
@@ -19,50 +19,65 @@ cells and wires between them.
 ## Status
 
 **Not signed off: SIGNOFF FAIL.** The figures on this page come from run
-r40 (`runs/r40_rtl_mends.rst`), the layout of commit 030db29, whose RTL mends
-the two link-path faults described below, unless a row names another run.
-It ran in a fresh clone of that commit with an empty build folder:
+r42 (`runs/r42_link_mends_spi_region.rst`), the layout of commit dfdaca4,
+whose RTL (commit 496a1f0) mends the three link-path faults and whose
+floorplan puts the SPI target beside its pads, as described below, unless a
+row names another run. It ran in a fresh clone of that commit with an
+empty build folder, in two steps:
 
-    make signoff DROUTE_THREADS=12 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8
+    make gds views finish DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=2
+    make signoff DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=2 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8
 
-It stopped at global route on the project's clock detour check (two core
-clock nets over the limit), and went on in the same build folder from that
-stage with `CLOCK_DETOURS_ALLOWED=2`. Before its sign-off step the clone moved
-to commit f31b86d, which changes only the bench and the documents. No stage
-ran again for it.
+Between them the clone moved to commit c79091d, which adds only a run
+record, and no stage ran again. Two core clock detours were allowed from
+the start, as in r40's second part; r42 has two, both in the channel
+between link buffers 0 and 1.
 
-The command ended **SIGNOFF FAIL**: 29 groups pass, lock included, the
-clocks group fails on one item, and routing is open on its `top_layer`
-`tool:` row alone. The failing item is the port skew of shift mode at the
-slow corner: the SPI output register `spi_miso_c2p` gets `core_clk` at
-4.41 ns against a mean of 2.715 ns over the 56 port registers, 1.695 ns
-apart against the specification's 1.5 ns. In shift mode `core_clk` reaches
-that register through the SPI clock tree, whose upper nets detour four to
-seven times their pins' spanning tree on r40's global routes. r39's routes
-met the limit, and the flow's detour check does not cover the SPI tree. The
-item now stands in `signoff/pending`. The project's checks after the command
-all pass (0 of 7 failed).
+The command ended **SIGNOFF FAIL**: the electrical, clocks and rtl groups fail, routing is open on its `tool:` row, and 24 groups had passed when this page was written, with the DRC group and the project's checks still running (see the run record for their result). The SPI
+output register's port skew in shift mode, which failed r40, now passes:
+the SPI tree stands inside its region with no detour. Three groups
+fail:
 
-| figure | run r40 | run r39 (previous RTL) |
+* **electrical**, 13 of 19 items: the PHY's `rx1_clk` output pin drives
+  343.7 fF at the slow corner (307.4 typical, 271 fast) against the PHY
+  view's 200 fF, and `place22978/X` 306.3 fF against 300 fF at the slow
+  corner. The pin drives link 1's test clock mux across the crowded
+  channel between link buffers 0 and 1 with no buffer at the pin, and the
+  ECO stage's limit mend does not buffer a clock root at a macro pin.
+* **clocks**, 11 of 14 items: the functional `out_clk` port skew is
+  0.763 ns at the slow corner and 0.577 ns at the typical corner against
+  0.5 ns, at `u_core.port_data[39]` (clock at 3.402 ns, mean 2.638 ns, 2
+  of 54 port registers over). The output clock's tree zigzags between the
+  banks to that north-edge register; the flow reports that tree's detours
+  (12 of 171 nets, up to 3.4 times) and does not check them. The third
+  item asks for the removal of the `signoff/pending` row of r40's shift
+  port skew, which this commit removes.
+
+* **rtl**, 5 of 6 items: the register comparison, described below.
+
+Routing is open on its `top_layer` `tool:` row alone, tried again with
+signoff 1.6d. None of the failures was mended in this session: the first
+two need a flow change and a new layout run, and the third needs a look
+at the check's second read.
+
+| figure | run r42 | run r40 (previous RTL) |
 |---|---|---|
-| core clock detours on the global routes | 2 of 1,765 (2.1 and 2.3 times), allowed by `CLOCK_DETOURS_ALLOWED=2` | 0 of 1,748, no allowance |
-| setup, worst (func, slow corner) | +0.0199 ns (`u_core.u_spi_slave.bit_count_q[2]`, from `spi_cs_n`) | +0.0667 ns |
-| setup, func typical and fast; shift slow, typical, fast | +1.142, +1.265; +1.093, +3.405, +3.701 ns | +1.448, +1.439; +0.512, +3.509, +3.762 ns |
-| hold, worst (fast corner, both modes) | +0.148 ns | +0.0693 ns |
-| hold, slow and typical corners | +0.357 and +0.233 ns | +0.265 and +0.146 ns |
-| port skew, shift mode, slow corner | 1.695 ns at `spi_miso_c2p` (at most 1.5 ns), clocks group 12 of 13 | within the limit, 13 of 13 |
-| electrical, parasitics, LVS, DRC | 19/19, 3/3, 28/28, 3/3 | the same |
-| rtl, equiv, gatesim, crossings | 7/7, 6/6, 24/24, 19/19 | 7/7, 6/6, 22/22, 18/18 |
-| bench, coverage, mutants | 12 runs pass; 99.1% of lines, 98.7% of branches; 28 of 30 and 19 of 20 mutants | 11 runs; 99.1%, 98.7%; 28 of 30 and 19 of 20 |
-| IR drop, worst core rail | 14.1 mV (1.17%) | 14.5 mV |
-| power on the workload run | 307.5 mW | 306.4 mW |
-| project checks after the command | 0 of 7 failed; scan shift 5,076 bits through each chain, 0 mismatches; four-state reset passes | 0 of 7 failed |
+| core clock detours on the global routes | 2 of 1,765 (1.7 and 1.9 times), allowed by `CLOCK_DETOURS_ALLOWED=2` | 2 of 1,765 (2.1 and 2.3 times), allowed |
+| SPI tree detours on the global routes | 0 of 21 | 4 to 7 times on its upper nets, not checked |
+| setup, worst (func, slow corner), the flow's final report | +0.148 ns (ECO round 2 on the flow's extraction) | +0.020 ns |
+| hold, worst (fast corner), the flow's final report | +0.141 ns | +0.148 ns |
+| slack group (sign-off's extraction, every mode and corner) | 39 of 39 items | 39 of 39 |
+| port skew, shift mode, slow corner | within 1.5 ns (the item passes) | 1.695 ns at `spi_miso_c2p` |
+| port skew, func `out_clk`, slow and typical | 0.763 and 0.577 ns at `port_data[39]` (at most 0.5 ns) | 0.240 and 0.167 ns |
+| electrical | 13 of 19: `u_phy/rx1_clk` 343.7 fF (at most 200) | 19 of 19 |
+| parasitics, LVS, gatesim, crossings | 3/3, 28/28, 24/24, 20/20 | 3/3, 28/28, 24/24, 19/19 |
+| rtl | 5 of 6, 403 registers differ under the second read | 7 of 7 |
+| bench, coverage, mutants | 17 of 17 items (12 runs), 3 of 3, 28 of 30 and 19 of 20 | the same |
+| hand-off read-back (`make handoff HANDOFF_RUN=r42`) | 5 of 5 | 4 of 5 |
 
-The one open item of the command besides the port skew is the
-`routing:top_layer` `tool:` row, a fault of the command for a die with a pad
-ring: it counts the bond pads' TopMetal2 ports of 75 nets as signal routing.
-`tests/signoff/signal_layers.py` stands in. The row was tried again with
-signoff 1.6d on r40's database and fails as before.
+The `routing:top_layer` `tool:` row is a fault of the command for a die
+with a pad ring: it counts the bond pads' TopMetal2 ports of 75 nets as
+signal routing. `tests/signoff/signal_layers.py` stands in.
 
 The coax inputs `cxp_in[0]` to `cxp_in[3]` pass the parasitics group since
 run r39: the final stage gives each coax port's pin a second shape, a 2 um
@@ -72,18 +87,58 @@ the bond pad abuts the pad cell's strip, both inside metal of the same net
 resistance of a minimum-width wire (about 10.7 ohm against 1.14 ohm), and
 `tests/signoff/coax_routes.py` gives the drawn figures.
 
-The rtl check passed inside the full runs of r30, r31, r34, r36, r39 and r40
-(7 of 7 items). It failed inside those of r26, r28 and r37 on 494
-registers. In r37 the check made a second, optimised read of the RTL after
-a first read of 51 minutes beside another run's stages, and the 494
-registers failed under that read; the check folders of r26 and r28 are not
-kept. In r36, r39 and r40 the sign-off step ran alone and no second read was
-made. What starts the second read is not shown.
+The rtl check failed inside r42 (5 of 6 items): under its second,
+optimised read of the RTL, 403 of 10,085 registers' next states differ and
+74 registers of the RTL and 50 of the netlist find no partner (for example
+`u_core.u_reassembler.rest_idle_q[1]` and `u_core.group_loss[0]`). Its first read ran
+about an hour beside the other groups and the hand-off and picture jobs of
+this run. The check passed inside r30, r31, r34, r36, r39 and r40 and
+failed the same way inside r26, r28 and r37. What starts the second read is
+not shown. None of the points that it lists is a register that commit
+496a1f0 added or changed (the commit counts, the disable wait, the lock
+pin path); the list was not examined further, so it is not known whether
+it is a pairing fault of the check or a real difference.
 
-The RTL is frozen at commit 030db29. Run r39 (commit 71b5e24, SIGNOFF OPEN
-with only the `top_layer` row open) is the last full run of the previous RTL,
-frozen at commit 26c43d3. Release 1.0 (commit 6429c0c, run r20) is SIGNOFF
-FAIL and is superseded by these runs for every figure.
+The RTL is frozen at commit 496a1f0. Run r40 (commit 030db29, SIGNOFF FAIL
+on the shift port skew) is the last full run of the previous RTL, and run
+r39 (commit 71b5e24, SIGNOFF OPEN with only the `top_layer` row open) the
+last of the RTL frozen at commit 26c43d3. Release 1.0 (commit 6429c0c, run
+r20) is SIGNOFF FAIL and is superseded by these runs for every figure.
+
+## Since run r40
+
+The RTL changed at commit 496a1f0, and the floorplan at commit dfdaca4.
+Three faults of the link path were found by simulating the chip from its
+pins (design review rows D2, D6 and D9):
+
+* **A packet committed just before a disable** (D2). A disabled link left
+  the start and skip rules at once, while its last commit was still in the
+  pointer handshake, or stuck there while the PHY held `rxN_clk` still, so
+  the group skipped the packet. `link_rx` now counts its commits in a
+  two-bit Gray code that reaches the core through its own synchronizer, and
+  the core keeps a disabled link in the rules for 15 core cycles and then
+  while that count is ahead of the handshake's.
+* **Start codes while the lock is low** (D9). In a one-link group
+  `link_rx` took a start code with its lock low and counted a CRC error.
+  It now takes one only with its synchronized lock high, in every group.
+* **The lock pin path's hold time** (D6). After a long steady level the
+  pin path acted one cycle after a change, so a lock high at once after a
+  PHY reset cleared the loss early and a second loss was counted. Each
+  level now acts only once it has held for 63 core cycles.
+
+The bench run `restarts` has four new steps (`disable_commit`,
+`disable_stop_commit`, `lock_low_start`, `phy_reset_relock`), and the PHY
+model's `relock_edges` sets how long the lock stays low after a restart.
+Each new step fails on the RTL of commit 030db29 and passes on 496a1f0.
+
+The SPI target's registers and their logic now stand in a 250 um region at
+the west core edge beside the SPI pads (`SPI_REGION_UM`), and the SPI
+clock tree counts against the global route detour limit. In r40 and r41
+the SPI registers stood on both sides of link buffer 1, whose supply vias
+leave Metal5 almost no room, and the SPI tree's upper nets went round the
+buffer at up to 7 times their spanning tree (`runs/r41_spi_tree_baseline.rst`).
+No ECO script or patch was written for these changes. They went through a
+new layout run, r42.
 
 ## Since run r39
 
@@ -125,7 +180,7 @@ layout run, r40.
 ## Flow changes since run r31
 
 The main line differs from commit c0b70ab (run r31) in seven flow changes,
-all of them in the figures of runs r39 and r40:
+all of them in the figures of runs r39, r40 and r42:
 
 * 200 um bank channels in place of 150 um (`BANK_CHANNEL_UM`). Banks 0
   and 4 move down by 100 um. Run r32 (`runs/r32_bank_channels.rst`)
@@ -161,12 +216,14 @@ all of them in the figures of runs r39 and r40:
   second pin (DRT-0302), which commit 71b5e24 makes a second shape of the
   one pin.
 
-Runs r39 and r40 have all seven; r36 was the clean run of the first six.
+Runs r39, r40 and r42 have all seven; r36 was the clean run of the first six.
 
 ## Targets and results
 
-Every figure in this table comes from run r40, unless a row names another
-run.
+Every figure in this table comes from run r40, the previous RTL and
+floorplan, unless a row names another run. The table was not brought up to
+run r42 in this session; r42's figures are those under *Status* and in its
+run record.
 
 | target | specification | result | source |
 |---|---|---|---|
@@ -209,16 +266,16 @@ Every open item of the sign-off command stands in `signoff/pending` with
 its figure and cause. The clock detours are a project check and stand
 here and in the run records.
 
-* **Port skew in shift mode** (clocks group, run r40): 1.695 ns against
-  1.5 ns at `spi_miso_c2p`, the SPI clock tree's detours described under
-  *Status*. This keeps r40 at SIGNOFF FAIL. It is meant to be mended by
-  holding the SPI tree's nets to the detour check, or by an ECO stage that
-  reroutes them on the routed database; neither is written yet. In
-  functional mode the same register is 1.471 ns from the SPI port mean,
-  29 ps inside the limit.
-* **Hand-off timing read-back** (run r40): the Liberty model's hold slack
-  at `spi_cs_n` differs from the flat timing by 0.528 ns at the slow corner,
-  against the check's 0.5 ns, on the same detoured SPI tree.
+* **Capacitance at the PHY's `rx1_clk` pin** (electrical group, run r42):
+  343.7 fF against the PHY view's 200 fF at the slow corner (307.4 fF
+  typical, 271 fF fast), and 306.3 fF against 300 fF at `place22978/X`
+  at the slow corner. The pin drives the test clock mux of link 1 at
+  (708, 1251) um, about 38 um further up the crowded channel between link
+  buffers 0 and 1 than in r40, with no buffer at the pin, and the ECO
+  stage's limit mend does not buffer a clock root at a macro pin. r40's
+  layout met the limit. This keeps r42 at SIGNOFF FAIL. A buffer placed
+  at each recovered clock's PHY pin, or the recovered clocks' root nets
+  held to the detour check, is the planned mend; neither is written.
 * **The top-layer check**, the command's fault described under *Status*,
   with `tests/signoff/signal_layers.py` standing in.
 * **Coax route resistance.** The command's extraction gives the 2 um coax
@@ -232,23 +289,20 @@ here and in the run records.
   passed inside every other full run. r37 shared the machine with another
   run; the sign-off steps of r39 and r40 ran alone. What starts the second
   read is not shown.
-* **Core clock detours (project check unmet in r40).** Two core clock
-  nets of 1,765 take detours on r40's global routes, 2.1 and 2.3 times
-  their pins' spanning tree, and r40 went on with
+* **Core clock detours (project check unmet in r40 and r42).** Two core
+  clock nets of 1,765 take detours on r42's global routes, 1.7 and 1.9
+  times their pins' spanning tree, and r42 ran with
   `CLOCK_DETOURS_ALLOWED=2`. Both lie in the channel between link buffers
-  0 and 1 (the feed of the test clock inputs of links 0 and 1, and tap
-  10's net). The clock nets share one global route with the signal nets,
-  so their detours move with each placement's congestion: r39's routes had
-  none, and the new RTL moved the placement. The channel is as crowded as
-  before (Metal4 full from y 770 to 1526 um on r31's routes). The wider
+  0 and 1 (tap 14's feed of a delay buffer, and tap 5's leaf to the test
+  input of link 1's clock mux), as r40's two did. The clock nets share one
+  global route with the signal nets, so their detours move with each
+  placement's congestion: r39's routes had none. The channel is as crowded
+  as before (Metal4 full from y 770 to 1526 um on r31's routes). The wider
   central channel that the plan names as the next step is not taken.
-* **A disable during a commit** (finding D2 of the design review). A
-  disabled link leaves the start and skip rules at once, while a packet
-  that it committed within about one pointer handshake before is still
-  crossing, or waits for the clock when the PHY stops it. Its group can
-  skip the tag. Listed in the integration notes.
-* **Start codes during a relock in a one-link group** (D9): taken and then
-  dropped as CRC errors. Listed in the integration notes.
+* **ECO round ranking.** The ECO stage ranks rounds that all leave a limit
+  miss alike, and then by worst slack, so r42 kept round 2 with 6 limit
+  misses over all modes and corners against another round's 4 at the same
+  slack (0.141 ns).
 * **Mutants.** Three drawn mutants survive and cannot be seen at the pins
   (the specification's section "Verification" says why).
 * **Setup and hold margin.** r40 meets setup by 20 ps, on a path from
@@ -273,16 +327,22 @@ here and in the run records.
   as r31's did from r29's, and the GDS's fill cells list their shapes in
   another order. Neither changed a later stage.
 * **Design weaknesses** listed in the specification, the integration
-  notes and the design review, D2 and D9 among them.
+  notes and the design review.
 
 ## Run history
 
 The runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 
-* **r40** is the layout of the mended RTL (commit 030db29) of this page:
-  a clean `make signoff` that stopped at global route on two clock
-  detours and went on from that stage with two allowed, SIGNOFF FAIL on
-  the shift-mode port skew.
+* **r42** is the layout of this page (commit dfdaca4, RTL 496a1f0): a
+  clean run with two core clock detours allowed, SIGNOFF FAIL on the
+  electrical, clocks and rtl groups, with the shift-mode SPI port skew
+  of r40 passing.
+* **r41** laid out the RTL of 496a1f0 with r40's flow and stopped at
+  global route on one core clock detour; its SPI tree detoured at 2.9 to
+  5.7 times, as r40's had.
+* **r40** was the layout of commit 030db29: a clean `make signoff` that
+  stopped at global route on two clock detours and went on from that stage
+  with two allowed, SIGNOFF FAIL on the shift-mode port skew.
 * **r39** was the clean `make signoff` of commit 71b5e24, the previous RTL,
   SIGNOFF OPEN with only the `top_layer` `tool:` row open.
 * **r38** was the clean run of commit 0884c23, stopped in the ECO stage
@@ -322,10 +382,12 @@ The runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 
 The specification, the interface specification, the integration notes,
 the PHY interface, the hand-off files, the pad map and bond list and the
-design review table are in `doc/`. The PHY interface document is
-generated from r40 (`make phy-doc PHY_RUN=r40`), and the integration notes
-give the verdict, open items and hand-off read-back of r40 (`make handoff
-HANDOFF_RUN=r40` on r40), with their other figures from runs r36 and r39.
+design review table are in `doc/`. The integration notes give r42's
+verdict, open items and hand-off read-back (`make handoff HANDOFF_RUN=r42`
+on r42), with their other figures from runs r36, r39 and r40. The PHY
+interface document is still generated from r40 (`make phy-doc
+PHY_RUN=r40`), because `make phy-doc` reads the sign-off report, which r42
+had not written when this page was written.
 
 ## Using the repository
 
