@@ -156,6 +156,8 @@ module gwadar_core
   logic [NUM_LINKS-1:0]                 rx_fifo_rst_n;
   logic [NUM_LINKS-1:0]                 rx_run;
   logic [NUM_LINKS-1:0]                 rx_stop_n;
+  logic [NUM_LINKS-1:0]                 rx_restart_run;
+  logic [NUM_LINKS-1:0]                 rx_restart_n;
   logic [NUM_LINKS-1:0]                 rx_receiving;
   logic [NUM_LINKS-1:0]                 rx_receiving_tag_valid;
   logic [NUM_LINKS-1:0][7:0]            rx_receiving_tag;
@@ -204,10 +206,18 @@ module gwadar_core
       .X  (rx_stop_n[link])
     );
 
+    sg13g2_mux2_2 u_restart_mux (
+      .A0 (rx_restart_run[link]),
+      .A1 (rst_n),
+      .S  (test_mode),
+      .X  (rx_restart_n[link])
+    );
+
     link_rx u_link_rx (
       .clk                   (rx_clk_int[link]),
       .rst_n                 (rx_run[link]),
       .stop_n                (rx_stop_n[link]),
+      .restart_n             (rx_restart_n[link]),
       .fifo_rst_n            (rx_fifo_rst_n[link]),
       .phy_data              (rx_data[link]),
       .phy_k                 (rx_k[link]),
@@ -274,8 +284,12 @@ module gwadar_core
   logic [NUM_LINKS-1:0] lock_seen_q;
   logic [NUM_LINKS-1:0] link_status_live;
   logic [NUM_LINKS-1:0] link_live;
-  logic [NUM_LINKS-1:0][3:0] disable_wait_q;
+  logic [NUM_LINKS-1:0][5:0] disable_wait_q;
+  logic [NUM_LINKS-1:0] wait_cut_q;
   logic [NUM_LINKS-1:0] link_waited;
+  logic [NUM_LINKS-1:0] owed_flush_q;
+  logic [NUM_LINKS-1:0] owed_flush_late_q;
+  logic [NUM_LINKS-1:0] restart_hold_q;
   logic [NUM_LINKS-1:0] link_flush;
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : gen_link_event
@@ -356,23 +370,51 @@ module gwadar_core
   // A disabled link stays in the start and skip rules while it may still
   // commit a packet: for 15 core cycles, which cover the receiver's stop and
   // the commit count's synchronizer, and then while the commit count shows a
-  // commit that the handshake has not brought yet, however long rxN_clk stops.
+  // commit that the handshake has not brought yet, up to 63 cycles after
+  // link_en falls. A link or core reset ends the wait at once. A commit still
+  // owed at the end of the wait, or at a reset, is flushed when it crosses,
+  // so a packet that the group has passed never becomes a head.
   for (genvar link = 0; link < NUM_LINKS; link++) begin : gen_disable_wait
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         disable_wait_q[link] <= '0;
-      end else if (link_en[link]) begin
-        disable_wait_q[link] <= '1;
-      end else if (disable_wait_q[link] != '0) begin
-        disable_wait_q[link] <= disable_wait_q[link] - 4'd1;
+        wait_cut_q[link] <= 1'b0;
+        owed_flush_q[link] <= 1'b0;
+        owed_flush_late_q[link] <= 1'b0;
+        restart_hold_q[link] <= 1'b0;
+      end else begin
+        if (link_en[link]) begin
+          disable_wait_q[link] <= '1;
+        end else if (disable_wait_q[link] != '0) begin
+          disable_wait_q[link] <= disable_wait_q[link] - 6'd1;
+        end
+
+        if (link_en[link]) begin
+          wait_cut_q[link] <= 1'b0;
+        end else if (link_reset[link] || core_reset) begin
+          wait_cut_q[link] <= 1'b1;
+        end
+
+        // Hold the flush one cycle past the crossing, for the reassembler's pointer copy
+        owed_flush_q[link] <= commit_owed[link]
+          && (owed_flush_q[link] || link_reset[link] || core_reset || !link_waited[link]);
+        owed_flush_late_q[link] <= owed_flush_q[link];
+        restart_hold_q[link] <= link_en[link] || (disable_wait_q[link] > 6'd48);
       end
     end
 
-    assign link_waited[link] = link_en[link] || (disable_wait_q[link] != '0) || commit_owed[link];
+    // Drop the receiver's pending commit at the clock's restart once the link
+    // has been disabled for 16 cycles. By then a running rxN_clk has stopped
+    // the receiver through its run synchronizer, so the asynchronous clear
+    // meets either a stopped clock or a receiver that is already idle.
+    assign rx_restart_run[link] = link_en[link] | restart_hold_q[link];
+
+    assign link_waited[link] = link_en[link] || (!wait_cut_q[link]
+      && ((disable_wait_q[link] > 6'd48) || ((disable_wait_q[link] != '0) && commit_owed[link])));
   end
 
-  assign link_live = lock_core & link_waited & ~link_reset;
-  assign link_flush = link_reset | {NUM_LINKS{core_reset}};
+  assign link_flush = link_reset | {NUM_LINKS{core_reset}} | owed_flush_q | owed_flush_late_q;
+  assign link_live = lock_core & link_waited & ~link_flush;
 
   // Reassembler
   logic [NUM_LANES-1:0]                 lane_rd_en;

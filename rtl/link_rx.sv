@@ -6,6 +6,7 @@ module link_rx
   input  logic        clk,
   input  logic        rst_n,
   input  logic        stop_n,
+  input  logic        restart_n,
   input  logic        fifo_rst_n,
   input  logic [7:0]  phy_data,
   input  logic        phy_k,
@@ -69,6 +70,7 @@ module link_rx
   logic        run_q;
   logic        stop_release_q;
   logic        stop_released;
+  logic        restart_released;
   logic        running;
   logic        lock_sync;
   logic        lock_q;
@@ -185,7 +187,20 @@ module link_rx
     end
   end
 
-  assign running = run & run_q & stop_released;
+  // Keep the receiver idle for two edges after a restart that follows a
+  // long disable. The synchronizers above saw no edge while rxN_clk was
+  // stopped, so without this an end code sampled before the stop would still
+  // commit at the restart, after the group has passed its tag.
+  sync_bit #(
+    .WIDTH (1)
+  ) u_restart_sync (
+    .clk   (clk),
+    .rst_n (restart_n),
+    .d     (1'b1),
+    .q     (restart_released)
+  );
+
+  assign running = run & run_q & stop_released & restart_released;
 
   sync_bit #(
     .WIDTH (1)

@@ -128,6 +128,13 @@ to = ["u_core.gen_link[*].u_link_rx.stop_release_q"]
 reason = "the run level clears each receiver's stop flag at once, and the flag reaches the receiver through its own two-flop synchronizer, so that a stop is kept while the PHY holds rxN_clk still"
 
 [[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "u_core.u_reg_file.control_q", "u_core.restart_hold_q"]
+to = ["u_core.gen_link[*].u_link_rx.u_restart_sync.stage1_q", "u_core.gen_link[*].u_link_rx.u_restart_sync.stage2_q"]
+reason = "a link disabled for 16 core cycles clears its receiver's restart synchronizer, whose release holds the receiver idle for two edges after rxN_clk runs again"
+
+[[crossing]]
 scheme = "other"
 from = ["u_core.u_reg_file.reset_q"]
 to = ["u_core.gen_link[*].u_link_rx.u_run_sync.stage1_q"]
