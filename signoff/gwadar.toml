@@ -130,8 +130,8 @@ reason = "the run level clears each receiver's stop flag at once, and the flag r
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "u_core.u_reg_file.control_q", "u_core.restart_hold_q"]
-to = ["u_core.gen_link[*].u_link_rx.u_restart_sync.stage1_q", "u_core.gen_link[*].u_link_rx.u_restart_sync.stage2_q"]
+from = ["u_core.u_reg_file.control_q", "u_core.restart_hold_q"]
+to = ["u_core.gen_link[*].u_link_rx.u_restart_sync.stage1_q", "u_core.gen_link[*].u_link_rx.restart_released"]
 reason = "a link disabled for 16 core cycles clears its receiver's restart synchronizer, whose release holds the receiver idle for two edges after rxN_clk runs again"
 
 [[crossing]]
