@@ -124,14 +124,15 @@ proc time_result {db spef} {
   return $missed
 }
 
-# Keep the best timed round, by met timing, then no limit miss, then worst
-# slack: in run r28 the third round read -0.389 ns where the second had
-# read -0.008 ns, its electrical repair having put buffers on the nets of
-# near-critical paths again
+# Keep the best timed round, by met timing, then the fewest limit misses,
+# then worst slack: in run r28 the third round read -0.389 ns where the
+# second had read -0.008 ns, its electrical repair having put buffers on the
+# nets of near-critical paths again. Counting the misses, not only their
+# presence, keeps a round with 4 over one with 6 (run r42 kept the 6)
 set ::timed_rounds [dict create]
 proc round_rank {db} {
   lassign [dict get $::timed_rounds $db] worst limits
-  return [list [expr {$worst >= 0}] [expr {$limits == 0}] $worst]
+  return [list [expr {$worst >= 0}] [expr {-$limits}] $worst]
 }
 proc best_round {} {
   set best ""
@@ -140,10 +141,10 @@ proc best_round {} {
       set best $db
       continue
     }
-    lassign [round_rank $db] met clean worst
-    lassign [round_rank $best] best_met best_clean best_worst
-    if {$met > $best_met || ($met == $best_met && ($clean > $best_clean
-        || ($clean == $best_clean && $worst > $best_worst)))} {
+    lassign [round_rank $db] met fewer worst
+    lassign [round_rank $best] best_met best_fewer best_worst
+    if {$met > $best_met || ($met == $best_met && ($fewer > $best_fewer
+        || ($fewer == $best_fewer && $worst > $best_worst)))} {
       set best $db
     }
   }
