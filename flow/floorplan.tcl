@@ -522,6 +522,65 @@ foreach box [list $keepout_north $keepout_east] {
   create_blockage -region $box
 }
 
+# Fix each channel's test clock mux just outside the keep-out at its PHY pin
+# The PHY's rxN_clk pins carry a 200 fF limit. Left to the placer, link 1's
+# mux stood among its loads at (708, 1251) um, and the pin drove 343.7 fF
+# up the channel between link buffers 0 and 1 (run r42). With the mux on the
+# nearest row in front of the pin, the pin sees a wire of about 50 um and
+# the mux drives the tree.
+set phy_box [$phy getBBox]
+for {set link 0} {$link < 4} {incr link} {
+  set pin [$phy findITerm rx${link}_clk]
+  set loads {}
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  set mux [lindex $loads 0]
+  if {[llength $loads] != 1 || ![string match sg13g2_mux2* [[$mux getMaster] getName]]} {
+    error "floorplan: rx${link}_clk drives [llength $loads] cells, not one clock mux"
+  }
+
+  # Aim at the keep-out's edge straight out from the pin
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set width [[$mux getMaster] getWidth]
+  set height [[$mux getMaster] getHeight]
+  if {[$phy_box yMax] - $pin_y < [$phy_box xMax] - $pin_x} {
+    set target_x $pin_x
+    set target_y [expr {[$phy_box yMax] + round($keepout * $dbu)}]
+  } else {
+    set target_x [expr {[$phy_box xMax] + round($keepout * $dbu)}]
+    set target_y [expr {$pin_y - $height / 2}]
+  }
+
+  # Take the nearest site of a row that can hold the mux
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    if {[$box dx] < $width} {
+      continue
+    }
+    set steps [expr {round(double($target_x - [$box xMin]) / $site_width)}]
+    set x [expr {min(max([$box xMin] + $steps * $site_width, [$box xMin]),
+      [$box xMin] + (([$box dx] - $width) / $site_width) * $site_width)}]
+    set y [$box yMin]
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y [$row getOrient]]
+    }
+  }
+  lassign $best distance x y orientation
+  $mux setOrient $orientation
+  $mux setLocation $x $y
+  $mux setPlacementStatus FIRM
+  puts [format "floorplan: %s fixed at (%.2f %.2f) um, %.0f um from rx%d_clk" [$mux getName] \
+    [um $x] [um $y] [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] $link]
+}
+
 # Fence each link receiver, that is every cell on its recovered clock and
 # the logic between those registers, into its half of the channel
 proc domain_logic {domains} {
