@@ -57,6 +57,7 @@ module cxp_rx_phy (
     logic      lock_q;
     logic      lock;
     logic      running;
+    logic      stopped;
     int        relock_left;
 
     assign running = enable[channel] && rst_n;
@@ -66,6 +67,7 @@ module cxp_rx_phy (
       clock = 1'b0;
       launched = IDLE_BYTE;
       lock_q = 1'b0;
+      stopped = 1'b0;
       relock_left = 0;
       #(phase_ps(channel) * 1ps);
       forever begin
@@ -78,10 +80,30 @@ module cxp_rx_phy (
         // digit of the channel's start phase in picoseconds, which keeps its edges
         // off the core clock's.
         if (stop_clocks && !running) begin
+          stopped = 1'b1;
           wait (running);
+          stopped = 1'b0;
           #(4.0ns + (phase_ps(channel) % 10) * 1ps);
         end else begin
           #4.0ns;
+        end
+      end
+    end
+
+    // Count the slots of a stopped clock and drop their entries, from the
+    // rising edge that the stop leaves out
+    initial begin
+      forever begin
+        wait (stopped);
+        #4.0ns;
+        while (stopped && !running) begin
+          if (drop_while_off) begin
+            edge_count[channel]++;
+            if (channel_queue[channel].size() > 0) begin
+              void'(channel_queue[channel].pop_front());
+            end
+          end
+          #8.0ns;
         end
       end
     end
@@ -100,8 +122,12 @@ module cxp_rx_phy (
 
       edge_count[channel]++;
       next_byte = IDLE_BYTE;
-      if (running && channel_queue[channel].size() > 0) begin
-        next_byte = channel_queue[channel].pop_front();
+      if (channel_queue[channel].size() > 0) begin
+        if (running) begin
+          next_byte = channel_queue[channel].pop_front();
+        end else if (drop_while_off) begin
+          void'(channel_queue[channel].pop_front());
+        end
       end
       next_lock = lock_level[channel];
       if (running && relock_left > 0) begin

@@ -2651,9 +2651,9 @@ module gwadar_tb;
   // cycle that begins `distance` rising edges after the edge that samples the
   // last EOP byte of tag T on A. The camera's other links hold T+1 onwards,
   // each started one rx cycle after the one before. T commits before link_rx
-  // sees the disable and crosses after it, with stop_clocks only once the link
-  // is enabled again. The group must wait for T, take it in order and count no
-  // loss.
+  // sees the disable. With stop_clocks, rxA_clk gives a rising edge after the
+  // one that commits T, so the commit crosses before the clock stops. The group
+  // must take T in order while the link is still disabled and count no loss.
   task automatic disable_after_eop(input Camera camera, input int link_a, input logic [1:0] group_mode,
                                    input int distance, input bit in_high, input int sid, input int ctx,
                                    input string label);
@@ -2736,13 +2736,21 @@ module gwadar_tb;
     if (edges_at_disable[link_a] != late.end_slot + distance || clock_at_disable[link_a] != in_high) begin
       fail($sformatf("%s: the disable missed its place", label));
     end
+    if (stop_clocks && distance + (in_high ? 0 : 1) < 3) begin
+      fail($sformatf("%s: rx%0d_clk stops before the commit of tag %0d can cross", label, link_a, late.tag));
+    end
 
-    // Check that the group still waits for T while the link is disabled
+    // Check that the group has taken T and the tags held behind it while the
+    // link is disabled
     #(stop_clocks ? 3000.0 : 1500.0);
     spi_read(REG_GROUP_LOSS + 7'(camera.leader), value);
     if (value != 0) begin
       fail($sformatf("%s: GROUP_LOSS_%0d reads %0d while link %0d is disabled, expected 0", label, camera.leader,
                      value[15:0], link_a));
+    end
+    if (Model::expected_beats() > 0) begin
+      fail($sformatf("%s: %0d beats still owed while link %0d is disabled, so tag %0d was not taken", label,
+                     Model::expected_beats(), link_a, late.tag));
     end
 
     // Enable the link again and go on over every link of the group
@@ -2800,7 +2808,8 @@ module gwadar_tb;
     check_counters("clean frame in group {0,1,2,3}", 4'hF, 16'h0001);
 
     // Disable link 1 about three rx cycles after the end of T. In the high phase
-    // rx1_clk stops at once, in the low phase after one more rising edge.
+    // rx1_clk stops at once, in the low phase after one more rising edge, so in
+    // both it stops one edge after the edge that commits T.
     disable_after_eop(camera, 1, 2'd2, 3, 1'b1, 8'h33, 0, "group_mode 2, link 1 disabled with rx1_clk high");
     disable_after_eop(camera, 1, 2'd2, 2, 1'b0, 8'h33, 0, "group_mode 2, link 1 disabled with rx1_clk low");
     stop_clocks = 0;
@@ -3009,14 +3018,438 @@ module gwadar_tb;
     stop_clocks = 0;
   endtask
 
+  // Steps disable_wait_end, disable_reset and late_commit
+
+  // Send packets round robin; a packet that falls on a link that is off takes
+  // the given fate
+  function automatic void send_around(Camera camera, Packet packets[$], int off_link, fate_t fate);
+    foreach (packets[index]) begin
+      if (camera.links[camera.next_link] == off_link) begin
+        packets[index].fate = fate;
+      end
+      camera.send(packets[index]);
+    end
+  endfunction
+
+  // Send a frame of 12-word packets that ends on the link before A, so that the
+  // camera's next packet goes to A
+  function automatic void send_lead_in(Camera camera, int link_a, int sid);
+    Packet packets[$];
+    int count;
+
+    count = camera.links.size();
+    Model::packetize(Frame::make(sid, MONO8, 96, 4), sizes_of(12), 1, packets);
+    foreach (camera.links[position]) begin
+      if (camera.links[position] == link_a) begin
+        camera.next_link = (position + count - packets.size() % count) % count;
+      end
+    end
+    camera.begin_burst(0.0, 0);
+    camera.send_all(packets);
+  endfunction
+
+  // Place tag T, packets[index], on link A behind the packets that the camera
+  // has queued, T+1 onwards on the camera's next links, each one rx cycle after
+  // the one before, and then `more` round robin. Clear link_en[A] so that rxA_en
+  // falls in the chosen phase of rxA_clk and the clock's last rising edge comes
+  // `edges_after` edges after the one that samples T's last EOP byte. At two
+  // edges or fewer the commit of T cannot cross before the stop, so T is lost,
+  // as is every packet sent to A while it is disabled.
+  task automatic disable_behind(input Camera camera, input Packet packets[$], inout int index, input int link_a,
+                                input int edges_after, input bit in_high, input logic [1:0] group_mode,
+                                input Packet more[$], input string label);
+    Packet late;
+    int first;
+    int delay;
+    int link;
+    longint now_slot;
+    longint tail;
+    longint stop_slot;
+    longint start;
+    longint want;
+    realtime edge_time;
+    realtime fall;
+    real phase;
+    string held;
+    string level;
+
+    first = 0;
+    foreach (camera.links[position]) begin
+      if (camera.links[position] == link_a) begin
+        first = position;
+      end
+    end
+    late = packets[index];
+    late.fate = FATE_LOST;
+
+    // Find the first rx edge of A from which a CONTROL write lets rxA_en fall in
+    // the chosen phase, late enough for T and the tags behind it to follow the
+    // queued packets of their links
+    wait_slot(link_a, longint'(edge_count[link_a]) + 1);
+    edge_time = $realtime;
+    now_slot = longint'(edge_count[link_a]);
+    tail = camera.link_tail(link_a) + camera.gap_slots;
+    for (int position = 1; position < camera.links.size(); position++) begin
+      link = camera.links[(first + position) % camera.links.size()];
+      if (camera.link_tail(link) - longint'(edge_count[link]) + now_slot - position > tail) begin
+        tail = camera.link_tail(link) - longint'(edge_count[link]) + now_slot - position;
+      end
+    end
+    delay = -1;
+    start = 0;
+    for (int step = 0; step < 1000 && delay < 0; step++) begin
+      fall = next_core_edge(edge_time + 8.0 * step + 0.013 + SPI_HALF_NS + 39 * 2.0 * SPI_HALF_NS) +
+             enable_latency * core_period_ns;
+      phase = (fall - edge_time) - 8.0 * $floor((fall - edge_time) / 8.0);
+      stop_slot = now_slot + longint'($floor((fall - edge_time) / 8.0)) + (in_high ? 0 : 1);
+      start = stop_slot - edges_after - 20 - 4 * late.words.size();
+      if ((in_high ? (phase > 0.5 && phase < 3.5) : (phase > 4.5 && phase < 7.5)) && start >= tail) begin
+        delay = step;
+      end
+    end
+
+    if (delay < 0) begin
+      fail($sformatf("%s: no rx edge of link %0d found for the disable", label, link_a));
+    end
+
+    // Queue T, the tags held behind it and the rest of the stream
+    place_packet(camera, late, link_a, start);
+    held = "";
+    for (int position = 1; position < camera.links.size(); position++) begin
+      link = camera.links[(first + position) % camera.links.size()];
+      want = longint'(edge_count[link]) + start - now_slot + position;
+      place_packet(camera, packets[index + position], link, want);
+      if (packets[index + position].start_slot != want) begin
+        fail($sformatf("%s: tag %0d starts %0d rx cycles late on link %0d", label, packets[index + position].tag,
+                       packets[index + position].start_slot - want, link));
+      end
+      if (position > 1) begin
+        held = {held, ", "};
+      end
+      held = {held, $sformatf("%0d on link %0d", packets[index + position].tag, link)};
+    end
+    index += camera.links.size();
+    send_around(camera, more, link_a, FATE_LOST);
+
+    // Clear link_en[A] from the chosen edge
+    wait_slot(link_a, now_slot + delay);
+    spi_write(REG_CONTROL, {26'd0, group_mode, 4'hF & ~(4'b0001 << link_a)});
+    #200.0;
+    if (phy_enable[link_a] !== 1'b0) begin
+      fail($sformatf("%s: rx%0d_en still high 200 ns after the write that clears link_en[%0d]", label, link_a, link_a));
+    end
+    level = clock_at_disable[link_a] ? "high" : "low";
+    note($sformatf("%s: rx%0d_en falls with rx%0d_clk %s; rising edges after the one that samples the last EOP byte of tag %0d (%0d words): %0d; later tags wait (%s)",
+                   label, link_a, link_a, level, late.tag, late.words.size(),
+                   edges_at_disable[link_a] + (clock_at_disable[link_a] ? 0 : 1) - late.end_slot, held));
+    if (edges_at_disable[link_a] + (in_high ? 0 : 1) != late.end_slot + edges_after ||
+        clock_at_disable[link_a] != in_high) begin
+      fail($sformatf("%s: the disable missed its place", label));
+    end
+    if (phy_clock[link_a] !== 1'b0 || phy_lock[link_a] !== 1'b0) begin
+      fail($sformatf("%s: rx%0d_clk or rx%0d_lock not low after the disable", label, link_a, link_a));
+    end
+  endtask
+
+  // Stream Mono8 round robin over the camera's links with tag T of 36 words on
+  // link A, and stop rxA_clk at the edge that commits T, with rxA_en falling in
+  // the chosen phase of that edge's cycle or the one before. Link A stays
+  // disabled while the camera goes on with three short frames. The group must
+  // stop waiting for A by itself, skip T and each later tag on A with one loss
+  // each, and take every packet of the other links without a drop.
+  task automatic stream_past_disable(input Camera camera, input int link_a, input bit in_high,
+                                     input logic [1:0] group_mode, input int sid, input int ctx, input string label);
+    Packet packets[$];
+    Packet more[$];
+    size_list_t sizes;
+    logic [3:0] group_links;
+    int index;
+
+    group_links = 0;
+    foreach (camera.links[position]) begin
+      group_links[camera.links[position]] = 1'b1;
+      if (camera.links[position] == link_a) begin
+        camera.next_link = position;
+      end
+    end
+
+    // Queue two rounds, then T and the rest of its frame, then three frames of
+    // three packets, so that their image headers fall on different links
+    repeat (2 * camera.links.size()) begin
+      sizes.push_back(12);
+    end
+    sizes.push_back(36);
+    repeat (20) begin
+      sizes.push_back(12);
+    end
+    Model::packetize(Frame::make(sid, MONO8, 96, 8), sizes, 1, packets);
+    camera.begin_burst(0.0, 0);
+    for (index = 0; index < 2 * camera.links.size(); index++) begin
+      camera.send(packets[index]);
+    end
+    for (int more_index = index + camera.links.size(); more_index < packets.size(); more_index++) begin
+      more.push_back(packets[more_index]);
+    end
+    repeat (3) begin
+      Model::packetize(Frame::make(sid, MONO8, 96, 2), sizes_of(20), 1, more);
+    end
+    disable_behind(camera, packets, index, link_a, 2, in_high, group_mode, more, label);
+    note($sformatf("%s: GROUP_LOSS_%0d must count %0d, one skip for each tag lost on link %0d", label, camera.leader,
+                   group_loss[camera.leader], link_a));
+
+    wait_idle(20_000.0, label);
+    expect_register(REG_LINK_STATUS, 32'h0000_00FF & ~(32'h11 << link_a),
+                    $sformatf("LINK_STATUS with link %0d disabled, %s", link_a, label));
+    check_counters(label, group_links, 16'd1 << ctx);
+
+    // Enable A again, so that its clock runs into the next power-on
+    spi_write(REG_CONTROL, {26'd0, group_mode, 4'hF});
+    wait_relock(4'b0001 << link_a, 40);
+  endtask
+
+  task automatic step_disable_wait_end();
+    Camera camera;
+
+    power_on();
+    align_slots();
+    configure(4'hF, 2'd3);
+    measure_enable_latency(1);
+    bind_stream(0, 0, 8'h3A);
+    camera = Camera::make(0, 0, 2, 30);
+    stop_clocks = 1;
+    drop_while_off = 1;
+    note("recovered clocks stop while their link is disabled, and bytes sent to such a link are lost");
+
+    // Run a clean frame in group {0,1}
+    camera.begin_burst(0.0, 1);
+    camera.send_frame(Frame::make(8'h3A, MONO8, 96, 4), sizes_of(12), 1);
+    wait_idle(20_000.0, "clean frame in group {0,1}");
+
+    stream_past_disable(camera, 1, 1'b1, 2'd3, 8'h3A, 0, "group_mode 3, link 1 stopped at the commit of T");
+
+    // Repeat in the four-link group with the leader's link stopped. The power-on
+    // reset needs running clocks.
+    stop_clocks = 0;
+    drop_while_off = 0;
+    power_on();
+    align_slots();
+    configure(4'hF, 2'd2);
+    measure_enable_latency(0);
+    bind_stream(0, 0, 8'h3B);
+    camera = Camera::make(0, 0, 4, 200);
+    stop_clocks = 1;
+    drop_while_off = 1;
+    camera.begin_burst(0.0, 1);
+    camera.send_frame(Frame::make(8'h3B, MONO8, 96, 4), sizes_of(12), 1);
+    wait_idle(20_000.0, "clean frame in group {0,1,2,3}");
+
+    stream_past_disable(camera, 0, 1'b0, 2'd2, 8'h3B, 0, "group_mode 2, link 0 stopped at the commit of T");
+    stop_clocks = 0;
+    drop_while_off = 0;
+  endtask
+
+  // Stop rxA_clk at the edge that commits tag T, the image header packet of a
+  // frame, hold a reset from about 3 us after the disable, and leave A
+  // disabled. The camera then loses one packet on A and sends a small frame on
+  // its other links, which must come out without waiting for A. A is then
+  // enabled again and a new frame starts on it. The commit of T crosses at the
+  // restart and must be flushed, so T never comes out and no later tag is
+  // skipped.
+  task automatic reset_past_disable(input Camera camera, input int link_a, input bit in_high,
+                                    input logic [1:0] group_mode, input logic [31:0] reset_bits, input int sid,
+                                    input int ctx, input string label);
+    Packet packets[$];
+    Packet none[$];
+    Packet lost;
+    int all_links[$];
+    int others[$];
+    size_list_t sizes;
+    logic [3:0] group_links;
+    int index;
+    int first;
+    realtime reset_start;
+
+    all_links = camera.links;
+    group_links = 0;
+    foreach (all_links[position]) begin
+      group_links[all_links[position]] = 1'b1;
+      if (all_links[position] == link_a) begin
+        first = position;
+      end else begin
+        others.push_back(all_links[position]);
+      end
+    end
+
+    // Queue a frame, then T and the tags held behind it
+    send_lead_in(camera, link_a, sid);
+    sizes = '{36, 12, 12, 12, 12, 12, 12, 12};
+    Model::packetize(Frame::make(sid, MONO8, 96, 4), sizes, 1, packets);
+    index = 0;
+    disable_behind(camera, packets, index, link_a, 2, in_high, group_mode, none, label);
+
+    // Hold the reset from about 3 us after the disable for as short a time as
+    // two SPI writes allow. A write takes effect about 2 us after it starts.
+    #(disable_time[link_a] + 1000.0 - $realtime);
+    spi_write(REG_RESET, reset_bits);
+    reset_start = spi_last_edge + 40.0;
+    if (reset_bits[4]) begin
+      Model::ctx_state_reset(ctx);
+    end
+    spi_write(REG_RESET, 32'h0);
+    note($sformatf("%s: RESET 0x%02h from %0.0f ns after the disable, for %0.0f ns", label, reset_bits[7:0],
+                   reset_start - disable_time[link_a], spi_last_edge + 40.0 - reset_start));
+
+    // Lose one packet on A, then send a small frame on the other links. After a
+    // core reset the group starts again at its oldest head and counts no loss.
+    lost = packets[index];
+    lost.fate = reset_bits[4] ? FATE_IGNORED : FATE_LOST;
+    camera.begin_burst(0.0, 0);
+    camera.send(lost);
+    camera.use_links(others);
+    camera.send_frame(Frame::make(sid, MONO8, 96, 2), sizes_of(12), 1);
+    wait_idle(20_000.0, $sformatf("%s, frame with link %0d disabled", label, link_a));
+    expect_register(REG_LINK_STATUS, 32'h0000_00FF & ~(32'h11 << link_a),
+                    $sformatf("LINK_STATUS with link %0d disabled, %s", link_a, label));
+
+    // Enable A again and start a new frame on it
+    spi_write(REG_CONTROL, {26'd0, group_mode, 4'hF});
+    wait (phy_enable[link_a] === 1'b1);
+    note($sformatf("%s: link_en[%0d] set again %0.0f ns after it was cleared", label, link_a,
+                   enable_time[link_a] - disable_time[link_a]));
+    wait_relock(4'b0001 << link_a, 40);
+    camera.use_links(all_links);
+    camera.next_link = first;
+    camera.begin_burst(0.0, 0);
+    camera.send_frame(Frame::make(sid, MONO8, 96, 3), sizes_of(12), 1);
+    wait_idle(20_000.0, $sformatf("%s, frame after link %0d is enabled", label, link_a));
+    expect_register(REG_LINK_STATUS, 32'h0000_00FF, $sformatf("LINK_STATUS after %s", label));
+    check_counters(label, group_links, 16'd1 << ctx);
+  endtask
+
+  task automatic step_disable_reset();
+    Camera camera;
+
+    power_on();
+    align_slots();
+    configure(4'hF, 2'd3);
+    measure_enable_latency(1);
+    bind_stream(0, 0, 8'h3C);
+    camera = Camera::make(0, 0, 2, 110);
+    stop_clocks = 1;
+    drop_while_off = 1;
+    note("recovered clocks stop while their link is disabled, and bytes sent to such a link are lost");
+
+    // Run a clean frame in group {0,1}
+    camera.begin_burst(0.0, 1);
+    camera.send_frame(Frame::make(8'h3C, MONO8, 96, 4), sizes_of(12), 1);
+    wait_idle(20_000.0, "clean frame in group {0,1}");
+
+    reset_past_disable(camera, 1, 1'b1, 2'd3, 32'h0000_0002, 8'h3C, 0, "group_mode 3, link 1 reset after its stop");
+    reset_past_disable(camera, 1, 1'b0, 2'd3, 32'h0000_0010, 8'h3C, 0,
+                       "group_mode 3, core reset after link 1's stop");
+    stop_clocks = 0;
+    drop_while_off = 0;
+  endtask
+
+  // Stop rxA_clk one or two rising edges after the edge that samples the last
+  // EOP byte of tag T, the image header packet of a frame, so that T is not yet
+  // committed or its commit cannot cross. The group must skip T while A is
+  // disabled. About 5 us after the disable A is enabled again, and the camera
+  // goes on from A with two frames. T must never become A's head, so the group
+  // counts exactly one loss and takes every later packet of A.
+  task automatic late_commit(input Camera camera, input int link_a, input logic [1:0] group_mode, input int edges_after,
+                             input bit in_high, input int sid, input int ctx, input string label);
+    Packet packets[$];
+    Packet none[$];
+    size_list_t sizes;
+    logic [3:0] group_links;
+    logic [31:0] value;
+    int index;
+    int first;
+
+    group_links = 0;
+    foreach (camera.links[position]) begin
+      group_links[camera.links[position]] = 1'b1;
+      if (camera.links[position] == link_a) begin
+        first = position;
+      end
+    end
+
+    // Queue a frame, then T and the tags held behind it
+    send_lead_in(camera, link_a, sid);
+    sizes = '{36, 12, 12, 12, 12, 12, 12, 12};
+    Model::packetize(Frame::make(sid, MONO8, 96, 4), sizes, 1, packets);
+    index = 0;
+    disable_behind(camera, packets, index, link_a, edges_after, in_high, group_mode, none, label);
+
+    // Check that the group has skipped T while A is disabled
+    #(disable_time[link_a] + 1000.0 - $realtime);
+    spi_read(REG_GROUP_LOSS + 7'(camera.leader), value);
+    if (value != 1) begin
+      fail($sformatf("%s: GROUP_LOSS_%0d reads %0d while link %0d is disabled, expected 1", label, camera.leader,
+                     value[15:0], link_a));
+    end
+    if (Model::expected_beats() > 0) begin
+      fail($sformatf("%s: %0d beats still owed while link %0d is disabled", label, Model::expected_beats(), link_a));
+    end
+
+    // Enable A again about 5 us after the disable and go on from A
+    spi_write(REG_CONTROL, {26'd0, group_mode, 4'hF});
+    wait (phy_enable[link_a] === 1'b1);
+    note($sformatf("%s: link_en[%0d] set again %0.0f ns after it was cleared", label, link_a,
+                   enable_time[link_a] - disable_time[link_a]));
+    wait_relock(4'b0001 << link_a, 40);
+    camera.next_link = first;
+    camera.begin_burst(0.0, 0);
+    camera.send_frame(Frame::make(sid, MONO8, 96, 3), sizes_of(12), 1);
+    camera.send_frame(Frame::make(sid, MONO8, 96, 2), sizes_of(20), 1);
+    wait_idle(20_000.0, label);
+    expect_register(REG_LINK_STATUS, 32'h0000_00FF, $sformatf("LINK_STATUS after %s", label));
+    check_counters(label, group_links, 16'd1 << ctx);
+  endtask
+
+  task automatic step_late_commit();
+    Camera camera;
+    string distance;
+    string phase;
+
+    power_on();
+    align_slots();
+    configure(4'hF, 2'd2);
+    measure_enable_latency(1);
+    bind_stream(0, 0, 8'h3D);
+    camera = Camera::make(0, 0, 4, 160);
+    stop_clocks = 1;
+    drop_while_off = 1;
+    note("recovered clocks stop while their link is disabled, and bytes sent to such a link are lost");
+
+    // Run a clean frame in group {0,1,2,3}
+    camera.begin_burst(0.0, 1);
+    camera.send_frame(Frame::make(8'h3D, MONO8, 96, 4), sizes_of(12), 1);
+    wait_idle(20_000.0, "clean frame in group {0,1,2,3}");
+
+    // Stop rx1_clk one and two edges after the end code, with rx1_en falling in
+    // each phase
+    for (int edges_after = 1; edges_after <= 2; edges_after++) begin
+      for (int high = 1; high >= 0; high--) begin
+        distance = (edges_after == 1) ? "one edge" : "two edges";
+        phase = high ? "high" : "low";
+        late_commit(camera, 1, 2'd2, edges_after, high[0], 8'h3D, 0,
+                    $sformatf("group_mode 2, link 1 stopped %s after the end code (rx1_clk %s)", distance, phase));
+      end
+    end
+    stop_clocks = 0;
+    drop_while_off = 0;
+  endtask
+
   // Run the steps in turn, each from power-on with its own watchdog budget
 
   task automatic run_restarts();
-    string steps [11] = '{"link_stop", "phy_reset", "phy_reset_commit", "core_start", "start_rst", "start_mode",
+    string steps [14] = '{"link_stop", "phy_reset", "phy_reset_commit", "core_start", "start_rst", "start_mode",
                           "start_enable", "disable_commit", "disable_stop_commit", "lock_low_start",
-                          "phy_reset_relock"};
-    realtime budgets [11] = '{1_200_000.0, 400_000.0, 900_000.0, 400_000.0, 400_000.0, 400_000.0, 400_000.0,
-                              400_000.0, 400_000.0, 600_000.0, 400_000.0};
+                          "phy_reset_relock", "disable_wait_end", "disable_reset", "late_commit"};
+    realtime budgets [14] = '{1_200_000.0, 400_000.0, 900_000.0, 400_000.0, 400_000.0, 400_000.0, 400_000.0,
+                              400_000.0, 400_000.0, 600_000.0, 400_000.0, 400_000.0, 400_000.0, 400_000.0};
     int errors_before;
 
     foreach (steps[step]) begin
@@ -3024,6 +3457,7 @@ module gwadar_tb;
       // power-on reset, or every recovered clock stops and relocks there.
       stop_clocks = 0;
       relock_edges = 250;
+      drop_while_off = 0;
       Frame::serial = 0;
       beats_seen = 0;
       beat_errors = 0;
@@ -3043,6 +3477,9 @@ module gwadar_tb;
         "disable_stop_commit": step_disable_stop_commit();
         "lock_low_start": step_lock_low_start();
         "phy_reset_relock": step_phy_reset_relock();
+        "disable_wait_end": step_disable_wait_end();
+        "disable_reset": step_disable_reset();
+        "late_commit": step_late_commit();
         default: fail($sformatf("unknown step '%s'", steps[step]));
       endcase
 
