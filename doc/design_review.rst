@@ -459,7 +459,8 @@ that is still open says why.
        the core through its own synchronizer and keeps its value while
        ``rxN_clk`` is stopped. The core keeps a disabled link in the start
        and skip rules for 15 core cycles and then while that count is ahead
-       of the handshake's. In the RTL (commit 496a1f0).
+       of the handshake's, up to 63 core cycles (D10). In the RTL (commit
+       496a1f0, bounded in commit 96faa4b).
      - ``+test=restarts``, steps ``disable_commit`` (clock running, disable
        3.1 to 3.9 rx cycles after the end code) and ``disable_stop_commit``
        (the PHY stops ``rx1_clk`` at the disable), pass, and fail on the
@@ -533,6 +534,45 @@ that is still open says why.
        disable with the clock running and stopped, and a lock loss in a
        packet followed by three packets), passes, and fails on the RTL of
        commit 030db29.
+   * - D10
+     - The PHY stops ``rx1_clk`` at the edge that commits the expected tag,
+       so the commit cannot cross. With the wait of D2 unbounded, link 1
+       stays in the start and skip rules while it is disabled, the group
+       takes nothing more, and link 0's buffer fills and drops packets.
+     - high
+     - The wait for an owed commit ends 63 core cycles (548 ns) after
+       ``link_en`` falls. The packet is lost and its tag skipped and
+       counted. A commit takes about 15 core cycles to cross while
+       ``rxN_clk`` runs, and a link buffer fills in about 8 us. In the RTL
+       (commit 96faa4b).
+     - ``+test=restarts``, step ``disable_wait_end`` (link 1 of a two-link group and link 0 of a four-link group stopped at the edge that commits the expected tag, then three short frames), passes, and fails on the RTL of
+       commit 496a1f0.
+   * - D11
+     - ``link_reset`` or ``core_reset`` is set and released while a disabled
+       link's commit is owed. The link is live again after the release,
+       because the owed commit survives the flush, and the group waits for
+       it until the link is enabled again.
+     - high
+     - A link or core reset cuts the wait, and an owed commit at a reset or
+       at the end of the wait counts as flushed. The core keeps the link in
+       flush, out of the rules, until the commit has crossed and one cycle
+       after. In the RTL (commit 96faa4b).
+     - ``+test=restarts``, step ``disable_reset`` (``link_reset[1]`` and ``core_reset`` about 3 us after the stop, a frame on link 0 with link 1 still disabled, then link 1 enabled again), passes, and fails on the RTL of
+       commit 496a1f0.
+   * - D12
+     - A commit that reaches the core after its group has passed the tag
+       becomes the link's head and blocks the link's later packets. It comes
+       from a flush (D11) or from an end code sampled one or two edges
+       before the stop, which ``link_rx`` commits at the restart because its
+       run synchronizers saw no edge while the clock was stopped.
+     - high
+     - The flush of D11 discards a late commit. The core clears a restart
+       synchronizer in ``link_rx`` once the link has been disabled for 16
+       core cycles, by which time a running ``rxN_clk`` has stopped the
+       receiver, and its release keeps the receiver idle for the first two
+       edges after a restart. In the RTL (commit 96faa4b).
+     - ``+test=restarts``, step ``late_commit`` (the clock stopped one or two edges after the end code, in each clock phase, then the link enabled again), with the flush of D11 in step ``disable_reset``, passes, and fails on the RTL of
+       commit 496a1f0.
 
 The first review also recomputed figures that it found sound. These are
 estimates from the kit's files, not runs. The bank read leaves about 1.2 ns for

@@ -803,10 +803,6 @@ interface specification*, section "Stream rules", and the open races in the
   unseen and uncounted.
 * A link reset shorter than a lane's read of one packet leaves the flush
   undone, because the second half of the flush rule is not in the RTL.
-* When the PHY stops ``rxN_clk`` at a disable before a packet that the link
-  committed has reached the core, the link's group waits for that packet
-  until the link is enabled again or reset, and the group's other links fill
-  meanwhile.
 * The analog straps are drawn by script and are not checked against the
   kit's deck on their own.
 * Coverage misses that a bench run could reach remain in the link receiver,

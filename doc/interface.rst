@@ -308,9 +308,13 @@ oldest packet in its buffer, its head. A link is live when it is locked,
 enabled (``link_en``) and not in link reset (``LINK_STATUS[7:4]``). A link
 that is not live and not in link reset, but still holds committed packets, is
 waited for by the start and skip rules below as if it were live. A packet that
-a link committed just before ``link_en`` was cleared counts as held too. If the
-PHY stops ``rxN_clk`` at the disable before that packet has reached the core,
-the group waits for it until the link is enabled again or reset. Tags are
+a link committed just before ``link_en`` was cleared counts as held too, for at
+most 63 core cycles (548 ns) after the clear. If the PHY stops ``rxN_clk`` at
+the disable before that packet has reached the core, the group stops waiting
+for it after those 63 cycles, or at once when ``link_reset`` or ``core_reset``
+is set. The packet is then lost, and its tag is skipped by the group and
+counted there. It is discarded when it reaches the core after the link is
+enabled again, so it never becomes the link's head. Tags are
 compared within half the tag range, and the oldest head of a group is the one
 from which every other head of the group lies 0 to 127 tags ahead, modulo 256.
 
@@ -752,9 +756,15 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - ``link_reset`` or ``link_en`` cleared during a packet
      - The packet is lost without a CRC error or lock loss count. Its tag is
        skipped by the group and counted there.
+   * - ``link_en`` cleared just after a packet's end code
+     - The packet is taken in tag order when its commit reaches the core
+       within 63 core cycles of the clear, which it always does while
+       ``rxN_clk`` runs. If the PHY stops ``rxN_clk`` first, the packet is
+       lost as above and is discarded when the link runs again.
    * - ``link_reset`` with committed packets waiting
-     - They are flushed without a count. Their tags are skipped by the group
-       and counted there.
+     - They are flushed without a count, also a packet whose commit reaches
+       the core after the reset. Their tags are skipped by the group and
+       counted there.
    * - Lock lost during a packet
      - The packet counts one CRC error and the link one lock loss. Packets
        already received are kept.

@@ -22,7 +22,7 @@ the first routed run.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 496a1f0, the last commit that changed ``rtl/``.
+The RTL is frozen at commit 96faa4b, the last commit that changed ``rtl/``.
 The changes that led up to it each answered a report, a model result or a
 failing test: the two reassembly races that the message model found (bench
 runs ``lock_commit`` and ``relock``), one delay cell less on the forwarded
@@ -32,7 +32,10 @@ that the sign-off comparison of netlist and RTL paired them wrongly, and the
 link stop without recovered-clock edges and the group start in mid-traffic
 (findings L1, L2 and D1 of the design review, bench run ``restarts``), and a
 commit made just before a disable, start codes while the lock is low and the
-lock pin path's hold time (findings D2, D9 and D6, the same run). A
+lock pin path's hold time (findings D2, D9 and D6, the same run), and a
+bound on the wait for a disabled link's owed commit, with the flush of a
+commit that crosses late and the drop of one pending at a clock's restart
+(findings D10 to D12, the same run). A
 later change to the RTL needs such a reason, stated in
 its commit.
 
@@ -396,9 +399,29 @@ put when ``rxN_clk`` stops. After ``link_en[N]`` falls the core keeps the link
 in the rules for 15 core cycles (130 ns), which cover the receiver's stop
 (three ``rxN_clk`` cycles) and the count's synchronizer, and after that for
 as long as the synchronized count differs from the one the handshake has
-brought. A packet committed just before the disable is therefore taken in tag
-order. If the PHY stops ``rxN_clk`` before the handshake has carried that
-commit, the group waits until the link runs again or is reset.
+brought, up to 63 core cycles (548 ns) after the fall. A packet committed
+just before the disable is therefore taken in tag order while ``rxN_clk``
+runs, since its commit crosses within about 15 core cycles. If the PHY stops
+``rxN_clk`` before the handshake has carried that commit, the wait ends after
+the 63 cycles, or at once when ``link_reset[N]`` or ``core_reset`` is set.
+The packet is then lost and the group skips its tag. The wait is short
+against the 8 us in which one byte per rx cycle fills a link buffer, so the
+group's other links never overflow meanwhile.
+
+A commit that is still owed when the wait ends, or when ``link_reset[N]`` or
+``core_reset`` is set, counts as flushed. The core keeps the link in flush,
+and out of the rules, until the commit has crossed, which happens once the
+link runs again, and one cycle longer for the reassembler's copy of the
+committed pointer. The packet therefore never becomes the link's head.
+A commit that was still pending in ``link_rx`` when ``rxN_clk`` stopped is
+dropped when the clock runs again. Sixteen core cycles after ``link_en[N]``
+falls the core clears the receiver's restart synchronizer asynchronously,
+and its release keeps ``link_rx`` idle for the first two edges after the
+restart, when the run synchronizers still hold what they sampled before the
+stop. A running ``rxN_clk`` has stopped the receiver through its run
+synchronizer well before the 16 cycles, so the clear never changes a
+running receiver. A disable shorter than 16 cycles leaves the synchronizer
+alone, and the group is still waiting for the link then.
 
 A start code that arrives while the synchronized lock is low starts no
 packet and counts nothing, in every group. A relock needs the reverse order. When a link that shares its group with
@@ -665,6 +688,10 @@ extracted parasitics and 5% OCV.
    * - Link run level (core to each link)
      - Two-flop synchronizer, and a stop flag that the level clears
        asynchronously, followed by a two-flop synchronizer of its own.
+   * - Link restart level (core to each link)
+     - Two-flop synchronizer with a constant input, cleared asynchronously
+       by a core register once the link has been disabled 16 core cycles
+       (section "Reassembly").
 
 Every crossing path is held to 8.0 ns, the shortest period among the clocks
 that a crossing joins.
@@ -713,12 +740,17 @@ target ignores ``spi_sclk`` while ``rst_n`` is low.
        samples then. The group later skips its tag and counts one group
        loss. A packet is committed at the second edge after its last
        end-code byte is sampled, so one whose end code came less than that
-       before the stop is lost the same way. The committed pointer is kept (it lives under ``rst_n`` alone).
+       before the stop is lost the same way. After a disable of 16 core
+       cycles or more, ``link_rx`` is also idle at the first two edges after
+       the restart, so such a pending commit is dropped and not made then.
+       The committed pointer is kept (it lives under ``rst_n`` alone).
        While ``link_reset[N]`` is set the core flushes the link (its read
-       pointer follows the synchronized committed pointer) and the link is not
+       pointer follows the synchronized committed pointer), and after it
+       until a commit that was owed at the reset has crossed, and the link is not
        live. A link that is only disabled is not live, its committed packets
-       are still consumed, the start and skip rules wait for a packet that
-       it committed before the disable (section "Reassembly"), and the fall
+       are still consumed, the start and skip rules wait at most 63 core
+       cycles for a packet that it committed before the disable (section
+       "Reassembly"), and the fall
        of its lock counts no lock loss.
    * - Lost lock
      - ``rxN_lock`` low (synchronized)
@@ -742,7 +774,8 @@ target ignores ``spi_sclk`` while ``rst_n`` is low.
      - ``core_reset`` or ``rst_n``
      - Reassembler, scheduler, context table, lanes, crossbar and drain. Not the
        register file, counters or FIFO pointers. While it is set every link is
-       flushed and the output FIFO receives no beats, so a line being pushed is
+       flushed, and after it a link until a commit owed at the reset has
+       crossed. The output FIFO receives no beats, so a line being pushed is
        cut. Beats already in the FIFO are still sent.
    * - Output port
      - ``out_reset`` or ``rst_n``
@@ -818,8 +851,8 @@ The chip has two timed modes.
        from ``scan_in[1:0]`` to ``out_data[1:0]``.
 
 While ``test_mode`` is high every asynchronous reset comes straight from
-``rst_n`` through a kit mux, the one in ``reset_sync`` or the one in
-front of each link receiver's stop flag. Lost lock, the software resets and
+``rst_n`` through a kit mux, the one in ``reset_sync`` or the ones in
+front of each link receiver's stop flag and restart synchronizer. Lost lock, the software resets and
 flops on the chains therefore cannot reset a domain during shift, which
 matters on a tester where no link carries a signal and every channel stays
 unlocked. Clock gates carry a test enable. The chains are stitched by the flow
@@ -928,7 +961,13 @@ testbench sets ``stop_clocks`` in that package. Then ``rxN_clk`` stops low at
 its next falling edge once ``rxN_en`` or ``rst_n`` is low and runs again once
 both are high, and ``rxN_lock`` stays low for ``relock_edges`` rising edges
 of ``rxN_clk`` after the restart (250 unless the testbench sets it) and
-follows ``lock_level`` after that. The model
+follows ``lock_level`` after that. A channel's queue waits while its
+``rxN_en`` or ``rst_n`` is low, unless the testbench sets ``drop_while_off``.
+Then the model drops one entry every 8 ns meanwhile, as a camera that goes
+on sending into a link that is off, and counts those steps in
+``edge_count`` as it counts rising edges. ``align_slots`` sets every
+channel's count to the highest, for a camera over several links after a
+stop. The model
 also copies its ``rxN_en``, ``rxN_clk`` and ``rxN_lock`` pins into
 ``phy_enable``, ``phy_clock`` and ``phy_lock`` in the same package, so that a
 testbench can watch them without reaching into the chip.
