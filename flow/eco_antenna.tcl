@@ -56,8 +56,13 @@ global_connect
 check_placement -verbose
 unroute_broken_nets $block
 
-# Repair and route again, up to three rounds
-for {set round 0} {$round < 3 && [llength $nets] > 0} {incr round} {
+# Repair and route again, up to five rounds, a net that a round left broken
+# from a new global route
+for {set round 0} {$round < 5 && [llength $nets] > 0} {incr round} {
+  if {$round > 0} {
+    unroute_broken_nets $block $nets 0
+    puts "eco: [free_decaps $block [gate_points $block $nets] [expr {$::env(ECO_DECAP_REACH_UM) * ($round + 1)}]] decap cells removed"
+  }
   locked_repair_antennas $block
   global_connect
   detailed_route -output_drc $::env(BUILD_DIR)/reports/8_eco_drc.rpt \

@@ -87,8 +87,8 @@ proc locked_repair_antennas {block} {
 
 # Destroy the wires of the nets named in the file ECO_BROKEN, if any, and
 # give them new global routes, so that detailed routing routes them afresh
-proc unroute_broken_nets {block {names {}}} {
-  if {[info exists ::env(ECO_BROKEN)] && $::env(ECO_BROKEN) ne ""} {
+proc unroute_broken_nets {block {names {}} {with_file 1}} {
+  if {$with_file && [info exists ::env(ECO_BROKEN)] && $::env(ECO_BROKEN) ne ""} {
     set channel [open $::env(ECO_BROKEN)]
     lappend names {*}[split [string trim [read $channel]] \n]
     close $channel

@@ -52,8 +52,16 @@ puts "eco: detailed routing of the timing ECO took [expr {[clock seconds] - $sta
 # Repair the antennas that the new routes break, up to three rounds
 set nets [antenna_nets $::env(BUILD_DIR)/reports/8_eco_timing_antennas.rpt]
 puts "eco: [llength $nets] nets break the antenna rules after the timing ECO"
-for {set round 0} {$round < 3 && [llength $nets] > 0} {incr round} {
-  puts "eco: [free_decaps $block [gate_points $block $nets] $::env(ECO_DECAP_REACH_UM)] decap cells removed"
+for {set round 0} {$round < 5 && [llength $nets] > 0} {incr round} {
+  # Route a net that a round left broken afresh, from a new global route, so
+  # that the repair's diodes are judged on the routes that the detailed router
+  # will follow. Runs r43 and r44 each kept one net at a ratio of 224 to 260
+  # through three rounds that added a diode to the old wires each time.
+  if {$round > 0} {
+    unroute_broken_nets $block $nets 0
+  }
+  set reach [expr {$::env(ECO_DECAP_REACH_UM) * ($round + 1)}]
+  puts "eco: [free_decaps $block [gate_points $block $nets] $reach] decap cells removed"
   locked_repair_antennas $block
   global_connect
   detailed_route -output_drc $::env(BUILD_DIR)/reports/8_eco_timing_drc.rpt \
