@@ -14,15 +14,20 @@ board. What the pins do cycle by cycle is in the *Gwadar-CXP interface
 specification*, and the design behind it in the *Gwadar-CXP specification*.
 
 The chip is not signed off. Every figure below names the run that made it.
-Run r42 is the layout of commit dfdaca4, whose RTL (commit 496a1f0) mends a
-packet committed just before a disable, start codes while the lock is low
-and the lock pin path's hold time, and whose floorplan puts the SPI target
-in a region beside its pads. It is a clean run from an empty build folder,
-``make gds views finish`` and then ``make signoff SIGNOFF_ARGS=--record
-SIGNOFF_JOBS=8``, both with ``DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=2``.
-The sign-off command's verdict on run r42 is SIGNOFF FAIL. When these
-notes were written its DRC group and the project's checks after it were
-still running; the run record gives their result.
+The RTL is frozen at commit 96faa4b, which bounds the wait for a disabled
+link's owed commit and discards a commit that crosses after its group has
+passed the tag. No layout of that RTL has been through the sign-off command
+yet (run r44, the layout of commit 2164904, had not reached it when these
+notes were written).
+The last sign-off run, r42, is the layout of commit dfdaca4, whose RTL
+(commit 496a1f0) mends a packet committed just before a disable, start
+codes while the lock is low and the lock pin path's hold time, and whose
+floorplan puts the SPI target in a region beside its pads. It is a clean
+run from an empty build folder, ``make gds views finish`` and then ``make
+signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8``, both with
+``DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=2``. The sign-off command's
+verdict on run r42 is SIGNOFF FAIL. Its DRC group and the project's checks
+after it were stopped with the machine, and their result was not recorded.
 
 The electrical group fails on the capacitance at the PHY's ``rx1_clk``
 output pin, and the clocks group on the functional ``out_clk`` port skew

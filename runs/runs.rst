@@ -64,6 +64,8 @@ r40    global route     4         -              -             -         0      
 r40    sign-off         4         +0.020 ns      0             +0.15 ns  0         0      1.321 mm2
 r41    groute (stop)    4         -              -             -         0         -      -
 r42    sign-off (part)  4         +0.148 ns      0             +0.14 ns  0         0      -
+r43    eco (stop)       4         +0.083 ns      0             +0.15 ns  0         0      -
+r44    layout           4         +0.194 ns      0             +0.10 ns  0         0      -
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -180,3 +182,11 @@ core clock detours allowed; its setup and hold are the flow's final report,
 and its row stands for the sign-off groups that had finished when it was
 recorded (SIGNOFF FAIL on electrical, clocks and rtl, the shift port skew of
 r40 passing).
+r43 is a clean run of commit 96faa4b (the bounded disable wait) with r42's
+flow, stopped in the ECO stage on one antenna net that three repair rounds
+left; its setup and hold are the ECO stage's estimate after the first
+round's repair, before that round was routed.
+r44 is a clean run of commit 2164904 (the recovered-clock muxes beside the
+PHY pins) with ``DROUTE_THREADS=8``; its setup and hold are the ECO
+stage's third round on the flow's extraction, and its sign-off had not
+ended when the row was written.

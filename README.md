@@ -11,19 +11,57 @@ and sends finished lines to the host FPGA over a 48-bit output port at
 ![Routed chip](doc/images/gwadar_routed.png)
 
 The picture shows the routed chip (`flow/image.tcl` on the final database
-of run r42, reduced to 1200 pixels): the PHY in the south-west corner with
+of run r44, reduced to 1200 pixels): the PHY in the south-west corner with
 its own pad segment, the four link buffers beside it, the eight frame banks
 in two columns in the north-east with 200 um channels, and the standard
 cells and wires between them.
 
 ## Status
 
-**Not signed off: SIGNOFF FAIL.** The figures on this page come from run
-r42 (`runs/r42_link_mends_spi_region.rst`), the layout of commit dfdaca4,
-whose RTL (commit 496a1f0) mends the three link-path faults and whose
-floorplan puts the SPI target beside its pads, as described below, unless a
-row names another run. It ran in a fresh clone of that commit with an
-empty build folder, in two steps:
+**Not signed off.** The RTL is frozen at commit 96faa4b, which bounds the
+wait for a disabled link's owed commit and drops or flushes a commit that
+arrives after its group has passed the tag (see *Since run r42*). No layout
+of that RTL has been through the sign-off command yet:
+
+* **r44** (commit 2164904, `runs/r44_restart_drop_mux_pins.rst`) is the
+  layout of the picture above: the frozen RTL with each recovered clock's
+  test clock mux fixed beside its PHY pin. It ran in a fresh clone with an
+  empty build folder (`make gds views finish DROUTE_THREADS=8
+  CLOCK_DETOURS_ALLOWED=2`, 4 h 10 min beside run r43 and the landing
+  checks). Global route: overflow 0, 2 core clock detours of 1,819 (1.7
+  and 1.8 times, allowed by the setting), 0 of 21 SPI tree nets, and the
+  four `rxN_clk` pins at 11.0 to 15.5 fF (slow corner, global-route
+  estimate; r42's global routes gave 98 to 261 fF). Detailed route: 0
+  violations. The ECO stage kept its third round, which leaves no setup,
+  hold, capacitance or slew miss on a cell pin in either mode at either
+  corner on the flow's extraction (func: setup +0.194 ns at the slow
+  corner, hold +0.103 ns at the fast corner; shift: setup +0.295 ns, hold
+  +0.103 ns). Its `make signoff` step (`SIGNOFF_ARGS=--record
+  SIGNOFF_JOBS=8`) started once the layout was done and had not ended when
+  this page was written: after 10 minutes, rebuilt 4 of 4 items, design 14 of 14, size 2 of 2, structure 7 of 7, bench 17 of 17 (12 runs), antenna 1 of 1, crossings 21 of 21, placement 3 of 3, equiv 6 of 6 and coverage 3 of 3 had passed and no group had failed. No verdict, and none of
+  the groups that decide r42's failures (electrical, clocks, rtl), had
+  come out, so r44 is not signed off and this page does not claim its
+  result.
+
+* **r43** (commit 96faa4b with r42's flow, `runs/r43_disable_wait_bound.rst`)
+  stopped in the ECO stage: the timing ECO's antenna rounds left one net
+  (`test_mode` into the `rx2_clk` mux's select) at a cumulative ratio of
+  260 against 200. Commit ffaa107 changes those rounds; no run has used it
+  yet.
+
+The sign-off command has judged this RTL's function in part: `signoff run
+signoff/gwadar.toml --only lock,design,bench,coverage,mutants` on commit
+adeddbd passes all five groups (bench 17 of 17 items, 12 runs, 74 s
+together; coverage 3 of 3; mutants 2 of 2 with the same three survivors),
+and the crossings group passes 23 of 23 on r43's floorplan netlist.
+
+### Last sign-off: run r42
+
+The sign-off figures below come from run r42
+(`runs/r42_link_mends_spi_region.rst`), the layout of commit dfdaca4,
+whose RTL (commit 496a1f0) is one change older than the frozen RTL. It
+ran in a fresh clone of that commit with an empty build folder, in two
+steps:
 
     make gds views finish DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=2
     make signoff DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=2 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8
@@ -33,32 +71,25 @@ record, and no stage ran again. Two core clock detours were allowed from
 the start, as in r40's second part; r42 has two, both in the channel
 between link buffers 0 and 1.
 
-The command ended **SIGNOFF FAIL**: the electrical, clocks and rtl groups fail, routing is open on its `tool:` row, and 24 groups had passed when this page was written, with the DRC group and the project's checks still running (see the run record for their result). The SPI
-output register's port skew in shift mode, which failed r40, now passes:
-the SPI tree stands inside its region with no detour. Three groups
-fail:
+The command ended **SIGNOFF FAIL**: the electrical, clocks and rtl groups
+fail, routing is open on its `tool:` row, and 24 groups had passed when
+the DRC group and the project's checks after the command were stopped
+with the machine (their result was not recorded). The SPI output
+register's port skew in shift mode, which failed r40, passes. Three
+groups fail:
 
 * **electrical**, 13 of 19 items: the PHY's `rx1_clk` output pin drives
   343.7 fF at the slow corner (307.4 typical, 271 fast) against the PHY
   view's 200 fF, and `place22978/X` 306.3 fF against 300 fF at the slow
-  corner. The pin drives link 1's test clock mux across the crowded
-  channel between link buffers 0 and 1 with no buffer at the pin, and the
-  ECO stage's limit mend does not buffer a clock root at a macro pin.
+  corner. The pin drove link 1's test clock mux 1,889 um up the crowded
+  channel between link buffers 0 and 1. Commit 2164904 fixes each mux
+  beside its pin (run r44).
 * **clocks**, 11 of 14 items: the functional `out_clk` port skew is
   0.763 ns at the slow corner and 0.577 ns at the typical corner against
   0.5 ns, at `u_core.port_data[39]` (clock at 3.402 ns, mean 2.638 ns, 2
-  of 54 port registers over). The output clock's tree zigzags between the
-  banks to that north-edge register; the flow reports that tree's detours
-  (12 of 171 nets, up to 3.4 times) and does not check them. The third
-  item asks for the removal of the `signoff/pending` row of r40's shift
-  port skew, which this commit removes.
-
+  of 54 port registers over). The third item asked for the removal of the
+  `signoff/pending` row of r40's shift port skew, which is removed.
 * **rtl**, 5 of 6 items: the register comparison, described below.
-
-Routing is open on its `top_layer` `tool:` row alone, tried again with
-signoff 1.6d. None of the failures was mended in this session: the first
-two need a flow change and a new layout run, and the third needs a look
-at the check's second read.
 
 | figure | run r42 | run r40 (previous RTL) |
 |---|---|---|
@@ -87,23 +118,65 @@ the bond pad abuts the pad cell's strip, both inside metal of the same net
 resistance of a minimum-width wire (about 10.7 ohm against 1.14 ohm), and
 `tests/signoff/coax_routes.py` gives the drawn figures.
 
-The rtl check failed inside r42 (5 of 6 items): under its second,
-optimised read of the RTL, 403 of 10,085 registers' next states differ and
-74 registers of the RTL and 50 of the netlist find no partner (for example
-`u_core.u_reassembler.rest_idle_q[1]` and `u_core.group_loss[0]`). Its first read ran
-about an hour beside the other groups and the hand-off and picture jobs of
-this run. The check passed inside r30, r31, r34, r36, r39 and r40 and
-failed the same way inside r26, r28 and r37. What starts the second read is
-not shown. None of the points that it lists is a register that commit
-496a1f0 added or changed (the commit counts, the disable wait, the lock
-pin path); the list was not examined further, so it is not known whether
-it is a pairing fault of the check or a real difference.
+The rtl check failed inside r42 (5 of 6 items). Its folder shows the
+order: the first read of the RTL (`read_slang-written`) ran from the
+check's start for an hour, beside the other groups, and the second,
+optimised read followed and failed. Its `points.txt` lists 401 registers
+that it could not pair, 124 that stand in one netlist only, 8 undecided
+CRC bits and 2 that differ (`grouped_core` of link 0 and the reassembler's
+`skip_armed_q`). The unpaired registers are named differently on the two
+sides: synthesis names each flip-flop after its output net, so the
+reassembler's `group_loss_q[0]` is `u_core.group_loss[0]` in the netlist,
+and the command's help says that proofs are quicker when flip-flops keep
+their names. The check passed inside r30, r31, r34, r36, r39 and r40 and
+failed the same way inside r26, r28 and r37, each time beside other work on
+the machine. Whether the two differing registers are a pairing fault or a
+real difference was not examined.
 
-The RTL is frozen at commit 496a1f0. Run r40 (commit 030db29, SIGNOFF FAIL
-on the shift port skew) is the last full run of the previous RTL, and run
-r39 (commit 71b5e24, SIGNOFF OPEN with only the `top_layer` row open) the
-last of the RTL frozen at commit 26c43d3. Release 1.0 (commit 6429c0c, run
-r20) is SIGNOFF FAIL and is superseded by these runs for every figure.
+Run r40 (commit 030db29, SIGNOFF FAIL on the shift port skew) is the last
+full run of the RTL before 496a1f0, and run r39 (commit 71b5e24, SIGNOFF
+OPEN with only the `top_layer` row open) the last of the RTL frozen at
+commit 26c43d3. Release 1.0 (commit 6429c0c, run r20) is SIGNOFF FAIL and
+is superseded by these runs for every figure.
+
+## Since run r42
+
+The RTL changed at commit 96faa4b. Three faults remained in the link
+disable path with a PHY that stops `rxN_clk` at once (design review rows
+D10 to D12):
+
+* **A disabled link held its group back** (D10). The wait of D2 for a
+  commit still in the pointer handshake had no bound, so a clock stopped at
+  the commit's edge held the group until the link was enabled again, and
+  the group's other links filled. The wait now ends 63 core cycles (548 ns)
+  after `link_en` falls; the packet is then lost and its tag skipped and
+  counted.
+* **A reset did not end that wait** (D11). `link_reset` or `core_reset`
+  now ends it at once, and a commit owed at a reset or at the end of the
+  wait counts as flushed: the core keeps the link in flush, out of the
+  start and skip rules, until the commit has crossed.
+* **A late commit became a head** (D12). Besides the flushed commit of
+  D11, an end code sampled one or two edges before the stop was committed
+  at the restart, because the run synchronizers saw no edge while the clock
+  was stopped. Once a link has been disabled for 16 core cycles, the core
+  clears a restart synchronizer in `link_rx`, whose release keeps the
+  receiver idle for the first two edges after the restart.
+
+The bench run `restarts` has three new steps (`disable_wait_end`,
+`disable_reset`, `late_commit`), each failing on the RTL of commit 496a1f0
+and passing on 96faa4b, and the PHY model can drop a channel's bytes while
+it is off (`drop_while_off`). The twelve runs now take 74 s together in
+the sign-off bench group (50 s before), over the 40 s that the command
+advises for its gate-level and mutant runs.
+
+The floorplan changed at commit 2164904: each recovered clock's test clock
+mux is fixed beside its PHY pin, beyond the keep-out, so that the pin
+drives a wire of about 50 um instead of running up the link channel. The
+ECO stage now keeps, among timed rounds that meet timing, the one with the
+fewest limit misses (commit 2ef362e).
+
+No ECO script or patch was written for these changes. They went through
+new layout runs, described in the status above.
 
 ## Since run r40
 
@@ -267,15 +340,26 @@ its figure and cause. The clock detours are a project check and stand
 here and in the run records.
 
 * **Capacitance at the PHY's `rx1_clk` pin** (electrical group, run r42):
-  343.7 fF against the PHY view's 200 fF at the slow corner (307.4 fF
-  typical, 271 fF fast), and 306.3 fF against 300 fF at `place22978/X`
-  at the slow corner. The pin drives the test clock mux of link 1 at
-  (708, 1251) um, about 38 um further up the crowded channel between link
-  buffers 0 and 1 than in r40, with no buffer at the pin, and the ECO
-  stage's limit mend does not buffer a clock root at a macro pin. r40's
-  layout met the limit. This keeps r42 at SIGNOFF FAIL. A buffer placed
-  at each recovered clock's PHY pin, or the recovered clocks' root nets
-  held to the detour check, is the planned mend; neither is written.
+  343.7 fF against the PHY view's 200 fF at the slow corner, and 306.3 fF
+  against 300 fF at `place22978/X`. Commit 2164904 fixes each recovered
+  clock's test clock mux 45 to 68 um from its PHY pin, beyond the
+  keep-out. On r44's global routes the four pins drive 11.0 to 15.5 fF at
+  the slow corner (global-route estimate); r44 has not been through the
+  sign-off command. The mux now drives the wire up the link channel, which
+  made the recovered-clock trees up to 0.48 ns longer (rx1) on a trial's
+  global routes, with capture hold still positive there.
+* **The functional `out_clk` port skew** (clocks group, run r42): 0.763 ns
+  against 0.5 ns at `port_data[39]`. On r42's global routes the late
+  registers hang below tree-builder nets that run through the closed
+  channels between the banks (`clknet_2_2_1` at 3.2 times and `clknet_4_8_1`
+  at 2.2 times their spanning trees) and a leaf repeater whose net goes
+  round bank 3 at 2.6 times, while the port balance in `flow/cts.tcl` works
+  on placement estimates and even put two delay buffers ahead of that
+  leaf. A trial that routed the leaf repeaters round the banks made the
+  spread worse (0.939 ns) and is not in the flow. A designed top for the
+  `out_clk` tree, or a balance on global-route estimates, is the next step;
+  neither is written. On r44's global routes the port registers' clocks
+  spread from 2.391 to 2.984 ns (mean 2.583) at the slow corner.
 * **The top-layer check**, the command's fault described under *Status*,
   with `tests/signoff/signal_layers.py` standing in.
 * **Coax route resistance.** The command's extraction gives the 2 um coax
@@ -299,10 +383,16 @@ here and in the run records.
   placement's congestion: r39's routes had none. The channel is as crowded
   as before (Metal4 full from y 770 to 1526 um on r31's routes). The wider
   central channel that the plan names as the next step is not taken.
-* **ECO round ranking.** The ECO stage ranks rounds that all leave a limit
-  miss alike, and then by worst slack, so r42 kept round 2 with 6 limit
-  misses over all modes and corners against another round's 4 at the same
-  slack (0.141 ns).
+* **ECO antenna rounds.** Runs r43 and r44 each left one net after an
+  antenna round of the timing ECO at a cumulative ratio of 224 to 260
+  against 200. In r43 three rounds, each adding one diode to the old wires,
+  left it and the stage stopped; in r44 the second round mended it. Commit
+  ffaa107 routes such a net afresh from a new global route in each later
+  round, widens the decap clearance and allows five rounds. No run has
+  used it yet.
+* **Bench time.** The twelve runs take 74 s together in the sign-off bench
+  group, over the 40 s that the command advises, which slows its
+  gate-level and mutant runs.
 * **Mutants.** Three drawn mutants survive and cannot be seen at the pins
   (the specification's section "Verification" says why).
 * **Setup and hold margin.** r40 meets setup by 20 ps, on a path from
@@ -333,7 +423,11 @@ here and in the run records.
 
 The runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 
-* **r42** is the layout of this page (commit dfdaca4, RTL 496a1f0): a
+* **r44** is the layout of commit 2164904 (RTL 96faa4b, the muxes beside
+  the PHY pins); see *Status* and `runs/r44_restart_drop_mux_pins.rst`.
+* **r43** laid out commit 96faa4b with r42's flow and stopped in the ECO
+  stage on one antenna net.
+* **r42** is the last layout through the sign-off command (commit dfdaca4, RTL 496a1f0): a
   clean run with two core clock detours allowed, SIGNOFF FAIL on the
   electrical, clocks and rtl groups, with the shift-mode SPI port skew
   of r40 passing.
