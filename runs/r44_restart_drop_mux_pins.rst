@@ -79,6 +79,12 @@ was written it had not ended, and these groups had passed::
    PASS  placement    3 of 3 items passed, 235 s
    PASS  equiv        6 of 6 items passed, 236 s
    PASS  coverage     3 of 3 items passed, 346 s
+   PASS  power        5 of 5 items passed, 934 s
+   OPEN  routing      5 of 6 items passed, 1390 s
+   PASS  grid         19 of 19 items passed, 1523 s
+
+Routing is open on its ``top_layer`` ``tool:`` row alone, the 75 pad nets
+on TopMetal2 as in r42.
 
 No other group had reported, so the verdict, and the groups in which r42
 failed (electrical, clocks, rtl), are not known. ``runs/signoff.csv`` is

@@ -38,7 +38,11 @@ of that RTL has been through the sign-off command yet:
   corner, hold +0.103 ns at the fast corner; shift: setup +0.295 ns, hold
   +0.103 ns). Its `make signoff` step (`SIGNOFF_ARGS=--record
   SIGNOFF_JOBS=8`) started once the layout was done and had not ended when
-  this page was written: after 10 minutes, rebuilt 4 of 4 items, design 14 of 14, size 2 of 2, structure 7 of 7, bench 17 of 17 (12 runs), antenna 1 of 1, crossings 21 of 21, placement 3 of 3, equiv 6 of 6 and coverage 3 of 3 had passed and no group had failed. No verdict, and none of
+  this page was written: after 27 minutes, rebuilt 4 of 4 items, design 14 of 14, size 2 of 2,
+  structure 7 of 7, bench 17 of 17 (12 runs), antenna 1 of 1, crossings 21
+  of 21, placement 3 of 3, equiv 6 of 6, coverage 3 of 3, power 5 of 5 and
+  grid 19 of 19 had passed, routing was open on its `top_layer` `tool:` row
+  alone (75 pad nets, as in r42), and no group had failed. No verdict, and none of
   the groups that decide r42's failures (electrical, clocks, rtl), had
   come out, so r44 is not signed off and this page does not claim its
   result.
