@@ -62,6 +62,41 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
+
+# Route the core and SPI clock trees ahead of the signal nets
+# The global router orders nets with a non-default rule before all others.
+# In the channel between link buffers 0 and 1 the signal nets fill Metal4,
+# and core clock nets that cross it, routed in the ordinary order, were
+# taken round it (run r45's first routes: the feed of trunk buffer 14 at
+# 1.7 times and tap 10's net at 1.8 times its spanning tree). A rule with
+# the layers' own width and spacing gives these trees that precedence in
+# every routing pass of this stage without taking more tracks. It is taken
+# off the nets before the database is written, so that the later stages
+# see ordinary nets.
+proc clock_route_nets {block} {
+  set nets [clock_tree_nets [pad_clock_net $block core_clk]]
+  set spi_root [$block findNet u_core.spi_clk_int]
+  if {$spi_root eq "NULL"} {
+    error "route_global: no clock net u_core.spi_clk_int"
+  }
+  foreach net [clock_tree_nets $spi_root] {
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+create_ndr -name clock_first -spacing "*1" -width "*1"
+set clock_first [$block findNonDefaultRule clock_first]
+set clock_first_nets [clock_route_nets $block]
+foreach net $clock_first_nets {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    error "route_global: clock net [$net getName] already has a non-default rule"
+  }
+  $net setNonDefaultRule $clock_first
+}
+puts "route_global: [llength $clock_first_nets] core and SPI clock nets routed first"
+
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $::env(BUILD_DIR)/reports/7_congestion.rpt
 
@@ -106,6 +141,18 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 report_design_area
+
+# Take the routing precedence off the clock nets again. The routing passes
+# above may have added nets to the trees, so the rule is taken off every net
+# that has it, and the rule itself stays unused in the database.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq $clock_first} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "route_global: routing precedence taken off $cleared clock nets"
 write_db $::env(OUTPUT)
 
 # Count the overflow that the last routing pass left
