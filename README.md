@@ -505,7 +505,7 @@ Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, scan, power grid and placement, with timing reports in `build/gwadar/reports` |
 | `make cts` | clock trees (the core clock's own trunk and taps; tree buffers that would land in a link region away from all their loads taken to their loads first), functional repair at both corners, port repair at the slow corner, shift-mode hold repair |
-| `make groute` | SRAM pin diodes, global routing with repair on its estimate; the core clock's detour check, which stops the flow above `CLOCK_DETOURS_ALLOWED` (default 0), and a report of the SPI and output clocks' detours |
+| `make groute` | SRAM pin diodes, global routing with repair on its estimate, the core and SPI clock trees routed ahead of the signal nets; the core and SPI clocks' detour check, which stops the flow above `CLOCK_DETOURS_ALLOWED` (default 0), and a report of the output clock's detours |
 | `make droute` | decap cells, detailed routing, antenna repair on the detailed routes |
 | `make eco` | the ECO stage on the routed database: the routing stage's unrouted diodes removed from the nets that still break an antenna rule, decaps cleared round those nets' gates, antenna repair and detailed routing again; then the timing and electrical repair on the extracted routes in `ECO_TIMING_ROUNDS` rounds (default 2), a net over its capacitance limit whose route is longer than `ECO_SPLIT_UM` gets buffers on that route; where setup repair leaves a miss, buffer runs along detours on the worst paths taken out and the limits and setup repaired again (`ECO_DETOUR_*`); each round's changed nets routed with a full global route, and the session stops on any signal net left without wires; the result extracted and timed one mode and corner a session, one more round (`ECO_EXTRA_ROUNDS`, default 1) while a miss is left, and the timed round with the best worst slack kept (`ECO_TIMING=0` stops after the antenna repair) |
 | `make finish` | filler, the coax routes as regular wiring with their ports' route shapes and bond pad joins, the final database, DEF and netlist, with extracted timing reports |
