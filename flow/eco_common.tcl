@@ -62,6 +62,84 @@ proc antenna_nets {report} {
   return $nets
 }
 
+# The input pins that break a rule, as "instance/pin" names, from the
+# checker's report: a pin's block runs from its "Pin:" line to the next pin
+# or net
+proc antenna_pins {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  set pin ""
+  foreach line [split $text \n] {
+    if {[regexp {^Net: } $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match *(VIOLATED)* $line]} {
+      if {$pin eq ""} {
+        error "eco: a violation outside any pin's block in $report"
+      }
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Put a diode beside each named input pin, on the pin's net, and legalize
+# the diodes alone with every other placed cell locked, into the sites that
+# free_decaps emptied. Returns the number of diodes.
+proc pin_diodes {block pins} {
+  set master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+  if {$master eq "NULL"} {
+    error "eco: no cell $::env(DIODE_CELL)"
+  }
+  set diodes {}
+  foreach pin $pins {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
+      error "eco: antenna pin $pin has no instance part"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: antenna pin $pin: no instance $inst_name"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: antenna pin $pin is not on a net"
+    }
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $master [fresh_name $block eco_pin_diode]]
+    [$diode findITerm A] connect [$iterm getNet]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+  }
+  if {[llength $diodes] == 0} {
+    return 0
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    error "eco: legalizing the pin diodes stopped: $message"
+  }
+  check_placement -verbose
+  return [llength $diodes]
+}
+
 # Repair antennas with every placed cell locked
 # The repair legalizes its diodes, and on run r17's database that moved two
 # routed buffers off their wires, so that the next detailed route stopped on

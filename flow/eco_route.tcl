@@ -53,15 +53,20 @@ puts "eco: detailed routing of the timing ECO took [expr {[clock seconds] - $sta
 set nets [antenna_nets $::env(BUILD_DIR)/reports/8_eco_timing_antennas.rpt]
 puts "eco: [llength $nets] nets break the antenna rules after the timing ECO"
 for {set round 0} {$round < 5 && [llength $nets] > 0} {incr round} {
-  # Route a net that a round left broken afresh, from a new global route, so
-  # that the repair's diodes are judged on the routes that the detailed router
-  # will follow. Runs r43 and r44 each kept one net at a ratio of 224 to 260
-  # through three rounds that added a diode to the old wires each time.
-  if {$round > 0} {
-    unroute_broken_nets $block $nets 0
-  }
   set reach [expr {$::env(ECO_DECAP_REACH_UM) * ($round + 1)}]
   puts "eco: [free_decaps $block [gate_points $block $nets] $reach] decap cells removed"
+  # A net that a round left broken gets a diode beside each input pin that
+  # breaks a rule, on the checker's report of the detailed routes, and is
+  # then routed afresh from a new global route. The repair below judges the
+  # new net on its global route alone: in run r45 it found no violation
+  # there on a net (test_mode's fanout to the inverter and the SPI clock
+  # mux's select) that the detailed route took to a Metal3 cumulative ratio
+  # of 223 against 200 in two rounds running.
+  if {$round > 0} {
+    set pins [antenna_pins $::env(BUILD_DIR)/reports/8_eco_timing_antennas.rpt]
+    puts "eco: [pin_diodes $block $pins] diodes beside the pins [join $pins {, }]"
+    unroute_broken_nets $block $nets 0
+  }
   locked_repair_antennas $block
   global_connect
   detailed_route -output_drc $::env(BUILD_DIR)/reports/8_eco_timing_drc.rpt \
