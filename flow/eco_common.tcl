@@ -115,16 +115,24 @@ proc pin_diodes {block pins} {
     set box [$iterm getBBox]
     set diode [odb::dbInst_create $block $master [fresh_name $block eco_pin_diode]]
     [$diode findITerm A] connect [$iterm getNet]
+    # A diode outside the pin's region would be kept out of it by the
+    # legalizer: in run r45 the diode of the SPI clock mux's select landed
+    # 100 um away, joined above Metal3, and left the ratio as it was
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $diode
+    }
     $diode setLocation [$box xMin] [$box yMin]
     $diode setPlacementStatus PLACED
-    lappend diodes $diode
+    lappend diodes [list $diode $box]
   }
   if {[llength $diodes] == 0} {
     return 0
   }
+  set new [lmap item $diodes {lindex $item 0}]
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -137,6 +145,13 @@ proc pin_diodes {block pins} {
     error "eco: legalizing the pin diodes stopped: $message"
   }
   check_placement -verbose
+  set dbu [$block getDbUnitsPerMicron]
+  foreach item $diodes {
+    lassign $item diode box
+    lassign [$diode getLocation] x y
+    puts [format "eco: diode %s %.1f um from its pin" [$diode getName] \
+      [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]]
+  }
   return [llength $diodes]
 }
 
