@@ -183,7 +183,7 @@ eco: $(BUILD_DIR)/8_eco.odb
 
 $(BUILD_DIR)/8_eco.stamp: $(BUILD_DIR)/8_droute.odb FORCE | $(LOG_DIR)
 	@$(call stamp,$(ECO_VARS),$(BUILD_DIR)/8_droute.odb flow/eco.tcl flow/eco_common.tcl flow/eco_diodes.tcl flow/eco_antenna.tcl flow/eco_extract.tcl \
-	  flow/eco_timing.tcl flow/eco_route.tcl flow/libraries.tcl $(TECH_LEF) $(FUNC_SDC) $(SHIFT_SDC))
+	  flow/eco_timing.tcl flow/eco_route.tcl flow/eco_antenna_round.tcl flow/libraries.tcl $(TECH_LEF) $(FUNC_SDC) $(SHIFT_SDC))
 
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.stamp
 	time OUTPUT=$@.tmp $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/8_eco.log

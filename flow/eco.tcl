@@ -17,6 +17,28 @@ proc session {script settings {log ""}} {
   puts "eco: $script took [expr {[clock seconds] - $started}] s"
 }
 
+# Antenna rounds after a routing session, each in a session of its own, up
+# to round 4, while the session's list of antenna nets is not empty. The
+# stage stops on any net that round 4 leaves.
+proc antenna_rounds {db log_stem} {
+  for {set round 1} {1} {incr round} {
+    set channel [open $db.antenna_nets]
+    set nets [lsearch -all -inline -not -exact [split [string trim [read $channel]] \n] {}]
+    close $channel
+    if {[llength $nets] == 0} {
+      return
+    }
+    if {$round > 4} {
+      error "eco: the timing ECO leaves [llength $nets] antenna nets ([join $nets {, }]) after round [expr {$round - 1}]"
+    }
+    puts "eco: antenna round $round on [llength $nets] nets ([join $nets {, }]) in a session of its own"
+    routing_session flow/eco_antenna_round.tcl [list ECO_INPUT=$db ECO_OUTPUT=$db.round ECO_ROUND=$round] \
+      ${log_stem}_antenna$round.log
+    file rename -force $db.round $db
+    file rename -force $db.round.antenna_nets $db.antenna_nets
+  }
+}
+
 # Run a session that routes, and run it once more if the router's final
 # check stops on DRT-0206. On run r11's database (timing ECO) and on run
 # r17's (antenna repair) that check found nets broken whose pins the session
@@ -199,6 +221,7 @@ for {set round 1} {1} {incr round} {
   set net_lists [list [file rootname $func_db]_nets.txt [file rootname $shift_db]_nets.txt]
   routing_session flow/eco_route.tcl [list ECO_INPUT=$shift_db "ECO_NETS=$net_lists" ECO_OUTPUT=$routed] \
     $::env(BUILD_DIR)/eco/8_eco_round${round}_route.log
+  antenna_rounds $routed $::env(BUILD_DIR)/eco/8_eco_round${round}_route
   set input $routed
   if {$round < $rounds} {
     continue
@@ -221,6 +244,7 @@ if {$::env(ECO_LIMIT_MEND) && $worst >= 0 && $limits > 0} {
     ECO_SPEF=$::env(BUILD_DIR)/eco/8_eco ECO_OUTPUT=$mend_func]
   routing_session flow/eco_route.tcl [list ECO_INPUT=$mend_func "ECO_NETS=[file rootname $mend_func]_nets.txt" \
     ECO_OUTPUT=$mend_db] $::env(BUILD_DIR)/eco/8_eco_mend_route.log
+  antenna_rounds $mend_db $::env(BUILD_DIR)/eco/8_eco_mend_route
   set missed [time_result $mend_db $::env(BUILD_DIR)/eco/8_eco]
   puts "eco: the limit mend leaves $missed of 4 modes and corners with a setup, hold or limit miss"
   set routed $mend_db

@@ -155,6 +155,16 @@ proc pin_diodes {block pins} {
   return [llength $diodes]
 }
 
+# Write the nets that still break an antenna rule, one a line, for the
+# next antenna round (an empty file when none is left)
+proc write_antenna_list {file nets} {
+  set channel [open $file w]
+  foreach name $nets {
+    puts $channel $name
+  }
+  close $channel
+}
+
 # Repair antennas with every placed cell locked
 # The repair legalizes its diodes, and on run r17's database that moved two
 # routed buffers off their wires, so that the next detailed route stopped on

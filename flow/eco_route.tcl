@@ -49,30 +49,24 @@ detailed_route -output_drc $::env(BUILD_DIR)/reports/8_eco_timing_drc.rpt \
   -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 puts "eco: detailed routing of the timing ECO took [expr {[clock seconds] - $started}] s"
 
-# Repair the antennas that the new routes break, up to three rounds
+# Repair the antennas that the new routes break, on the detailed routes
+# A net that this repair leaves is taken up by later rounds, each in an
+# OpenROAD session of its own (flow/eco_antenna_round.tcl, run from
+# flow/eco.tcl): within one session the detailed router keeps the routes it
+# made, and a net whose wires a later round destroyed here came back
+# unchanged (run r45: the same net at the same Metal3 cumulative ratio of
+# 223.20 against 200 after each round, while a fresh session routed it
+# again on Metal5 and left no antenna net).
 set nets [antenna_nets $::env(BUILD_DIR)/reports/8_eco_timing_antennas.rpt]
 puts "eco: [llength $nets] nets break the antenna rules after the timing ECO"
-for {set round 0} {$round < 5 && [llength $nets] > 0} {incr round} {
-  set reach [expr {$::env(ECO_DECAP_REACH_UM) * ($round + 1)}]
-  puts "eco: [free_decaps $block [gate_points $block $nets] $reach] decap cells removed"
-  # A net that a round left broken gets a diode beside each input pin that
-  # breaks a rule, on the checker's report of the detailed routes, and is
-  # then routed afresh from a new global route. The repair below judges the
-  # new net on its global route alone: in run r45 it found no violation
-  # there on a net (test_mode's fanout to the inverter and the SPI clock
-  # mux's select) that the detailed route took to a Metal3 cumulative ratio
-  # of 223 against 200 in two rounds running.
-  if {$round > 0} {
-    set pins [antenna_pins $::env(BUILD_DIR)/reports/8_eco_timing_antennas.rpt]
-    puts "eco: [pin_diodes $block $pins] diodes beside the pins [join $pins {, }]"
-    unroute_broken_nets $block $nets 0
-  }
+if {[llength $nets] > 0} {
+  puts "eco: [free_decaps $block [gate_points $block $nets] $::env(ECO_DECAP_REACH_UM)] decap cells removed"
   locked_repair_antennas $block
   global_connect
   detailed_route -output_drc $::env(BUILD_DIR)/reports/8_eco_timing_drc.rpt \
     -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
   set nets [antenna_nets $::env(BUILD_DIR)/reports/8_eco_timing_antennas.rpt]
-  puts "eco: round $round leaves [llength $nets] nets that break the antenna rules"
+  puts "eco: round 0 leaves [llength $nets] nets that break the antenna rules"
 }
 
 # Fail on any violation that routing left
@@ -84,9 +78,10 @@ if {$markers == 0 && [string trim $text] ne ""} {
   error "eco: the router's violation report holds lines that were not read"
 }
 puts "eco: $markers routing violations, [llength $nets] antenna nets after the timing ECO"
-if {$markers > 0 || [llength $nets] > 0} {
+if {$markers > 0} {
   error "eco: the timing ECO leaves $markers routing violations and [llength $nets] antenna nets"
 }
+write_antenna_list $::env(ECO_OUTPUT).antenna_nets $nets
 
 check_placement -verbose
 report_design_area
