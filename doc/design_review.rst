@@ -343,7 +343,12 @@ that is still open says why.
        1,748, and the same in run r33's clean build with no allowance.
        The wider central channel that the plan names was tried in
        run r32b only as a narrower one (200 um, to widen the link channel),
-       which gave three detours.
+       which gave three detours. Runs r40 to r44: two in the channel between link
+       buffers 0 and 1, where the signal nets fill Metal4, let through with
+       ``CLOCK_DETOURS_ALLOWED=2``. Run r45: the global route stage routes
+       the core and SPI clock trees ahead of the signal nets, and none of
+       1,819 core clock nets and 21 SPI tree nets is over the limit at the
+       default of none allowed.
    * - C1
      - With banks 0 and 4 at y = 1533 um, bank 4 stands level with the
        ``out_clk`` and ``out_fwd_clk`` pads in the middle of the east edge

@@ -17,8 +17,10 @@ The chip is not signed off. Every figure below names the run that made it.
 The RTL is frozen at commit 96faa4b, which bounds the wait for a disabled
 link's owed commit and discards a commit that crosses after its group has
 passed the tag. No layout of that RTL has been through the sign-off command
-yet (run r44, the layout of commit 2164904, had not reached it when these
-notes were written).
+yet. Run r44, the layout of commit 2164904, had not reached it when these
+notes were written. Run r45, at the default settings, passes global route
+with no core or SPI clock detour and was stopped in the ECO stage (see
+its run record).
 The last sign-off run, r42, is the layout of commit dfdaca4, whose RTL
 (commit 496a1f0) mends a packet committed just before a disable, start
 codes while the lock is low and the lock pin path's hold time, and whose
@@ -751,14 +753,15 @@ of the sign-off configuration.
        2.79 fF on 22.2 um of 2 um Metal2. No timing path uses these nets.
        Not in the open items of the configuration.
    * - Core clock detours
-     - 2 of 1,765 core clock nets are routed over 1.5 times their pins'
-       spanning tree on the global routes of run r42 (1.7 and 1.9 times;
-       r40: 2.1 and 2.3 times)
-     - Unmet; r42 ran with ``CLOCK_DETOURS_ALLOWED=2`` (run r39: 0 of
-       1,748). Both nets lie in the channel between link buffers 0 and 1.
-       The clock nets share one global route with the signal nets, so a
-       change of placement brings detours back. A project check, not in the
-       open items of the configuration.
+     - None of 1,819 core clock nets and none of 21 SPI tree nets is routed
+       over 1.5 times its pins' spanning tree on the global routes of run
+       r45, at the default of none allowed
+     - Met. The global route stage routes both trees ahead of the signal
+       nets. On the same placement in the ordinary order, two nets in the
+       channel between link buffers 0 and 1, where the signal nets fill
+       Metal4, were routed at 1.7 and 1.8 times. Judged on that one
+       placement. A project check, not in the open items of the
+       configuration.
    * - Package
      - Package figures are assumed
      - No package drawing yet. Not in the open items of the configuration.

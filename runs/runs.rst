@@ -66,6 +66,7 @@ r41    groute (stop)    4         -              -             -         0      
 r42    sign-off (part)  4         +0.148 ns      0             +0.14 ns  0         0      -
 r43    eco (stop)       4         +0.083 ns      0             +0.15 ns  0         0      -
 r44    layout           4         +0.194 ns      0             +0.10 ns  0         0      -
+r45    ECO (stopped)    4         -0.315 ns      -0.629 ns     +0.05 ns  0         0      -
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -190,3 +191,10 @@ r44 is a clean run of commit 2164904 (the recovered-clock muxes beside the
 PHY pins) with ``DROUTE_THREADS=8``; its setup and hold are the ECO
 stage's third round on the flow's extraction, and its sign-off had not
 ended when the row was written.
+r45 is ``make signoff SIGNOFF_ARGS=--record`` at the default settings in
+a clone of commit 77f091f, moved on to commits e68cd9d (the clock trees
+routed first: no core or SPI clock detour at global route), 4a4c48e and
+8971a50; its setup and hold are the flow's reports after global route, its
+DRC column the detailed route's, and it was stopped three times in the ECO
+stage on one antenna net that the rounds inside one session could not
+mend.

@@ -21,7 +21,32 @@ cells and wires between them.
 **Not signed off.** The RTL is frozen at commit 96faa4b, which bounds the
 wait for a disabled link's owed commit and drops or flushes a commit that
 arrives after its group has passed the tag (see *Since run r42*). No layout
-of that RTL has been through the sign-off command yet:
+of that RTL has been through the sign-off command yet.
+
+`make signoff` at the default settings, from a clean checkout of commit
+77f091f, stopped in the global route stage on two core clock detours,
+because runs r40 to r44 had allowed two (`CLOCK_DETOURS_ALLOWED=2`). Since
+then:
+
+* **r45** (`runs/r45_clock_first_routes.rst`): `make signoff
+  SIGNOFF_ARGS=--record` at the default settings.
+  * **Global route.** The stage now routes the core and SPI clock trees
+    ahead of the signal nets (commit e68cd9d). It passes with 0 core
+    clock detours of 1,819 and 0 of 21 SPI tree nets, at the default of
+    none allowed, with overflow 0. The same placement routed in the
+    ordinary order had the two detours of the stop.
+  * **Detailed route:** 0 violations, and 0 antenna nets after its
+    repair.
+  * **ECO stage.** The stage's antenna rounds could not mend one net, the
+    fanout of `test_mode` at a Metal3 cumulative ratio of 223.20 against
+    200. Within one session the detailed router routed it again unchanged
+    after each round. The run was stopped three times, once for each mend
+    of those rounds (commits e68cd9d, 4a4c48e and 8971a50).
+  * **The last mend** (commit ddc92a0) runs each later round in a session
+    of its own. One such round on this layout's database left no antenna
+    net. The full ECO stage, the final stage, the GDS and the sign-off
+    command have not run with it. So `make signoff` at the default
+    settings is not yet shown to reach a verdict.
 
 * **r44** (commit 2164904, `runs/r44_restart_drop_mux_pins.rst`) is the
   layout of the picture above: the frozen RTL with each recovered clock's
@@ -309,7 +334,7 @@ run record.
 | recovery, shift mode | no negative slack | met; +1.093 ns at the slow corner is shift mode's worst setup-side slack | slack group |
 | PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | setup slow 3.607 / 4.069 / 3.905 / 3.814 ns, fast 3.898 / 4.053 / 3.981 / 3.958 ns; hold slow +0.569 / +0.460 / +0.629 / +0.593 ns, fast +0.739 / +0.700 / +0.768 / +0.752 ns (channels 0 to 3) | `make phy-doc` on the command's parasitics |
 | recovered-clock trees | reported | insertion slow 1.081-1.134, 1.205-1.252, 1.036-1.071, 1.087-1.114 ns (skew 53, 47, 35, 27 ps); fast 0.478-0.510, 0.512-0.542, 0.449-0.469, 0.473-0.494 ns (skew 32, 30, 20, 21 ps) | as above |
-| core clock detours on the global routes | no net over 1.5 times its pins' spanning tree | **unmet**: 2 of 1,765 nets (2.1 and 2.3 times), both in the channel between link buffers 0 and 1; r40 went on with `CLOCK_DETOURS_ALLOWED=2` (r39: 0 of 1,748) | `flow/route_global.tcl` |
+| core and SPI clock detours on the global routes | no net over 1.5 times its pins' spanning tree | met in run r45: 0 of 1,819 core clock nets (worst 6.03 times on a net within the 100 um excess) and 0 of 21 SPI tree nets, at the default `CLOCK_DETOURS_ALLOWED=0`, with both trees routed ahead of the signal nets; the same placement routed in the ordinary order had 2 (1.7 and 1.8 times, both in the channel between link buffers 0 and 1) | `flow/route_global.tcl` |
 | clock slew at the typical corner | 150 ps | 60.4 ps at worst (`u_core.port_data[29]`) | clocks group |
 | clock arrival at port registers | within each port's skew limit | **unmet in shift mode**: 1.695 ns against 1.5 ns at the slow corner (`spi_miso_c2p`), clocks group 12 of 13; func `spi_clk` 1.471 ns against 1.5 ns, `out_clk` 0.240 ns against 0.5 ns at the slow corner | clocks group |
 | output-port window, data minus forwarded clock at the pins | -3.5 ns to +1.0 ns at every corner | slow -3.111 to -0.028 ns, typical -2.480 to -0.387 ns, fast -2.044 to -0.528 ns | `tests/signoff/port_window.sh` |
@@ -340,9 +365,19 @@ run record.
 ## What is open
 
 Every open item of the sign-off command stands in `signoff/pending` with
-its figure and cause. The clock detours are a project check and stand
-here and in the run records.
+its figure and cause. The project's own checks stand here and in the run
+records.
 
+* **`make signoff` at the default settings is not shown to reach a
+  verdict** (run r45). The global route stage now passes at the default.
+  The ECO stage's antenna rounds now run in sessions of their own, which
+  were checked on one round and not in a full stage, so the ECO stage,
+  the final stage, the GDS and the sign-off command have not run at the
+  default settings.
+* **The ECO's first antenna session** (`flow/eco_antenna.tcl`) still runs
+  its later rounds inside one session, the pattern that left r45's net
+  unchanged. In r45 that session met no antenna net, so those rounds did
+  not run.
 * **Capacitance at the PHY's `rx1_clk` pin** (electrical group, run r42):
   343.7 fF against the PHY view's 200 fF at the slow corner, and 306.3 fF
   against 300 fF at `place22978/X`. Commit 2164904 fixes each recovered
@@ -377,16 +412,14 @@ here and in the run records.
   passed inside every other full run. r37 shared the machine with another
   run; the sign-off steps of r39 and r40 ran alone. What starts the second
   read is not shown.
-* **Core clock detours (project check unmet in r40 and r42).** Two core
-  clock nets of 1,765 take detours on r42's global routes, 1.7 and 1.9
-  times their pins' spanning tree, and r42 ran with
-  `CLOCK_DETOURS_ALLOWED=2`. Both lie in the channel between link buffers
-  0 and 1 (tap 14's feed of a delay buffer, and tap 5's leaf to the test
-  input of link 1's clock mux), as r40's two did. The clock nets share one
-  global route with the signal nets, so their detours move with each
-  placement's congestion: r39's routes had none. The channel is as crowded
-  as before (Metal4 full from y 770 to 1526 um on r31's routes). The wider
-  central channel that the plan names as the next step is not taken.
+* **Core clock detours.** Met in run r45, at the default of none
+  allowed. The global route stage routes the core and SPI clock trees
+  ahead of the signal nets, by a non-default rule of the layers' own width
+  and spacing that it takes off again before it writes its database. Runs
+  r40 to r44 had two detours in the channel between link buffers 0 and 1,
+  where the signal nets fill Metal4, and ran with `CLOCK_DETOURS_ALLOWED=2`.
+  The precedence was judged on one placement (r45's): whether it holds for
+  others is known only from later runs.
 * **ECO antenna rounds.** Runs r43 and r44 each left one net after an
   antenna round of the timing ECO at a cumulative ratio of 224 to 260
   against 200. In r43 three rounds, each adding one diode to the old wires,
@@ -427,6 +460,9 @@ here and in the run records.
 
 The runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 
+* **r45** is `make signoff` at the default settings: it passes global
+  route with no clock detour and was stopped three times in the ECO stage
+  on one antenna net; see *Status* and `runs/r45_clock_first_routes.rst`.
 * **r44** is the layout of commit 2164904 (RTL 96faa4b, the muxes beside
   the PHY pins); see *Status* and `runs/r44_restart_drop_mux_pins.rst`.
 * **r43** laid out commit 96faa4b with r42's flow and stopped in the ECO
@@ -507,7 +543,7 @@ Other targets:
 | `make cts` | clock trees (the core clock's own trunk and taps; tree buffers that would land in a link region away from all their loads taken to their loads first), functional repair at both corners, port repair at the slow corner, shift-mode hold repair |
 | `make groute` | SRAM pin diodes, global routing with repair on its estimate, the core and SPI clock trees routed ahead of the signal nets; the core and SPI clocks' detour check, which stops the flow above `CLOCK_DETOURS_ALLOWED` (default 0), and a report of the output clock's detours |
 | `make droute` | decap cells, detailed routing, antenna repair on the detailed routes |
-| `make eco` | the ECO stage on the routed database: the routing stage's unrouted diodes removed from the nets that still break an antenna rule, decaps cleared round those nets' gates, antenna repair and detailed routing again; then the timing and electrical repair on the extracted routes in `ECO_TIMING_ROUNDS` rounds (default 2), a net over its capacitance limit whose route is longer than `ECO_SPLIT_UM` gets buffers on that route; where setup repair leaves a miss, buffer runs along detours on the worst paths taken out and the limits and setup repaired again (`ECO_DETOUR_*`); each round's changed nets routed with a full global route, and the session stops on any signal net left without wires; the result extracted and timed one mode and corner a session, one more round (`ECO_EXTRA_ROUNDS`, default 1) while a miss is left, and the timed round with the best worst slack kept (`ECO_TIMING=0` stops after the antenna repair) |
+| `make eco` | the ECO stage on the routed database: the routing stage's unrouted diodes removed from the nets that still break an antenna rule, decaps cleared round those nets' gates, antenna repair and detailed routing again; then the timing and electrical repair on the extracted routes in `ECO_TIMING_ROUNDS` rounds (default 2), a net over its capacitance limit whose route is longer than `ECO_SPLIT_UM` gets buffers on that route; where setup repair leaves a miss, buffer runs along detours on the worst paths taken out and the limits and setup repaired again (`ECO_DETOUR_*`); each round's changed nets routed with a full global route, and the session stops on any signal net left without wires; the antennas that the new routes break repaired on the detailed routes, and a net that this leaves given a diode beside each failing pin and routed afresh, one round a session up to round 4, after which the stage stops on any antenna net; the result extracted and timed one mode and corner a session, one more round (`ECO_EXTRA_ROUNDS`, default 1) while a miss is left, and the timed round with the best worst slack kept (`ECO_TIMING=0` stops after the antenna repair) |
 | `make finish` | filler, the coax routes as regular wiring with their ports' route shapes and bond pad joins, the final database, DEF and netlist, with extracted timing reports |
 | `make gds` | the GDS with the kit's cells, seal ring and fill |
 | `make signoff` | all of the above from a clean checkout, then `signoff run signoff/gwadar.toml` and the project's checks: scan shift and four-state reset simulations of the routed netlist, output-port window, clock-tree skew and insertion, utilization, and the `VDDA`/`VSSA` loop drop |
