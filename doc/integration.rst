@@ -16,48 +16,33 @@ specification*, and the design behind it in the *Gwadar-CXP specification*.
 The chip is not signed off. Every figure below names the run that made it.
 The RTL is frozen at commit 96faa4b, which bounds the wait for a disabled
 link's owed commit and discards a commit that crosses after its group has
-passed the tag. No layout of that RTL has been through the sign-off command
-yet. Run r44, the layout of commit 2164904, had not reached it when these
-notes were written. Run r45, at the default settings, passes global route
-with no core or SPI clock detour and was stopped in the ECO stage (see
-its run record).
-The last sign-off run, r42, is the layout of commit dfdaca4, whose RTL
-(commit 496a1f0) mends a packet committed just before a disable, start
-codes while the lock is low and the lock pin path's hold time, and whose
-floorplan puts the SPI target in a region beside its pads. It is a clean
-run from an empty build folder, ``make gds views finish`` and then ``make
-signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8``, both with
-``DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=2``. The sign-off command's
-verdict on run r42 is SIGNOFF FAIL. Its DRC group and the project's checks
-after it were stopped with the machine, and their result was not recorded.
-
-The electrical group fails on the capacitance at the PHY's ``rx1_clk``
-output pin, and the clocks group on the functional ``out_clk`` port skew
-at the slow and typical corners (see `Known limits and open items`_). The
-figures of runs r36 and r39 that this document gives are of the previous
-RTL and were not measured again on r40 or r42, except where a figure names
-one of them. Run r39 is one clean ``make signoff DROUTE_THREADS=12
-SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` of commit 71b5e24 from an empty build
-folder. Its databases equal those of run r36 (commit 951feaa) up to the ECO
-stage's result, so the figures of r36 that this document gives hold for r39
-too. Its ECO stage
+passed the tag. Its last sign-off run, r46, is ``make signoff
+SIGNOFF_ARGS=--record`` at the default settings on commit 3c960e1, with no
+other setting. Its stages up to detailed routing are those of run r45, a
+clean run from an empty build folder whose inputs are unchanged since. The
+global route stage routes the core and SPI clock trees ahead of the signal
+nets, and no clock net of either tree takes a detour. The ECO stage
 repaired antennas and then timing and electrical limits on the extracted
-routes in three rounds, and one more session mended the pins that the last
-round left over a limit, with no setup, hold or limit miss left on the ECO
-stage's extraction. Nets that are over the fanout limit only with their
-antenna diodes counted were kept out of its electrical repair. The final
-stage carries the four coax routes from the analog pads to the PHY as
-regular wiring, with each coax port's pin reaching onto its route and a
-join across the bond pad's edge, so that extraction reaches every pin of
-these nets. The sign-off command ended with this verdict on run r39::
+routes in three rounds, and left no setup, hold or limit miss on its own
+extraction. The final stage carries the four coax routes from the analog
+pads to the PHY as regular wiring, with each coax port's pin reaching onto
+its route and a join across the bond pad's edge, so that extraction
+reaches every pin of these nets. The sign-off command ended with this
+verdict on run r46::
 
-   SIGNOFF OPEN gwadar (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
+   SIGNOFF FAIL gwadar (not signed off): 28 passed; failed: clocks; open: routing; not applicable: lock, frozen, levels, record
 
-The project's checks after the command passed, and ``make signoff`` reported
-status 0. The pads and the pad map have not changed since run r20, and the
-bond list written from run r25's DEF still holds for run r36 (see `Pad map
-and bonding`_). The open items are listed in `Known limits and open items`_
-and in the run records.
+The clocks group fails on the functional ``out_clk`` port skew at the slow
+and typical corners (see `Known limits and open items`_). The lock group
+does not apply in the run's folder, which lies outside the project's
+checkout; in the checkout it passes on the same locked files. The
+project's checks after the command passed, and ``make signoff`` reported
+status 2 for the command's verdict. Figures that name runs r36, r39, r40
+or r42 are of earlier layouts and were not measured again on r46. The
+pads and the pad map have not changed since run r20, and the bond list
+written from run r25's DEF still holds: the bond wire check passes on run
+r46's final DEF (see `Pad map and bonding`_). The open items are listed in
+`Known limits and open items`_ and in the run records.
 
 Pins
 ====
@@ -685,15 +670,16 @@ how to use the timing models, in section "Timing models".
 
 When you time the models, create ``out_fwd_clk`` again on the model's pin
 and apply the 5% derates of the port constraints, as the port constraints
-file does. The files of run r42 were built by ``make handoff
-HANDOFF_RUN=r42`` from its final database and its sign-off parasitics, with
+file does. The files of run r46 were built by ``make handoff
+HANDOFF_RUN=r46`` from its final database and its sign-off parasitics, with
 the manifest, and all five read-back checks pass on them. The abstract's
 coax ports ``cxp_in[0]`` to ``cxp_in[3]`` each carry a second pin shape, a
 2 um square on the Metal2 route beside the analog pad cell, which the final
 stage adds for extraction; bond only to the TopMetal2 shape. At every corner the slack of every port path through the models lies within
-0.5 ns of the flat timing over 68 compared ports (model minus flat -0.245 to
-+0.431 ns at the slow corner, -0.155 to +0.287 ns typical, -0.106 to
-+0.206 ns fast, run r42).
+0.5 ns of the flat timing over 68 compared ports (model minus flat -0.235 to
++0.415 ns at the slow corner, -0.149 to +0.276 ns typical, -0.102 to
++0.198 ns fast, run r46). Each model is written in a session with its one
+corner loaded.
 The PHY views are the project's own, so the figures that rest on them change
 when the analog team's views replace them (see the *Gwadar-CXP receive PHY
 interface*, section "Source of the figures").
@@ -701,61 +687,52 @@ interface*, section "Source of the figures").
 Known limits and open items
 ===========================
 
-The sign-off command's verdict on run r42 is SIGNOFF FAIL. In run r42,
-24 of the groups that had finished when these notes were written pass,
-the lock and parasitics groups among them, the electrical, clocks and rtl
-groups fail and the routing group is open on one item. The frozen,
-levels and record groups do not apply. A group is open when everything in
-it that fails is listed in the open items of the sign-off configuration.
-Each item below is a check of the command that misses on run r42, the
-project's check of core clock detours, or a matter that no run settles.
-Where the last column says nothing else, the item stands in the open items
-of the sign-off configuration.
+The sign-off command's verdict on run r46 is SIGNOFF FAIL. In run r46, 28
+groups pass, the parasitics, electrical, slack, rtl, drc and lvs groups
+among them, the clocks group fails and the routing group is open on one
+item. The lock, frozen, levels and record groups do not apply there. A
+group is open when everything in it that fails is listed in the open items
+of the sign-off configuration. Each item below is a check of the command
+that misses on run r46, the project's check of core clock detours, or a
+matter that no run settles. Where the last column says nothing else, the
+item stands in the open items of the sign-off configuration.
 
-.. list-table:: Open items (run r42)
+.. list-table:: Open items (run r46)
    :header-rows: 1
    :widths: 20 42 38
 
    * - Item
      - Figure
      - Cause and next step
+   * - ``out_clk`` port skew
+     - 0.760 ns at the slow corner and 0.581 ns at the typical corner
+       against 0.5 ns, at ``u_core.port_data[40]`` (clock at 3.295 ns,
+       mean 2.534 ns, 1 of 54 port registers over; 0.446 ns at the fast
+       corner, run r46)
+     - The register's clock runs through three slow tree stages, two of
+       them after tree buffers that drive 0.38 and 0.40 pF between the
+       banks, and two of the port balance's delay buffers that the flow
+       put ahead of its leaf on placement estimates. Run r42 missed the
+       same way (0.763 ns). The next step is a designed top for the
+       ``out_clk`` tree, or a balance on global-route estimates. Not in
+       the open items of the configuration: the clocks group fails.
    * - Top-layer check
      - The command counts the bond pads' TopMetal2 ports of 75 nets as
        signal routing
-     - A fault of the command. ``tests/signoff/signal_layers.py`` stands in.
-       It read 1,274,687 routed segments on run r40 and found none above
-       Metal5; on run r42 it runs among the project's checks.
-   * - Capacitance at the PHY's ``rx1_clk`` pin
-     - 343.7 fF against the PHY view's 200 fF at the slow corner (307.4 fF
-       typical, 271 fF fast), and 306.3 fF against 300 fF at
-       ``place22978/X`` at the slow corner (run r42)
-     - The pin drives link 1's test clock mux at (708, 1251) um across the
-       crowded channel between link buffers 0 and 1, with no buffer at the
-       pin, and the ECO stage's limit mend does not buffer a clock root at
-       a macro pin. Run r40 met the limit. The next step is a buffer at
-       each recovered clock's PHY pin. Not in the open items of the
-       configuration: the electrical group fails.
-   * - ``out_clk`` port skew
-     - 0.763 ns at the slow corner and 0.577 ns at the typical corner
-       against 0.5 ns, at ``u_core.port_data[39]`` (clock at 3.402 ns, mean
-       2.638 ns, 2 of 54 port registers over, run r42)
-     - The output clock's tree zigzags between the banks to that
-       north-edge register. The flow reports that tree's detours on the
-       global routes (12 of 171 nets, up to 3.4 times) without a limit.
-       Run r40 had 0.240 ns. The next step is to hold that tree to the
-       detour check. Not in the open items of the configuration: the
-       clocks group fails.
+     - A fault of the command, tried again with signoff 1.6d on run r46.
+       ``tests/signoff/signal_layers.py`` stands in: it read 1,271,851
+       routed segments on run r46 and found none above Metal5.
    * - Coax route resistance
      - The command's extraction gives each 2 um coax route about 10.7 ohm,
        the resistance of a minimum-width wire
-     - Every loaded net is extracted (parasitics group 3 of 3 in run r42).
+     - Every loaded net is extracted (parasitics group 3 of 3 in run r46).
        ``tests/signoff/coax_routes.py`` gives each route 1.143 ohm and
        2.79 fF on 22.2 um of 2 um Metal2. No timing path uses these nets.
        Not in the open items of the configuration.
    * - Core clock detours
      - None of 1,819 core clock nets and none of 21 SPI tree nets is routed
        over 1.5 times its pins' spanning tree on the global routes of run
-       r45, at the default of none allowed
+       r45, which run r46 uses, at the default of none allowed
      - Met. The global route stage routes both trees ahead of the signal
        nets. On the same placement in the ordinary order, two nets in the
        channel between link buffers 0 and 1, where the signal nets fill
@@ -770,32 +747,30 @@ of the sign-off configuration.
      - The supply sequence and the PHY's reset timing are for the PHY's
        data sheet. Not in the open items of the configuration.
 
-Every other group of the command that had finished on run r42 passes.
-Among them is slack, with setup and hold met in both modes at every corner
-(39 of 39 items). On the flow's final extraction the worst setup slack is
-+0.148 ns, in the functional mode at the slow corner, and the worst hold
-slack +0.141 ns at the fast corner. Antenna, the supply grid and LVS (28 of
-28 items) pass as well. In the clocks group every port skew but the
-functional ``out_clk`` one above is within its limit, the shift-mode one at
-the SPI output register included. DRC passed 3 of 3 items on run r40. DRC
-does not count the 1,384 markers of the kit's pad rules (Pad.fR) where a
-bond pad meets its I/O cell, because they lie inside the kit's cells.
+Every other group of the command passes on run r46. Among them is slack,
+with setup and hold met in both modes at every corner (39 of 39 items):
+the worst setup slack is +0.211 ns, in the functional mode at the slow
+corner, and the worst hold slack +0.116 ns at the fast corner, on the
+command's extraction. Electrical passes 19 of 19 items: the PHY's
+``rx1_clk`` pin, over its limit in run r42, is within it. Antenna, the
+supply grid, LVS (28 of 28 items) and DRC (3 of 3 items) pass as well. In
+the clocks group every port skew but the functional ``out_clk`` one above
+is within its limit. DRC does not count the 1,384 markers of the kit's
+pad rules (Pad.fR) where a bond pad meets its I/O cell, because they lie
+inside the kit's cells.
 
 The rtl check, which compares the final netlist with the RTL register by
-register, passed inside the full sign-off runs of r36, r39 and r40 (7 of 7
-items, with 16 of 33,562 compare points resting on random cycles in r40). It
-failed inside those of runs r26, r28 and r37 on 494 registers, and inside
-run r42 on 403 registers, in runs r37 and r42 through a second, optimised
-read of the RTL. None of r42's listed points is a register that the RTL
-change of commit 496a1f0 added or changed. In run r37 that read followed
-a first read that ran 51 minutes while another run used the machine; in
-runs r36 and r39 the first read took 41 and 46 minutes and no second read
-was made. What starts the second read is not shown.
+register, passed inside run r46 (7 of 7 items, with 16 of 33,826 compare
+points resting on random cycles), as inside r36, r39 and r40. It failed
+inside runs r26, r28, r37 and r42, in r37 and r42 through a second,
+optimised read of the RTL, each time while other work used the machine.
+What starts the second read is not shown.
 
-The project's checks after the command passed in run r36's ``make signoff``:
-the scan shift and four-state reset simulations and the seven scripts of the
-sign-off checks. The PHY keep-out check, run by ``make phy-doc`` on run
-r36's final database, finds no foreign cell, shape or net in the keep-out.
+The project's checks after the command passed in run r46's ``make
+signoff``: the scan shift and four-state reset simulations and the seven
+scripts of the sign-off checks. The PHY keep-out check, run by ``make
+phy-doc`` on run r46's final database, finds no foreign cell, shape or net
+in the keep-out.
 
 The design also has known limits and weaknesses. The rules that bind the
 cameras and the host are given with their reasons in the *Gwadar-CXP

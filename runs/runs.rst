@@ -67,6 +67,7 @@ r42    sign-off (part)  4         +0.148 ns      0             +0.14 ns  0      
 r43    eco (stop)       4         +0.083 ns      0             +0.15 ns  0         0      -
 r44    layout           4         +0.194 ns      0             +0.10 ns  0         0      -
 r45    ECO (stopped)    4         -0.315 ns      -0.629 ns     +0.05 ns  0         0      -
+r46    sign-off         4         +0.211 ns      0             +0.12 ns  0         0      1.330 mm2
 =====  ===============  ========  =============  ============  ========  ========  =====  ===============
 
 r02 at four contexts: core_clk -0.575 ns, out_fwd_clk -0.667 ns (two corners a
@@ -198,3 +199,9 @@ routed first: no core or SPI clock detour at global route), 4a4c48e and
 DRC column the detailed route's, and it was stopped three times in the ECO
 stage on one antenna net that the rounds inside one session could not
 mend.
+r46 is ``make signoff SIGNOFF_ARGS=--record`` at the default settings on
+commit 3c960e1 in r45's clone, its stages up to detailed routing being
+r45's (same inputs); its setup and hold are the sign-off command's
+extraction, and it ended SIGNOFF FAIL on the functional ``out_clk`` port
+skew alone (28 groups passing, routing open on its ``tool:`` row, the
+project's checks passing).

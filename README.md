@@ -11,162 +11,100 @@ and sends finished lines to the host FPGA over a 48-bit output port at
 ![Routed chip](doc/images/gwadar_routed.png)
 
 The picture shows the routed chip (`flow/image.tcl` on the final database
-of run r44, reduced to 1200 pixels): the PHY in the south-west corner with
+of run r46, reduced to 1200 pixels): the PHY in the south-west corner with
 its own pad segment, the four link buffers beside it, the eight frame banks
 in two columns in the north-east with 200 um channels, and the standard
 cells and wires between them.
 
 ## Status
 
-**Not signed off.** The RTL is frozen at commit 96faa4b, which bounds the
-wait for a disabled link's owed commit and drops or flushes a commit that
-arrives after its group has passed the tag (see *Since run r42*). No layout
-of that RTL has been through the sign-off command yet.
+**Not signed off.** Run r46 (`runs/r46_default_signoff.rst`) is `make
+signoff SIGNOFF_ARGS=--record` at the default settings, with no other
+variable set, on commit 3c960e1 (flow of commit ddc92a0, RTL frozen at
+commit 96faa4b). It reaches the sign-off command's verdict:
 
-`make signoff` at the default settings, from a clean checkout of commit
-77f091f, stopped in the global route stage on two core clock detours,
-because runs r40 to r44 had allowed two (`CLOCK_DETOURS_ALLOWED=2`). Since
-then:
+    SIGNOFF FAIL gwadar (not signed off): 28 passed; failed: clocks; open: routing; not applicable: lock, frozen, levels, record
 
-* **r45** (`runs/r45_clock_first_routes.rst`): `make signoff
-  SIGNOFF_ARGS=--record` at the default settings.
-  * **Global route.** The stage now routes the core and SPI clock trees
-    ahead of the signal nets (commit e68cd9d). It passes with 0 core
-    clock detours of 1,819 and 0 of 21 SPI tree nets, at the default of
-    none allowed, with overflow 0. The same placement routed in the
-    ordinary order had the two detours of the stop.
-  * **Detailed route:** 0 violations, and 0 antenna nets after its
-    repair.
-  * **ECO stage.** The stage's antenna rounds could not mend one net, the
-    fanout of `test_mode` at a Metal3 cumulative ratio of 223.20 against
-    200. Within one session the detailed router routed it again unchanged
-    after each round. The run was stopped three times, once for each mend
-    of those rounds (commits e68cd9d, 4a4c48e and 8971a50).
-  * **The last mend** (commit ddc92a0) runs each later round in a session
-    of its own. One such round on this layout's database left no antenna
-    net. The full ECO stage, the final stage, the GDS and the sign-off
-    command have not run with it. So `make signoff` at the default
-    settings is not yet shown to reach a verdict.
+* **clocks fails** (11 of 13 items) on the functional `out_clk` port
+  skew: 0.760 ns at the slow corner and 0.581 ns at the typical corner,
+  against 0.5 ns. One of the 54 port registers is over,
+  `u_core.port_data[40]`, whose clock arrives at 3.295 ns against a mean
+  of 2.534 ns (slow). The fast corner passes (0.446 ns). This is a miss
+  of the specification's limit, not eased and not in `signoff/pending`.
+* **routing is open** (5 of 6 items) on its `top_layer` `tool:` row alone,
+  tried again with signoff 1.6d on r46: the command counts the bond pads'
+  TopMetal2 ports of 75 nets as signal routing.
+  `tests/signoff/signal_layers.py` stands in: 0 of 1,271,851 routed
+  segments above Metal5.
+* **lock is not applicable** in the run's clone, which lies outside the
+  project's checkout, so the command had no locked files to compare there.
+  `signoff run signoff/gwadar.toml --only lock` in the project's checkout,
+  on the same locked files, passes 2 of 2.
+* Every other group passes, among them slack (39 of 39), electrical (19
+  of 19), rtl (7 of 7), drc (3 of 3), lvs (28 of 28), gatesim (24 of 24),
+  antenna, parasitics, ir and power. The project's checks after the
+  command pass: scan shift, four-state reset and the seven sign-off
+  checks (0 of 7 failed).
+* `make signoff` exits with status 2, because the command's verdict is
+  SIGNOFF FAIL. The run took 14 min to hold repair, 15.5 min of global
+  route, 68 min of detailed route, 114 min of ECO and 91 min from the
+  final stage to the end of the checks.
 
-* **r44** (commit 2164904, `runs/r44_restart_drop_mux_pins.rst`) is the
-  layout of the picture above: the frozen RTL with each recovered clock's
-  test clock mux fixed beside its PHY pin. It ran in a fresh clone with an
-  empty build folder (`make gds views finish DROUTE_THREADS=8
-  CLOCK_DETOURS_ALLOWED=2`, 4 h 10 min beside run r43 and the landing
-  checks). Global route: overflow 0, 2 core clock detours of 1,819 (1.7
-  and 1.8 times, allowed by the setting), 0 of 21 SPI tree nets, and the
-  four `rxN_clk` pins at 11.0 to 15.5 fF (slow corner, global-route
-  estimate; r42's global routes gave 98 to 261 fF). Detailed route: 0
-  violations. The ECO stage kept its third round, which leaves no setup,
-  hold, capacitance or slew miss on a cell pin in either mode at either
-  corner on the flow's extraction (func: setup +0.194 ns at the slow
-  corner, hold +0.103 ns at the fast corner; shift: setup +0.295 ns, hold
-  +0.103 ns). Its `make signoff` step (`SIGNOFF_ARGS=--record
-  SIGNOFF_JOBS=8`) started once the layout was done and had not ended when
-  this page was written: after 27 minutes, rebuilt 4 of 4 items, design 14 of 14, size 2 of 2,
-  structure 7 of 7, bench 17 of 17 (12 runs), antenna 1 of 1, crossings 21
-  of 21, placement 3 of 3, equiv 6 of 6, coverage 3 of 3, power 5 of 5 and
-  grid 19 of 19 had passed, routing was open on its `top_layer` `tool:` row
-  alone (75 pad nets, as in r42), and no group had failed. No verdict, and none of
-  the groups that decide r42's failures (electrical, clocks, rtl), had
-  come out, so r44 is not signed off and this page does not claim its
-  result.
+The stages up to detailed routing in r46 are those of run r45, a clean
+clone with an empty build folder, whose inputs are unchanged since; see
+the run record. The global route stage routes the core and SPI clock trees
+ahead of the signal nets and passes with 0 detours of 1,819 and of 21 at
+the default of none allowed (run r45). The ECO stage runs each antenna
+round after the first in a session of its own; in r46 its round 1 mended
+the `test_mode` fanout net that had stopped r43 and r45, and its round 3
+left no setup, hold, capacitance or slew miss on the flow's extraction.
 
-* **r43** (commit 96faa4b with r42's flow, `runs/r43_disable_wait_bound.rst`)
-  stopped in the ECO stage: the timing ECO's antenna rounds left one net
-  (`test_mode` into the `rx2_clk` mux's select) at a cumulative ratio of
-  260 against 200. Commit ffaa107 changes those rounds; no run has used it
-  yet.
+### Last sign-off: run r46
 
-The sign-off command has judged this RTL's function in part: `signoff run
-signoff/gwadar.toml --only lock,design,bench,coverage,mutants` on commit
-adeddbd passes all five groups (bench 17 of 17 items, 12 runs, 74 s
-together; coverage 3 of 3; mutants 2 of 2 with the same three survivors),
-and the crossings group passes 23 of 23 on r43's floorplan netlist.
-
-### Last sign-off: run r42
-
-The sign-off figures below come from run r42
-(`runs/r42_link_mends_spi_region.rst`), the layout of commit dfdaca4,
-whose RTL (commit 496a1f0) is one change older than the frozen RTL. It
-ran in a fresh clone of that commit with an empty build folder, in two
-steps:
-
-    make gds views finish DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=2
-    make signoff DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=2 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8
-
-Between them the clone moved to commit c79091d, which adds only a run
-record, and no stage ran again. Two core clock detours were allowed from
-the start, as in r40's second part; r42 has two, both in the channel
-between link buffers 0 and 1.
-
-The command ended **SIGNOFF FAIL**: the electrical, clocks and rtl groups
-fail, routing is open on its `tool:` row, and 24 groups had passed when
-the DRC group and the project's checks after the command were stopped
-with the machine (their result was not recorded). The SPI output
-register's port skew in shift mode, which failed r40, passes. Three
-groups fail:
-
-* **electrical**, 13 of 19 items: the PHY's `rx1_clk` output pin drives
-  343.7 fF at the slow corner (307.4 typical, 271 fast) against the PHY
-  view's 200 fF, and `place22978/X` 306.3 fF against 300 fF at the slow
-  corner. The pin drove link 1's test clock mux 1,889 um up the crowded
-  channel between link buffers 0 and 1. Commit 2164904 fixes each mux
-  beside its pin (run r44).
-* **clocks**, 11 of 14 items: the functional `out_clk` port skew is
-  0.763 ns at the slow corner and 0.577 ns at the typical corner against
-  0.5 ns, at `u_core.port_data[39]` (clock at 3.402 ns, mean 2.638 ns, 2
-  of 54 port registers over). The third item asked for the removal of the
-  `signoff/pending` row of r40's shift port skew, which is removed.
-* **rtl**, 5 of 6 items: the register comparison, described below.
-
-| figure | run r42 | run r40 (previous RTL) |
+| figure | run r46 | run r42 (previous RTL) |
 |---|---|---|
-| core clock detours on the global routes | 2 of 1,765 (1.7 and 1.9 times), allowed by `CLOCK_DETOURS_ALLOWED=2` | 2 of 1,765 (2.1 and 2.3 times), allowed |
-| SPI tree detours on the global routes | 0 of 21 | 4 to 7 times on its upper nets, not checked |
-| setup, worst (func, slow corner), the flow's final report | +0.148 ns (ECO round 2 on the flow's extraction) | +0.020 ns |
-| hold, worst (fast corner), the flow's final report | +0.141 ns | +0.148 ns |
-| slack group (sign-off's extraction, every mode and corner) | 39 of 39 items | 39 of 39 |
-| port skew, shift mode, slow corner | within 1.5 ns (the item passes) | 1.695 ns at `spi_miso_c2p` |
-| port skew, func `out_clk`, slow and typical | 0.763 and 0.577 ns at `port_data[39]` (at most 0.5 ns) | 0.240 and 0.167 ns |
-| electrical | 13 of 19: `u_phy/rx1_clk` 343.7 fF (at most 200) | 19 of 19 |
-| parasitics, LVS, gatesim, crossings | 3/3, 28/28, 24/24, 20/20 | 3/3, 28/28, 24/24, 19/19 |
-| rtl | 5 of 6, 403 registers differ under the second read | 7 of 7 |
-| bench, coverage, mutants | 17 of 17 items (12 runs), 3 of 3, 28 of 30 and 19 of 20 | the same |
-| hand-off read-back (`make handoff HANDOFF_RUN=r42`) | 5 of 5 | 4 of 5 |
+| command line | `make signoff SIGNOFF_ARGS=--record` | two steps with `DROUTE_THREADS=12 CLOCK_DETOURS_ALLOWED=2` |
+| core clock detours on the global routes | 0 of 1,819, none allowed | 2 of 1,765, allowed by the setting |
+| SPI tree detours on the global routes | 0 of 21 | 0 of 21 |
+| setup, worst (func, slow corner), sign-off's extraction | +0.211 ns, link 1's `ev_data_q[10]` to `wr_ptr_q[7]` | +0.148 ns (flow's final report) |
+| hold, worst (fast corner, both modes), sign-off's extraction | +0.116 ns, `short_frame[3]` to `discarded` (scan input) | +0.141 ns (flow's final report) |
+| slack group (every mode and corner) | 39 of 39 items | 39 of 39 |
+| port skew, func `out_clk`, slow and typical | **0.760 and 0.581 ns** at `port_data[40]` (at most 0.5 ns), 1 of 54 over | 0.763 and 0.577 ns at `port_data[39]`, 2 of 54 over |
+| port skew, shift mode, slow corner | 1.349 ns (at most 1.5) | within 1.5 ns |
+| electrical | 19 of 19 | 13 of 19: `u_phy/rx1_clk` 343.7 fF (at most 200) |
+| rtl | 7 of 7: 10,192 of 10,208 registers proved, 16 of 33,826 compare points on random cycles | 5 of 6, 403 registers differ under a second read |
+| drc, lvs, gatesim, crossings, parasitics | 3/3, 28/28, 24/24, 21/21, 3/3 | not recorded, 28/28, 24/24, 20/20, 3/3 |
+| bench, coverage, mutants | 17 of 17 (12 runs, 55 s), 3 of 3, 28 of 30 and 19 of 20 | 17 of 17, 3 of 3, 28 of 30 and 19 of 20 |
+| power, workload run, typical corner | 309.0 mW | not recorded |
+| static IR drop, VDD and VSS | 14.6 mV (1.21%) each | not recorded |
+| project checks after the command | pass (scan shift, four-state reset, 0 of 7 sign-off checks failed) | not recorded |
+| hand-off read-back (`make handoff HANDOFF_RUN=r46` and `r42`) | 5 of 5 | 5 of 5 |
 
-The `routing:top_layer` `tool:` row is a fault of the command for a die
-with a pad ring: it counts the bond pads' TopMetal2 ports of 75 nets as
-signal routing. `tests/signoff/signal_layers.py` stands in.
+`runs/signoff.csv` is r46's record (`--record`).
 
-The coax inputs `cxp_in[0]` to `cxp_in[3]` pass the parasitics group since
-run r39: the final stage gives each coax port's pin a second shape, a 2 um
-square on its Metal2 route, and draws a Metal2 join across the edge where
-the bond pad abuts the pad cell's strip, both inside metal of the same net
+The coax inputs `cxp_in[0]` to `cxp_in[3]` pass the parasitics group: the
+final stage gives each coax port's pin a second shape, a 2 um square on its
+Metal2 route, and draws a Metal2 join across the edge where the bond pad
+abuts the pad cell's strip, both inside metal of the same net
 (`flow/coax_wires.tcl`). The extraction still gives the 2 um route the
 resistance of a minimum-width wire (about 10.7 ohm against 1.14 ohm), and
-`tests/signoff/coax_routes.py` gives the drawn figures.
+`tests/signoff/coax_routes.py` gives the drawn figures (1.143 ohm and
+2.79 fF a route in r46).
 
-The rtl check failed inside r42 (5 of 6 items). Its folder shows the
-order: the first read of the RTL (`read_slang-written`) ran from the
-check's start for an hour, beside the other groups, and the second,
-optimised read followed and failed. Its `points.txt` lists 401 registers
-that it could not pair, 124 that stand in one netlist only, 8 undecided
-CRC bits and 2 that differ (`grouped_core` of link 0 and the reassembler's
-`skip_armed_q`). The unpaired registers are named differently on the two
-sides: synthesis names each flip-flop after its output net, so the
-reassembler's `group_loss_q[0]` is `u_core.group_loss[0]` in the netlist,
-and the command's help says that proofs are quicker when flip-flops keep
-their names. The check passed inside r30, r31, r34, r36, r39 and r40 and
-failed the same way inside r26, r28 and r37, each time beside other work on
-the machine. Whether the two differing registers are a pairing fault or a
-real difference was not examined.
+The rtl check passed inside r46, with no other run on the machine (one
+lock-only sign-off command of under a second aside). It failed inside r26,
+r28, r37 and r42, in r37 and r42 through a second, optimised read of the
+RTL, each time beside other work on the machine, and passed inside
+r30, r31, r34, r36, r39, r40 and r46. What starts the second read is not
+shown, so the check's result under load stays an open item.
 
-Run r40 (commit 030db29, SIGNOFF FAIL on the shift port skew) is the last
-full run of the RTL before 496a1f0, and run r39 (commit 71b5e24, SIGNOFF
-OPEN with only the `top_layer` row open) the last of the RTL frozen at
-commit 26c43d3. Release 1.0 (commit 6429c0c, run r20) is SIGNOFF FAIL and
-is superseded by these runs for every figure.
+Earlier runs: r45 (commits e68cd9d to ddc92a0) passed global route at the
+default settings and was stopped three times in the ECO stage on one
+antenna net; r44 (commit 2164904) is the layout of the frozen RTL with
+`CLOCK_DETOURS_ALLOWED=2`, whose sign-off was not followed to a verdict; r43 stopped in the
+ECO stage; r42 (commit dfdaca4, the previous RTL) ended SIGNOFF FAIL on
+electrical, clocks and rtl. Release 1.0 (commit 6429c0c, run r20) is
+SIGNOFF FAIL and is superseded by these runs for every figure.
 
 ## Since run r42
 
@@ -194,9 +132,10 @@ D10 to D12):
 The bench run `restarts` has three new steps (`disable_wait_end`,
 `disable_reset`, `late_commit`), each failing on the RTL of commit 496a1f0
 and passing on 96faa4b, and the PHY model can drop a channel's bytes while
-it is off (`drop_while_off`). The twelve runs now take 74 s together in
-the sign-off bench group (50 s before), over the 40 s that the command
-advises for its gate-level and mutant runs.
+it is off (`drop_while_off`). The twelve runs took 74 s together in
+a partial sign-off run on commit adeddbd (50 s before) and 55 s
+in run r46, over the 40 s that the command advises for its gate-level and
+mutant runs.
 
 The floorplan changed at commit 2164904: each recovered clock's test clock
 mux is fixed beside its PHY pin, beyond the keep-out, so that the pin
@@ -322,45 +261,43 @@ Runs r39, r40 and r42 have all seven; r36 was the clean run of the first six.
 
 ## Targets and results
 
-Every figure in this table comes from run r40, the previous RTL and
-floorplan, unless a row names another run. The table was not brought up to
-run r42 in this session; r42's figures are those under *Status* and in its
-run record.
+Every figure in this table comes from run r46 (commit 3c960e1, `make
+signoff` at the default settings) unless a row names another run.
 
 | target | specification | result | source |
 |---|---|---|---|
-| setup, every clock, extracted, sign-off's corners | no negative slack | +0.0199 ns (func, slow, `u_core.u_spi_slave.bit_count_q[2]` from `spi_cs_n`); func typical +1.142, fast +1.265; shift slow +1.093, typical +3.405, fast +3.701 ns | slack group |
-| hold, both modes, every corner | no negative slack | +0.148 ns (fast corner, both modes); func slow +0.357, typical +0.233 ns | slack group |
-| recovery, shift mode | no negative slack | met; +1.093 ns at the slow corner is shift mode's worst setup-side slack | slack group |
-| PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | setup slow 3.607 / 4.069 / 3.905 / 3.814 ns, fast 3.898 / 4.053 / 3.981 / 3.958 ns; hold slow +0.569 / +0.460 / +0.629 / +0.593 ns, fast +0.739 / +0.700 / +0.768 / +0.752 ns (channels 0 to 3) | `make phy-doc` on the command's parasitics |
-| recovered-clock trees | reported | insertion slow 1.081-1.134, 1.205-1.252, 1.036-1.071, 1.087-1.114 ns (skew 53, 47, 35, 27 ps); fast 0.478-0.510, 0.512-0.542, 0.449-0.469, 0.473-0.494 ns (skew 32, 30, 20, 21 ps) | as above |
+| setup, every clock, extracted, sign-off's corners | no negative slack | +0.211 ns (func, slow, link 1's `ev_data_q[10]` to `wr_ptr_q[7]`); func typical +0.935 (output setup), fast +1.054 ns; shift slow +0.442 (recovery from `rst_n`), typical +3.154, fast +3.522 ns | slack group |
+| hold, both modes, every corner | no negative slack | +0.116 ns (fast corner, both modes, `short_frame[3]` to the scan input of `discarded`); func slow +0.272, typical +0.231 ns | slack group |
+| recovery, shift mode | no negative slack | +0.442 ns at the slow corner (`rst_n` to link 3's `rd_data[14]`) | slack group |
+| PHY data capture at the PHY pins, 1.0 ns min and 3.6 ns max after each recovered clock | no negative slack | setup slow 4.183 / 3.869 / 4.033 / 4.077 ns, fast 4.094 / 3.959 / 4.025 / 4.042 ns; hold slow +0.272 / +0.467 / +0.473 / +0.433 ns, fast +0.635 / +0.728 / +0.719 / +0.706 ns (channels 0 to 3) | `make phy-doc` on the command's parasitics |
+| recovered-clock trees | reported | insertion slow 1.355-1.451, 1.759-1.836, 1.201-1.256, 1.263-1.311 ns (skew 96, 77, 54, 48 ps); fast 0.562-0.623, 0.728-0.776, 0.505-0.530, 0.525-0.549 ns (skew 61, 48, 25, 24 ps) | as above |
 | core and SPI clock detours on the global routes | no net over 1.5 times its pins' spanning tree | met in run r45: 0 of 1,819 core clock nets (worst 6.03 times on a net within the 100 um excess) and 0 of 21 SPI tree nets, at the default `CLOCK_DETOURS_ALLOWED=0`, with both trees routed ahead of the signal nets; the same placement routed in the ordinary order had 2 (1.7 and 1.8 times, both in the channel between link buffers 0 and 1) | `flow/route_global.tcl` |
-| clock slew at the typical corner | 150 ps | 60.4 ps at worst (`u_core.port_data[29]`) | clocks group |
-| clock arrival at port registers | within each port's skew limit | **unmet in shift mode**: 1.695 ns against 1.5 ns at the slow corner (`spi_miso_c2p`), clocks group 12 of 13; func `spi_clk` 1.471 ns against 1.5 ns, `out_clk` 0.240 ns against 0.5 ns at the slow corner | clocks group |
-| output-port window, data minus forwarded clock at the pins | -3.5 ns to +1.0 ns at every corner | slow -3.111 to -0.028 ns, typical -2.480 to -0.387 ns, fast -2.044 to -0.528 ns | `tests/signoff/port_window.sh` |
-| capacitance, slew and fanout | within the kit's and the specification's limits | electrical group 19 of 19; the ECO stage's extraction reads 0 capacitance and 0 slew misses on cell pins in both modes | electrical group |
-| detailed routing | no violation | 0 after the routing stage and after each ECO routing session | router, routing group |
-| antennas | none over the rules | ECO antenna session leaves 0 nets; antenna group 1 of 1 | antenna group |
-| routing opens | none | 0 of 78,551 signal nets open; routing group 5 of 6, `top_layer` its only miss (a `tool:` row) | routing group |
+| clock slew at the typical corner | 150 ps | 56.1 ps at worst (`u_core.port_data[37]`) | clocks group |
+| clock arrival at port registers | within each port's skew limit | **unmet for `out_clk` in func mode**: 0.760 ns at the slow corner and 0.581 ns at the typical corner against 0.5 ns (`port_data[40]`, 1 of 54 over), 0.446 ns fast; func `spi_clk` 1.218 ns against 1.5 ns; shift `core_clk` 1.349 ns against 1.5 ns; clocks group 11 of 13 | clocks group |
+| output-port window, data minus forwarded clock at the pins | -3.5 ns to +1.0 ns at every corner | slow -3.173 to +0.244 ns, typical -2.520 to -0.179 ns, fast -2.063 to -0.320 ns | `tests/signoff/port_window.sh` |
+| capacitance, slew and fanout | within the kit's and the specification's limits | electrical group 19 of 19; the ECO stage's extraction reads 0 capacitance and 0 slew misses on cell pins in both modes after round 3 | electrical group |
+| detailed routing | no violation | 0 after the routing stage and after each ECO routing session; routing group's rules and shorts items 0 | router, routing group |
+| antennas | none over the rules | the ECO's last antenna round leaves 0 nets; antenna group 1 of 1 | antenna group |
+| routing opens | none | 0 of 78,698 signal nets open; routing group 5 of 6, `top_layer` its only miss (a `tool:` row) | routing group |
 | global routing | no overflow | 0 after repair | `flow/route_global.tcl` |
-| signal layers | Metal1 to Metal5 | 0 of 1,274,687 routed segments above Metal5 | `tests/signoff/signal_layers.py` |
-| sustained output rate, workload run | at least 280 Msample/s | 290 Msample/s; bench group 17 of 17 items (12 runs) | bench group |
+| signal layers | Metal1 to Metal5 | 0 of 1,271,851 routed segments above Metal5 | `tests/signoff/signal_layers.py` |
+| sustained output rate, workload run | at least 280 Msample/s | 290 Msample/s; bench group 17 of 17 items (12 runs, 55 s) | bench group |
 | gate-level simulation of the routed netlist | every bench run passes | 24 of 24 items | gatesim group |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%) and 19 of 20 in control (95%); mutants group 2 of 2 | mutants group |
 | line and branch coverage | 90% | 99.1% of lines and 98.7% of branches | coverage group |
-| scan shift and four-state reset of the routed netlist | pass | scan shift 5,076 of 5,076 bits through each chain, no mismatch or unknown; four-state reset passes | `tests/scan/run.sh`, `tests/xprop/run.sh` on `final.v` |
-| power on the workload run | reported | 307.5 mW: macros 97.3 mW (the PHY's 96 mW from its Liberty view), pads 105.6, clock 47.2, registers 47.0, logic 10.4 mW | power group |
-| static IR drop per core rail | 3% | VDD 14.1 mV (1.17%) and VSS 14.1 mV at worst; ir group 4 of 4 (static, pads' own current left out) | ir group |
-| PHY supply loop drop at 80 mA | 12 mV, 6 mV a rail | 2.11 mV (VDDA 1.25 mV, VSSA 0.87 mV) | `tests/signoff/vdda_loop.py` |
-| PHY keep-out | no core cell, strap, fill or foreign route | 0 foreign cells, shapes or nets | `tests/signoff/phy_keepout.py` (`make phy-doc`) |
+| scan shift and four-state reset of the routed netlist | pass | scan shift 5,120 of 5,120 bits checked through each chain (5,020 shift cycles), no mismatch or unknown; four-state reset passes | `tests/scan/run.sh`, `tests/xprop/run.sh` on `final.v` |
+| power on the workload run | reported | 309.0 mW: macros 97.2 mW (the PHY's 96 mW from its Liberty view), pads 105.6, clock 48.0, registers 47.5, logic 10.7 mW | power group |
+| static IR drop per core rail | 3% | VDD 14.6 mV (1.21%) and VSS 14.6 mV at worst; ir group 4 of 4 (static, pads' own current left out) | ir group |
+| PHY supply loop drop at 80 mA | 12 mV, 6 mV a rail | 2.11 mV (VDDA 1.25 mV, VSSA 0.86 mV) | `tests/signoff/vdda_loop.py` |
+| PHY keep-out | no core cell, strap, fill or foreign route | 0 foreign cells, shapes or nets (the PHY's own 53 nets cross it) | `tests/signoff/phy_keepout.py` (`make phy-doc`) |
 | pad map and bond list | every pad bonded, no crossing wire | 91 wires to leads, 4 down-bonds, 9 unused leads, largest angle 41.09 degrees, 0 crossings | `tests/signoff/bond_wires.py` |
 | power grid | every supply pin joined | 19 of 19 items, with `IOVDD_PHY` and `IOVSS_PHY` apart from `IOVDD` and `IOVSS` | grid group |
 | LVS | clean | 28 of 28 items | lvs group |
-| the final netlist against the RTL | proved equal, register by register | 7 of 7 items in the full run; 16 of 33,562 compare points rest on 20,000 random cycles (the unpacker lanes' `group_sample_q` bits), compared with `scan_en` and `test_mode` low. r26, r28 and r37 failed it inside the full run (494 registers, see *Status*) | rtl group |
+| the final netlist against the RTL | proved equal, register by register | 7 of 7 items; 16 of 33,826 compare points rest on 20,000 random cycles (the unpacker lanes' `group_sample_q` bits), compared with `scan_en` and `test_mode` low. r26, r28, r37 and r42 failed it inside the full run (see *Status*) | rtl group |
 | DRC | clean | 3 of 3 items, 0 markers counted; the deck's 1,384 recommended Pad.fR markers where a bond pad meets its I/O cell lie inside the kit's cells and are not counted | drc group |
-| parasitics | every loaded net extracted | parasitics group 3 of 3: 0 of 78,480 loaded nets with no or partial parasitics at each corner, the four coax nets included; `tests/signoff/coax_routes.py` gives 1.143 ohm and 2.79 fF for each coax route at its drawn width (22.2 um of 2 um Metal2), where the extraction takes Metal2's minimum width | parasitics group |
-| hand-off views with read-back checks | all pass | **4 of 5**: the timing check fails at the slow corner, where `spi_cs_n`'s hold slack through the model is 0.528 ns above the flat 1.642 ns (at most 0.5 ns); typical and fast within 0.362 ns over 68 ports | `make handoff` checks |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 29 groups pass, lock and parasitics included; clocks fails on the shift-mode port skew (now a `signoff/pending` row); routing open on its `top_layer` `tool:` row alone; frozen, levels and record not applicable; project checks pass. `runs/signoff.csv` is r40's record | `make signoff` |
+| parasitics | every loaded net extracted | parasitics group 3 of 3: 0 of 78,627 loaded nets with no or partial parasitics at each corner, the four coax nets included; `tests/signoff/coax_routes.py` gives 1.143 ohm and 2.79 fF for each coax route at its drawn width (22.2 um of 2 um Metal2), where the extraction takes Metal2's minimum width | parasitics group |
+| hand-off views with read-back checks | all pass | 5 of 5 (`make handoff HANDOFF_RUN=r46`): every port path through the models within 0.5 ns of the flat timing over 68 ports, model minus flat -0.235 to +0.415 ns slow, -0.149 to +0.276 ns typical, -0.102 to +0.198 ns fast | `make handoff` checks |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 28 groups pass; clocks fails on the functional `out_clk` port skew; routing open on its `top_layer` `tool:` row alone; lock, frozen, levels and record not applicable (lock passes 2 of 2 in the project's checkout); project checks pass. `runs/signoff.csv` is r46's record | `make signoff` |
 
 ## What is open
 
@@ -368,76 +305,74 @@ Every open item of the sign-off command stands in `signoff/pending` with
 its figure and cause. The project's own checks stand here and in the run
 records.
 
-* **`make signoff` at the default settings is not shown to reach a
-  verdict** (run r45). The global route stage now passes at the default.
-  The ECO stage's antenna rounds now run in sessions of their own, which
-  were checked on one round and not in a full stage, so the ECO stage,
-  the final stage, the GDS and the sign-off command have not run at the
-  default settings.
+* **The functional `out_clk` port skew** (clocks group, run r46): 0.760 ns
+  at the slow corner and 0.581 ns at the typical corner against 0.5 ns, at
+  `u_core.port_data[40]` (clock at 3.295 ns against a mean of 2.534 ns at
+  the slow corner, 1 of 54 port registers over; the fast corner passes at
+  0.446 ns). This is the one failing group of r46, so `make signoff` at
+  the default settings ends SIGNOFF FAIL. Run r42 missed it the same way
+  (0.763 ns at `port_data[39]`, 2 of 54 over). On r42's global routes the
+  late registers hang below tree-builder nets that run through the closed
+  channels between the banks (`clknet_2_2_1` at 3.2 times and
+  `clknet_4_8_1` at 2.2 times their spanning trees) and a leaf repeater
+  whose net goes round bank 3 at 2.6 times, while the port balance in
+  `flow/cts.tcl` works on placement estimates and even put two delay
+  buffers ahead of that leaf. r46's output clock tree has 13 of 168 nets
+  over the detour ratio on its global routes (reported, not held to the
+  check). A probe on r46's final database (slow corner, the command's
+  parasitics) shows `port_data[40]`'s clock path with three slow stages,
+  0.28 to 0.42 ns each where a tree buffer takes 0.11 to 0.14 ns, two of
+  them after tree buffers that drive 0.38 and 0.40 pF, and two of the port
+  balance's delay buffers (0.26 ns together) ahead of its leaf; taking
+  those two out would leave about 0.50 ns by that arithmetic, with no
+  margin (see the run record). A trial
+  that routed the leaf repeaters round the banks made the spread worse
+  (0.939 ns) and is not in the flow. A designed top for the `out_clk`
+  tree, or a balance on global-route estimates, is the next step; neither
+  is written.
 * **The ECO's first antenna session** (`flow/eco_antenna.tcl`) still runs
   its later rounds inside one session, the pattern that left r45's net
   unchanged. In r45 that session met no antenna net, so those rounds did
   not run.
-* **Capacitance at the PHY's `rx1_clk` pin** (electrical group, run r42):
-  343.7 fF against the PHY view's 200 fF at the slow corner, and 306.3 fF
-  against 300 fF at `place22978/X`. Commit 2164904 fixes each recovered
-  clock's test clock mux 45 to 68 um from its PHY pin, beyond the
-  keep-out. On r44's global routes the four pins drive 11.0 to 15.5 fF at
-  the slow corner (global-route estimate); r44 has not been through the
-  sign-off command. The mux now drives the wire up the link channel, which
-  made the recovered-clock trees up to 0.48 ns longer (rx1) on a trial's
-  global routes, with capture hold still positive there.
-* **The functional `out_clk` port skew** (clocks group, run r42): 0.763 ns
-  against 0.5 ns at `port_data[39]`. On r42's global routes the late
-  registers hang below tree-builder nets that run through the closed
-  channels between the banks (`clknet_2_2_1` at 3.2 times and `clknet_4_8_1`
-  at 2.2 times their spanning trees) and a leaf repeater whose net goes
-  round bank 3 at 2.6 times, while the port balance in `flow/cts.tcl` works
-  on placement estimates and even put two delay buffers ahead of that
-  leaf. A trial that routed the leaf repeaters round the banks made the
-  spread worse (0.939 ns) and is not in the flow. A designed top for the
-  `out_clk` tree, or a balance on global-route estimates, is the next step;
-  neither is written. On r44's global routes the port registers' clocks
-  spread from 2.391 to 2.984 ns (mean 2.583) at the slow corner.
 * **The top-layer check**, the command's fault described under *Status*,
-  with `tests/signoff/signal_layers.py` standing in.
+  tried again with signoff 1.6d on r46, with `tests/signoff/signal_layers.py`
+  standing in.
 * **Coax route resistance.** The command's extraction gives the 2 um coax
   routes the resistance of a minimum-width wire (about 10.7 ohm against
   1.14 ohm from the technology LEF, run r37), and models the join across
   the bond pad's edge at 2.42 ohm where the metal is 70 um wide. No timing
   path uses these nets. The coax ports carry a second pin shape on their
   routes, which the hand-off abstract lists too.
-* **The rtl check's second read.** It failed inside r26, r28 and r37 on
-  494 registers (in r37 through a second, optimised read of the RTL) and
-  passed inside every other full run. r37 shared the machine with another
-  run; the sign-off steps of r39 and r40 ran alone. What starts the second
-  read is not shown.
-* **Core clock detours.** Met in run r45, at the default of none
-  allowed. The global route stage routes the core and SPI clock trees
-  ahead of the signal nets, by a non-default rule of the layers' own width
-  and spacing that it takes off again before it writes its database. Runs
-  r40 to r44 had two detours in the channel between link buffers 0 and 1,
-  where the signal nets fill Metal4, and ran with `CLOCK_DETOURS_ALLOWED=2`.
-  The precedence was judged on one placement (r45's): whether it holds for
-  others is known only from later runs.
-* **ECO antenna rounds.** Runs r43 and r44 each left one net after an
-  antenna round of the timing ECO at a cumulative ratio of 224 to 260
-  against 200. In r43 three rounds, each adding one diode to the old wires,
-  left it and the stage stopped; in r44 the second round mended it. Commit
-  ffaa107 routes such a net afresh from a new global route in each later
-  round, widens the decap clearance and allows five rounds. No run has
-  used it yet.
-* **Bench time.** The twelve runs take 74 s together in the sign-off bench
-  group, over the 40 s that the command advises, which slows its
-  gate-level and mutant runs.
+* **The rtl check's second read.** It failed inside r26, r28, r37 and
+  r42 (494 and 403 registers, in r37 and r42 through a second, optimised
+  read of the RTL), each time with other work on the machine, and passed
+  inside every other full run, r46 (7 of 7) among them, whose sign-off ran
+  alone. What starts the second read is not shown.
+* **Core clock detours.** Met in run r45, whose global routes r46 uses,
+  at the default of none allowed. The global route stage routes the core
+  and SPI clock trees ahead of the signal nets, by a non-default rule of
+  the layers' own width and spacing that it takes off again before it
+  writes its database. Runs r40 to r44 had two detours in the channel
+  between link buffers 0 and 1, where the signal nets fill Metal4, and ran
+  with `CLOCK_DETOURS_ALLOWED=2`. The precedence was judged on one
+  placement (r45's): whether it holds for others is known only from later
+  runs.
+* **ECO antenna rounds.** In r46 one net (`test_mode`'s fanout, the net
+  that stopped r43 and r45) was left after the repair on the detailed
+  routes of timing round 1, and antenna round 1, in a session of its own,
+  mended it. The later rounds (2 to 4) and the stage's stop after round 4
+  did not run. The rounds were seen on this one net only.
+* **Bench time.** The twelve runs took 55 s together in r46's sign-off
+  bench group (74 s in an earlier run beside other work), over the 40 s
+  that the command advises, which slows its gate-level and mutant runs.
 * **Mutants.** Three drawn mutants survive and cannot be seen at the pins
   (the specification's section "Verification" says why).
-* **Setup and hold margin.** r40 meets setup by 20 ps, on a path from
-  `spi_cs_n` into the SPI target whose clock arrives late through the
-  detoured SPI tree, and hold by 148 ps (r39: 67 ps and 69 ps). The ECO stage's limit repair works on
-  placement estimates for the nets it changes, so each full round can
-  leave new pins over a limit; the limit mend handles the last ones.
-  Keeping setup repair from removing buffers
+* **Setup and hold margin.** r46 meets setup by 211 ps (link 1's
+  receiver, slow corner) and hold by 116 ps (fast corner) on sign-off's
+  extraction. The ECO stage's limit repair works on placement estimates
+  for the nets it changes, so each full round can leave new pins over a
+  limit (round 2 of r46 left one capacitance miss at the slow corner in
+  each mode; round 3 none). Keeping setup repair from removing buffers
   (`repair_timing -skip_buffer_removal`) was tried on one functional
   session of r30's database and not routed, and is not in the flow.
 * **Routing stage antenna repair.** Its repair stopped on DPL-0036 in r22
@@ -460,6 +395,10 @@ records.
 
 The runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 
+* **r46** is `make signoff` at the default settings on commit 3c960e1,
+  the stages up to detailed routing being r45's: SIGNOFF FAIL on the
+  functional `out_clk` port skew alone, routing open on its `tool:` row;
+  see *Status* and `runs/r46_default_signoff.rst`.
 * **r45** is `make signoff` at the default settings: it passes global
   route with no clock detour and was stopped three times in the ECO stage
   on one antenna net; see *Status* and `runs/r45_clock_first_routes.rst`.
@@ -467,7 +406,7 @@ The runs are recorded in `runs/`, with a table in `runs/runs.rst`.
   the PHY pins); see *Status* and `runs/r44_restart_drop_mux_pins.rst`.
 * **r43** laid out commit 96faa4b with r42's flow and stopped in the ECO
   stage on one antenna net.
-* **r42** is the last layout through the sign-off command (commit dfdaca4, RTL 496a1f0): a
+* **r42** is the last layout of the previous RTL through the sign-off command (commit dfdaca4, RTL 496a1f0): a
   clean run with two core clock detours allowed, SIGNOFF FAIL on the
   electrical, clocks and rtl groups, with the shift-mode SPI port skew
   of r40 passing.
@@ -516,12 +455,11 @@ The runs are recorded in `runs/`, with a table in `runs/runs.rst`.
 
 The specification, the interface specification, the integration notes,
 the PHY interface, the hand-off files, the pad map and bond list and the
-design review table are in `doc/`. The integration notes give r42's
-verdict, open items and hand-off read-back (`make handoff HANDOFF_RUN=r42`
-on r42), with their other figures from runs r36, r39 and r40. The PHY
-interface document is still generated from r40 (`make phy-doc
-PHY_RUN=r40`), because `make phy-doc` reads the sign-off report, which r42
-had not written when this page was written.
+design review table are in `doc/`. The integration notes give r46's
+verdict, open items and hand-off read-back (`make handoff HANDOFF_RUN=r46`
+on r46), with some older figures that name runs r36, r39, r40 and r42. The
+PHY interface document is generated from r46 (`make phy-doc PHY_RUN=r46`,
+after r46's `make signoff`).
 
 ## Using the repository
 
